@@ -1,0 +1,195 @@
+Castlegar-DFE interface
+=======================
+
+This is what is seen at the ports and in the registers of ``castlegar_dfe``.
+The arithmetic behind the video and timing-error outputs is in
+*Castlegar-DFE specification*.
+
+Ports
+-----
+
+===================  ===  =====  =========  ============================================
+port                 dir  width  clock      function
+===================  ===  =====  =========  ============================================
+``core_clk``         in   1                 core clock, 120 MHz
+``core_rst_n``       in   1                 core reset, active low, asynchronous assert
+``in_sample``        in   10     core_clk   sample from the resampler, two's complement
+``in_valid``         in   1      core_clk   ``in_sample`` holds a sample this cycle
+``vid_data``         out  10     core_clk   equalized sample y(n), held between strobes
+``vid_valid``        out  1      core_clk   one-cycle strobe per new ``vid_data``
+``te_data``          out  12     core_clk   timing error for one sync edge
+``te_valid``         out  1      core_clk   one-cycle strobe per new ``te_data``
+``hclk``             in   1                 fabric clock, 50 MHz, asynchronous to core_clk
+``hresetn``          in   1                 fabric reset, active low, asynchronous assert
+``hsel``             in   1      hclk       AHB-Lite slave select
+``haddr``            in   12     hclk       byte address
+``htrans``           in   2      hclk       transfer type (IDLE, BUSY, NONSEQ, SEQ)
+``hwrite``           in   1      hclk       write when high
+``hsize``            in   3      hclk       must be 2 (word)
+``hwdata``           in   32     hclk       write data
+``hready``           in   1      hclk       bus ready
+``hrdata``           out  32     hclk       read data
+``hreadyout``        out  1      hclk       low to insert a wait state
+``hresp``            out  1      hclk       high for ERROR
+``scan_mode``        in   1                 test mode: reset bypass, clock gates follow scan_en
+``scan_en``          in   1                 scan shift enable
+``scan_in``          in   9                 chain inputs (0 to 7 core_clk, 8 hclk)
+``scan_out``         out  9                 chain outputs
+===================  ===  =====  =========  ============================================
+
+No port is on a divided clock. Every clocked port is registered at the pins.
+The resampler must present at most one valid sample in any two consecutive
+cycles. ``scan_out`` is driven low until the chains are stitched in the layout.
+
+Core data ports
+---------------
+
+The engine takes a sample from ``in_sample`` in each cycle in which it expects
+one (phase 0 or 2) and the valid is high. A valid sample in the cycle after an
+accepted one is dropped and sets ``STATUS.OVERRUN``. The engine ignores
+``in_valid`` during a core reset and afterwards until the configuration has
+been delivered again. ``vid_valid`` and ``te_valid`` are high for one cycle per
+result. They are low in a frozen cycle and in reset, when ``vid_data`` and
+``te_data`` are zero.
+
+AHB-Lite slave
+--------------
+
+The slave answers word accesses (``hsize`` = 2, ``haddr[1:0]`` = 0) to the
+addresses below. Any other size, an unaligned address or an address that is
+not listed gets a two-cycle ERROR response. A write to a read-only register is
+ignored with OKAY. Accesses take no wait states, except in these cases:
+
+- a write to a configuration register or to ``COMMIT`` while a configuration
+  transfer is in flight waits until the core has acknowledged it;
+- a coefficient access waits until the core has served it;
+- an access in the first cycles after ``hresetn`` ends waits until the fabric
+  registers have been loaded with their defaults (about 12 hclk cycles).
+
+Registers
+---------
+
+=========  ===================  ======  ===========  ==========================================
+address    name                 access  reset        contents
+=========  ===================  ======  ===========  ==========================================
+0x000      ``ID``               RO      0xCA5D00TT   TT = ECHO_TAPS
+0x004      ``CONTROL``          RW      0x00000000   see below
+0x008      ``STEP_BLIND``       RW      0x00141414   [4:0] feedforward, [12:8] feedback, [20:16] echo
+0x00C      ``STEP_DD``          RW      0x00161616   as ``STEP_BLIND``, decision-directed mode
+0x010      ``LOCK_ENTER``       RW      0x00010000   enter threshold on the line's error sum
+0x014      ``LOCK_EXIT``        RW      0x00040000   exit threshold on the line's error sum
+0x018      ``LINE``             RW      0x00040640   [11:0] LINE_LENGTH, [27:16] SYNC_OFFSET
+0x01C      ``LEVELS``           RW      0x000002CD   [9:0] TIP_LEVEL, [25:16] BLANK_LEVEL
+0x020      ``SYNC_THRESHOLD``   RW      0x00000366   [9:0] signed threshold
+0x024      ``TIP_REGION``       RW      0x0050000C   [11:0] TIP_START, [27:16] TIP_END
+0x028      ``PORCH_REGION``     RW      0x00C80078   [11:0] PORCH_START, [27:16] PORCH_END
+0x02C      ``EDGES``            RW      0x005A0000   [11:0] FALL_START, [27:16] RISE_START
+0x030      ``TEMPLATE01``       RW      0x03EC0000   [9:0] TEMPLATE[0], [25:16] TEMPLATE[1]
+0x034      ``TEMPLATE23``       RW      0x038803C4   [9:0] TEMPLATE[2], [25:16] TEMPLATE[3]
+0x038      ``TEMPLATE45``       RW      0x03060342   [9:0] TEMPLATE[4], [25:16] TEMPLATE[5]
+0x03C      ``TEMPLATE67``       RW      0x02CF02DE   [9:0] TEMPLATE[6], [25:16] TEMPLATE[7]
+0x040      ``ECHO_DELAY0``      RW      0x00000200   [9:0] delay of window 0, clamped to 16 .. 512
+0x044      ``ECHO_DELAY1``      RW      0x00000200   window 1
+0x048      ``ECHO_DELAY2``      RW      0x00000200   window 2
+0x04C      ``ECHO_DELAY3``      RW      0x00000200   window 3
+0x060      ``COMMIT``           WO      0            any write sends the set 0x004 .. 0x04C
+0x064      ``STATUS``           RO      see below    flags
+0x068      ``LINE_ERROR``       RO      0            error sum of the last complete line
+0x06C      ``CONFIG_LANDED``    RO      0            period number at which the last set landed
+0x070      ``COEF_LANDED``      RO      0            period number at which the last preload landed
+0x400+4i   ``COEF[i]``          RW      see below    coefficient i, 24 bits sign-extended
+=========  ===================  ======  ===========  ==========================================
+
+``CONTROL``:
+
+======  ==================  =================================================
+bits    name                function
+======  ==================  =================================================
+0       ADAPT_ENABLE        coefficients adapt on training samples
+1       LOCK_ENABLE         the lock detector may enter decision-directed mode
+2       CLEAR_OVERRUN       a set that lands with this bit clears ``STATUS.OVERRUN``
+6:4     SLICER_SHIFT        g: the slicer grid is 2^g codes
+12:8    CENTRING_SHIFT      shift of the centring term, 0 turns it off
+======  ==================  =================================================
+
+Template defaults, as signed values: 0, -20, -60, -120, -190, -250, -290,
+-305. Fields of the register set that hold signed values (levels, threshold,
+template) are 10-bit two's complement, and the bits above each field read as
+zero.
+
+``STATUS``:
+
+=====  ================  ==========================================================
+bit    name              meaning
+=====  ================  ==========================================================
+0      CORE_READY        the core is out of reset and its crossings are idle-aligned
+1      BUSY              a configuration transfer is in flight
+2      DIFFERS           the fabric set may differ from the core's, since ``hresetn``
+3      NEEDED            the core has no configuration since its reset
+4      LOCKED            the lock detector is in decision-directed mode
+5      OVERRUN           a sample was dropped (sticky)
+=====  ================  ==========================================================
+
+Bits 4 and 5 and the ``LINE_ERROR``, ``CONFIG_LANDED`` and ``COEF_LANDED``
+registers are copies from the core, renewed by the status handshake every few
+hundred nanoseconds.
+
+Coefficient indices ``i``:
+
+=====================  ===========================  ==========
+index                  coefficient                  reset
+=====================  ===========================  ==========
+0 .. 23                feedforward tap i            0, tap 8 = 0x400000
+32 .. 47               feedback tap i - 31 (1..16)  0
+64 + 16w + k           echo window w, tap k         0
+=====================  ===========================  ==========
+
+with k below ECHO_TAPS. A write preloads the coefficient with hwdata[23:0]; a
+read returns it sign-extended to 32 bits. Any other index gets ERROR.
+
+Where requests meet
+-------------------
+
+==========================================================  ==================================================
+case                                                        outcome
+==========================================================  ==================================================
+preload and the LMS update of one coefficient on one        the preload wins, and the update of that
+boundary                                                    coefficient on that boundary is dropped
+preload while the engine waits in phase 0                   lands at once, for the period that is waiting
+preload while the engine is frozen in phase 2               lands on the next boundary, or ERROR after
+                                                            256 core cycles without one
+configuration write or ``COMMIT`` during a transfer          waits for the acknowledge, then completes
+two commits before the first lands                           the newer set lands, the older never does
+readback during traffic                                     the value in the cycle the core serves it
+any coefficient access while ``CORE_READY`` is low           ERROR
+SRAM read and write of one address                          never in one cycle: a period reads before it
+                                                            writes, and no period reads the address it writes
+a sample in the cycle after an accepted one                 dropped, ``OVERRUN`` set
+==========================================================  ==================================================
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. No port accepts a transfer while the logic
+behind it is in reset.
+
+``core_rst_n`` alone
+    The datapath, coefficients, SRAM pointers, lock state and period number
+    reset, ``CORE_READY`` goes low and ``NEEDED`` goes high. Coefficient
+    accesses get ERROR while the core is not ready. When the core has seen
+    every request low, ``CORE_READY`` rises, and because ``NEEDED`` is high the
+    fabric sends its current set by itself. The engine ignores ``in_valid``
+    until that set has landed.
+
+``hresetn`` alone
+    The AHB slave and the handshakes reset. The configuration registers keep
+    their contents through the reset and are loaded with their defaults once
+    the old request has drained, so the core never loads a half-reset set.
+    The core keeps running on its own configuration and coefficients, and
+    ``DIFFERS`` stays high until the next commit. A configuration write only
+    changes the fabric copy until software commits.
+
+``scan_mode`` high
+    Resets come straight from their ports, and the clock gates are open while
+    ``scan_en`` is high.

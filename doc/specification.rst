@@ -1,0 +1,277 @@
+Castlegar-DFE specification
+===========================
+
+Castlegar-DFE equalizes one coax channel of a four-input HD-analog DVR
+receiver. It is a fractionally spaced decision feedback equalizer with a
+four-window echo canceller, adapted by sign-data LMS on the sync regions of
+each video line, and it is hardened once as the macro ``castlegar_dfe`` on IHP
+SG13G2. The receiver places four copies, each in an L around its channel's AFE
+and ADC macro.
+
+The block takes 10-bit samples at 60 Msps from the resampler and returns one
+equalized 10-bit sample every four cycles of the 120 MHz core clock (30 Msps).
+It also sends a 12-bit timing error to the line-lock loop once per sync edge.
+Software sets it up and watches it through a 32-bit AHB-Lite slave on the
+50 MHz fabric clock, which is asynchronous to the core clock.
+
+The ports and registers are listed in the interface description
+(*Castlegar-DFE interface*). This document gives the function exactly enough
+for the Python model (``model/``) to be bit-exact with the RTL, and then the
+pipeline, clocking, floorplan and budgets.
+
+Number formats
+--------------
+
+=========================  ==============================  =====================
+quantity                   format                          range
+=========================  ==============================  =====================
+input sample x             10-bit two's complement         -512 .. 511 (value/512)
+coefficient c              24-bit Q2.22                    -2^23 .. 2^23-1
+multiplier coefficient     bits 23 to 10 of c (truncated)  14-bit signed
+product                    x times the 14-bit coefficient  24-bit signed, exact
+sums                       full precision                  fits 31 bits signed
+output y                   10-bit two's complement         -512 .. 511
+feedback and echo data d   10-bit two's complement         -512 .. 511
+LMS error e                reference minus y               -1023 .. 1023
+timing error               12-bit two's complement         -2048 .. 2047
+=========================  ==============================  =====================
+
+The sum S(n) of all products that make output n is rounded half up and
+saturated::
+
+    y(n) = sat10((S(n) + 2048) >>> 12)
+
+where ``>>>`` is an arithmetic shift (floor) and ``sat10`` clamps to
+-512 .. 511. Because a product is x times c[23:10], a coefficient of 1.0
+(0x400000) passes a sample through unchanged.
+
+The slicer rounds y to a grid of 2^g codes (g from 0 to 7, field
+``SLICER_SHIFT``) and saturates to the largest grid point inside the range::
+
+    slice(y) = y                                             if g = 0
+    slice(y) = clamp(((y + 2^(g-1)) >>> g) << g, -512, 512 - 2^g)   otherwise
+
+The data of the feedback filter and the echo windows is d(n) = y(n) in blind
+mode (y is already clipped to 10 bits by the saturation) and d(n) = slice(y(n))
+in decision-directed mode.
+
+Output periods
+--------------
+
+The core works in output periods of four ``core_clk`` cycles, numbered by the
+phase register 0 to 3. The engine takes x(2m) in phase 0 and x(2m+1) in
+phase 2 of period m. It advances on every cycle except one in which it expects
+a sample (phase 0 or 2) and the registered ``in_valid`` is low. Such a frozen
+cycle holds every pipeline register, delay line, SRAM pointer, phase, counter
+and coefficient of the engine. A sample that arrives while the engine is in
+phase 1 or 3, that is in the cycle after an accepted sample, is dropped and
+sets the sticky overrun flag. Because the engine waits in phase 0 or 2 for as
+long as the valid stays low, it realigns itself to the resampler after every
+slip.
+
+The boundary between period m-1 and period m is the edge on which the engine
+leaves phase 3. Coefficients and the active configuration change only on a
+boundary, or while the engine waits in phase 0 (see *Changes from the fabric
+side*). The periods are counted from 0 after each core reset; the count is
+called the period number.
+
+Each quantity below is computed in one engine period, with the coefficients
+and the configuration in force in that period. All functions of the model are
+defined by this table.
+
+=================================================  ======================
+computed in period m                               uses
+=================================================  ======================
+feedforward products of x(2m) and x(2m+1)          c(m)
+feedback product of tap 1 with d(m-1)              b_1(m)
+feedback products of taps 2 to 16 with d(m-2)      b_k(m)
+echo products of r_w(m)                            e_w,k(m)
+SRAM read of r_w(m+1)                              delay D_w of period m
+y(m-1), count(m-1), region(m-1), d(m-1), e(m-1)    configuration of period m
+line end at sample m-1, lock decision              thresholds of period m
+scaled error v(m-2)                                steps of period m, mode(m-2)
+timing error for an edge whose last sample is m-2  c_7(m), c_9(m), shift of period m
+coefficient update on the boundary into m+1        v(m-2), adapt(m-2)
+=================================================  ======================
+
+Feedforward filter
+------------------
+
+The feedforward filter has 24 taps at T/2 and runs as two 12-tap polyphase
+chains in transposed form (reference paper, section IV.A). Even taps act on
+x(2m+1) and odd taps on x(2m). Each of the six multipliers serves two taps of
+each chain in each period. Tap k contributes its product of x(2m+1-k) to
+output m, formed in the period in which that sample arrived::
+
+    FF(n) = sum over j = 0..11 of  c_2j(n-j) x(2n+1-2j)  +  c_2j+1(n-j) x(2n-2j)
+
+Tap 8 is the main tap. It is never adapted, so the energy of the channel stays
+centred on it and the line-lock loop, not the filter, takes out a timing
+offset. Its reset value is 1.0 and every other coefficient resets to 0.
+
+Feedback filter
+---------------
+
+The feedback filter has 16 taps on d. Tap 1 closes the loop of one output
+period: y(n-1) is registered, sliced, multiplied by b_1 and added into y(n)
+within four cycles. The other taps are formed one period later than tap 1 and
+wait in their transposed partial sums, so they are off that loop::
+
+    FB(n) = b_1(n) d(n-1)  +  sum over k = 2..16 of  b_k(n-k+2) d(n-k)
+
+Echo canceller
+--------------
+
+Each of the four windows has ECHO_TAPS taps (8 in this build, from 6 to 10 by
+the parameter) on a delayed copy of d. Window w stores d in its own 512 x 16
+SRAM and reads back the sample D_w periods old, with D_w from 16 to 512::
+
+    r_w(n) = d(n - D)   where D is the window's delay in force in period n-1
+    r_w(n) = 0          if n - D < 0 (a word never written since core reset)
+    EC_w(n) = sum over k = 0..ECHO_TAPS-1 of  e_w,k(n-k) r_w(n-k)
+
+A window writes d(n) to address n mod 512 in period n+1 and reads r_w(n+1)
+from address (n+1-D) mod 512 in period n, at fixed phases, so one period never
+reads and writes one address. The low ten bits of a word hold d, and the top
+six are written as zero. A window has ceil(ECHO_TAPS/4) multipliers.
+
+The delay register clamps a written value into 16 .. 512 and reads back the
+clamped value. The forced zero applies to sample indices below zero, so no
+delay setting reads a word that was not written since the last core reset.
+
+Output
+------
+
+The output is::
+
+    S(n) = FF(n) + FB(n) + EC_0(n) + EC_1(n) + EC_2(n) + EC_3(n)
+    y(n) = sat10((S(n) + 2048) >>> 12)
+
+y(n) is formed in period n+1 and driven on ``vid_data`` with a one-cycle
+``vid_valid`` strobe.
+
+Line timing and training regions
+--------------------------------
+
+The error unit follows the line with a sample counter that is aligned to the
+falling edge of horizontal sync. Sync is detected when the output crosses the
+sync threshold going down::
+
+    detect(n) = y(n) < SYNC_THRESHOLD  and  y(n-1) >= SYNC_THRESHOLD
+    count(n)  = SYNC_OFFSET                 if detect(n)
+              = 0                           if count(n-1) + 1 >= LINE_LENGTH
+              = count(n-1) + 1              otherwise
+    line_end(n) = count(n) != count(n-1) + 1
+
+y(-1) and count(-1) are 0 after reset. SYNC_OFFSET is the position of the
+first sample below the threshold within the line, so that the falling edge
+region can start before it.
+
+A sample is in a training region if its count lies in one of these ranges,
+checked in this order:
+
+=============  ===============================  ========================================
+region         counts                            reference
+=============  ===============================  ========================================
+falling edge   FALL_START .. FALL_START+7        TEMPLATE[count - FALL_START]
+rising edge    RISE_START .. RISE_START+7        TEMPLATE[7 - (count - RISE_START)]
+sync tip       TIP_START .. TIP_END-1            TIP_LEVEL (blind), slice(y(n)) (decision-directed)
+back porch     PORCH_START .. PORCH_END-1        BLANK_LEVEL (blind), slice(y(n)) (decision-directed)
+=============  ===============================  ========================================
+
+The rising edge uses the falling-edge template in reverse order. Two errors are
+formed for each training sample, both as the reference minus the output, as in
+the reference paper's decision-directed error (section IV.C)::
+
+    e(n)       = ref(n) - y(n)          the reference of the mode, for the updates
+    e_fixed(n) = ref_fixed(n) - y(n)    always TEMPLATE, TIP_LEVEL or BLANK_LEVEL
+
+The lock detector and the timing error use e_fixed, so that a decision error
+on a flat region cannot hide a wrong output level after lock.
+adapt(n) is high when ``ADAPT_ENABLE`` is set and sample n lies in a training
+region.
+
+Sign-data LMS
+-------------
+
+Every coefficient but the main tap moves by the error times the sign of the
+data that it multiplied (zero counts as +1), scaled by a power-of-two step.
+The error of sample n reaches the coefficients on the boundary into period
+n+3. For the filter group G (feedforward, feedback or echo)::
+
+    v_G(n) = (e(n) << 13) >>> STEP_G        STEP of the mode of sample n
+    c(n+3) = sat24(c(n+2) + v_G(n))          if adapt(n) and sign(u(n)) = +1
+    c(n+3) = sat24(c(n+2) - v_G(n))          if adapt(n) and sign(u(n)) = -1
+
+u(n) is the data that the tap contributed to output n: x(2n+1-k) for
+feedforward tap k, d(n-k) for feedback tap k and r_w(n-k) for echo tap k.
+With e = reference - output, a coefficient moves toward a smaller error
+(finding R1 of the design review). An echo tap does not move while its data
+r_w(n-k) is a forced zero, because no product of such data can reduce the
+error. A coefficient that receives a preload on a boundary takes the preload
+in place of that boundary's update. Updates before period 3 are skipped,
+because no error of a sample exists yet.
+
+Timing error
+------------
+
+For each edge region the error unit sums e_fixed over the eight edge samples.
+After the last one it sends::
+
+    te = sat12(P * E + C)
+    P  = +1 for the falling edge, -1 for the rising edge
+    C  = 0                                   if CENTRING_SHIFT = 0
+       = (c_9 - c_7) >>> CENTRING_SHIFT      otherwise
+
+The centring term C is the difference of the feedforward taps either side of
+the main tap. When the channel's energy drifts toward the late side, C pushes
+the line-lock loop to move the sampling phase back, so the two loops do not
+share one timing offset (finding R5). E is cleared after each result, and a
+result is sent only after the eighth sample of an edge region.
+
+Lock detector
+-------------
+
+The lock detector sums e_fixed(n)^2 over the training samples of a line,
+saturating at 2^32-1. On a line end it compares the sum of the line that just
+ended, then clears it (the sample at the line end starts the new sum):
+
+============================  =====================================
+state                         change on a line end
+============================  =====================================
+blind                         to decision-directed if LOCK_ENABLE and sum < LOCK_ENTER
+decision-directed             to blind if sum > LOCK_EXIT, or if LOCK_ENABLE is clear
+============================  =====================================
+
+The mode of sample n is the state after the line ends of samples up to n-1. It
+chooses d(n), the flat-region reference of e(n) and the step set of v(n). The
+sum of the last complete line is visible in ``LINE_ERROR``.
+
+Changes from the fabric side
+----------------------------
+
+A committed configuration set or a coefficient preload reaches the core through
+a handshake. It lands on the next boundary, or in the same cycle if the engine
+is waiting in phase 0 (frozen there, or not yet started after reset). Either
+way it is in force from the start of a whole period, so the model only needs
+the period number at which it landed. The core latches that number in
+``CONFIG_LANDED`` or ``COEF_LANDED``.
+
+A preload waits for a boundary at most 256 core cycles. If the engine is frozen
+in phase 2 for longer, the preload is cancelled and the AHB access ends with an
+ERROR response. A readback returns the coefficient as it is in the cycle in
+which the core serves it.
+
+Timing of the ports
+-------------------
+
+The latency from the edge that registers a sample at the port to the edge that
+drives its result must be at most 12 core cycles, with no frozen cycle between,
+because the line-lock loop's stability margin was set on it.
+
+=====================  ==================================  =======
+result                 last sample it needs                cycles
+=====================  ==================================  =======
+``vid_data`` y(n)      x(2n+1), registered in phase 2      5
+``te_data``            x(2n+1) of the edge's last sample   9
+=====================  ==================================  =======
