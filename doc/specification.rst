@@ -275,3 +275,81 @@ result                 last sample it needs                cycles
 ``vid_data`` y(n)      x(2n+1), registered in phase 2      5
 ``te_data``            x(2n+1) of the edge's last sample   9
 =====================  ==================================  =======
+
+Freeze and adapt broadcast
+--------------------------
+
+The registered ``in_valid`` and the phase decide in one cycle whether the whole
+engine advances on the next edge. That decision reaches thousands of flops, so
+it is applied through clock gates, one per register bank, and the gates' enables
+are driven from local copies. The ``in_valid`` port register and the phase
+register are replicated together, one copy of each for the input and
+feedforward region, the centre (combiner, feedback filter, error unit) and the
+two echo pairs. The copies take the same inputs, so they stay equal. The
+copies of ``in_valid`` sit at the pins, so that their clock arrival stays
+within the port-register window.
+
+The scaled errors and the adapt enable are registered once in the error unit
+and broadcast to all 72 updaters, which use them on the next boundary. A
+pending preload opens its bank's clock gate even while the engine is frozen, so
+that a preload with no camera connected still completes.
+
+Memories
+--------
+
+Each echo window owns one RM_IHPSG13_1P_512x16_c2_bm_bist (236.8 x 191.34 um)
+behind ``echo_sram``, which ties the BIST pins off and A_DLY high. A window
+accesses its SRAM twice per period, once to write and once to read, and only
+in cycles in which the engine advances. The SRAM's clock-to-output is 6.25 ns
+at the slow corner, so its output goes straight into a register placed at its
+pins. Its address and data inputs need 0.85 ns of hold at the slow corner and
+0.34 ns at the fast one, which the flow buffers. The kit gives this memory a
+fast view at 1.32 V and -55 C only, which stands in for the fast corner.
+
+Clocks and crossings
+--------------------
+
+=============  ========  ==============================================
+clock          period    domain
+=============  ========  ==============================================
+``core_clk``   8.333 ns  engine, core side of the crossings
+``hclk``       20 ns     AHB slave, configuration registers
+both, shift    40 ns     scan shift (mode ``shift``)
+=============  ========  ==============================================
+
+``core_clk`` and ``hclk`` are asynchronous. Three four-phase handshakes
+(request, acknowledge, both back to zero) cross between them, each with held
+data that has no reset:
+
+================  ==============  ===============================================
+handshake         direction       held data
+================  ==============  ===============================================
+configuration     fabric to core  the configuration registers themselves
+coefficient       fabric to core  index, write flag and preload value, and back
+                                  the readback value and error flag
+status            core to fabric  lock state, overrun, line error, landed periods
+================  ==============  ===============================================
+
+Every crossing is either a level through a two-stage synchronizer
+(``sync_cell``) or held data whose capture is enabled by such a level of the
+same handshake. The core also sends two levels to the fabric. ``CORE_READY`` is
+cleared by core reset and rises only after the core has seen every request low.
+``NEEDED`` is set by core reset and cleared when a configuration set lands. The
+fabric sends its current set by itself whenever it sees both levels high and no
+transfer is in flight, so it does not matter which reset ends first.
+
+Timing constraints bound every crossing path with a maximum delay of 8 ns,
+shorter than the fastest capturing period, and remove its hold check. There is
+no other exception in functional mode.
+
+Resets and test mode
+--------------------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer (``reset_sync``) in its own domain. With ``scan_mode`` high the
+resets come straight from their ports and every clock gate is open while
+``scan_en`` is high. The flip-flops are replaced by scan flip-flops in the
+layout and stitched into nine chains, chains 0 to 7 on ``core_clk`` and chain 8
+on ``hclk``, so that no chain crosses a clock and no lockup latch is needed.
+The effect of each reset alone is given in *Castlegar-DFE interface*, section
+Resets.

@@ -1,0 +1,118 @@
+Castlegar-DFE design review
+===========================
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. A second reading of the plan added cases S1 to S5.
+Each row gives the failing case, its severity, the fix that is now in the
+specification and the run that covers it. Runs are testbench runs
+(``+test=NAME``) unless they name a flow stage or a model study.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Error taken as output minus reference. With the main tap at 1.0 and a sync tip of x = -256 against -307, the tap runs to -2.
+     - serious
+     - The error is reference minus output in the model, the RTL and the timing error.
+     - ``lock_switch`` (starts from a mis-set main tap)
+   * - R2
+     - A second configuration write while the core loads the first gives it a mix of both sets.
+     - serious
+     - A commit register starts the transfer, and a write or commit during a transfer waits for the acknowledge.
+     - ``commit_mid``
+   * - R3
+     - A preload lands in period n or n+1 depending on the clock phases, so the model cannot be bit-exact.
+     - serious
+     - Changes land on a period boundary, or at once while the engine waits in phase 0, and the period number is latched.
+     - ``preload_mid``
+   * - R4
+     - Ten echo taps need ten products a period against eight slots.
+     - serious
+     - ceil(ECHO_TAPS/4) multipliers per window.
+     - trial synthesis at 6, 8 and 10 taps (runs/), ``workload``
+   * - R5
+     - The feedforward filter and the line-lock loop both remove one timing offset, and the split wanders.
+     - serious
+     - Fixed main tap, and a centring term in the timing error.
+     - model study ``phase_ramp``, ``centring``
+   * - R6
+     - 48 products a period against 24 slots in the paper's form.
+     - minor
+     - Two 12-tap polyphase chains on six multipliers.
+     - ``workload``
+   * - R7
+     - After an odd number of accesses a core reset replays the last write.
+     - serious
+     - Four-phase handshakes, a core ready level, ERROR while the core is not ready, and a resend when it is.
+     - ``core_reset``
+   * - R8
+     - With no camera the coefficient clocks are gated, so a preload is lost or the bus hangs.
+     - serious
+     - A pending preload opens its bank's clock gate.
+     - ``registers`` (every coefficient with ``in_valid`` low)
+   * - R9
+     - The first write after ``hresetn`` pushes the defaults into the running core.
+     - serious
+     - Only a commit sends the set, and ``DIFFERS`` shows that the copies differ.
+     - ``fabric_reset``
+   * - R10
+     - A delay of 0 meets the power-up guard at once and reads words never written.
+     - serious
+     - The delay is clamped to 16 .. 512 in the register, and zero is forced for sample indices below zero.
+     - ``echo_delays``, four-state check
+   * - R11
+     - The cell budget is about a fifth short on this kit.
+     - serious
+     - Budget re-costed, ECHO_TAPS set at the first synthesis.
+     - first synthesis (runs/)
+   * - R12
+     - The farthest sink is 1.64 mm from the clock pin.
+     - minor
+     - A trunk from the pin to a root buffer near the centroid.
+     - clock-tree run (skew and insertion delay)
+   * - R13
+     - The SRAM's fast view is at -55 C, not -40 C.
+     - minor
+     - The -55 C view stands in for the fast corner.
+     - fast-corner hold in sign-off
+   * - R14
+     - The L's area arithmetic does not close, and die or core is unstated.
+     - minor
+     - The die is derived from the core plus its inset.
+     - floorplan check (utilization over the L)
+   * - R15
+     - One phase register still drives the whole die.
+     - minor
+     - The phase register is replicated with ``in_valid``.
+     - placed timing of the freeze paths
+   * - S1
+     - Ready is already high when ``hresetn`` ends, so the fabric never sends, or it sends defaults over a running core.
+     - serious
+     - A ``NEEDED`` level from the core. The fabric sends whenever it sees ``NEEDED`` and ready high.
+     - ``fabric_reset`` (both power-up orders)
+   * - S2
+     - ``hresetn`` just before the core captures a commit gives the core a mix of old and default bits.
+     - serious
+     - The configuration registers have no reset. Their defaults load after the old request drains, with wait states meanwhile.
+     - ``fabric_reset`` (reset during a transfer)
+   * - S3
+     - After lock, a shift of one slicer grid step leaves the flat-region error at zero, and lock is kept.
+     - serious
+     - The lock detector uses the fixed references in both modes.
+     - ``lock_switch``
+   * - S4
+     - Echo taps train on forced zeros after a core reset.
+     - serious
+     - An echo tap does not move while its data is a forced zero.
+     - ``echo_delays``
+   * - S5
+     - A preload while frozen in phase 2 changes a period midway, or hangs AHB without a camera.
+     - serious
+     - It lands at once only while the engine waits in phase 0, else on the next boundary, with ERROR after 256 core cycles.
+     - ``registers``
