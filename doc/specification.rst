@@ -196,6 +196,7 @@ Sign-data LMS
 
 Every coefficient but the main tap moves by the error times the sign of the
 data that it multiplied (zero counts as +1), scaled by a power-of-two step.
+This is the DS-LMS update of the reference paper (section IV.B).
 The error of sample n reaches the coefficients on the boundary into period
 n+3. For the filter group G (feedforward, feedback or echo)::
 
@@ -353,3 +354,12 @@ layout and stitched into nine chains, chains 0 to 7 on ``core_clk`` and chain 8
 on ``hclk``, so that no chain crosses a clock and no lockup latch is needed.
 The effect of each reset alone is given in *Castlegar-DFE interface*, section
 Resets.
+
+References
+----------
+
+The reference paper is *Proposal of Optimum Equalizer Hardware Architecture for
+Cable Modem and Analysis of various LMS Algorithms* (in Korean, with an English
+abstract). Its section IV.A gives the time-shared transposed filters, IV.B the
+sign-data LMS update with power-of-two steps, and IV.C the error generation and
+the switch from blind to decision-directed adaptation by a lock detector.
