@@ -1,0 +1,31 @@
+# Layout constraints: functional clocks with the test inputs left free
+
+source /opt/signoff/sdc.tcl
+set here [file dirname [info script]]
+
+set core_period 8.333
+set fabric_period 20.0
+source [file join $here clocks.sdc]
+
+source [file join $here electrical.sdc]
+
+set sample_budget 3.3
+set timing_error_budget 3.3
+set video_budget 4.2
+set ahb_budget 9.0
+source [file join $here core_ports.sdc]
+source [file join $here ahb_ports.sdc]
+
+set scan_core_budget [expr {$core_period / 4}]
+set scan_fabric_budget [expr {$fabric_period / 4}]
+source [file join $here scan_ports.sdc]
+
+# Scan enable and test mode are timed here rather than held, so that shift
+# paths get their hold repair in the same runs as the functional ones.
+set test_inputs [get_ports {scan_en scan_mode}]
+set_input_delay {*}[at_mean_arrival core_clk] -max $scan_core_budget $test_inputs
+set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 $test_inputs
+set_input_delay {*}[at_mean_arrival hclk] -max $scan_fabric_budget -add_delay $test_inputs
+set_input_delay {*}[at_mean_arrival hclk] -min 0.0 -add_delay $test_inputs
+
+source [file join $here crossings.sdc]

@@ -1,0 +1,37 @@
+include = "signoff/castlegar_dfe.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/castlegar_dfe.v"
+def = "build/flow/layout/6_final.def"
+gds = "build/flow/layout/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the nine chains stitched by location after the first placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "hresetn"]
+modes = ["func"]
+reason = "asserted at once, released through a two-stage synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "hresetn"]
+modes = ["shift"]
+reason = "scan_mode takes each reset straight from its port, past the synchronizers, so the tester controls it"
