@@ -1,0 +1,120 @@
+#!/usr/bin/env python3
+"""Die and core of the L from the synthesized area.
+
+The die is a box of W x H less a notch of W/3 x 2H/5 at its northwest corner.
+The core is inset from every edge of the die, the notch's edges too, so the
+core's notch is also W/3 wide and 2H/5 tall, and the L's core area is
+
+    A = (W - 2 mx) (H - 2 my) - 2 W H / 15
+
+A has to hold the placed cells and the SRAMs at the planned utilization:
+
+    placed = (logic + scan) (1 + growth)
+    A      = (placed + macros) / utilization
+
+where scan is what the scan twins of the flip-flops add, and growth is what
+the clock tree, buffering and repair add after synthesis. H = aspect W, and
+W and H are rounded up so that every corner of die and core lies on the site
+and row grid (W a multiple of three sites, H of five rows).
+"""
+
+import argparse
+import json
+import math
+import re
+
+import netlist_area
+
+
+def read_settings(path):
+    settings = {}
+    pattern = re.compile(r'^\s*set\s+([a-z_]+)\s+([-0-9.]+)\s*$')
+    with open(path) as text:
+        for line in text:
+            found = pattern.match(line)
+            if found:
+                settings[found.group(1)] = float(found.group(2))
+    return settings
+
+
+def scan_growth(masters, areas):
+    added = 0.0
+    for cell, count in masters.items():
+        twin = re.sub(r'^sg13g2_df', 'sg13g2_sdf', cell)
+        if twin != cell:
+            added += count * (areas[twin] - areas[cell])
+    return added
+
+
+def core_area(width, height, settings):
+    margin_x, margin_y = settings['margin_x'], settings['margin_y']
+    return (width - 2 * margin_x) * (height - 2 * margin_y) - 2 * width * height / 15
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument('figures', help='cells and area of the synthesized netlist (JSON)')
+    parser.add_argument('--settings', required=True)
+    parser.add_argument('--liberty', action='append', required=True)
+    parser.add_argument('--json', required=True)
+    parser.add_argument('--tcl', required=True)
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    with open(args.figures) as text:
+        figures = json.load(text)
+    areas = netlist_area.read_areas(args.liberty)
+
+    logic = figures['total']['area']
+    scan = scan_growth(figures['masters'], areas)
+    placed = (logic + scan) * (1 + settings['growth'])
+    macros = figures['total'].get('macro_area', 0.0)
+    needed = (placed + macros) / settings['utilization']
+
+    # Smallest width on the grid whose L holds the needed area
+    step_x = 3 * settings['site_width']
+    step_y = 5 * settings['row_height']
+    width = step_x * math.ceil(math.sqrt(needed / settings['aspect']) / step_x)
+    while True:
+        height = step_y * math.ceil(settings['aspect'] * width / step_y)
+        if core_area(width, height, settings) >= needed:
+            break
+        width += step_x
+    notch_x = width / 3
+    notch_y = height * 3 / 5
+    margin_x, margin_y = settings['margin_x'], settings['margin_y']
+
+    die = [(0, 0), (width, 0), (width, height), (notch_x, height), (notch_x, notch_y), (0, notch_y)]
+    core = [(margin_x, margin_y), (width - margin_x, margin_y), (width - margin_x, height - margin_y),
+            (notch_x + margin_x, height - margin_y), (notch_x + margin_x, notch_y - margin_y),
+            (margin_x, notch_y - margin_y)]
+    round_points = lambda points: [(round(x, 3), round(y, 3)) for x, y in points]
+    outline = {
+        'logic_area_um2': round(logic, 1),
+        'scan_area_um2': round(scan, 1),
+        'growth': settings['growth'],
+        'placed_area_um2': round(placed, 1),
+        'macro_area_um2': round(macros, 1),
+        'utilization': settings['utilization'],
+        'needed_core_um2': round(needed, 1),
+        'width_um': round(width, 3),
+        'height_um': round(height, 3),
+        'core_area_um2': round(core_area(width, height, settings), 1),
+        'die': round_points(die),
+        'core': round_points(core),
+        'notch': round_points([(0, notch_y), (notch_x, height)]),
+    }
+    with open(args.json, 'w') as out:
+        json.dump(outline, out, indent=1)
+    flat = lambda points: ' '.join(f'{x:g} {y:g}' for x, y in round_points(points))
+    with open(args.tcl, 'w') as out:
+        out.write(f'set die_width {width:g}\nset die_height {height:g}\n')
+        out.write(f'set notch {{{flat(outline["notch"])}}}\n')
+        out.write(f'set die_polygon {{{flat(die)}}}\nset core_polygon {{{flat(core)}}}\n')
+    print(f'logic {logic:.0f} um2, scan {scan:.0f}, after growth {placed:.0f}, SRAMs {macros:.0f}')
+    print(f'L core needed {needed:.0f} um2 at {settings["utilization"]:.0%}; '
+          f'die {width:g} x {height:g} um, L core {outline["core_area_um2"]:.0f} um2')
+
+
+if __name__ == '__main__':
+    main()

@@ -1,0 +1,58 @@
+# Layout settings of castlegar_dfe, by stage
+
+# Kit: the flow's platform views of the cells, and the PDK's SRAM
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set sram_master RM_IHPSG13_1P_512x16_c2_bm_bist
+set sram_lef $sram_views/lef/$sram_master.lef
+set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $sram_views/lib/${sram_master}_slow_1p08V_125C.lib]
+
+# Floorplan
+set utilization 0.54
+set growth 0.175
+set aspect 0.831
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+set margin_x 10.08
+set margin_y 11.34
+set notch_gap 0.3
+set all_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+
+# Scan
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set core_chain_count 8
+
+# Pins
+set horizontal_pin_layer Metal3
+set vertical_pin_layer Metal2
+set pin_pitch 4.8
+
+# Macros
+set window_pattern *u_echo_window*
+set macro_halo 20.0
+set pair_gap 40.0
+
+# Grid
+set rail_width 0.44
+set top_strap_width 5.0
+set top_strap_pitch 75.6
+set top_strap_offset 20.0
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+set sram_grid_halo 10.0
+set feed_pitch 150.0
+
+# Placement
+set wire_values $platform/setRC.tcl
+set signal_layers Metal2-Metal5
+set place_density 0.62
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dl*}
