@@ -274,6 +274,7 @@ class CastlegarModel:
         self.period = 0
         self.config_landed = 0
         self.coef_landed = 0
+        self.config_history = []
 
         # sample histories, indexed by sample number
         self.x = []
@@ -282,6 +283,7 @@ class CastlegarModel:
         self.error = []
         self.mode = []
         self.adapt = []
+        self.training = []
         self.echo_data = [[None] for _ in range(WINDOWS)]
 
         # partial sums of outputs in flight
@@ -293,6 +295,7 @@ class CastlegarModel:
         self.line_sum = 0
         self.line_error = 0
         self.edge_sum = 0
+        self.edge_open = False
         self.edge_ends = {}
 
         # results
@@ -305,6 +308,7 @@ class CastlegarModel:
     def land_config(self, config):
         self.config = config
         self.config_landed = self.period
+        self.config_history.append((self.period, config))
 
     def preload(self, index, value):
         value = signed(value, 24)
@@ -477,15 +481,22 @@ class CastlegarModel:
         else:
             e = e_fixed
         self.error.append(e)
+        self.training.append(training)
         self.adapt.append(training and cfg.adapt_enable)
 
         # edge sum for the timing error
         if region in ('fall', 'rise'):
             self.edge_sum += e_fixed
+            self.edge_open = True
             start = cfg.fall_start if region == 'fall' else cfg.rise_start
             if self.count - start == 7:
                 self.edge_ends[n] = (1 if region == 'fall' else -1, self.edge_sum)
                 self.edge_sum = 0
+                self.edge_open = False
+        elif self.edge_open:
+            # the sum is kept for the next edge, since E is cleared only by a result
+            self.events['edge_left_early'] += 1
+            self.edge_open = False
 
         return line_end, training, e_fixed
 
