@@ -23,7 +23,7 @@ TYPICAL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25
 
 export LAYOUT NETLIST SDC
 
-.PHONY: all synth floorplan place ci check early equivalence clean FORCE
+.PHONY: all synth floorplan place ci check early equivalence source clean FORCE
 all: $(LAYOUT)/8_detail.odb
 
 # stamp NAME, INPUTS
@@ -76,6 +76,33 @@ $(eval $(call stage,8_detail,detail,$(LAYOUT)/7_stitch.odb $(CONSTRAINTS)))
 
 floorplan: $(LAYOUT)/5_grid.odb
 place: $(LAYOUT)/8_detail.odb
+
+# Checks of the placed layout
+KIT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SRAM_LEF)
+
+equivalence: $(LAYOUT)/8_detail.odb
+	$(EQUIVALENCE) $(LAYOUT)/8_detail.v $(BUILD)/equivalence $(ECHO_TAPS) $(SYNTH)/stages $(RTL)
+
+check: $(LAYOUT)/8_detail.odb
+	python3 scripts/check_floorplan.py $(LAYOUT)/8_detail.def --outline $(LAYOUT)/outline.json \
+	    --settings flow/settings.tcl --limits signoff/castlegar_dfe.limits.toml \
+	    $(addprefix --lef ,$(KIT_LEFS)) --json $(LAYOUT)/floorplan_check.json
+
+early: $(LAYOUT)/8_detail.odb
+	signoff run signoff/castlegar_dfe.toml --early $(LAYOUT)/8_detail.def
+
+source:
+	signoff run signoff/castlegar_dfe.toml --only lock,design,bench
+
+# Continuous integration: every step runs, and the last line counts them
+CI_STEPS := source place equivalence early check
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "PASS $$step"; \
+	    else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 FORCE:
 

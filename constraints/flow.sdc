@@ -16,8 +16,8 @@ set ahb_budget 9.0
 source [file join $here core_ports.sdc]
 source [file join $here ahb_ports.sdc]
 
-set scan_core_budget [expr {$core_period / 4}]
-set scan_fabric_budget [expr {$fabric_period / 4}]
+set scan_core_budget 2.0
+set scan_fabric_budget 5.0
 source [file join $here scan_ports.sdc]
 
 # Scan enable and test mode are timed here rather than held, so that shift

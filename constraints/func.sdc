@@ -20,10 +20,10 @@ set ahb_budget 9.0
 source [file join $here core_ports.sdc]
 source [file join $here ahb_ports.sdc]
 
-# The chains carry nothing in this mode. Their ports keep a quarter of the
-# clock period, as in shift, so that the chain ends stay ordinary endpoints.
-set scan_core_budget [expr {$core_period / 4}]
-set scan_fabric_budget [expr {$fabric_period / 4}]
+# The chains carry nothing in this mode. Their ports keep about a quarter of
+# the clock period, as in shift, so that the chain ends stay ordinary endpoints.
+set scan_core_budget 2.0
+set scan_fabric_budget 5.0
 source [file join $here scan_ports.sdc]
 
 source [file join $here crossings.sdc]

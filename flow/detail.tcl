@@ -14,10 +14,21 @@ repair_timing -setup
 detailed_placement
 check_placement
 
-# Checks the flow answers for
+# Every supply pin on its net, and each net in one piece
 supply_connections
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+        }
+    }
+}
 foreach net {VDD VSS} { check_power_grid -net $net }
+
+# No endpoint without a constraint
 with_output_to_variable open_ends { check_setup -unconstrained_endpoints -verbose }
+if {[string trim $open_ends] ne ""} { error "unconstrained endpoints:\n$open_ends" }
+
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > [file join $::env(LAYOUT) 8_detail_setup.rpt]
 report_tns
@@ -25,3 +36,4 @@ report_wns
 report_design_area
 
 save_stage 8_detail
+write_verilog [file join $::env(LAYOUT) 8_detail.v]

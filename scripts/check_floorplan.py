@@ -1,0 +1,344 @@
+#!/usr/bin/env python3
+"""Holds a placed layout and the flow's settings to the floorplan and scan targets.
+
+Checked: the L outline and its utilization, the notch and SRAM keep-outs,
+pin sides, SRAM slots and orientation, the nine scan chains, and the layers
+that signals and supplies use. Exits 1 and lists every miss.
+"""
+
+import argparse
+import json
+import re
+import sys
+import tomllib
+from collections import defaultdict
+
+SCAN_FLOP = re.compile(r'^sg13g2_sdfrbpq?_\d$')
+
+
+class Lef:
+    def __init__(self, paths):
+        self.size = {}
+        self.outputs = defaultdict(set)
+        self.signal_pins = defaultdict(list)
+        for path in paths:
+            macro = pin = None
+            direction = use = layer = None
+            with open(path) as text:
+                for line in text:
+                    words = line.split()
+                    if not words:
+                        continue
+                    if words[0] == 'MACRO':
+                        macro = words[1]
+                    elif words[0] == 'SIZE' and macro:
+                        self.size[macro] = (float(words[1]), float(words[3]))
+                    elif words[0] == 'PIN' and macro:
+                        pin, direction, use = words[1], None, 'SIGNAL'
+                    elif words[0] == 'DIRECTION' and pin:
+                        direction = words[1]
+                    elif words[0] == 'USE' and pin:
+                        use = words[1]
+                    elif words[0] == 'LAYER' and pin:
+                        layer = words[1]
+                    elif words[0] == 'RECT' and pin and use == 'SIGNAL':
+                        self.signal_pins[macro].append(tuple(float(value) for value in words[1:5]))
+                    elif words[0] == 'END' and len(words) > 1:
+                        if pin and words[1] == pin:
+                            if direction == 'OUTPUT':
+                                self.outputs[macro].add(pin)
+                            pin = None
+                        elif words[1] == macro:
+                            macro = None
+
+
+class Def:
+    """The parts of a DEF that the checks read."""
+
+    def __init__(self, path):
+        text = open(path).read()
+        self.units = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
+        die = re.search(r'DIEAREA(.*?);', text, re.S).group(1)
+        self.die = [self.point(x, y) for x, y in re.findall(r'\(\s*(-?\d+)\s+(-?\d+)\s*\)', die)]
+        self.rows = [(self.point(x, y), int(count), float(step) / self.units)
+                     for x, y, count, step in re.findall(r'^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+)', text, re.M)]
+        self.components = {}
+        for name, master, status, x, y, orient in re.findall(
+                r'^\s*- (\S+) (\S+)(?:\s+\+ SOURCE \S+)?\s+\+ (PLACED|FIXED|FIRM|UNPLACED|COVER)(?: \( (-?\d+) (-?\d+) \) (\S+))?',
+                self.section(text, 'COMPONENTS'), re.M):
+            self.components[self.name(name)] = (master, status, None if not x else self.point(x, y), orient)
+        self.pins = {}
+        self.inputs = set()
+        for block in self.section(text, 'PINS').split('\n    - ')[1:]:
+            name = self.name(block.split()[0])
+            layer = re.search(r'\+ LAYER (\S+)', block)
+            placed = re.search(r'\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)', block)
+            self.pins[name] = (layer.group(1) if layer else None, self.point(*placed.groups()) if placed else None,
+                               '+ USE POWER' in block or '+ USE GROUND' in block)
+            if '+ DIRECTION INPUT' in block:
+                self.inputs.add(name)
+        self.nets = {}
+        for block in re.split(r'\n\s*- ', self.section(text, 'NETS'))[1:]:
+            name = self.name(block.split()[0])
+            self.nets[name] = [(self.name(inst), pin) for inst, pin in re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', block)]
+        self.special_layers = set(re.findall(r'(?:ROUTED|NEW|FIXED) (\w+) \d+', self.section(text, 'SPECIALNETS')))
+        self.obstructions = [(layer, [self.point(x, y) for x, y in re.findall(r'\(\s*(-?\d+)\s+(-?\d+)\s*\)', rect)])
+                             for layer, rect in re.findall(r'- LAYER (\S+)[^;]*?RECT ([^;]*);', self.section(text, 'BLOCKAGES'))]
+
+    def point(self, x, y):
+        return (int(x) / self.units, int(y) / self.units)
+
+    @staticmethod
+    def name(text):
+        return text.replace('\\', '')
+
+    @staticmethod
+    def section(text, name):
+        found = re.search(rf'^{name} \d+ ;(.*?)^END {name}', text, re.S | re.M)
+        return found.group(1) if found else ''
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument('def_file')
+    parser.add_argument('--outline', required=True)
+    parser.add_argument('--settings', required=True)
+    parser.add_argument('--limits', required=True)
+    parser.add_argument('--lef', action='append', required=True)
+    parser.add_argument('--json', help='write the figures here')
+    args = parser.parse_args()
+
+    misses = []
+    miss = misses.append
+    layout = Def(args.def_file)
+    lef = Lef(args.lef)
+    outline = json.load(open(args.outline))
+    settings_text = open(args.settings).read()
+    setting = lambda name: re.search(rf'^set {name} (.*)$', settings_text, re.M).group(1).strip()
+    limits = tomllib.load(open(args.limits, 'rb'))
+    width, height = outline['width_um'], outline['height_um']
+    (notch_x1, notch_y1), (notch_x2, notch_y2) = outline['notch']
+    close = lambda a, b: abs(a - b) < 0.01
+
+    # Outline: an L with the notch at the northwest
+    xs = sorted({x for x, _ in layout.die})
+    ys = sorted({y for _, y in layout.die})
+    if len(layout.die) != 6 or xs != [0, notch_x2, width] or ys != [0, notch_y1, height]:
+        miss(f'die is not the planned L: {layout.die}')
+    if not close(notch_x2, width / 3) or abs(notch_y2 - notch_y1 - 2 * height / 5) > 3.78:
+        miss(f'notch {notch_x2:g} x {notch_y2 - notch_y1:g} um is not W/3 x 2H/5 of {width:g} x {height:g}')
+
+    # Utilization over the L
+    cells = macros = 0.0
+    for name, (master, status, place, orient) in layout.components.items():
+        w, h = lef.size[master]
+        if master.startswith('RM_'):
+            macros += w * h
+        elif not master.startswith(('sg13g2_fill', 'sg13g2_decap')):
+            cells += w * h
+    core = outline['core_area_um2']
+    planned = (outline['placed_area_um2'] + outline['macro_area_um2']) / core
+    placed = (cells + macros) / core
+    target = float(setting('utilization'))
+    growth = float(setting('growth'))
+    if abs(planned - target) > 0.01:
+        miss(f'planned utilization {planned:.1%} over the L, not {target:.0%}')
+    if placed > target * 1.0 + 0.05 * (1 + growth):
+        miss(f'placed utilization {placed:.1%} over the L is far above the planned {target:.0%}')
+
+    def in_notch(x, y):
+        return x < notch_x2 and y > notch_y1
+
+    # Notch: no rows, no cells, blocked on every layer
+    for (x, y), count, step in layout.rows:
+        if in_notch(x + 0.001, y + 0.001) or in_notch(x + count * step - 0.001, y + 0.001):
+            miss(f'row at ({x:g}, {y:g}) reaches into the notch')
+    for name, (master, status, place, orient) in layout.components.items():
+        if place and in_notch(place[0] + 0.001, place[1] + lef.size[master][1] - 0.001):
+            miss(f'{name} lies in the notch')
+    blocked = {layer for layer, points in layout.obstructions
+               if points[0][0] <= notch_x1 + 0.001 and points[1][0] >= notch_x2 - 1
+               and points[0][1] <= notch_y1 + 1 and points[1][1] >= notch_y2 - 0.001}
+    for layer in setting('all_layers').strip('{}').split():
+        if layer not in blocked:
+            miss(f'the notch is open on {layer}')
+
+    # SRAMs: slots, orientation, keep-out, no signal over them on Metal5
+    srams = sorted((name for name, item in layout.components.items() if item[0].startswith('RM_')),
+                   key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r'(\d+)', name)])
+    if len(srams) != 4:
+        miss(f'{len(srams)} SRAMs, not 4')
+    halo = float(setting('macro_halo'))
+    boxes = {}
+    for index, name in enumerate(srams):
+        master, status, (x, y), orient = layout.components[name]
+        w, h = lef.size[master]
+        boxes[name] = (x, y, x + w, y + h)
+        if status not in ('FIXED', 'FIRM'):
+            miss(f'{name} is {status}, not fixed')
+        if orient not in ('FS', 'S'):
+            miss(f'{name} faces {orient}: its pins point away from its window')
+        pin_y = max(rect[3] for rect in lef.signal_pins[master])
+        if pin_y > 1.0:
+            miss(f'{master} has signal pins off its bottom edge')
+        west = x + w / 2 < width / 2
+        if west != (index < 2):
+            miss(f'window {index} ({name}) is not in the {"west" if index < 2 else "east"} pair')
+        if y > outline['core'][0][1] + 0.01:
+            miss(f'{name} does not stand on the south edge of the core')
+        if not any(layer == 'Metal5' and close(points[0][0], x) and close(points[1][0], x + w)
+                   and close(points[0][1], y) and close(points[1][1], y + h) for layer, points in layout.obstructions):
+            miss(f'{name} has no Metal5 obstruction over it')
+    for name, (master, status, place, orient) in layout.components.items():
+        if not place or master.startswith('RM_'):
+            continue
+        w, h = lef.size[master]
+        for sram, (x1, y1, x2, y2) in boxes.items():
+            if place[0] < x2 + halo - 0.01 and place[0] + w > x1 - halo + 0.01 and place[1] < y2 + halo - 0.01 and place[1] + h > y1 - halo + 0.01:
+                miss(f'{name} lies in the keep-out of {sram}')
+                break
+
+    # Pin sides
+    def side(point):
+        x, y = point
+        if close(y, 0) or y < 1.0:
+            return 'south'
+        if x > width - 1.0:
+            return 'east'
+        if abs(x - notch_x2) < 1.0 and y > notch_y1:
+            return 'notch east'
+        if abs(y - notch_y1) < 1.0 and x < notch_x2:
+            return 'notch south'
+        return 'inside'
+    wanted = [(r'^(in_|core_clk$|core_rst_n$)', 'notch east'), (r'^te_', 'notch south'),
+              (r'^vid_', 'east'), (r'^(h|scan_)', 'south')]
+    for name, (layer, place, supply) in layout.pins.items():
+        if supply:
+            if layer != limits['routing']['top_supply_layer']:
+                miss(f'supply pin {name} is on {layer}')
+            continue
+        if place is None:
+            miss(f'pin {name} is not placed')
+            continue
+        edge = next(edge for pattern, edge in wanted if re.match(pattern, name))
+        if side(place) != edge:
+            miss(f'pin {name} is on the {side(place)} side, not the {edge}')
+
+    # Layers
+    layer_order = ['Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5', 'TopMetal1', 'TopMetal2']
+    top = limits['routing']['top_layer']
+    low, high = setting('signal_layers').split('-')
+    if layer_order.index(high) > layer_order.index(top):
+        miss(f'signals may reach {high}, above {top}')
+    if any(layer_order.index(layer) > layer_order.index(limits['routing']['top_supply_layer'])
+           for layer in layout.special_layers if layer in layer_order):
+        miss(f'the grid uses {sorted(layout.special_layers)}, above {limits["routing"]["top_supply_layer"]}')
+    for name, (layer, place, supply) in layout.pins.items():
+        if layer and layer_order.index(layer) > layer_order.index(top):
+            miss(f'pin {name} is on {layer}, above {top}')
+
+    # Scan chains
+    driver_of = {}
+    loads_of = defaultdict(list)
+    for net, connections in layout.nets.items():
+        for inst, pin in connections:
+            if inst == 'PIN':
+                if pin in layout.inputs:
+                    driver_of[net] = ('PIN', pin)
+                else:
+                    loads_of[net].append(('PIN', pin))
+            elif pin in lef.outputs[layout.components[inst][0]]:
+                driver_of[net] = (inst, pin)
+            else:
+                loads_of[net].append((inst, pin))
+    net_of = {}
+    for net, connections in layout.nets.items():
+        for inst, pin in connections:
+            net_of[(inst, pin)] = net
+
+    def clock_of(inst):
+        seen = 0
+        net = net_of.get((inst, 'CLK'))
+        while net and seen < 64:
+            driver = driver_of.get(net)
+            if driver is None:
+                return None
+            if driver[0] == 'PIN':
+                return driver[1]
+            master = layout.components[driver[0]][0]
+            through = 'CLK' if 'gcp' in master else 'A'
+            net = net_of.get((driver[0], through))
+            seen += 1
+        return None
+
+    # Repair may put buffers, delay cells or pairs of inverters into a chain
+    def loads_through_buffers(net, depth=0):
+        found = []
+        for inst, pin in loads_of.get(net, []):
+            master = layout.components[inst][0] if inst != 'PIN' else ''
+            if re.match(r'^sg13g2_(buf_|dlygate|inv_)', master) and depth < 32:
+                output = 'Y' if 'inv' in master else 'X'
+                found += loads_through_buffers(net_of.get((inst, output)), depth + 1)
+            else:
+                found.append((inst, pin))
+        return found
+
+    flops = {name for name, item in layout.components.items() if SCAN_FLOP.match(item[0])}
+    follows = {}
+    for inst in flops:
+        net = net_of.get((inst, 'Q'))
+        loads = loads_through_buffers(net)
+        if len(loads) == 2 and all(load[0] in flops for load in loads):
+            pins = sorted(pin for _, pin in loads)
+            if pins == ['D', 'SCD'] and loads[0][0] == loads[1][0]:
+                follows[inst] = loads[0][0]
+        elif len(loads) == 1 and loads[0][1] == 'D' and loads[0][0] in flops:
+            follows[inst] = loads[0][0]
+    chained = set()
+    chain_count = 0
+    for chain in range(9):
+        start = net_of.get(('PIN', f'scan_in[{chain}]'))
+        clock = 'hclk' if chain == 8 else 'core_clk'
+        order = []
+        net = start
+        while net:
+            nexts = [inst for inst, pin in loads_through_buffers(net) if pin == 'SCD']
+            if len(nexts) != 1:
+                break
+            inst = nexts[0]
+            if inst in chained or inst in order:
+                miss(f'chain {chain} loops at {inst}')
+                break
+            order.append(inst)
+            net = net_of.get((inst, 'Q'))
+        if not order:
+            miss(f'chain {chain} is not stitched')
+            continue
+        chain_count += 1
+        chained.update(order)
+        if ('PIN', f'scan_out[{chain}]') not in loads_through_buffers(net_of.get((order[-1], 'Q'))):
+            miss(f'chain {chain} does not end on scan_out[{chain}]')
+        if order[-1] in follows:
+            miss(f'chain {chain} ends on {order[-1]}, which feeds a synchronizer or delay stage')
+        for inst, after in zip(order, order[1:] + [None]):
+            if inst in follows and follows[inst] != after:
+                miss(f'chain {chain} parts {inst} from {follows[inst]}, the register it alone feeds')
+        clocks = {clock_of(inst) for inst in order}
+        if clocks != {clock}:
+            miss(f'chain {chain} holds registers of {sorted(str(c) for c in clocks)}, not only {clock}')
+    if flops - chained:
+        miss(f'{len(flops - chained)} scan flops are on no chain, such as {sorted(flops - chained)[0]}')
+
+    figures = {'placed_utilization': round(placed, 4), 'planned_utilization': round(planned, 4),
+               'l_core_um2': core, 'cell_area_um2': round(cells, 1), 'scan_flops': len(flops), 'chains': chain_count}
+    if args.json:
+        json.dump(figures, open(args.json, 'w'), indent=1)
+    print(' '.join(f'{key}={value}' for key, value in figures.items()))
+    for text in misses:
+        print(f'MISS {text}')
+    print(f'floorplan check: {len(misses)} misses')
+    sys.exit(1 if misses else 0)
+
+
+if __name__ == '__main__':
+    main()
