@@ -1,0 +1,1451 @@
+// Self-checking top-level testbench of castlegar_dfe
+`timescale 1ns/1ps
+
+module castlegar_dfe_tb;
+
+  // register map
+  localparam logic [11:0] ID_ADDRESS = 12'h000;
+  localparam logic [11:0] CONTROL_ADDRESS = 12'h004;
+  localparam logic [11:0] ECHO_DELAY0_ADDRESS = 12'h040;
+  localparam logic [11:0] COMMIT_ADDRESS = 12'h060;
+  localparam logic [11:0] STATUS_ADDRESS = 12'h064;
+  localparam logic [11:0] LINE_ERROR_ADDRESS = 12'h068;
+  localparam logic [11:0] CONFIG_LANDED_ADDRESS = 12'h06C;
+  localparam logic [11:0] COEF_LANDED_ADDRESS = 12'h070;
+  localparam logic [11:0] COEF_BASE = 12'h400;
+  localparam int CONFIG_REGISTERS = 19;
+
+  localparam logic [31:0] CORE_READY = 32'h01;
+  localparam logic [31:0] BUSY = 32'h02;
+  localparam logic [31:0] DIFFERS = 32'h04;
+  localparam logic [31:0] NEEDED = 32'h08;
+  localparam logic [31:0] LOCKED = 32'h10;
+  localparam logic [31:0] OVERRUN = 32'h20;
+
+  localparam logic [23:0] ONE = 24'h400000;
+  localparam int MAIN_TAP = 8;
+  localparam int ECHO_INDEX_BASE = 64;
+
+  // vector sizes
+  localparam int MAX_LINES = 1 << 21;
+  localparam int MAX_ACTION_WORDS = 1 << 14;
+  localparam int MAX_VID = 1 << 20;
+  localparam int MAX_TE = 1 << 14;
+
+  localparam int MAX_FAILURES = 8;
+  localparam int BUS_TIMEOUT = 5000;
+  localparam int PAUSE_CYCLES = 8;
+  localparam int LATENCY_LIMIT = 12;
+  localparam int PRELOAD_WAIT_LIMIT = 256;
+
+  // clocks
+  real core_period_ns = 8.333;
+  localparam real HCLK_PERIOD_NS = 20.0;
+  logic core_clk = 1'b0;
+  logic hclk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // hclk starts off the core clock's edges
+  initial begin
+    #3.7;
+    forever #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
+  end
+
+  // ports
+  logic core_rst_n = 1'b0;
+  logic hresetn = 1'b0;
+  logic [9:0] in_sample = '0;
+  logic in_valid = 1'b0;
+  wire [9:0] vid_data;
+  wire vid_valid;
+  wire [11:0] te_data;
+  wire te_valid;
+  logic hsel = 1'b0;
+  logic [11:0] haddr = '0;
+  logic [1:0] htrans = 2'b00;
+  logic hwrite = 1'b0;
+  logic [2:0] hsize = 3'd2;
+  logic [31:0] hwdata = '0;
+  wire hready;
+  wire [31:0] hrdata;
+  wire hreadyout;
+  wire hresp;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [8:0] scan_in = '0;
+  wire [8:0] scan_out;
+
+  // single slave on the bus
+  assign hready = hreadyout;
+
+  castlegar_dfe dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .in_sample(in_sample),
+    .in_valid(in_valid),
+    .vid_data(vid_data),
+    .vid_valid(vid_valid),
+    .te_data(te_data),
+    .te_valid(te_valid),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hrdata(hrdata),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // bus protocol
+  logic bus_checks_on = 1'b0;
+  int bus_violations;
+  int bus_violations_seen = 0;
+
+  ahb_lite_monitor monitor (
+    .hclk(hclk),
+    .enable(bus_checks_on),
+    .hresetn(hresetn),
+    .hsel(hsel),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hready(hready),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .hrdata(hrdata),
+    .violations(bus_violations)
+  );
+
+  // run state
+  string test_name = "workload";
+  realtime watchdog_ns = 3.0e6;
+  int failures = 0;
+  int core_cycle = 0;
+
+  always @(posedge core_clk) core_cycle <= core_cycle + 1;
+
+  function automatic void finish_run();
+    if (failures == 0 && bus_violations == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d failures, %0d bus protocol violations", failures, bus_violations);
+    $finish;
+  endfunction
+
+  function automatic void fail(input string message);
+    failures++;
+    $display("[%0t] %s: %s", $time, test_name, message);
+    if (failures >= MAX_FAILURES) begin
+      $display("stopping after %0d failures", failures);
+      finish_run();
+    end
+  endfunction
+
+  always @(posedge hclk)
+    if (bus_violations != bus_violations_seen) begin
+      bus_violations_seen = bus_violations;
+      if (bus_violations >= MAX_FAILURES) finish_run();
+    end
+
+  // vectors
+  logic [10:0] stimulus [MAX_LINES];
+  logic [31:0] actions [MAX_ACTION_WORDS];
+  logic [9:0] vid_expected [MAX_VID];
+  logic [11:0] te_expected [MAX_TE];
+  logic [31:0] counts [6];
+  int stimulus_lines;
+  int action_groups;
+  int vid_total;
+  int te_total;
+
+  task automatic load_case(input string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    foreach (counts[i]) counts[i] = 'x;
+    $readmemh({folder, "counts.hex"}, counts);
+    if ($isunknown(counts[0]) || counts[0] == 0 || counts[0] > MAX_LINES) begin
+      fail($sformatf("no usable vectors in %s", folder));
+      finish_run();
+    end
+    stimulus_lines = counts[0];
+    action_groups = counts[1];
+    vid_total = counts[2];
+    te_total = counts[3];
+    if ((action_groups + 1) * 4 > MAX_ACTION_WORDS || vid_total > MAX_VID || te_total > MAX_TE) begin
+      fail($sformatf("vectors of %s exceed the bench's arrays", name));
+      finish_run();
+    end
+    $readmemh({folder, "stimulus.hex"}, stimulus);
+    $readmemh({folder, "actions.hex"}, actions);
+    if (vid_total > 0) $readmemh({folder, "vid.hex"}, vid_expected);
+    if (te_total > 0) $readmemh({folder, "te.hex"}, te_expected);
+    if (actions[action_groups * 4 + 1] !== 32'hF) begin
+      fail($sformatf("actions of %s do not end where counts.hex says", name));
+      finish_run();
+    end
+    $display("case %s: %0d stimulus lines, %0d action groups, %0d outputs, %0d timing errors",
+             name, stimulus_lines, action_groups, vid_total, te_total);
+  endtask
+
+  function automatic int action_line(input int group);
+    return int'(actions[group * 4]);
+  endfunction
+
+  function automatic int action_op(input int group);
+    return int'(actions[group * 4 + 1]);
+  endfunction
+
+  function automatic logic [11:0] action_address(input int group);
+    return actions[group * 4 + 2][11:0];
+  endfunction
+
+  function automatic logic [31:0] action_data(input int group);
+    return actions[group * 4 + 3];
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Core output checks
+
+  typedef enum {CHECK_NONE, CHECK_CASE, CHECK_DIRECT} check_mode_t;
+
+  check_mode_t check_mode = CHECK_NONE;
+  logic core_checks_on = 1'b0;
+  logic latency_checks = 1'b0;
+  int vid_index = 0;
+  int te_index = 0;
+  int vid_strobes = 0;
+  int first_vid_cycle = 0;
+  int last_vid_cycle = 0;
+  int uneven_strobes = 0;
+  int latency_max = 0;
+  int latency_checked = 0;
+
+  // stream bookkeeping for latency
+  int valid_count = 0;
+  int valid_cycle [MAX_LINES];
+
+  logic vid_valid_last = 1'b0;
+  logic te_valid_last = 1'b0;
+  logic [9:0] vid_data_last = '0;
+  logic [11:0] te_data_last = '0;
+  logic core_rst_last = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_checks_on) begin
+      if ($isunknown({vid_valid, te_valid, vid_data, te_data}))
+        fail($sformatf("unknown core output: vid_valid %b vid_data %h te_valid %b te_data %h",
+                       vid_valid, vid_data, te_valid, te_data));
+
+      // strobes
+      if (vid_valid === 1'b1 && vid_valid_last === 1'b1) fail("vid_valid high for two cycles");
+      if (te_valid === 1'b1 && te_valid_last === 1'b1) fail("te_valid high for two cycles");
+
+      // outputs in reset and between strobes
+      if (core_rst_n === 1'b0 && core_rst_last === 1'b0) begin
+        if (vid_valid !== 1'b0 || te_valid !== 1'b0 || vid_data !== '0 || te_data !== '0)
+          fail("core outputs not cleared during core_rst_n");
+      end
+      else if (core_rst_n === 1'b1 && core_rst_last === 1'b1) begin
+        if (vid_valid !== 1'b1 && vid_data !== vid_data_last) fail("vid_data changed without vid_valid");
+        if (te_valid !== 1'b1 && te_data !== te_data_last) fail("te_data changed without te_valid");
+      end
+
+      if (vid_valid === 1'b1) check_vid();
+      if (te_valid === 1'b1) check_te();
+    end
+
+    vid_valid_last <= vid_valid;
+    te_valid_last <= te_valid;
+    vid_data_last <= vid_data;
+    te_data_last <= te_data;
+    core_rst_last <= core_rst_n;
+  end
+
+  function automatic void check_vid();
+    logic [9:0] expected;
+
+    // steady-state rate
+    if (vid_strobes == 0)
+      first_vid_cycle = core_cycle;
+    else if (core_cycle - last_vid_cycle != 4)
+      uneven_strobes++;
+    last_vid_cycle = core_cycle;
+    vid_strobes++;
+
+    if (check_mode == CHECK_CASE && vid_index < vid_total) begin
+      expected = vid_expected[vid_index];
+      if (vid_data !== expected)
+        fail($sformatf("vid[%0d] expected %0d (%h), got %0d (%h)", vid_index,
+                       $signed(expected), expected, $signed(vid_data), vid_data));
+      if (latency_checks) check_latency(vid_index);
+    end
+    else if (check_mode == CHECK_DIRECT) begin
+      expected = direct_expected(vid_index);
+      if (vid_data !== expected)
+        fail($sformatf("vid[%0d] expected %0d (%h), got %0d (%h) from the pass-through reference",
+                       vid_index, $signed(expected), expected, $signed(vid_data), vid_data));
+    end
+    vid_index++;
+  endfunction
+
+  function automatic void check_te();
+    logic [11:0] expected;
+    if (check_mode == CHECK_CASE) begin
+      if (te_index < te_total) begin
+        expected = te_expected[te_index];
+        if (te_data !== expected)
+          fail($sformatf("te[%0d] expected %0d (%h), got %0d (%h)", te_index,
+                         $signed(expected), expected, $signed(te_data), te_data));
+      end
+    end
+    te_index++;
+  endfunction
+
+  // The result y(n) needs x(2n+1). The latency is counted from the edge that
+  // registers that sample at the port to the edge that drives vid_valid, and is
+  // judged only where the stream did not freeze the engine in between.
+  function automatic void check_latency(input int n);
+    int sample;
+    int latency;
+    sample = 2 * n + 1;
+    if (sample + 2 >= valid_count) return;
+    if (valid_cycle[sample + 1] != valid_cycle[sample] + 2) return;
+    if (valid_cycle[sample + 2] != valid_cycle[sample] + 4) return;
+    latency = core_cycle - (valid_cycle[sample] + 2);
+    latency_checked++;
+    if (latency > latency_max) latency_max = latency;
+    if (latency > LATENCY_LIMIT)
+      fail($sformatf("vid[%0d] came %0d core cycles after its last sample, more than %0d",
+                     n, latency, LATENCY_LIMIT));
+  endfunction
+
+  task automatic restart_checks(input check_mode_t mode);
+    check_mode = mode;
+    vid_index = 0;
+    te_index = 0;
+    vid_strobes = 0;
+    uneven_strobes = 0;
+    valid_count = 0;
+    latency_max = 0;
+    latency_checked = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Pass-through reference
+  //
+  // With the reset set (no adaptation, no lock) only the main tap and the first
+  // tap of echo window 0 are made non-zero here, so each output is
+  //   y(n) = sat10((c8(n-4) x(2n-7) + e0(n) d(n-D) + 2048) >>> 12), d = y.
+
+  logic [9:0] direct_x [$];
+  logic [9:0] direct_y [$];
+  int main_tap_period [$];
+  logic [13:0] main_tap_value [$];
+  int echo_tap_period [$];
+  logic [13:0] echo_tap_value [$];
+  int delay_period [$];
+  int delay_value [$];
+  logic [31:0] random_state = 32'h1234_5678;
+
+  task automatic restart_direct();
+    direct_x.delete();
+    direct_y.delete();
+    main_tap_period = '{0};
+    main_tap_value = '{ONE[23:10]};
+    echo_tap_period = '{0};
+    echo_tap_value = '{14'd0};
+    delay_period = '{0};
+    delay_value = '{512};
+  endtask
+
+  function automatic logic [13:0] main_tap_at(input int period);
+    logic [13:0] value;
+    value = main_tap_value[0];
+    foreach (main_tap_period[i]) if (main_tap_period[i] <= period) value = main_tap_value[i];
+    return value;
+  endfunction
+
+  function automatic logic [13:0] echo_tap_at(input int period);
+    logic [13:0] value;
+    value = echo_tap_value[0];
+    foreach (echo_tap_period[i]) if (echo_tap_period[i] <= period) value = echo_tap_value[i];
+    return value;
+  endfunction
+
+  function automatic int delay_at(input int period);
+    int value;
+    value = delay_value[0];
+    foreach (delay_period[i]) if (delay_period[i] <= period) value = delay_value[i];
+    return value;
+  endfunction
+
+  function automatic logic [9:0] saturate10(input longint value);
+    if (value > 511) return 10'h1FF;
+    if (value < -512) return 10'h200;
+    return value[9:0];
+  endfunction
+
+  function automatic logic [9:0] direct_expected(input int n);
+    longint sum;
+    int sample;
+    int delay;
+    logic [13:0] coefficient;
+    logic [9:0] y;
+    sum = 0;
+    sample = 2 * n - 7;
+    if (sample >= 0 && sample < direct_x.size()) begin
+      coefficient = main_tap_at(n - 4);
+      sum += longint'($signed(coefficient)) * longint'($signed(direct_x[sample]));
+    end
+    coefficient = echo_tap_at(n);
+    delay = delay_at(n - 1);
+    if (coefficient != 0 && n - delay >= 0 && n - delay < direct_y.size())
+      sum += longint'($signed(coefficient)) * longint'($signed(direct_y[n - delay]));
+    y = saturate10((sum + 2048) >>> 12);
+    if (n == direct_y.size()) direct_y.push_back(y);
+    return y;
+  endfunction
+
+  function automatic logic [9:0] next_random_sample();
+    random_state = random_state * 32'd1664525 + 32'd1013904223;
+    return random_state[25:16];
+  endfunction
+
+  // Valid samples every other cycle, each taken by the engine.
+  task automatic play_direct(input int samples);
+    logic [9:0] sample;
+    repeat (samples) begin
+      @(posedge core_clk);
+      sample = next_random_sample();
+      in_valid <= 1'b1;
+      in_sample <= sample;
+      direct_x.push_back(sample);
+      @(posedge core_clk);
+      in_valid <= 1'b0;
+      in_sample <= next_random_sample();
+    end
+  endtask
+
+  function automatic int direct_period();
+    return direct_x.size() / 2;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // AHB-Lite master
+
+  int bus_ticket_next = 0;
+  int bus_ticket_serving = 0;
+  int coefficient_accesses = 0;
+
+  task automatic bus_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
+                              input logic [2:0] size, input logic aligned,
+                              output logic [31:0] read_data, output logic error, output int waits);
+    int ticket;
+    int cycles;
+    ticket = bus_ticket_next;
+    bus_ticket_next++;
+    while (ticket != bus_ticket_serving) begin
+      @(posedge hclk);
+      aligned = 1'b1;
+    end
+    if (!aligned) @(posedge hclk);
+    if (address >= COEF_BASE) coefficient_accesses++;
+
+    // address phase
+    hsel <= 1'b1;
+    haddr <= address;
+    htrans <= 2'b10;
+    hwrite <= write;
+    hsize <= size;
+    cycles = 0;
+    do begin
+      @(posedge hclk);
+      cycles++;
+    end while (hready !== 1'b1 && cycles < BUS_TIMEOUT);
+
+    // data phase
+    hsel <= 1'b0;
+    htrans <= 2'b00;
+    hwrite <= 1'b0;
+    hwdata <= write ? data : 32'h0;
+    waits = 0;
+    @(posedge hclk);
+    while (hreadyout !== 1'b1 && waits < BUS_TIMEOUT) begin
+      waits++;
+      @(posedge hclk);
+    end
+    read_data = hrdata;
+    error = hresp === 1'b1;
+    if (cycles >= BUS_TIMEOUT || waits >= BUS_TIMEOUT) begin
+      fail($sformatf("bus access to %h hangs", address));
+      finish_run();
+    end
+    bus_ticket_serving++;
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    logic error;
+    int waits;
+    bus_transfer(1'b1, address, data, 3'd2, 1'b0, unused, error, waits);
+    if (error) fail($sformatf("write of %h to %h got ERROR", data, address));
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+    int waits;
+    bus_transfer(1'b0, address, 32'h0, 3'd2, 1'b0, data, error, waits);
+    if (error) fail($sformatf("read of %h got ERROR", address));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    read_register(address, value);
+    if (value !== expected)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
+  endtask
+
+  task automatic expect_error(input logic write, input logic [11:0] address, input logic [2:0] size, input string what);
+    logic [31:0] unused;
+    logic error;
+    int waits;
+    bus_transfer(write, address, 32'hFFFF_FFFF, size, 1'b0, unused, error, waits);
+    if (!error)
+      fail($sformatf("%s: %s of %h with hsize %0d was not answered with ERROR", what,
+                     write ? "write" : "read", address, size));
+  endtask
+
+  function automatic logic [11:0] coefficient_address(input int index);
+    return COEF_BASE + 12'(4 * index);
+  endfunction
+
+  function automatic logic [31:0] sign_extend24(input logic [31:0] value);
+    return {{8{value[23]}}, value[23:0]};
+  endfunction
+
+  task automatic read_status(output logic [31:0] status);
+    read_register(STATUS_ADDRESS, status);
+  endtask
+
+  // Polls STATUS until the masked bits match.
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input int timeout_ns,
+                             input string what);
+    logic [31:0] status;
+    realtime start;
+    start = $realtime;
+    forever begin
+      read_status(status);
+      if ((status & mask) === value) return;
+      if ($realtime - start > timeout_ns) begin
+        fail($sformatf("%s: STATUS stays %h", what, status));
+        return;
+      end
+      #200;
+    end
+  endtask
+
+  task automatic wait_configured(input string what);
+    wait_status(CORE_READY | BUSY | NEEDED, CORE_READY, 20000, what);
+  endtask
+
+  task automatic wait_transfer_done();
+    wait_status(BUSY, 32'h0, 20000, "configuration transfer does not finish");
+  endtask
+
+  // Status copies are renewed every few hundred nanoseconds.
+  task automatic wait_status_renewal();
+    #3000;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+
+  task automatic assert_resets(input logic core, input logic fabric);
+    if (core) core_rst_n = 1'b0;
+    if (fabric) hresetn = 1'b0;
+    in_valid <= 1'b0;
+  endtask
+
+  // Output checks start only once a reset has acted, because gate-level runs
+  // start from random states.
+  task automatic power_up(input int order);
+    assert_resets(1'b1, 1'b1);
+    repeat (8) @(posedge hclk);
+    core_checks_on = 1'b1;
+    bus_checks_on = 1'b1;
+    case (order)
+      1: begin
+        @(posedge core_clk);
+        core_rst_n <= 1'b1;
+        #2000;
+        @(posedge hclk);
+        hresetn <= 1'b1;
+      end
+      2: begin
+        @(posedge hclk);
+        hresetn <= 1'b1;
+        #2000;
+        @(posedge core_clk);
+        core_rst_n <= 1'b1;
+      end
+      default: begin
+        @(posedge hclk);
+        hresetn <= 1'b1;
+        @(posedge core_clk);
+        core_rst_n <= 1'b1;
+      end
+    endcase
+    repeat (4) @(posedge hclk);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Case player
+
+  int stream_line = 0;
+  logic stream_abort = 1'b0;
+  logic stream_running = 1'b0;
+  int action_next = 0;
+
+  // unpaused writes run beside the stream, in order
+  logic [43:0] live_queue [$];
+  int live_pending = 0;
+
+  // landing periods to read back, per register
+  logic [11:0] landed_address [$];
+  logic [31:0] landed_period [$];
+  int landed_line [$];
+
+  initial forever begin
+    logic [43:0] entry;
+    logic [31:0] unused;
+    logic error;
+    int waits;
+    @(posedge hclk);
+    if (live_queue.size() > 0) begin
+      entry = live_queue.pop_front();
+      bus_transfer(1'b1, entry[43:32], entry[31:0], 3'd2, 1'b1, unused, error, waits);
+      if (error) fail($sformatf("unpaused write of %h to %h got ERROR", entry[31:0], entry[43:32]));
+      live_pending--;
+    end
+  end
+
+  task automatic wait_live_writes();
+    while (live_pending != 0) @(posedge hclk);
+  endtask
+
+  function automatic logic is_config_address(input logic [11:0] address);
+    return address >= 12'h004 && address <= 12'h060;
+  endfunction
+
+  task automatic check_landed();
+    logic [31:0] value;
+    if (landed_address.size() == 0) return;
+    wait_live_writes();
+    wait_status_renewal();
+    foreach (landed_address[i]) begin
+      // only the last landing of each register can still be read
+      logic superseded;
+      superseded = 1'b0;
+      for (int j = i + 1; j < landed_address.size(); j++)
+        if (landed_address[j] == landed_address[i]) superseded = 1'b1;
+      if (!superseded) begin
+        read_register(landed_address[i], value);
+        if (value !== landed_period[i])
+          fail($sformatf("unpaused change at line %0d: %s reads period %0d, the model landed it in period %0d",
+                         landed_line[i], landed_address[i] == CONFIG_LANDED_ADDRESS ? "CONFIG_LANDED" : "COEF_LANDED",
+                         value, landed_period[i]));
+        else
+          $display("unpaused change at line %0d landed in period %0d as the model has it",
+                   landed_line[i], value);
+      end
+    end
+    landed_address.delete();
+    landed_period.delete();
+    landed_line.delete();
+  endtask
+
+  // Stops the stream so that the engine waits in phase 0; the vectors guarantee
+  // an even number of accepted samples at every paused action.
+  task automatic pause_stream();
+    @(posedge core_clk);
+    in_valid <= 1'b0;
+    repeat (PAUSE_CYCLES) @(posedge core_clk);
+    wait_live_writes();
+    check_landed();
+  endtask
+
+  task automatic run_action(input int group, input logic replay);
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] value;
+    address = action_address(group);
+    data = action_data(group);
+    case (action_op(group))
+      0: begin
+        // a replay after a core reset leaves the set to the fabric's own resend
+        if (replay && is_config_address(address)) return;
+        write_register(address, data);
+        if (address == COMMIT_ADDRESS) wait_transfer_done();
+      end
+      1: begin
+        live_queue.push_back({address, data});
+        live_pending++;
+      end
+      2: begin
+        landed_address.push_back(address);
+        landed_period.push_back(data);
+        landed_line.push_back(action_line(group));
+      end
+      3: begin
+        read_register(address, value);
+        if (value !== data)
+          fail($sformatf("paused read at line %0d: register %h reads %h, the model has %h",
+                         action_line(group), address, value, data));
+      end
+      default: fail($sformatf("unknown action %0d at group %0d", action_op(group), group));
+    endcase
+  endtask
+
+  // Drives stimulus lines [first, last) with their actions.
+  task automatic play_lines(input int first, input int last, input logic replay);
+    logic paused;
+    stream_running = 1'b1;
+    action_next = 0;
+    while (action_next < action_groups && action_line(action_next) < first) action_next++;
+    for (int line = first; line < last && !stream_abort; line++) begin
+      paused = 1'b0;
+      while (action_next < action_groups && action_line(action_next) == line) begin
+        if (!paused && (action_op(action_next) == 0 || action_op(action_next) == 3)) begin
+          pause_stream();
+          paused = 1'b1;
+        end
+        run_action(action_next, replay);
+        action_next++;
+      end
+      @(posedge core_clk);
+      in_valid <= stimulus[line][10];
+      in_sample <= stimulus[line][9:0];
+      stream_line = line;
+      if (stimulus[line][10]) begin
+        valid_cycle[valid_count] = core_cycle;
+        valid_count++;
+      end
+    end
+    @(posedge core_clk);
+    in_valid <= 1'b0;
+    stream_running = 1'b0;
+  endtask
+
+  // Final lock and overrun state, the output counts and the landed periods.
+  task automatic finish_case(input string name);
+    logic [31:0] status;
+    wait_live_writes();
+    check_landed();
+    wait_status_renewal();
+    read_status(status);
+    if (status[4] !== counts[4][0])
+      fail($sformatf("%s: STATUS.LOCKED is %b at the end, the model has %b", name, status[4], counts[4][0]));
+    if (status[5] !== counts[5][0])
+      fail($sformatf("%s: STATUS.OVERRUN is %b at the end, the model has %b", name, status[5], counts[5][0]));
+    if (vid_index < vid_total)
+      fail($sformatf("%s: %0d vid_valid strobes, the model has %0d outputs", name, vid_index, vid_total));
+    if (te_index < te_total)
+      fail($sformatf("%s: %0d te_valid strobes, the model has %0d timing errors", name, te_index, te_total));
+    $display("%s: compared %0d outputs and %0d timing errors, latency at most %0d cycles over %0d outputs",
+             name, vid_total < vid_index ? vid_total : vid_index, te_total < te_index ? te_total : te_index,
+             latency_max, latency_checked);
+  endtask
+
+  task automatic run_case(input string name);
+    load_case(name);
+    watchdog_ns = $realtime + 2.0 * stimulus_lines * core_period_ns + 3.0e6;
+    power_up(0);
+    wait_configured("power-up");
+    restart_checks(CHECK_CASE);
+    latency_checks = 1'b1;
+    play_lines(0, stimulus_lines, 1'b0);
+    finish_case(name);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: workload
+
+  task automatic test_workload();
+    real msps;
+    int cycles;
+    int stream_start;
+    load_case("workload");
+    watchdog_ns = $realtime + 2.0 * stimulus_lines * core_period_ns + 3.0e6;
+    power_up(0);
+    wait_configured("power-up");
+    restart_checks(CHECK_CASE);
+    latency_checks = 1'b1;
+    stream_start = core_cycle;
+    play_lines(0, stimulus_lines, 1'b0);
+    finish_case("workload");
+
+    cycles = last_vid_cycle - first_vid_cycle;
+    if (vid_strobes < 2) begin
+      fail("workload: fewer than two outputs, no rate");
+      return;
+    end
+    msps = real'(vid_strobes - 1) / (real'(cycles) * core_period_ns * 1.0e-3);
+    if (uneven_strobes != 0 || cycles != 4 * (vid_strobes - 1))
+      fail($sformatf("workload: %0d outputs over %0d core cycles, %0d gaps other than four cycles",
+                     vid_strobes, cycles, uneven_strobes));
+    $display("FIGURE output_msps %.3f", msps);
+    $display("FIGURE cycles %0d", last_vid_cycle - stream_start);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: registers
+
+  logic [31:0] config_default [CONFIG_REGISTERS];
+  logic [31:0] config_mask [CONFIG_REGISTERS];
+  int echo_taps = 8;
+
+  initial begin
+    config_default = '{32'h0000_0000, 32'h0014_1414, 32'h0016_1616, 32'h0001_0000, 32'h0004_0000,
+                       32'h0004_0640, 32'h0000_02CD, 32'h0000_0366, 32'h0050_000C, 32'h00C8_0078,
+                       32'h005A_0000, 32'h03EC_0000, 32'h0388_03C4, 32'h0306_0342, 32'h02CF_02DE,
+                       32'h0000_0200, 32'h0000_0200, 32'h0000_0200, 32'h0000_0200};
+    config_mask = '{32'h0000_1F77, 32'h001F_1F1F, 32'h001F_1F1F, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
+                    32'h0FFF_0FFF, 32'h03FF_03FF, 32'h0000_03FF, 32'h0FFF_0FFF, 32'h0FFF_0FFF,
+                    32'h0FFF_0FFF, 32'h03FF_03FF, 32'h03FF_03FF, 32'h03FF_03FF, 32'h03FF_03FF,
+                    32'h0000_03FF, 32'h0000_03FF, 32'h0000_03FF, 32'h0000_03FF};
+  end
+
+  function automatic logic [11:0] config_address(input int register);
+    return 12'h004 + 12'(4 * register);
+  endfunction
+
+  function automatic logic coefficient_exists(input int index);
+    if (index < 24) return 1'b1;
+    if (index >= 32 && index < 48) return 1'b1;
+    if (index >= ECHO_INDEX_BASE && index < 128 && (index - ECHO_INDEX_BASE) % 16 < echo_taps) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic logic [31:0] coefficient_reset(input int index);
+    return index == MAIN_TAP ? {8'h0, ONE} : 32'h0;
+  endfunction
+
+  function automatic logic [31:0] preload_pattern(input int index);
+    logic [31:0] value;
+    value = 32'h9E37_79B9 * 32'(index + 1);
+    return value ^ 32'h00A5_5A00;
+  endfunction
+
+  task automatic check_config_defaults(input string what);
+    for (int r = 0; r < CONFIG_REGISTERS; r++) expect_register(config_address(r), config_default[r], what);
+  endtask
+
+  task automatic restore_coefficients();
+    for (int i = 0; i < 128; i++)
+      if (coefficient_exists(i)) write_register(coefficient_address(i), coefficient_reset(i));
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] read_data;
+    logic error;
+    int waits;
+    int start_cycle;
+    int period;
+    int clamp_in [9];
+    int clamp_out [9];
+    logic [31:0] patterns [4];
+    logic [11:0] unlisted [6];
+    logic done;
+
+    power_up(0);
+    wait_configured("power-up");
+    restart_direct();
+    restart_checks(CHECK_DIRECT);
+
+    // identity and reset values
+    read_register(ID_ADDRESS, value);
+    if (value[31:8] !== 24'hCA5D00 || value[7:0] < 6 || value[7:0] > 10)
+      fail($sformatf("ID reads %h", value));
+    else
+      echo_taps = value[7:0];
+    $display("ECHO_TAPS = %0d", echo_taps);
+    check_config_defaults("reset value");
+    read_status(status);
+    if ((status & (CORE_READY | BUSY | NEEDED | LOCKED | OVERRUN)) !== CORE_READY)
+      fail($sformatf("STATUS after power-up reads %h", status));
+    expect_register(LINE_ERROR_ADDRESS, 32'h0, "reset value");
+    expect_register(CONFIG_LANDED_ADDRESS, 32'h0, "reset value");
+    expect_register(COEF_LANDED_ADDRESS, 32'h0, "reset value");
+    for (int i = 0; i < 128; i++)
+      if (coefficient_exists(i))
+        expect_register(coefficient_address(i), coefficient_reset(i), $sformatf("COEF[%0d] reset value", i));
+
+    // ERROR responses
+    unlisted = '{12'h3FC, 12'h600, 12'h7FC, 12'h800, 12'hC00, 12'hFFC};
+    for (int size = 0; size < 8; size++)
+      if (size != 2) begin
+        expect_error(1'b0, CONTROL_ADDRESS, 3'(size), "size");
+        expect_error(1'b1, CONTROL_ADDRESS, 3'(size), "size");
+        expect_error(1'b0, coefficient_address(1), 3'(size), "size");
+      end
+    for (int offset = 1; offset < 4; offset++) begin
+      expect_error(1'b1, CONTROL_ADDRESS + 12'(offset), 3'd2, "unaligned");
+      expect_error(1'b0, CONTROL_ADDRESS + 12'(offset), 3'd2, "unaligned");
+      expect_error(1'b1, coefficient_address(2) + 12'(offset), 3'd2, "unaligned");
+    end
+    for (logic [11:0] address = 12'h050; address < 12'h060; address += 4) begin
+      expect_error(1'b0, address, 3'd2, "unlisted");
+      expect_error(1'b1, address, 3'd2, "unlisted");
+    end
+    for (logic [11:0] address = 12'h074; address < COEF_BASE; address += 12'h04C) begin
+      expect_error(1'b0, address, 3'd2, "unlisted");
+      expect_error(1'b1, address, 3'd2, "unlisted");
+    end
+    foreach (unlisted[k]) begin
+      expect_error(1'b0, unlisted[k], 3'd2, "unlisted");
+      expect_error(1'b1, unlisted[k], 3'd2, "unlisted");
+    end
+    for (int i = 0; i < 128; i++)
+      if (!coefficient_exists(i)) begin
+        expect_error(1'b0, coefficient_address(i), 3'd2, $sformatf("COEF[%0d]", i));
+        expect_error(1'b1, coefficient_address(i), 3'd2, $sformatf("COEF[%0d]", i));
+      end
+    check_config_defaults("after refused writes");
+    for (int i = 0; i < 128; i++)
+      if (coefficient_exists(i))
+        expect_register(coefficient_address(i), coefficient_reset(i), $sformatf("COEF[%0d] after refused writes", i));
+
+    // read and write of every configuration register
+    patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
+    foreach (patterns[p]) begin
+      for (int r = 0; r < 15; r++) write_register(config_address(r), patterns[p] ^ 32'(r));
+      for (int r = 0; r < 15; r++)
+        expect_register(config_address(r), (patterns[p] ^ 32'(r)) & config_mask[r],
+                        $sformatf("pattern %h", patterns[p]));
+    end
+
+    // echo delays clamp into 16 .. 512
+    clamp_in = '{0, 15, 16, 17, 300, 511, 512, 513, 1023};
+    clamp_out = '{16, 16, 16, 17, 300, 511, 512, 512, 512};
+    for (int w = 0; w < 4; w++)
+      foreach (clamp_in[k]) begin
+        write_register(ECHO_DELAY0_ADDRESS + 12'(4 * w), 32'(clamp_in[k]));
+        expect_register(ECHO_DELAY0_ADDRESS + 12'(4 * w), 32'(clamp_out[k]),
+                        $sformatf("ECHO_DELAY%0d written %0d", w, clamp_in[k]));
+      end
+    for (int r = 0; r < CONFIG_REGISTERS; r++) write_register(config_address(r), config_default[r]);
+    check_config_defaults("restored");
+
+    // read-only registers ignore writes
+    write_register(ID_ADDRESS, 32'h0);
+    expect_register(ID_ADDRESS, {24'hCA5D00, 8'(echo_taps)}, "ID after a write");
+    write_register(STATUS_ADDRESS, 32'hFFFF_FFFF);
+    read_status(status);
+    if ((status & (CORE_READY | BUSY | NEEDED | LOCKED | OVERRUN)) !== CORE_READY)
+      fail($sformatf("STATUS after a write reads %h", status));
+    write_register(LINE_ERROR_ADDRESS, 32'hFFFF_FFFF);
+    write_register(CONFIG_LANDED_ADDRESS, 32'hFFFF_FFFF);
+    write_register(COEF_LANDED_ADDRESS, 32'hFFFF_FFFF);
+    expect_register(LINE_ERROR_ADDRESS, 32'h0, "LINE_ERROR after a write");
+    expect_register(CONFIG_LANDED_ADDRESS, 32'h0, "CONFIG_LANDED after a write");
+    expect_register(COEF_LANDED_ADDRESS, 32'h0, "COEF_LANDED after a write");
+
+    // every coefficient with in_valid low
+    for (int i = 0; i < 128; i++)
+      if (coefficient_exists(i)) write_register(coefficient_address(i), preload_pattern(i));
+    for (int i = 0; i < 128; i++)
+      if (coefficient_exists(i))
+        expect_register(coefficient_address(i), sign_extend24(preload_pattern(i)), $sformatf("COEF[%0d] preload", i));
+    restore_coefficients();
+    for (int i = 0; i < 128; i++)
+      if (coefficient_exists(i))
+        expect_register(coefficient_address(i), coefficient_reset(i), $sformatf("COEF[%0d] restored", i));
+
+    // traffic with the reset set
+    play_direct(24);
+    repeat (PAUSE_CYCLES) @(posedge core_clk);
+
+    // changes while the engine waits in phase 0 land for the waiting period
+    period = direct_period();
+    write_register(ECHO_DELAY0_ADDRESS, 32'h0);
+    write_register(COMMIT_ADDRESS, 32'h1);
+    wait_transfer_done();
+    write_register(coefficient_address(ECHO_INDEX_BASE), 32'h0020_0000);
+    write_register(coefficient_address(MAIN_TAP), 32'h0030_0000);
+    delay_period.push_back(period);
+    delay_value.push_back(16);
+    echo_tap_period.push_back(period);
+    echo_tap_value.push_back(14'h0800);
+    main_tap_period.push_back(period);
+    main_tap_value.push_back(14'h0C00);
+    wait_status_renewal();
+    expect_register(CONFIG_LANDED_ADDRESS, 32'(period), "commit while waiting in phase 0");
+    expect_register(COEF_LANDED_ADDRESS, 32'(period), "preload while waiting in phase 0");
+    play_direct(40);
+
+    // a preload while frozen in phase 2 waits for the boundary
+    play_direct(1);
+    repeat (4) @(posedge core_clk);
+    period = direct_period() + 1;
+    done = 1'b0;
+    fork
+      begin
+        bus_transfer(1'b1, coefficient_address(MAIN_TAP), 32'h0050_0000, 3'd2, 1'b0, read_data, error, waits);
+        done = 1'b1;
+      end
+      begin
+        repeat (100) @(posedge core_clk);
+        if (done) fail("preload while frozen in phase 2 finished before the boundary");
+        play_direct(1);
+      end
+    join
+    if (error) fail("preload while frozen in phase 2 got ERROR although the boundary came");
+    main_tap_period.push_back(period);
+    main_tap_value.push_back(14'h1400);
+    wait_status_renewal();
+    expect_register(COEF_LANDED_ADDRESS, 32'(period), "preload while frozen in phase 2");
+    play_direct(20);
+
+    // and gets ERROR when no boundary comes
+    play_direct(1);
+    repeat (4) @(posedge core_clk);
+    start_cycle = core_cycle;
+    bus_transfer(1'b1, coefficient_address(MAIN_TAP), 32'h0010_0000, 3'd2, 1'b0, read_data, error, waits);
+    if (!error)
+      fail("preload while frozen in phase 2 without a boundary did not get ERROR");
+    if (core_cycle - start_cycle < PRELOAD_WAIT_LIMIT)
+      fail($sformatf("preload ended after %0d core cycles, before the %0d allowed",
+                     core_cycle - start_cycle, PRELOAD_WAIT_LIMIT));
+    if (core_cycle - start_cycle > PRELOAD_WAIT_LIMIT + 150)
+      fail($sformatf("preload ended after %0d core cycles", core_cycle - start_cycle));
+    expect_register(coefficient_address(MAIN_TAP), 32'h0050_0000, "cancelled preload");
+    wait_status_renewal();
+    expect_register(COEF_LANDED_ADDRESS, 32'(period), "cancelled preload");
+    play_direct(1);
+    play_direct(16);
+
+    // a sample in the cycle after an accepted one is dropped
+    repeat (PAUSE_CYCLES) @(posedge core_clk);
+    read_status(status);
+    if (status[5] !== 1'b0) fail("STATUS.OVERRUN set without a drop");
+    @(posedge core_clk);
+    in_valid <= 1'b1;
+    in_sample <= 10'h155;
+    direct_x.push_back(10'h155);
+    @(posedge core_clk);
+    in_sample <= 10'h2AA;
+    @(posedge core_clk);
+    in_valid <= 1'b0;
+    play_direct(1);
+    play_direct(16);
+    repeat (PAUSE_CYCLES) @(posedge core_clk);
+    wait_status_renewal();
+    read_status(status);
+    if (status[5] !== 1'b1) fail("STATUS.OVERRUN not set by a dropped sample");
+
+    // a set that lands with CLEAR_OVERRUN clears it
+    write_register(CONTROL_ADDRESS, 32'h4);
+    write_register(COMMIT_ADDRESS, 32'h1);
+    wait_transfer_done();
+    write_register(CONTROL_ADDRESS, 32'h0);
+    write_register(COMMIT_ADDRESS, 32'h1);
+    wait_transfer_done();
+    wait_status_renewal();
+    read_status(status);
+    if (status[5] !== 1'b0) fail("STATUS.OVERRUN not cleared by CLEAR_OVERRUN");
+    play_direct(16);
+    repeat (40) @(posedge core_clk);
+    if (vid_index < direct_period() - 2)
+      fail($sformatf("%0d outputs for %0d periods", vid_index, direct_period()));
+    $display("registers: compared %0d outputs with the pass-through reference", vid_index);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tests on the workload's vectors
+
+  logic [31:0] setup_control;
+  logic [31:0] setup_main_tap;
+  int accesses_at_release;
+
+  // The set-up at line 0 of the loaded case, as far as these tests need it.
+  task automatic read_setup();
+    setup_control = 32'h0;
+    setup_main_tap = {8'h0, ONE};
+    for (int g = 0; g < action_groups && action_line(g) == 0; g++)
+      if (action_op(g) == 0) begin
+        if (action_address(g) == CONTROL_ADDRESS) setup_control = action_data(g);
+        if (action_address(g) == coefficient_address(MAIN_TAP)) setup_main_tap = sign_extend24(action_data(g));
+      end
+  endtask
+
+  // Rewrites the set-up's configuration registers, and the reset value of the others.
+  task automatic write_setup_set();
+    for (int r = 0; r < CONFIG_REGISTERS; r++) begin
+      logic [31:0] value;
+      value = config_default[r];
+      for (int g = 0; g < action_groups && action_line(g) == 0; g++)
+        if (action_op(g) == 0 && action_address(g) == config_address(r)) value = action_data(g);
+      write_register(config_address(r), value);
+    end
+  endtask
+
+  task automatic wait_line(input int line);
+    while (stream_line < line && !stream_abort) @(posedge core_clk);
+  endtask
+
+  task automatic stop_stream();
+    stream_abort = 1'b1;
+    while (stream_running) @(posedge core_clk);
+    wait_live_writes();
+  endtask
+
+  // Coefficient accesses up to the given parity since the last core reset,
+  // ending with a preload of the main tap so that a replayed request would show.
+  task automatic coefficient_accesses_to(input int start, input logic odd, input logic [31:0] preload);
+    while (((coefficient_accesses - start + 1) % 2 == 1) != odd)
+      expect_register(coefficient_address(MAIN_TAP), setup_main_tap, "main tap readback in traffic");
+    check_mode = CHECK_NONE;
+    write_register(coefficient_address(MAIN_TAP), preload);
+    $display("core reset after %0d coefficient accesses since the last core reset, %0d in all",
+             coefficient_accesses - start, coefficient_accesses);
+  endtask
+
+  // Core reset in mid-traffic. A wrong CONTROL is committed first and the right
+  // one written back while the core is in reset, so the resend must carry it.
+  task automatic core_reset_in_traffic(input logic access_after);
+    logic [31:0] status;
+    logic [31:0] read_data;
+    logic error;
+    int waits;
+    write_register(CONTROL_ADDRESS, setup_control ^ 32'h1);
+    write_register(COMMIT_ADDRESS, 32'h1);
+    repeat (50) @(posedge core_clk);
+    #1.3;
+    core_rst_n = 1'b0;
+
+    #1000;
+    read_status(status);
+    if ((status & (CORE_READY | NEEDED)) !== NEEDED)
+      fail($sformatf("STATUS during core_rst_n reads %h", status));
+    expect_error(1'b0, coefficient_address(MAIN_TAP), 3'd2, "coefficient read during core_rst_n");
+    write_register(CONTROL_ADDRESS, setup_control);
+    expect_register(CONTROL_ADDRESS, setup_control, "configuration write during core_rst_n");
+    stop_stream();
+
+    // in_valid is ignored until the set has landed again
+    @(posedge hclk);
+    core_rst_n <= 1'b1;
+    accesses_at_release = coefficient_accesses;
+    fork
+      if (access_after) begin
+        bus_transfer(1'b0, coefficient_address(MAIN_TAP), 32'h0, 3'd2, 1'b1, read_data, error, waits);
+        if (!error && read_data !== {8'h0, ONE})
+          fail($sformatf("main tap read in the first hclk cycle after core_rst_n reads %h", read_data));
+        $display("access in the first hclk cycle after core_rst_n: %s after %0d wait states",
+                 error ? "ERROR" : "OKAY", waits);
+      end
+      repeat (3) begin
+        @(posedge core_clk);
+        in_valid <= 1'b1;
+        in_sample <= next_random_sample();
+        @(posedge core_clk);
+        in_valid <= 1'b0;
+      end
+    join
+    wait_configured("the fabric does not resend its set after core_rst_n");
+    expect_register(coefficient_address(MAIN_TAP), {8'h0, ONE}, "main tap after core_rst_n");
+  endtask
+
+  task automatic restart_from_scratch(input int last);
+    restart_checks(CHECK_CASE);
+    stream_abort = 1'b0;
+    play_lines(0, last, 1'b1);
+    repeat (PAUSE_CYCLES) @(posedge core_clk);
+    $display("restart: compared %0d outputs and %0d timing errors from scratch", vid_index, te_index);
+    if (vid_index < 100) fail("restart: too few outputs to compare");
+  endtask
+
+  task automatic test_core_reset();
+    int segment;
+    int start;
+    int start_cycle;
+    logic [31:0] read_data;
+    logic error;
+    int waits;
+    logic done;
+
+    load_case("workload");
+    read_setup();
+    segment = stimulus_lines / 5;
+    void'($value$plusargs("segment_lines=%d", segment));
+    watchdog_ns = $realtime + 4.0 * stimulus_lines * core_period_ns + 3.0e6;
+
+    // reset after an odd number of accesses
+    power_up(0);
+    wait_configured("power-up");
+    restart_checks(CHECK_CASE);
+    stream_abort = 1'b0;
+    start = coefficient_accesses;
+    fork
+      play_lines(0, stimulus_lines, 1'b0);
+    join_none
+    wait_line(segment);
+    coefficient_accesses_to(start, 1'b1, 32'h003C_0000);
+    core_reset_in_traffic(1'b1);
+    start = accesses_at_release;
+    restart_from_scratch(segment);
+
+    // after an even number
+    stream_abort = 1'b0;
+    fork
+      play_lines(segment, stimulus_lines, 1'b0);
+    join_none
+    wait_line(segment + 200);
+    coefficient_accesses_to(start, 1'b0, 32'h0044_0000);
+    core_reset_in_traffic(1'b1);
+    restart_from_scratch(segment);
+
+    // during a preload that waits for a boundary
+    if (valid_count % 2 == 0) begin
+      @(posedge core_clk);
+      in_valid <= 1'b1;
+      @(posedge core_clk);
+      in_valid <= 1'b0;
+    end
+    repeat (4) @(posedge core_clk);
+    check_mode = CHECK_NONE;
+    start_cycle = core_cycle;
+    done = 1'b0;
+    fork
+      begin
+        bus_transfer(1'b1, coefficient_address(MAIN_TAP), 32'h0030_0000, 3'd2, 1'b0, read_data, error, waits);
+        done = 1'b1;
+      end
+      begin
+        repeat (20) @(posedge core_clk);
+        if (done) fail("preload while frozen in phase 2 finished at once");
+        #1.3;
+        core_rst_n = 1'b0;
+      end
+    join
+    if (!error) fail("preload waiting during core_rst_n did not get ERROR");
+    if (core_cycle - start_cycle > 150)
+      fail($sformatf("waiting preload ended %0d core cycles after it began", core_cycle - start_cycle));
+    repeat (20) @(posedge hclk);
+    @(posedge hclk);
+    core_rst_n <= 1'b1;
+    wait_configured("the fabric does not resend its set after core_rst_n");
+    expect_register(coefficient_address(MAIN_TAP), {8'h0, ONE}, "main tap after core_rst_n");
+    restart_from_scratch(2 * segment);
+  endtask
+
+  task automatic check_pass_through(input string what);
+    restart_direct();
+    restart_checks(CHECK_DIRECT);
+    play_direct(48);
+    repeat (PAUSE_CYCLES) @(posedge core_clk);
+    if (vid_index < 22) fail($sformatf("%s: %0d outputs for 24 periods", what, vid_index));
+    check_mode = CHECK_NONE;
+  endtask
+
+  // hresetn alone, with the next access presented in its first cycle.
+  task automatic fabric_reset_in_traffic(input logic [11:0] address, input logic [31:0] expected);
+    logic [31:0] read_data;
+    logic error;
+    int waits;
+    #1.1;
+    hresetn = 1'b0;
+    repeat (3) @(posedge hclk);
+
+    // no transfer is taken during the reset
+    hsel <= 1'b1;
+    haddr <= CONTROL_ADDRESS;
+    htrans <= 2'b10;
+    hwrite <= 1'b1;
+    @(posedge hclk);
+    hsel <= 1'b0;
+    htrans <= 2'b00;
+    hwrite <= 1'b0;
+    hwdata <= 32'h0000_1F77;
+    repeat (3) @(posedge hclk);
+
+    hresetn <= 1'b1;
+    bus_transfer(1'b0, address, 32'h0, 3'd2, 1'b1, read_data, error, waits);
+    if (error || read_data !== expected)
+      fail($sformatf("read of %h in the first cycle after hresetn: %s %h, expected the reset value %h",
+                     address, error ? "ERROR" : "OKAY", read_data, expected));
+    $display("access in the first hclk cycle after hresetn: answered after %0d wait states", waits);
+  endtask
+
+  task automatic test_fabric_reset();
+    logic [31:0] status;
+    logic [31:0] read_data;
+    logic error;
+    int waits;
+    int probe;
+
+    load_case("workload");
+    read_setup();
+    watchdog_ns = $realtime + 2.0 * stimulus_lines * core_period_ns + 3.0e6;
+
+    // both power-up orders
+    assert_resets(1'b1, 1'b1);
+    repeat (8) @(posedge hclk);
+    core_checks_on = 1'b1;
+    bus_checks_on = 1'b1;
+    @(posedge core_clk);
+    core_rst_n <= 1'b1;
+    #2000;
+    @(posedge hclk);
+    hresetn <= 1'b1;
+    wait_configured("core_rst_n released before hresetn");
+    check_pass_through("core_rst_n released before hresetn");
+
+    assert_resets(1'b1, 1'b1);
+    repeat (8) @(posedge hclk);
+    hresetn <= 1'b1;
+    #2000;
+    read_status(status);
+    if ((status & (CORE_READY | NEEDED)) !== NEEDED)
+      fail($sformatf("STATUS with the core in reset reads %h", status));
+    @(posedge core_clk);
+    core_rst_n <= 1'b1;
+    wait_configured("hresetn released before core_rst_n");
+    check_pass_through("hresetn released before core_rst_n");
+
+    // workload from scratch
+    power_up(0);
+    wait_configured("power-up");
+    restart_checks(CHECK_CASE);
+    stream_abort = 1'b0;
+    fork
+      play_lines(0, stimulus_lines, 1'b0);
+    join_none
+
+    // a register whose set-up value is not its reset value
+    probe = -1;
+    for (int r = 0; r < CONFIG_REGISTERS; r++)
+      for (int g = 0; g < action_groups && action_line(g) == 0; g++)
+        if (action_op(g) == 0 && action_address(g) == config_address(r) &&
+            (action_data(g) & config_mask[r]) != config_default[r] && probe < 0)
+          probe = r;
+    if (probe < 0) begin
+      fail("the set-up leaves every register at its reset value");
+      probe = 0;
+    end
+
+    wait_line(stimulus_lines / 4);
+    fabric_reset_in_traffic(config_address(probe), config_default[probe]);
+    read_status(status);
+    if ((status & (CORE_READY | BUSY | DIFFERS | NEEDED)) !== (CORE_READY | DIFFERS))
+      fail($sformatf("STATUS after hresetn reads %h, expected DIFFERS and CORE_READY", status));
+    check_config_defaults("after hresetn");
+
+    // a single write changes only the fabric copy
+    write_register(config_address(7), 32'h0000_0200);
+    expect_register(config_address(7), 32'h0000_0200, "single write after hresetn");
+    wait_status_renewal();
+    read_status(status);
+    if (status[2] !== 1'b1) fail("STATUS.DIFFERS cleared without a commit");
+
+    // a full set and a commit clear DIFFERS
+    wait_line(stimulus_lines / 2);
+    write_setup_set();
+    write_register(COMMIT_ADDRESS, 32'h1);
+    wait_transfer_done();
+    wait_status_renewal();
+    read_status(status);
+    if (status[2] !== 1'b0) fail($sformatf("STATUS after the full set and commit reads %h", status));
+
+    // hresetn during a transfer leaves the core with a whole set
+    wait_line(3 * stimulus_lines / 4);
+    write_register(COMMIT_ADDRESS, 32'h1);
+    fabric_reset_in_traffic(config_address(probe), config_default[probe]);
+    wait_status_renewal();
+    read_status(status);
+    if ((status & (CORE_READY | BUSY | DIFFERS | NEEDED)) !== (CORE_READY | DIFFERS))
+      fail($sformatf("STATUS after hresetn during a transfer reads %h", status));
+
+    wait_line(stimulus_lines - 1);
+    repeat (PAUSE_CYCLES) @(posedge core_clk);
+    finish_case("fabric_reset");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run selection and watchdog
+
+  initial forever begin
+    #10000;
+    if ($realtime > watchdog_ns) begin
+      fail($sformatf("watchdog: still running at %0t", $realtime));
+      finish_run();
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    case (test_name)
+      "workload": begin
+        $display("COVERS workload: sustained traffic at the full input rate, bit-exact, throughput, latency, R4, R6");
+        test_workload();
+      end
+      "valid_drops": begin
+        $display("COVERS valid_drops: dropped valids, freezes and overrun, bit-exact");
+        run_case(test_name);
+      end
+      "lock_switch": begin
+        $display("COVERS lock_switch: R1 and S3, mis-set main tap, blind to decision-directed and back, bit-exact");
+        run_case(test_name);
+      end
+      "echo_delays": begin
+        $display("COVERS echo_delays: R10 and S4, clamped echo delays and forced zeros, bit-exact");
+        run_case(test_name);
+      end
+      "saturation": begin
+        $display("COVERS saturation: saturation of outputs, coefficients and timing errors, bit-exact");
+        run_case(test_name);
+      end
+      "preload_mid": begin
+        $display("COVERS preload_mid: R3, preloads in mid-traffic aligned by COEF_LANDED, bit-exact");
+        run_case(test_name);
+      end
+      "commit_mid": begin
+        $display("COVERS commit_mid: R2, configuration writes during a transfer wait for the acknowledge, bit-exact");
+        run_case(test_name);
+      end
+      "centring": begin
+        $display("COVERS centring: R5, centring term in the timing error, bit-exact");
+        run_case(test_name);
+      end
+      "registers": begin
+        $display("COVERS registers: R8 and S5, reset values, access rules, ERROR, clamping, every coefficient with in_valid low");
+        test_registers();
+      end
+      "core_reset": begin
+        $display("COVERS core_reset: R7, core_rst_n alone in mid-traffic, resend of the set, restart bit-exact from scratch");
+        test_core_reset();
+      end
+      "fabric_reset": begin
+        $display("COVERS fabric_reset: R9, S1 and S2, hresetn alone in mid-traffic and during a transfer, both power-up orders");
+        test_fabric_reset();
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
