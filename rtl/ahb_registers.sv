@@ -1,3 +1,10 @@
+// AHB-Lite register file of the fabric side. Every output comes from a
+// register, so each answer is decided from the address phase and the state of
+// the handshakes one cycle ahead. Register accesses take no wait states, except
+// a configuration write or commit that meets a transfer in flight and any access
+// before the defaults are loaded after reset; coefficient accesses wait for the
+// coefficient handshake.
+
 module ahb_registers
   import castlegar_pkg::*;
 #(
@@ -43,5 +50,379 @@ module ahb_registers
   // copies of the core status
   input  status_t fabric_status
 );
+
+  // word addresses
+  localparam logic [6:0] WORD_ID = 7'd0;
+  localparam logic [6:0] WORD_CONTROL = 7'd1;
+  localparam logic [6:0] WORD_STEP_BLIND = 7'd2;
+  localparam logic [6:0] WORD_STEP_DD = 7'd3;
+  localparam logic [6:0] WORD_LOCK_ENTER = 7'd4;
+  localparam logic [6:0] WORD_LOCK_EXIT = 7'd5;
+  localparam logic [6:0] WORD_LINE = 7'd6;
+  localparam logic [6:0] WORD_LEVELS = 7'd7;
+  localparam logic [6:0] WORD_SYNC_THRESHOLD = 7'd8;
+  localparam logic [6:0] WORD_TIP_REGION = 7'd9;
+  localparam logic [6:0] WORD_PORCH_REGION = 7'd10;
+  localparam logic [6:0] WORD_EDGES = 7'd11;
+  localparam logic [6:0] WORD_TEMPLATE01 = 7'd12;
+  localparam logic [6:0] WORD_TEMPLATE23 = 7'd13;
+  localparam logic [6:0] WORD_TEMPLATE45 = 7'd14;
+  localparam logic [6:0] WORD_TEMPLATE67 = 7'd15;
+  localparam logic [6:0] WORD_ECHO_DELAY0 = 7'd16;
+  localparam logic [6:0] WORD_ECHO_DELAY1 = 7'd17;
+  localparam logic [6:0] WORD_ECHO_DELAY2 = 7'd18;
+  localparam logic [6:0] WORD_ECHO_DELAY3 = 7'd19;
+  localparam logic [6:0] WORD_COMMIT = 7'd24;
+  localparam logic [6:0] WORD_STATUS = 7'd25;
+  localparam logic [6:0] WORD_LINE_ERROR = 7'd26;
+  localparam logic [6:0] WORD_CONFIG_LANDED = 7'd27;
+  localparam logic [6:0] WORD_COEF_LANDED = 7'd28;
+
+  localparam logic [31:0] ID_VALUE = {16'hCA5D, 8'h00, 8'(ECHO_TAPS)};
+
+  typedef enum logic [1:0] {
+    PHASE_IDLE,
+    PHASE_REGISTER,
+    PHASE_COEF,
+    PHASE_ERROR
+  } phase_t;
+
+  function automatic logic listed_register(logic [6:0] word);
+    return (word <= WORD_ECHO_DELAY3) | ((word >= WORD_COMMIT) & (word <= WORD_COEF_LANDED));
+  endfunction
+
+  function automatic logic configuration_word(logic [6:0] word);
+    return ((word >= WORD_CONTROL) & (word <= WORD_ECHO_DELAY3)) | (word == WORD_COMMIT);
+  endfunction
+
+  // 0 .. 23, 32 .. 47, and 64 + 16w + k with k below ECHO_TAPS
+  function automatic logic listed_coefficient(logic [6:0] index);
+    logic feedforward;
+    logic feedback;
+    logic echo;
+    feedforward = index < 7'(FF_TAPS);
+    feedback = (index >= 7'(FB_INDEX_BASE)) & (index < 7'(FB_INDEX_BASE + FB_TAPS));
+    echo = index[6] & (index[3:0] < 4'(ECHO_TAPS));
+    return feedforward | feedback | echo;
+  endfunction
+
+  function automatic logic [9:0] clamp_delay(logic [31:0] value);
+    logic [9:0] clamped;
+    if (value < 32'd16) begin
+      clamped = 10'd16;
+    end else if (value > 32'd512) begin
+      clamped = 10'd512;
+    end else begin
+      clamped = value[9:0];
+    end
+    return clamped;
+  endfunction
+
+  // Read value of a word. The configuration comes in as its next state, so
+  // a read right behind a write to the same register returns the new value.
+  function automatic logic [31:0] read_word(
+    logic [6:0] word,
+    config_t set,
+    logic [3:0] handshake_flags,
+    status_t status
+  );
+    logic [31:0] value;
+    value = '0;
+    case (word)
+      WORD_ID: value = ID_VALUE;
+      WORD_CONTROL: begin
+        value[0] = set.adapt_enable;
+        value[1] = set.lock_enable;
+        value[2] = set.clear_overrun;
+        value[6:4] = set.slicer_shift;
+        value[12:8] = set.centring_shift;
+      end
+      WORD_STEP_BLIND: begin
+        value[4:0] = set.step_blind_ff;
+        value[12:8] = set.step_blind_fb;
+        value[20:16] = set.step_blind_echo;
+      end
+      WORD_STEP_DD: begin
+        value[4:0] = set.step_dd_ff;
+        value[12:8] = set.step_dd_fb;
+        value[20:16] = set.step_dd_echo;
+      end
+      WORD_LOCK_ENTER: value = set.lock_enter;
+      WORD_LOCK_EXIT: value = set.lock_exit;
+      WORD_LINE: begin
+        value[11:0] = set.line_length;
+        value[27:16] = set.sync_offset;
+      end
+      WORD_LEVELS: begin
+        value[9:0] = set.tip_level;
+        value[25:16] = set.blank_level;
+      end
+      WORD_SYNC_THRESHOLD: value[9:0] = set.sync_threshold;
+      WORD_TIP_REGION: begin
+        value[11:0] = set.tip_start;
+        value[27:16] = set.tip_end;
+      end
+      WORD_PORCH_REGION: begin
+        value[11:0] = set.porch_start;
+        value[27:16] = set.porch_end;
+      end
+      WORD_EDGES: begin
+        value[11:0] = set.fall_start;
+        value[27:16] = set.rise_start;
+      end
+      WORD_TEMPLATE01: begin
+        value[9:0] = set.template_level[0];
+        value[25:16] = set.template_level[1];
+      end
+      WORD_TEMPLATE23: begin
+        value[9:0] = set.template_level[2];
+        value[25:16] = set.template_level[3];
+      end
+      WORD_TEMPLATE45: begin
+        value[9:0] = set.template_level[4];
+        value[25:16] = set.template_level[5];
+      end
+      WORD_TEMPLATE67: begin
+        value[9:0] = set.template_level[6];
+        value[25:16] = set.template_level[7];
+      end
+      WORD_ECHO_DELAY0: value[9:0] = set.echo_delay[0];
+      WORD_ECHO_DELAY1: value[9:0] = set.echo_delay[1];
+      WORD_ECHO_DELAY2: value[9:0] = set.echo_delay[2];
+      WORD_ECHO_DELAY3: value[9:0] = set.echo_delay[3];
+      WORD_STATUS: value[5:0] = {status.overrun, status.locked, handshake_flags};
+      WORD_LINE_ERROR: value = status.line_error;
+      WORD_CONFIG_LANDED: value = status.config_landed;
+      WORD_COEF_LANDED: value = status.coef_landed;
+      default: value = '0;
+    endcase
+    return value;
+  endfunction
+
+  // ------------------------------------------------------------- address phase
+
+  logic accept;
+  logic [6:0] address_word;
+  logic address_coefficient;
+  logic address_register;
+  logic address_error;
+
+  assign accept = hsel & hready & htrans[1];
+  assign address_word = haddr[8:2];
+  assign address_coefficient = haddr[11:9] == 3'b010;
+  assign address_register = haddr[11:9] == 3'b000;
+  assign address_error = (hsize != 3'd2)
+                       | (haddr[1:0] != 2'd0)
+                       | ~((address_register & listed_register(address_word))
+                           | (address_coefficient & listed_coefficient(address_word)));
+
+  // ---------------------------------------------------------------- data phase
+
+  phase_t phase;
+  phase_t phase_next;
+  logic access_write;
+  logic access_write_next;
+  logic [6:0] access_word;
+  logic [6:0] access_word_next;
+  logic coef_started;
+  logic completing;
+  logic register_write;
+  logic loaded_next;
+  logic hreadyout_next;
+  logic [31:0] hrdata_next;
+  logic [3:0] handshake_flags;
+  config_t fabric_config_next;
+
+  assign completing = (phase != PHASE_IDLE) & hreadyout;
+  assign register_write = (phase == PHASE_REGISTER) & hreadyout & access_write;
+  assign config_commit = register_write & (access_word == WORD_COMMIT);
+  assign loaded_next = defaults_loaded | defaults_load;
+
+  always_comb begin
+    phase_next = phase;
+    access_write_next = access_write;
+    access_word_next = access_word;
+    if (accept) begin
+      access_write_next = hwrite;
+      access_word_next = address_word;
+      if (address_error) begin
+        phase_next = PHASE_ERROR;
+      end else if (address_coefficient) begin
+        phase_next = PHASE_COEF;
+      end else begin
+        phase_next = PHASE_REGISTER;
+      end
+    end else if (completing) begin
+      phase_next = PHASE_IDLE;
+    end else if ((phase == PHASE_COEF) & coef_finish & coef_fail) begin
+      phase_next = PHASE_ERROR;
+    end
+  end
+
+  // Wait states. A configuration write completes only in a cycle in which the
+  // request is low, so the core never captures a register that is changing.
+  always_comb begin
+    case (phase_next)
+      PHASE_REGISTER: begin
+        hreadyout_next = loaded_next
+                       & ~(access_write_next & configuration_word(access_word_next) & config_hold_next);
+      end
+      PHASE_COEF: begin
+        hreadyout_next = ~accept & coef_finish & ~coef_fail;
+      end
+      PHASE_ERROR: begin
+        hreadyout_next = (phase == PHASE_ERROR) & ~hreadyout;
+      end
+      default: begin
+        hreadyout_next = 1'b1;
+      end
+    endcase
+  end
+
+  // A commit in its last cycle already counts as busy, so that a status read
+  // right behind it never sees an idle transfer.
+  assign handshake_flags = {
+    fabric_config_needed,
+    config_differs,
+    config_busy | config_commit,
+    fabric_core_ready
+  };
+
+  always_comb begin
+    hrdata_next = hrdata;
+    if ((phase_next == PHASE_REGISTER) & hreadyout_next & ~access_write_next) begin
+      hrdata_next = read_word(access_word_next, fabric_config_next, handshake_flags, fabric_status);
+    end else if ((phase_next == PHASE_COEF) & hreadyout_next) begin
+      hrdata_next = {{(32 - COEF_WIDTH){coef_response[COEF_WIDTH-1]}}, coef_response};
+    end
+  end
+
+  // The bus side takes the synchronized reset synchronously. A master may start
+  // an access in the first cycle after hresetn, while the synchronizer still
+  // holds our reset for two or three edges, so an access taken in the last few
+  // edges of the reset is kept and waits for the defaults. Anything older is
+  // dropped. The history has no feedback, so it is known after three edges.
+  logic [2:0] accept_history;
+  logic keep;
+
+  assign keep = fabric_reset_n | accept | (|accept_history);
+
+  always_ff @(posedge hclk) begin
+    accept_history <= {accept_history[1:0], accept};
+
+    if (keep) begin
+      phase <= phase_next;
+      access_write <= access_write_next;
+      access_word <= access_word_next;
+      hreadyout <= hreadyout_next;
+      hresp <= phase_next == PHASE_ERROR;
+    end else begin
+      phase <= PHASE_IDLE;
+      access_write <= 1'b0;
+      access_word <= '0;
+      hreadyout <= 1'b1;
+      hresp <= 1'b0;
+    end
+
+    if (fabric_reset_n) begin
+      coef_started <= (phase_next == PHASE_COEF) & ~accept & (coef_started | coef_start);
+      hrdata <= hrdata_next;
+    end else begin
+      coef_started <= 1'b0;
+      hrdata <= '0;
+    end
+  end
+
+  // ------------------------------------------------------------- coefficients
+
+  assign coef_start = (phase == PHASE_COEF) & ~coef_started & coef_idle & defaults_loaded;
+  assign coef_start_write = access_write;
+  assign coef_start_index = access_word;
+  assign coef_start_wdata = hwdata[COEF_WIDTH-1:0];
+
+  // ------------------------------------------------------- configuration set
+
+  always_comb begin
+    fabric_config_next = fabric_config;
+    if (defaults_load) begin
+      fabric_config_next = config_defaults;
+    end else if (register_write) begin
+      case (access_word)
+        WORD_CONTROL: begin
+          fabric_config_next.adapt_enable = hwdata[0];
+          fabric_config_next.lock_enable = hwdata[1];
+          fabric_config_next.clear_overrun = hwdata[2];
+          fabric_config_next.slicer_shift = hwdata[6:4];
+          fabric_config_next.centring_shift = hwdata[12:8];
+        end
+        WORD_STEP_BLIND: begin
+          fabric_config_next.step_blind_ff = hwdata[4:0];
+          fabric_config_next.step_blind_fb = hwdata[12:8];
+          fabric_config_next.step_blind_echo = hwdata[20:16];
+        end
+        WORD_STEP_DD: begin
+          fabric_config_next.step_dd_ff = hwdata[4:0];
+          fabric_config_next.step_dd_fb = hwdata[12:8];
+          fabric_config_next.step_dd_echo = hwdata[20:16];
+        end
+        WORD_LOCK_ENTER: fabric_config_next.lock_enter = hwdata;
+        WORD_LOCK_EXIT: fabric_config_next.lock_exit = hwdata;
+        WORD_LINE: begin
+          fabric_config_next.line_length = hwdata[11:0];
+          fabric_config_next.sync_offset = hwdata[27:16];
+        end
+        WORD_LEVELS: begin
+          fabric_config_next.tip_level = hwdata[9:0];
+          fabric_config_next.blank_level = hwdata[25:16];
+        end
+        WORD_SYNC_THRESHOLD: fabric_config_next.sync_threshold = hwdata[9:0];
+        WORD_TIP_REGION: begin
+          fabric_config_next.tip_start = hwdata[11:0];
+          fabric_config_next.tip_end = hwdata[27:16];
+        end
+        WORD_PORCH_REGION: begin
+          fabric_config_next.porch_start = hwdata[11:0];
+          fabric_config_next.porch_end = hwdata[27:16];
+        end
+        WORD_EDGES: begin
+          fabric_config_next.fall_start = hwdata[11:0];
+          fabric_config_next.rise_start = hwdata[27:16];
+        end
+        WORD_TEMPLATE01: begin
+          fabric_config_next.template_level[0] = hwdata[9:0];
+          fabric_config_next.template_level[1] = hwdata[25:16];
+        end
+        WORD_TEMPLATE23: begin
+          fabric_config_next.template_level[2] = hwdata[9:0];
+          fabric_config_next.template_level[3] = hwdata[25:16];
+        end
+        WORD_TEMPLATE45: begin
+          fabric_config_next.template_level[4] = hwdata[9:0];
+          fabric_config_next.template_level[5] = hwdata[25:16];
+        end
+        WORD_TEMPLATE67: begin
+          fabric_config_next.template_level[6] = hwdata[9:0];
+          fabric_config_next.template_level[7] = hwdata[25:16];
+        end
+        WORD_ECHO_DELAY0: fabric_config_next.echo_delay[0] = clamp_delay(hwdata);
+        WORD_ECHO_DELAY1: fabric_config_next.echo_delay[1] = clamp_delay(hwdata);
+        WORD_ECHO_DELAY2: fabric_config_next.echo_delay[2] = clamp_delay(hwdata);
+        WORD_ECHO_DELAY3: fabric_config_next.echo_delay[3] = clamp_delay(hwdata);
+        default: ;
+      endcase
+    end
+  end
+
+  // Held data of the configuration handshake: no reset, so that hresetn in the
+  // middle of a transfer leaves the set that the core may be capturing intact.
+  always_ff @(posedge hclk) begin
+    fabric_config <= fabric_config_next;
+  end
+
+  // bus rules
+  error_takes_two_cycles: assert property (
+    @(posedge hclk) disable iff (!fabric_reset_n)
+    hresp & ~hreadyout |=> hresp & hreadyout
+  );
 
 endmodule

@@ -1,3 +1,9 @@
+// Carries one coefficient preload or readback from the AHB slave to the
+// coefficient banks over a four-phase handshake. The fabric holds the index,
+// the write flag and the data while its request is high, and the core captures
+// them, serves the access through the datapath, holds the answer and
+// acknowledges. The fabric ends the access with ERROR when the core is not ready.
+
 module coefficient_access
   import castlegar_pkg::*;
 (
@@ -28,5 +34,153 @@ module coefficient_access
   input  logic [COEF_WIDTH-1:0] coef_rdata,
   input  logic coef_error
 );
+
+  logic fabric_request;
+  logic core_acknowledge;
+
+  // request data, held by the fabric
+  logic held_write;
+  logic [COEF_INDEX_WIDTH-1:0] held_index;
+  logic [COEF_WIDTH-1:0] held_wdata;
+
+  // answer, held by the core
+  logic held_error;
+  logic [COEF_WIDTH-1:0] held_rdata;
+
+  // ---------------------------------------------------------------- fabric side
+
+  logic acknowledge_sync;
+  logic answered;
+  logic abandon;
+  logic response_error;
+  logic aborted;
+
+  sync_cell u_acknowledge_sync (
+    .clk(hclk),
+    .reset_n(fabric_reset_n),
+    .d(core_acknowledge),
+    .q(acknowledge_sync)
+  );
+
+  assign coef_idle = ~fabric_request & ~acknowledge_sync;
+  assign answered = fabric_request & acknowledge_sync;
+  assign abandon = (fabric_request & ~acknowledge_sync & ~fabric_core_ready)
+                 | (coef_start & ~fabric_core_ready);
+
+  always_ff @(posedge hclk) begin
+    if (coef_start) begin
+      held_write <= coef_start_write;
+      held_index <= coef_start_index;
+      held_wdata <= coef_start_wdata;
+    end
+  end
+
+  always_ff @(posedge hclk or negedge fabric_reset_n) begin
+    if (!fabric_reset_n) begin
+      fabric_request <= 1'b0;
+      coef_finish <= 1'b0;
+      aborted <= 1'b0;
+      response_error <= 1'b0;
+      coef_response <= '0;
+    end else begin
+      if (coef_start) begin
+        fabric_request <= fabric_core_ready;
+      end else if (answered | abandon) begin
+        fabric_request <= 1'b0;
+      end
+
+      coef_finish <= answered | abandon;
+
+      if (answered) begin
+        aborted <= 1'b0;
+      end else if (abandon) begin
+        aborted <= 1'b1;
+      end
+
+      if (answered) begin
+        response_error <= held_error;
+        coef_response <= held_rdata;
+      end
+    end
+  end
+
+  assign coef_fail = aborted | response_error;
+
+  // ------------------------------------------------------------------ core side
+
+  logic request_sync;
+  logic take;
+  logic served;
+  logic answer;
+  logic abandoned;
+
+  sync_cell u_request_sync (
+    .clk(core_clk),
+    .reset_n(core_reset_n),
+    .d(fabric_request),
+    .q(request_sync)
+  );
+
+  assign core_coef_idle = ~request_sync;
+  assign take = core_ready & request_sync & ~core_acknowledge & ~coef_request;
+  assign served = coef_request & coef_done;
+  assign answer = served & request_sync & ~abandoned;
+
+  // A request that falls while the datapath serves it was dropped by hresetn.
+  // Its answer is thrown away, because the next request may already be up by
+  // the time the datapath is done.
+  always_ff @(posedge core_clk) begin
+    if (take) begin
+      coef_write <= held_write;
+      coef_index <= held_index;
+      coef_wdata <= held_wdata;
+    end
+    if (answer) begin
+      held_error <= coef_error;
+      held_rdata <= coef_rdata;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      coef_request <= 1'b0;
+      core_acknowledge <= 1'b0;
+      abandoned <= 1'b0;
+    end else begin
+      if (take) begin
+        coef_request <= 1'b1;
+      end else if (served) begin
+        coef_request <= 1'b0;
+      end
+
+      if (take) begin
+        abandoned <= 1'b0;
+      end else if (coef_request & ~request_sync) begin
+        abandoned <= 1'b1;
+      end
+
+      if (answer) begin
+        core_acknowledge <= 1'b1;
+      end else if (~request_sync) begin
+        core_acknowledge <= 1'b0;
+      end
+    end
+  end
+
+  // handshake rules
+  request_data_held: assert property (
+    @(posedge hclk) disable iff (!fabric_reset_n)
+    fabric_request |=> $stable({held_write, held_index, held_wdata})
+  );
+
+  answer_held: assert property (
+    @(posedge core_clk) disable iff (!core_reset_n)
+    core_acknowledge |=> $stable({held_error, held_rdata})
+  );
+
+  datapath_request_held: assert property (
+    @(posedge core_clk) disable iff (!core_reset_n)
+    coef_request & ~coef_done |=> coef_request
+  );
 
 endmodule

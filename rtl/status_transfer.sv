@@ -1,3 +1,8 @@
+// Copies the core status to the fabric over a four-phase handshake that runs
+// all the time. The core captures its live status into a hold register and
+// raises the request, and the fabric copies the hold register when it sees the
+// request, then acknowledges. A new round starts once the acknowledge is low.
+
 module status_transfer
   import castlegar_pkg::*;
 (
@@ -14,5 +19,73 @@ module status_transfer
   // fabric side
   output status_t fabric_status
 );
+
+  logic status_request;
+  logic status_acknowledge;
+
+  // ------------------------------------------------------------------ core side
+
+  logic acknowledge_sync;
+  logic start;
+  status_t held_status;
+
+  sync_cell u_acknowledge_sync (
+    .clk(core_clk),
+    .reset_n(core_reset_n),
+    .d(status_acknowledge),
+    .q(acknowledge_sync)
+  );
+
+  assign start = core_ready & ~status_request & ~acknowledge_sync;
+  assign core_status_idle = ~status_request & ~acknowledge_sync;
+
+  // hold register, held data
+  always_ff @(posedge core_clk) begin
+    if (start) begin
+      held_status <= core_status;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      status_request <= 1'b0;
+    end else if (start) begin
+      status_request <= 1'b1;
+    end else if (acknowledge_sync) begin
+      status_request <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------- fabric side
+
+  logic request_sync;
+  logic capture;
+
+  sync_cell u_request_sync (
+    .clk(hclk),
+    .reset_n(fabric_reset_n),
+    .d(status_request),
+    .q(request_sync)
+  );
+
+  assign capture = request_sync & ~status_acknowledge;
+
+  always_ff @(posedge hclk or negedge fabric_reset_n) begin
+    if (!fabric_reset_n) begin
+      status_acknowledge <= 1'b0;
+      fabric_status <= '0;
+    end else begin
+      status_acknowledge <= request_sync;
+      if (capture) begin
+        fabric_status <= held_status;
+      end
+    end
+  end
+
+  // handshake rules
+  held_while_requested: assert property (
+    @(posedge core_clk) disable iff (!core_reset_n)
+    status_request |=> $stable(held_status)
+  );
 
 endmodule
