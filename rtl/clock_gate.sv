@@ -1,0 +1,16 @@
+// Clock gate with a scan override, on the kit's latch-based gate cell
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 gate_cell (
+    .GCLK(gated_clk),
+    .GATE(enable),
+    .CLK(clk),
+    .SCE(test_enable)
+  );
+
+endmodule

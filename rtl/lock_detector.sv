@@ -1,0 +1,81 @@
+// Lock detector: error energy of a line and the blind/decision-directed state
+//
+// The squares of e_fixed over the training samples of a line are summed with
+// saturation at 2^32-1. On a line end the sum of the ended line is compared
+// with the thresholds, copied to the line error register and restarted with
+// the sample at the line end. The state is the mode of the samples that follow.
+module lock_detector (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_enable,
+  input  logic [3:1] phase,
+  input  logic advance,
+  input  logic signed [10:0] error_fixed,
+  input  logic training,
+  input  logic line_start,
+  input  logic line_end,
+  input  logic lock_enable,
+  input  logic [31:0] lock_enter,
+  input  logic [31:0] lock_exit,
+  output logic decision_mode,
+  output logic [31:0] line_error
+);
+
+  logic [3:1] step;
+  assign step = phase & {3{advance}};
+
+  logic [3:1] phase_clk;
+
+  for (genvar p = 1; p < 4; p++) begin : phase_gate
+    clock_gate gate (
+      .clk(clk),
+      .enable(step[p]),
+      .test_enable(test_enable),
+      .gated_clk(phase_clk[p])
+    );
+  end
+
+  // phase 1: square of e_fixed(m-2)
+  logic [9:0] magnitude;
+  logic [19:0] square;
+  assign magnitude = error_fixed[10] ? 10'(-error_fixed) : error_fixed[9:0];
+
+  always_ff @(posedge phase_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      square <= '0;
+    end else begin
+      square <= magnitude * magnitude;
+    end
+  end
+
+  // phase 2: add sample m-2, or restart the sum with it on a line start
+  logic [31:0] energy;
+  logic [31:0] energy_base;
+  logic [32:0] energy_next;
+  assign energy_base = line_start ? '0 : energy;
+  assign energy_next = {1'b0, energy_base} + {13'b0, training ? square : 20'b0};
+
+  always_ff @(posedge phase_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      energy <= '0;
+    end else begin
+      energy <= energy_next[32] ? '1 : energy_next[31:0];
+    end
+  end
+
+  // phase 3: decision on a line end at sample m-1
+  always_ff @(posedge phase_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      decision_mode <= 1'b0;
+      line_error <= '0;
+    end else if (line_end) begin
+      line_error <= energy;
+      if (!decision_mode) begin
+        decision_mode <= lock_enable && energy < lock_enter;
+      end else begin
+        decision_mode <= lock_enable && energy <= lock_exit;
+      end
+    end
+  end
+
+endmodule
