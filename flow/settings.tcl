@@ -37,7 +37,7 @@ set vertical_pin_layer Metal2
 set pin_pitch 4.8
 
 # Macros
-set window_pattern *u_echo_window*
+set window_pattern echo*u_window*
 set macro_halo 20.0
 set pair_gap 40.0
 

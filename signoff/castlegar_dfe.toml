@@ -1,10 +1,13 @@
 include = "signoff/castlegar_dfe.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/flow/layout/final"
+
 [files]
 synth = "build/flow/synth/castlegar_dfe.v"
-def = "build/flow/layout/6_final.def"
-gds = "build/flow/layout/6_final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"
@@ -49,3 +52,28 @@ scheme = "other"
 from = ["core_rst_n", "hresetn"]
 modes = ["shift"]
 reason = "scan_mode takes each reset straight from its port, past the synchronizers, so the tester controls it"
+
+# Handshakes between hclk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = [
+    "u_config_transfer.config_request*",
+    "u_config_transfer.config_acknowledge*",
+    "u_config_transfer.core_ready*",
+    "u_config_transfer.config_needed*",
+    "u_config_transfer.u_ready_sync.u_second",
+    "u_coefficient_access.fabric_request*",
+    "u_coefficient_access.core_acknowledge*",
+    "u_status_transfer.status_request*",
+    "u_status_transfer.status_acknowledge*",
+]
+reason = "request, acknowledge and ready levels of the configuration, coefficient and status handshakes, each through a two-stage sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = [
+    "u_ahb_registers.fabric_config*",
+    "u_coefficient_access.held_*",
+    "u_status_transfer.held_status*",
+]
+reason = "held data: it stands still from the request until the acknowledge, and the other side loads it only on its synchronized request"
