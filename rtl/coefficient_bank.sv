@@ -73,6 +73,14 @@ module coefficient_bank #(
     assign coefficients[i] = value;
   end
 
-  assign read_data = coefficients[read_index];
+  // readback, an index past the bank reads as zero
+  always_comb begin
+    read_data = '0;
+    for (int i = 0; i < COUNT; i++) begin
+      if (read_index == INDEX_WIDTH'(i)) begin
+        read_data = coefficients[i];
+      end
+    end
+  end
 
 endmodule
