@@ -16,9 +16,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from castlegar_model import (  # noqa: E402
     CastlegarModel, Config, InputPort, RegisterFile, REGISTER_DEFAULTS,
     CONTROL, STEP_BLIND, STEP_DD, LOCK_ENTER, LOCK_EXIT, LINE, LEVELS,
-    SYNC_THRESHOLD, TIP_REGION, PORCH_REGION, EDGES, TEMPLATE01, ECHO_DELAY0,
+    SYNC_THRESHOLD, TIP_REGION, PORCH_REGION, EDGES, ECHO_DELAY0,
     COMMIT, CONFIG_LANDED, COEF_LANDED, COEF_BASE, ID,
-    ADAPT_ENABLE, LOCK_ENABLE, CLEAR_OVERRUN, FF_MAIN_TAP, ONE,
+    ADAPT_ENABLE, LOCK_ENABLE, CLEAR_OVERRUN, FF_MAIN_TAP,
     coefficient_index, to_q22, signed,
 )
 
@@ -196,8 +196,8 @@ class Case:
 
     # traffic
 
-    def stream(self, samples, pattern=None):
-        """Presents samples, one valid per pattern slot (default: every other cycle)."""
+    def stream(self, samples):
+        """Presents samples at the full rate, a valid every other cycle."""
         for sample in samples:
             self.cycles.append((1, sample))
             self.cycles.append((0, self.junk.randrange(1024) - 512))
@@ -258,7 +258,7 @@ def simulate(case, echo_taps=8):
     for action in case.actions:
         by_line.setdefault(action.line, []).append(action)
     port = InputPort()
-    phases, periods, accepted_before = [], [], []
+    phases, periods = [], []
     pause_lines = set()
     for line in range(len(case.cycles) + 1):
         if any(a.op in (PAUSED_WRITE, PAUSED_READ) for a in by_line.get(line, [])):
@@ -269,7 +269,6 @@ def simulate(case, echo_taps=8):
             pause_lines.add(line)
         phases.append(port.phase)
         periods.append(port.period)
-        accepted_before.append(len(port.accepted))
         if line < len(case.cycles):
             port.clock(*case.cycles[line])
     samples = port.accepted
