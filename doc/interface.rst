@@ -74,8 +74,8 @@ address    name                 access  reset        contents
 =========  ===================  ======  ===========  ==========================================
 0x000      ``ID``               RO      0xCA5D00TT   TT = ECHO_TAPS
 0x004      ``CONTROL``          RW      0x00000000   see below
-0x008      ``STEP_BLIND``       RW      0x00141414   [4:0] feedforward, [12:8] feedback, [20:16] echo
-0x00C      ``STEP_DD``          RW      0x00161616   as ``STEP_BLIND``, decision-directed mode
+0x008      ``STEP_BLIND``       RW      0x000B0B0B   [4:0] feedforward, [12:8] feedback, [20:16] echo
+0x00C      ``STEP_DD``          RW      0x000D0D0D   as ``STEP_BLIND``, decision-directed mode
 0x010      ``LOCK_ENTER``       RW      0x00010000   enter threshold on the line's error sum
 0x014      ``LOCK_EXIT``        RW      0x00040000   exit threshold on the line's error sum
 0x018      ``LINE``             RW      0x00040640   [11:0] LINE_LENGTH, [27:16] SYNC_OFFSET

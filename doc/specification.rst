@@ -222,20 +222,25 @@ After the last one it sends::
     te = sat12(P * E + C)
     P  = +1 for the falling edge, -1 for the rising edge
     C  = 0                                   if CENTRING_SHIFT = 0
-       = (c_9 - c_7) >>> CENTRING_SHIFT      otherwise
+       = (c_7 - c_9) >>> CENTRING_SHIFT      otherwise
 
 The centring term C is the difference of the feedforward taps either side of
-the main tap. When the channel's energy drifts toward the late side, C pushes
-the line-lock loop to move the sampling phase back, so the two loops do not
-share one timing offset (finding R5). E is cleared after each result, and a
+the main tap. When the signal arrives late, the edge sum P * E goes negative and
+the filter starts to move energy from tap 7 to tap 9, so c_7 - c_9 goes
+negative too. C therefore adds to the edge term, and the line-lock loop takes
+out the offset that the filter would otherwise build up, so the two loops do
+not share one timing offset (finding R5). The model study ``phase_ramp`` shows
+the opposite sign driving the loop away. E is cleared after each result, and a
 result is sent only after the eighth sample of an edge region.
 
 Lock detector
 -------------
 
-The lock detector sums e_fixed(n)^2 over the training samples of a line,
-saturating at 2^32-1. On a line end it compares the sum of the line that just
-ended, then clears it (the sample at the line end starts the new sum):
+The lock detector sums e_fixed(n)^2 over the training samples of a line, and
+counts those samples. The sum cannot overflow 32 bits, because a line holds at
+most 4095 samples. On a line end it clears the sum and the count (the sample at
+the line end starts the new line). If the line that ended held at least 32
+training samples, it first compares the sum:
 
 ============================  =====================================
 state                         change on a line end
@@ -244,9 +249,14 @@ blind                         to decision-directed if LOCK_ENABLE and sum < LOCK
 decision-directed             to blind if sum > LOCK_EXIT, or if LOCK_ENABLE is clear
 ============================  =====================================
 
+A line end after fewer than 32 training samples comes from a re-alignment of
+the counter. Such a short line would have a small sum and could pass
+LOCK_ENTER, so it changes neither the state nor ``LINE_ERROR``.
+
 The mode of sample n is the state after the line ends of samples up to n-1. It
 chooses d(n), the flat-region reference of e(n) and the step set of v(n). The
-sum of the last complete line is visible in ``LINE_ERROR``.
+sum of the last line that held 32 training samples or more is visible in
+``LINE_ERROR``.
 
 Changes from the fabric side
 ----------------------------
