@@ -224,7 +224,7 @@ module error_unit #(
     end else begin
       error <= 11'(mode_reference) - 11'(y);
       error_fixed <= 11'(sample_reference) - 11'(y);
-      centring_difference <= 25'(late_coefficient) - 25'(early_coefficient);
+      centring_difference <= 25'(early_coefficient) - 25'(late_coefficient);
     end
   end
 

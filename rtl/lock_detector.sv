@@ -1,9 +1,11 @@
 // Lock detector: error energy of a line and the blind/decision-directed state
 //
-// The squares of e_fixed over the training samples of a line are summed with
-// saturation at 2^32-1. On a line end the sum of the ended line is compared
-// with the thresholds, copied to the line error register and restarted with
-// the sample at the line end. The state is the mode of the samples that follow.
+// The squares of e_fixed over the training samples of a line are summed, and
+// the training samples are counted up to 32. A line holds at most 4096
+// samples, so the sum stays within 32 bits. On a line end after 32 training
+// samples or more, the sum of the ended line is compared with the thresholds
+// and copied to the line error register. Every line end restarts the sum and
+// the count with the sample at the line end.
 module lock_detector (
   input  logic clk,
   input  logic rst_n,
@@ -20,6 +22,8 @@ module lock_detector (
   output logic decision_mode,
   output logic [31:0] line_error
 );
+
+  localparam int FULL_LINE = 32;
 
   logic [3:1] step;
   assign step = phase & {3{advance}};
@@ -48,27 +52,34 @@ module lock_detector (
     end
   end
 
-  // phase 2: add sample m-2, or restart the sum with it on a line start
+  // phase 2: add sample m-2, or restart the line with it
   logic [31:0] energy;
   logic [31:0] energy_base;
-  logic [32:0] energy_next;
+  logic [$clog2(FULL_LINE):0] samples;
+
   assign energy_base = line_start ? '0 : energy;
-  assign energy_next = {1'b0, energy_base} + {13'b0, training ? square : 20'b0};
 
   always_ff @(posedge phase_clk[2] or negedge rst_n) begin
     if (!rst_n) begin
       energy <= '0;
+      samples <= '0;
     end else begin
-      energy <= energy_next[32] ? '1 : energy_next[31:0];
+      energy <= energy_base + (training ? 32'(square) : 32'd0);
+      if (line_start) begin
+        samples <= {{$clog2(FULL_LINE){1'b0}}, training};
+      end else if (!samples[$clog2(FULL_LINE)]) begin
+        samples <= samples + {{$clog2(FULL_LINE){1'b0}}, training};
+      end
     end
   end
 
-  // phase 3: decision on a line end at sample m-1
+  // Phase 3: decision on a line end at sample m-1. A line of fewer than 32
+  // training samples comes from a re-alignment of the counter and is ignored.
   always_ff @(posedge phase_clk[3] or negedge rst_n) begin
     if (!rst_n) begin
       decision_mode <= 1'b0;
       line_error <= '0;
-    end else if (line_end) begin
+    end else if (line_end && samples[$clog2(FULL_LINE)]) begin
       line_error <= energy;
       if (!decision_mode) begin
         decision_mode <= lock_enable && energy < lock_enter;
