@@ -5,6 +5,7 @@
 # is rewritten only when they differ.
 
 include tools/flow.mk
+-include tb/bench.mk
 
 ECHO_TAPS ?= 8
 BUILD := build/flow
@@ -23,7 +24,7 @@ TYPICAL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25
 
 export LAYOUT NETLIST SDC
 
-.PHONY: all synth floorplan place ci check early equivalence source clean FORCE
+.PHONY: all synth floorplan place ci check early equivalence source power-sources clean FORCE
 all: $(LAYOUT)/8_detail.odb
 
 # stamp NAME, INPUTS
@@ -93,6 +94,10 @@ early: $(LAYOUT)/8_detail.odb
 
 source:
 	signoff run signoff/castlegar_dfe.toml --only lock,design,bench
+
+# Feed points of the IR-drop check from the placed straps
+power-sources: $(LAYOUT)/5_grid.odb
+	python3 flow/power_sources.py $(LAYOUT)/5_grid.def --config signoff/castlegar_dfe.toml
 
 # Continuous integration: every step runs, and the last line counts them
 CI_STEPS := source place equivalence early check

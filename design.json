@@ -2,10 +2,23 @@
   "top": "castlegar_dfe",
   "files": [
     "rtl/castlegar_pkg.sv",
+    "rtl/engine_pkg.sv",
     "rtl/ahb_registers.sv",
+    "rtl/castlegar_dfe.sv",
+    "rtl/clock_gate.sv",
     "rtl/coefficient_access.sv",
+    "rtl/coefficient_bank.sv",
+    "rtl/coefficient_port.sv",
+    "rtl/combiner.sv",
     "rtl/config_transfer.sv",
+    "rtl/echo_sram.sv",
+    "rtl/echo_window.sv",
+    "rtl/error_unit.sv",
+    "rtl/feedback_filter.sv",
+    "rtl/feedforward_filter.sv",
+    "rtl/lock_detector.sv",
     "rtl/reset_sync.sv",
+    "rtl/sample_input.sv",
     "rtl/status_transfer.sv",
     "rtl/sync_cell.sv"
   ],
@@ -36,12 +49,27 @@
   ],
   "bench": {
     "top": "castlegar_dfe_tb",
-    "files": [],
+    "files": [
+      "tb/ahb_lite_monitor.sv",
+      "tb/castlegar_dfe_tb.sv"
+    ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=valid_drops",
+      "+test=lock_switch",
+      "+test=echo_delays",
+      "+test=saturation",
+      "+test=preload_mid",
+      "+test=commit_mid",
+      "+test=centring",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=fabric_reset"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/castlegar_model.py",

@@ -2,10 +2,13 @@
 """Rewrites the source lists of design.json from rtl/ and tb/.
 
 Packages come first, castlegar_pkg.sv ahead of the others, then every other
-file in name order. Only files that git tracks are listed.
+file in name order. Only files that git tracks are listed. The bench runs
+are those that the bench's make include names.
 """
 
 import json
+import os
+import re
 import subprocess
 
 
@@ -25,6 +28,11 @@ def main():
         design = json.load(text)
     design['files'] = ordered(tracked('rtl'), 'rtl/castlegar_pkg.sv')
     design['bench']['files'] = ordered(tracked('tb'), '')
+    if os.path.exists('tb/bench.mk'):
+        text = open('tb/bench.mk').read().replace('\\\n', ' ')
+        runs = re.search(r'^BENCH_RUNS\s*\??=\s*(.*)$', text, re.M)
+        if runs:
+            design['bench']['plusargs'] = [f'+test={name}' for name in runs.group(1).split()]
     with open('design.json', 'w') as out:
         json.dump(design, out, indent=2)
         out.write('\n')
