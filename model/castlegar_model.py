@@ -49,8 +49,8 @@ CLEAR_OVERRUN = 1 << 2
 
 REGISTER_DEFAULTS = {
     CONTROL: 0x00000000,
-    STEP_BLIND: 0x00141414,
-    STEP_DD: 0x00161616,
+    STEP_BLIND: 0x000B0B0B,
+    STEP_DD: 0x000D0D0D,
     LOCK_ENTER: 0x00010000,
     LOCK_EXIT: 0x00040000,
     LINE: 0x00040640,
@@ -93,6 +93,7 @@ REGISTER_MASKS = {
 
 DELAY_MIN = 16
 DELAY_MAX = 512
+LOCK_MIN_SAMPLES = 32
 
 
 def signed(value, bits):
@@ -293,6 +294,7 @@ class CastlegarModel:
         self.count = 0
         self.locked = False
         self.line_sum = 0
+        self.line_samples = 0
         self.line_error = 0
         self.edge_sum = 0
         self.edge_open = False
@@ -503,17 +505,22 @@ class CastlegarModel:
     def lock_detector(self, n, line_end, training, e_fixed):
         cfg = self.config
         if line_end:
-            total = self.line_sum
-            self.line_error = total
-            if not self.locked:
-                if cfg.lock_enable and total < cfg.lock_enter:
-                    self.locked = True
-            elif total > cfg.lock_exit or not cfg.lock_enable:
-                self.locked = False
-            self.line_log.append((n, total, self.locked))
+            total, samples = self.line_sum, self.line_samples
+            if samples >= LOCK_MIN_SAMPLES:
+                self.line_error = total
+                if not self.locked:
+                    if cfg.lock_enable and total < cfg.lock_enter:
+                        self.locked = True
+                elif total > cfg.lock_exit or not cfg.lock_enable:
+                    self.locked = False
+            else:
+                self.events['short_line'] += 1
+            self.line_log.append((n, total, samples, self.locked))
             self.line_sum = 0
+            self.line_samples = 0
         if training:
-            self.line_sum = min(self.line_sum + e_fixed * e_fixed, (1 << 32) - 1)
+            self.line_sum += e_fixed * e_fixed
+            self.line_samples += 1
 
     def timing_error(self, n):
         edge = self.edge_ends.pop(n, None)
@@ -521,7 +528,7 @@ class CastlegarModel:
             return
         polarity, total = edge
         shift = self.config.centring_shift
-        centring = (self.ff[9] - self.ff[7]) >> shift if shift else 0
+        centring = (self.ff[7] - self.ff[9]) >> shift if shift else 0
         te = polarity * total + centring
         if te > 2047:
             self.events['te_high'] += 1
@@ -582,6 +589,7 @@ def self_check():
     expect('tip level', cfg.tip_level, -307)
     expect('sync threshold', cfg.sync_threshold, -154)
     expect('line', (cfg.line_length, cfg.sync_offset), (1600, 4))
+    expect('steps', (cfg.step_blind, cfg.step_dd), (Steps(11, 11, 11), Steps(13, 13, 13)))
 
     # delay clamp
     registers = RegisterFile()
@@ -610,6 +618,38 @@ def self_check():
     model.preload(FF_MAIN_TAP, to_q22(1.5))
     model.run([0, 0, 0, 0, 0, 0, 0, 341, 0, -342, 0, 340] + [0] * 12)
     expect('saturation', model.y[7:10], [511, -512, 510])
+
+    # lock detector: lines under 32 training samples change nothing
+    model = CastlegarModel(Config.from_registers({
+        **REGISTER_DEFAULTS, CONTROL: LOCK_ENABLE, LOCK_ENTER: 1000, LOCK_EXIT: 2000}))
+
+    def line(samples, error, first_of_next=None):
+        for _ in range(samples):
+            model.lock_detector(0, False, True, error)
+        model.lock_detector(0, True, first_of_next is not None, first_of_next or 0)
+        return model.locked, model.line_error
+
+    model.lock_detector(0, False, True, 40)
+    expect('short line at start', line(30, 1), (False, 0))
+    expect('enter on 32 samples', line(32, 1, 5), (True, 32))
+    expect('short line keeps lock', line(10, 100), (True, 32))
+    expect('31 samples are short', line(31, 7, 3), (True, 32))
+    expect('line end sample starts the line', line(31, 2), (True, 9 + 31 * 4))
+    expect('exit on 32 samples', line(32, 8), (False, 32 * 64))
+    expect('no saturation', line(4095, -1023), (False, 4095 * 1023 * 1023))
+
+    # centring term and edge polarity
+    model = CastlegarModel()
+    for polarity, total, shift, c7, c9, wanted in ((1, 100, 12, 0.25, -0.125, 484),
+                                                   (-1, 100, 12, 0.25, -0.125, 284),
+                                                   (1, -30, 10, -0.25, 0.0, -1054),
+                                                   (1, -30, 0, -0.25, 0.0, -30),
+                                                   (-1, -2000, 1, 0.5, 0.0, 2047)):
+        model.config = Config.from_registers({**REGISTER_DEFAULTS, CONTROL: shift << 8})
+        model.ff[7], model.ff[9] = to_q22(c7), to_q22(c9)
+        model.edge_ends[0] = (polarity, total)
+        model.timing_error(0)
+        expect(f'te P={polarity} E={total} shift={shift}', model.timing_errors[-1][1], wanted)
 
     for failure in failures:
         print('FAIL', failure)
