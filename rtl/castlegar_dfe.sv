@@ -1,4 +1,4 @@
-// Castlegar-DFE: adaptive coax equalizer macro
+// Castlegar-DFE, the adaptive coax equalizer macro
 module castlegar_dfe
   import castlegar_pkg::*;
 #(

@@ -3,8 +3,8 @@
 // Each coefficient has its own clock gate, opened on the boundary when its
 // update is enabled or in the cycle in which a preload lands on it. The
 // update adds or subtracts the broadcast step by the sign of the tap's data
-// and saturates to 24 bits; a preload takes the place of the update. The
-// unit tap, if any, resets to 1.0 and is never updated.
+// and saturates to 24 bits, unless a preload takes its place. The unit tap,
+// if any, resets to 1.0 and is never updated.
 module coefficient_bank #(
   parameter int COUNT = 24,
   parameter int UNIT_TAP = -1,
@@ -73,7 +73,7 @@ module coefficient_bank #(
     assign coefficients[i] = value;
   end
 
-  // readback, an index past the bank reads as zero
+  // readback
   always_comb begin
     read_data = '0;
     for (int i = 0; i < COUNT; i++) begin

@@ -36,7 +36,7 @@ module coefficient_port
   output logic [31:0] coef_landed
 );
 
-  // index map: feedforward taps, feedback taps 1.., echo windows
+  // index map
   localparam int STRIDE_BITS = $clog2(ECHO_INDEX_STRIDE);
   logic is_ff;
   logic is_fb;
@@ -99,7 +99,7 @@ module coefficient_port
         coef_rdata <= is_ff ? ff_read : is_fb ? fb_read : echo_read;
       end
       landed <= lands;
-      // the period counter already shows the period the preload is in force for
+      // The period counter already shows the period the preload is in force for.
       if (landed) begin
         coef_landed <= period;
       end

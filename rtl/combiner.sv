@@ -1,7 +1,7 @@
 // Output sum, rounding, slicer and the video port
 //
 // The partial sums that are ready by phase 2 of period n are pre-added over
-// four cycles while the feedback loop runs: y(n-1) is sliced in phase 3,
+// four cycles while the feedback loop runs. y(n-1) is sliced in phase 3,
 // multiplied by b_1 in phase 0, and in phase 2 of period n+1 the pre-added
 // sum and that product give y(n). The rounding constant rides in the
 // pre-add, so the last cycle is one adder and the saturation.
@@ -61,7 +61,7 @@ module combiner
     assign echo[w] = echo_sums[w];
   end
 
-  // pre-add: phase 2 of period n to phase 1 of period n+1
+  // pre-add over four cycles
   logic signed [A1_WIDTH-1:0] a1;
   logic signed [A2_WIDTH-1:0] a2;
   logic signed [A2_WIDTH-1:0] a3;
@@ -108,7 +108,7 @@ module combiner
     end
   end
 
-  // final sum, already offset by 2048, and sat10 of S >>> 12
+  // final sum and sat10
   logic signed [S_WIDTH-1:0] total;
   logic signed [9:0] rounded;
   assign total = S_WIDTH'(rest) + S_WIDTH'(loop_product);
@@ -141,7 +141,7 @@ module combiner
     end
   end
 
-  // slicer: round to a grid of 2^g and stop at the largest grid point
+  // slicer
   logic [9:0] grid_mask;
   logic [9:0] half_step;
   logic [10:0] half_up;

@@ -11,7 +11,7 @@ module echo_sram (
 
   logic [15:0] macro_out;
 
-  // BIST port tied off; A_DLY must be tied high
+  // BIST port off, A_DLY tied high
   RM_IHPSG13_1P_512x16_c2_bm_bist macro (
     .A_CLK(clk),
     .A_MEN(enable),

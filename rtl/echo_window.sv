@@ -4,8 +4,8 @@
 // period m and read at (m+1-D) mod 512 in phase 2, so r(m+1) is captured at
 // the SRAM pins on the boundary. A sample index below zero reads as a forced
 // zero, judged by a period count that saturates at 512. The taps form a
-// transposed chain: tap k is formed by multiplier k mod M in phase k div M
-// and summed into its partial sum in the next cycle.
+// transposed chain, in which tap k is formed by multiplier k mod M in phase
+// k div M and summed into its partial sum in the next cycle.
 module echo_window
   import engine_pkg::*;
 #(
@@ -58,7 +58,7 @@ module echo_window
     );
   end
 
-  // write pointer (m-2) mod 512 and the saturating period count
+  // write pointer and period count
   logic [8:0] write_pointer;
   logic [9:0] age;
 
@@ -74,7 +74,7 @@ module echo_window
     end
   end
 
-  // SRAM address: the write pointer for phase 1, then the read address
+  // write address, then read address
   logic [8:0] address;
   logic [8:0] read_address;
   assign read_address = write_pointer + 9'd3 - delay[8:0];
@@ -102,7 +102,7 @@ module echo_window
     .read_data(sram_data)
   );
 
-  // capture at the pins, and the forced zero below index 0
+  // capture at the pins
   logic [9:0] captured;
   logic captured_valid;
 
@@ -119,7 +119,7 @@ module echo_window
   logic signed [9:0] echo_data;
   assign echo_data = captured & {10{captured_valid}};
 
-  // sign and valid history of r, newest r(m) on the boundary into m+1
+  // sign and valid history of r
   logic [TAPS:0] sign_history;
   logic [TAPS:0] valid_history;
 
@@ -133,11 +133,11 @@ module echo_window
     end
   end
 
-  // in period n+2 the history starts with r(n+1), and tap k needs r(n-k)
+  // In period n+2 the history starts with r(n+1), and tap k needs r(n-k).
   assign data_negative = sign_history[TAPS:1];
   assign data_valid = valid_history[TAPS:1];
 
-  // partial sums by tap, tap TAPS reads as zero
+  // partial sums by tap
   logic signed [CHAIN_WIDTH-1:0] chain [TAPS+1];
   assign chain[TAPS] = '0;
 
@@ -150,7 +150,7 @@ module echo_window
     logic [3:0][13:0] choice;
     logic [3:0][CHAIN_WIDTH-1:0] following;
 
-    // tap p*M+i in phase p, absent taps give zero
+    // tap p*M+i in phase p
     for (genvar p = 0; p < 4; p++) begin : slot
       if (p * MULTIPLIERS + i < TAPS) begin : used
         assign choice[p] = {14{phase[p]}} & coefficients[p*MULTIPLIERS+i];

@@ -5,9 +5,9 @@
 // the period it runs in. The count and region are worked out for both
 // outcomes of the sync detector in phases 0 and 1, and the detector only
 // picks one in phase 3, when y(m-1) is known. The errors of sample m-2 give
-// the scaled steps for the three filter groups, registered once in phase 1
-// and held for the coefficient update on the boundary, and at the eighth
-// sample of an edge the timing error.
+// the scaled steps of the three filter groups, which are registered once in
+// phase 1 and held for the update on the boundary, and the timing error at
+// the eighth sample of an edge.
 module error_unit #(
   parameter int EDGE_SUM_WIDTH = 24
 ) (
@@ -69,7 +69,7 @@ module error_unit #(
     );
   end
 
-  // sample m-1 is only taken from period 1 on
+  // sample records from period 1 on
   clock_gate sample_gate (
     .clk(clk),
     .enable(step[3] & started),
@@ -77,7 +77,7 @@ module error_unit #(
     .gated_clk(sample_clk)
   );
 
-  // phase 0: count without a sync, and whether a sync breaks the count
+  // count candidates
   logic [11:0] count;
   logic [12:0] count_plus;
   logic wraps;
@@ -100,7 +100,7 @@ module error_unit #(
     end
   end
 
-  // phase 1: region and reference of both candidate counts
+  // regions of both candidates
   logic [1:0][11:0] candidate;
   assign candidate[0] = free_count;
   assign candidate[1] = sync_offset;
@@ -129,7 +129,7 @@ module error_unit #(
     assign in_tip = candidate[c] >= tip_start && candidate[c] < tip_end;
     assign in_porch = candidate[c] >= porch_start && candidate[c] < porch_end;
 
-    // falling edge, rising edge, sync tip, back porch in that order
+    // regions by priority
     always_comb begin
       if (in_fall) begin
         reference = template_level[fall_offset[2:0]];
@@ -161,7 +161,7 @@ module error_unit #(
     end
   end
 
-  // y holds y(m-2) until the end of phase 2
+  // In phase 1, y still holds y(m-2).
   always_ff @(posedge phase_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
       previous_above <= 1'b0;
@@ -170,7 +170,7 @@ module error_unit #(
     end
   end
 
-  // phase 3: sync detect on y(m-1) and the record of sample m-1
+  // sync detect and sample record
   logic detect;
   logic line_end_now;
   assign detect = (y < sync_threshold) & previous_above;
@@ -210,7 +210,7 @@ module error_unit #(
     end
   end
 
-  // phase 0 of period m: errors of sample m-2; d holds d(m-2)
+  // errors of sample m-2
   logic signed [10:0] error;
   logic signed [24:0] centring_difference;
   logic signed [9:0] mode_reference;
@@ -228,7 +228,7 @@ module error_unit #(
     end
   end
 
-  // phase 1: scaled errors for the updates, edge sum and centring term
+  // scaled errors and centring term
   logic signed [23:0] error_scaled;
   logic signed [EDGE_SUM_WIDTH-1:0] edge_total;
   logic signed [EDGE_SUM_WIDTH-1:0] edge_sum;
@@ -255,7 +255,7 @@ module error_unit #(
     end
   end
 
-  // phase 2: timing error at the eighth edge sample, which clears the sum
+  // timing error
   localparam int TE_SUM_WIDTH = (EDGE_SUM_WIDTH > 25 ? EDGE_SUM_WIDTH : 25) + 1;
   logic signed [TE_SUM_WIDTH-1:0] te_sum;
   logic [11:0] te_saturated;

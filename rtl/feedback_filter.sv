@@ -1,11 +1,11 @@
 // Feedback filter, 16 taps on the decided data
 //
-// Four multipliers each form four products a period from the register d,
-// which holds d(m-2) in period m. Tap k is formed by multiplier (k-1) mod 4
-// in phase (k-1) div 4. Tap 1 closes the loop: in phase 0 of period m it
-// forms b_1(m-1) d(m-2) for y(m-1), with b_1 of the last period kept in a
-// shadow register across the boundary. Taps 2 to 16 act on d(m-2) with
-// b_k(m) and wait in transposed partial sums, so they stay off that loop.
+// Four multipliers form four products a period each from the register d,
+// which holds d(m-2) in period m, tap k on multiplier (k-1) mod 4 in phase
+// (k-1) div 4. Tap 1 closes the loop by forming b_1(m-1) d(m-2) for y(m-1) in
+// phase 0 of period m, from a shadow copy of b_1 taken on the boundary. Taps
+// 2 to 16 act on d(m-2) with b_k(m) and wait in transposed partial sums, so
+// they stay off that loop.
 module feedback_filter
   import engine_pkg::*;
 #(
@@ -49,7 +49,7 @@ module feedback_filter
     );
   end
 
-  // b_1 of the ending period and the sign history of d, taken on the boundary
+  // shadow b_1 and sign history
   logic signed [13:0] loop_coefficient;
   logic [TAPS-1:0] sign_history;
 
@@ -63,10 +63,10 @@ module feedback_filter
     end
   end
 
-  // in period n+2 the history starts with d(n-1), and tap k needs d(n-k)
+  // In period n+2 the history starts with d(n-1), and tap k needs d(n-k).
   assign data_negative = sign_history;
 
-  // partial sums by tap, tap TAPS+1 reads as zero
+  // partial sums by tap
   logic signed [CHAIN_WIDTH-1:0] chain [2:TAPS+1];
   assign chain[TAPS+1] = '0;
 

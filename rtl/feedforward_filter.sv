@@ -1,10 +1,10 @@
 // Feedforward filter, 24 taps at T/2
 //
-// The taps form two 12-tap transposed chains: odd taps on x(2m), taken in
-// phase 0, and even taps on x(2m+1), taken in phase 2. Each of the six
-// multipliers forms two products of each chain per period (chain positions j
-// and j+6), and its adder folds each product into the partial sum of the next
-// position in the following cycle. Positions 0 to 5 are summed a cycle before
+// The taps form two 12-tap transposed chains, with the odd taps on x(2m),
+// taken in phase 0, and the even taps on x(2m+1), taken in phase 2. Each of
+// the six multipliers forms two products of each chain per period (chain
+// positions j and j+6), and its adder folds each product into the partial sum
+// of the next position in the following cycle. Positions 0 to 5 are summed a cycle before
 // positions 6 to 11, so every partial sum still holds its value of the last
 // period when the position below reads it.
 module feedforward_filter
@@ -81,7 +81,7 @@ module feedforward_filter
   logic signed [9:0] operand;
   assign operand = (phase[1] | phase[3]) ? held : sample;
 
-  // partial sums, position POSITIONS reads as zero
+  // partial sums by position
   logic signed [CHAIN_WIDTH-1:0] odd_chain [POSITIONS+1];
   logic signed [CHAIN_WIDTH-1:0] even_chain [POSITIONS+1];
   assign odd_chain[POSITIONS] = '0;
@@ -90,7 +90,7 @@ module feedforward_filter
   logic signed [CHAIN_WIDTH-1:0] sum [MULTIPLIERS];
 
   for (genvar j = 0; j < MULTIPLIERS; j++) begin : multiplier
-    // tap order: phase 0 odd j, 1 odd j+6, 2 even j, 3 even j+6
+    // odd j, odd j+6, even j, even j+6 by phase
     logic signed [13:0] coefficient;
     logic signed [PRODUCT_WIDTH-1:0] product;
     logic signed [CHAIN_WIDTH-1:0] partial;
@@ -108,7 +108,7 @@ module feedforward_filter
       end
     end
 
-    // the sum of a product is formed in the cycle after it
+    // sum in the following cycle
     assign partial = ({CHAIN_WIDTH{phase[1]}} & odd_chain[j+1])
                    | ({CHAIN_WIDTH{phase[2]}} & odd_chain[j+MULTIPLIERS+1])
                    | ({CHAIN_WIDTH{phase[3]}} & even_chain[j+1])

@@ -1,4 +1,4 @@
-// Lock detector: error energy of a line and the blind/decision-directed state
+// Lock detector with the blind and decision-directed state
 //
 // The squares of e_fixed over the training samples of a line are summed, and
 // the training samples are counted up to 32. A line holds at most 4096
@@ -39,7 +39,7 @@ module lock_detector (
     );
   end
 
-  // phase 1: square of e_fixed(m-2)
+  // square of e_fixed
   logic [9:0] magnitude;
   logic [19:0] square;
   assign magnitude = error_fixed[10] ? 10'(-error_fixed) : error_fixed[9:0];
@@ -52,7 +52,7 @@ module lock_detector (
     end
   end
 
-  // phase 2: add sample m-2, or restart the line with it
+  // line sum and sample count
   logic [31:0] energy;
   logic [31:0] energy_base;
   logic [$clog2(FULL_LINE):0] samples;
@@ -73,8 +73,8 @@ module lock_detector (
     end
   end
 
-  // Phase 3: decision on a line end at sample m-1. A line of fewer than 32
-  // training samples comes from a re-alignment of the counter and is ignored.
+  // A line of fewer than 32 training samples comes from a re-alignment of the
+  // counter and is ignored.
   always_ff @(posedge phase_clk[3] or negedge rst_n) begin
     if (!rst_n) begin
       decision_mode <= 1'b0;

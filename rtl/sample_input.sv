@@ -1,10 +1,11 @@
 // Input port, period sequencing and the freeze
 //
 // The engine works in periods of four cycles and takes a sample in phases 0
-// and 2. A cycle in phase 0 or 2 without a registered valid is frozen: every
-// engine register holds, through the clock gates that each region builds from
-// its own copy of the valid and phase registers. The copies load from the
-// same inputs, so they stay equal and no single register drives the whole die.
+// and 2. A cycle in phase 0 or 2 without a registered valid is frozen, and
+// every engine register then holds through the clock gates that each region
+// drives from its own copy of the valid and phase registers. The copies load
+// from the same inputs, so they stay equal and no single register drives the
+// whole die.
 module sample_input #(
   parameter int REGIONS = 4,
   parameter int CENTRE = 1
@@ -62,7 +63,7 @@ module sample_input #(
 
   assign config_land_enable = phase[CENTRE][3] | (phase[CENTRE][0] & ~valid[CENTRE]);
 
-  // a sample in the cycle after an accepted one is dropped
+  // dropped samples
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       overrun <= 1'b0;
@@ -83,7 +84,7 @@ module sample_input #(
     end
   end
 
-  // period number, counted on each boundary
+  // period number
   logic boundary_clk;
 
   clock_gate boundary_gate (
