@@ -18,7 +18,7 @@ from castlegar_model import (  # noqa: E402
     CONTROL, STEP_BLIND, STEP_DD, LOCK_ENTER, LOCK_EXIT, LINE, LEVELS,
     SYNC_THRESHOLD, TIP_REGION, PORCH_REGION, EDGES, ECHO_DELAY0,
     COMMIT, CONFIG_LANDED, COEF_LANDED, COEF_BASE, ID,
-    ADAPT_ENABLE, LOCK_ENABLE, CLEAR_OVERRUN, FF_MAIN_TAP,
+    ADAPT_ENABLE, LOCK_ENABLE, CLEAR_OVERRUN, FF_MAIN_TAP, LOCK_MIN_SAMPLES,
     coefficient_index, to_q22, signed,
 )
 
@@ -50,7 +50,7 @@ class VideoSource:
         self.picture_peak = picture_peak
         self.start = line_length - 40 if start is None else start
         self.lines = {}
-        self.level_scale = 1.0
+        self.sync_shift = 0
 
     def line(self, number):
         if number not in self.lines:
@@ -60,11 +60,14 @@ class VideoSource:
     def make_line(self):
         length = self.line_length
         knots = [0.0] * length
+
+        # sync pulse, moved by sync_shift from the line built next on
+        depth = (TIP_LEVEL + self.sync_shift) / TIP_LEVEL
         for k in range(8):
-            knots[k] = TEMPLATE[k]
-            knots[90 + k] = TEMPLATE[7 - k]
+            knots[k] = TEMPLATE[k] * depth
+            knots[90 + k] = TEMPLATE[7 - k] * depth
         for k in range(8, 90):
-            knots[k] = TIP_LEVEL
+            knots[k] = TIP_LEVEL + self.sync_shift
         first, last = 206, length - 8
         pick = self.random.random()
         peak = self.picture_peak
@@ -92,7 +95,7 @@ class VideoSource:
         if index < 0:
             return 0.0
         number, position = divmod(index, self.line_length)
-        return self.line(number)[position] * self.level_scale
+        return self.line(number)[position]
 
     def __call__(self, t):
         t += self.start
@@ -450,6 +453,27 @@ def write_case(case, result, directory):
     ])
 
 
+class LineError:
+    """One line end of the lock detector, with the sum against the mode's own references."""
+
+    def __init__(self, sample, total, samples, locked, mode_total):
+        self.sample = sample
+        self.total = total
+        self.samples = samples
+        self.locked = locked
+        self.mode_total = mode_total
+
+
+def line_errors(model):
+    lines = []
+    start = 0
+    for n, total, samples, locked in model.line_log:
+        mode_total = sum(model.error[i] ** 2 for i in range(start, n) if model.training[i])
+        lines.append(LineError(n, total, samples, locked, mode_total))
+        start = n
+    return lines
+
+
 def describe(case, result):
     model = result.model
     periods = len(result.samples) // 2
@@ -458,13 +482,17 @@ def describe(case, result):
           f'final lock {int(result.locked)}, overrun {int(result.overrun)} ({result.drops} dropped)')
     print(f'  covers: {case.covers}')
     state = False
-    for n, total, locked in model.line_log:
+    for line in line_errors(model):
         if case.print_lines:
-            print(f'  line end at sample {n:6d}: line error {total:10d}  {"decision-directed" if locked else "blind"}')
-        if locked != state:
-            print(f'  sample {n}: {"enters decision-directed mode" if locked else "back to blind"} '
-                  f'(line error {total})')
-            state = locked
+            note = ('' if line.samples >= LOCK_MIN_SAMPLES
+                    else f'  (short line, {line.samples} training samples)')
+            print(f'  line end at sample {line.sample:6d}: line error {line.total:9d}, against the '
+                  f'mode\'s references {line.mode_total:9d}, '
+                  f'{"decision-directed" if line.locked else "blind"}{note}')
+        if line.locked != state:
+            print(f'  sample {line.sample}: {"enters decision-directed mode" if line.locked else "back to blind"} '
+                  f'(line error {line.total})')
+            state = line.locked
     for action in result.groups:
         if action.op == LANDED:
             print(f'  {action.comment} ({"CONFIG_LANDED" if action.address == CONFIG_LANDED else "COEF_LANDED"})')
@@ -475,17 +503,17 @@ def describe(case, result):
 # register sets
 
 def video_registers(line_length=280, adapt=True, lock=True, slicer=2, centring=0,
-                    blind=12, dd=14, enter=0x10000, exit=0x40000, delays=(36, 296, 100, 200)):
-    blind = blind if isinstance(blind, tuple) else (blind,) * 3
-    dd = dd if isinstance(dd, tuple) else (dd,) * 3
+                    blind=None, dd=None, enter=0x10000, exit=0x40000, delays=(36, 296, 100, 200)):
+    """A register set for the synthetic video. Steps left at None keep their reset values."""
     registers = {
         CONTROL: control(adapt, lock, slicer=slicer, centring=centring),
-        STEP_BLIND: steps(*blind),
-        STEP_DD: steps(*dd),
         LOCK_ENTER: enter,
         LOCK_EXIT: exit,
         LINE: pack(line_length, 4),
     }
+    for address, step in ((STEP_BLIND, blind), (STEP_DD, dd)):
+        if step is not None:
+            registers[address] = steps(*(step if isinstance(step, tuple) else (step,) * 3))
     for window, delay in enumerate(delays):
         registers[ECHO_DELAY0 + 4 * window] = delay
     return registers
@@ -515,7 +543,7 @@ def workload():
 def valid_drops():
     case = Case('valid_drops', 'random valid gaps at every phase and valid samples in the cycle after '
                 'an accepted one, which are dropped and set the overrun flag')
-    configure(case, video_registers(blind=11, dd=13, enter=100000, exit=300000))
+    configure(case, video_registers(enter=100000, exit=300000))
     channel = Channel(VideoSource(280, seed=21), seed=21)
     chance = random.Random(21)
     port = InputPort()
@@ -535,31 +563,56 @@ def valid_drops():
 
 
 def lock_switch():
-    case = Case('lock_switch', 'main tap preloaded to 0.75: blind training by the neighbouring taps, '
-                'entry into decision-directed mode, then a level change that takes it back to blind')
+    case = Case('lock_switch', 'main tap preloaded to 0.75: blind training by the neighbouring taps and '
+                'entry into decision-directed mode, then exits on a sync tip one slicer grid step off '
+                '(in the signal, then in TIP_LEVEL) and on a cleared LOCK_ENABLE')
     case.print_lines = True
-    registers = video_registers(adapt=False, blind=10, dd=13, enter=12000, exit=40000)
-    registers[SYNC_THRESHOLD] = -140 & 0x3FF
+    exit_threshold = 40000
+    registers = video_registers(adapt=False, blind=10, enter=12000, exit=exit_threshold)
+    registers[LEVELS] = levels(-320)
     configure(case, registers)
     case.preload(FF_MAIN_TAP, to_q22(0.75))
-    channel = Channel(VideoSource(280, seed=3), seed=3, isi={0: 1.0, 1: 0.1}, echoes=(), noise=0.6)
+
+    # the tip sits on a point of the 32-code slicer grid
+    source = VideoSource(280, seed=3)
+    source.sync_shift = -320 - TIP_LEVEL
+    channel = Channel(source, seed=3, isi={0: 1.0, 1: 0.1}, echoes=(), noise=0.6)
 
     # the counter locks to sync before the taps start to move
     case.stream(channel.samples(2 * 280 * 2))
-    case.write(CONTROL, control(adapt=True, lock=True, slicer=2))
+    case.write(CONTROL, control(adapt=True, lock=True, slicer=5))
     case.commit()
-    case.stream(channel.samples(2 * 280 * 9))
-
+    case.stream(channel.samples(2 * 280 * 10))
     for index in (7, 9, 10, coefficient_index('fb', 1), coefficient_index('echo', 0, 0)):
         case.read(COEF_BASE + 4 * index)
-    case.write(LEVELS, levels(-270))
-    case.commit()
-    case.stream(channel.samples(2 * 280 * 14))
 
-    def switches(result):
-        states = [locked for _, _, locked in result.model.line_log]
-        return True in states and False in states[states.index(True):]
-    case.claim('no entry into decision-directed mode followed by a return to blind', switches)
+    # The tip moves up by one grid step, so the slicer still sees a grid point
+    # and only the fixed reference shows the error.
+    source.sync_shift += 32
+    case.stream(channel.samples(2 * 280 * 8))
+
+    # TIP_LEVEL follows by one grid step, and the filter must retrain
+    case.write(LEVELS, levels(-288))
+    case.commit()
+    case.stream(channel.samples(2 * 280 * 5))
+
+    case.write(CONTROL, control(adapt=True, lock=False, slicer=5))
+    case.commit()
+    case.stream(channel.samples(2 * 280 * 2))
+
+    def exits(result):
+        return [line for line, previous in zip(line_errors(result.model), [None] + line_errors(result.model))
+                if previous and previous.locked and not line.locked]
+
+    def grid_step_exits(result):
+        return [line for line in exits(result)
+                if line.total > exit_threshold and line.mode_total < exit_threshold]
+
+    case.claim('fewer than two exits from decision-directed mode that only the fixed references see',
+               lambda result: len(grid_step_exits(result)) >= 2)
+    case.claim('no exit on a cleared LOCK_ENABLE',
+               lambda result: any(line.total <= exit_threshold for line in exits(result)))
+    case.claim('a short line', lambda result: not result.model.events['short_line'])
     return case
 
 
@@ -658,7 +711,7 @@ def saturation():
 def preload_mid():
     case = Case('preload_mid', 'preloads of adapting coefficients in mid-traffic, paused and unpaused, '
                 'replacing the update of their boundary, with readbacks')
-    configure(case, video_registers(blind=11, dd=13, enter=100000, exit=300000))
+    configure(case, video_registers(enter=100000, exit=300000))
     channel = Channel(VideoSource(280, seed=41), seed=41)
 
     # period 5 * 280 + 90 has a tip sample three periods before it
@@ -687,7 +740,7 @@ def preload_mid():
 def commit_mid():
     case = Case('commit_mid', 'an overrun cleared by a paused commit that also changes steps and regions, '
                 'then back-to-back unpaused writes and an unpaused commit in mid-traffic')
-    configure(case, video_registers(blind=11, dd=13, enter=100000, exit=300000))
+    configure(case, video_registers(enter=100000, exit=300000))
     channel = Channel(VideoSource(280, seed=51), seed=51)
     case.stream(channel.samples(2 * 280 * 2))
 
@@ -747,9 +800,9 @@ def coverage(case, result):
         raise ValueError(f'{case.name}: ' + ', '.join(problems))
 
 
-def compare(generated, committed):
+def compare(generated, committed, only=None):
     failures = []
-    names = sorted(set(os.listdir(generated)) | set(os.listdir(committed)))
+    names = sorted(only or set(os.listdir(generated)) | set(os.listdir(committed)))
     for name in names:
         left, right = os.path.join(generated, name), os.path.join(committed, name)
         if not os.path.isdir(left) or not os.path.isdir(right):
@@ -787,7 +840,7 @@ def main():
     print(f'total stimulus: {total} cycles')
 
     if args.check:
-        names, failures = compare(scratch, CASES_DIR)
+        names, failures = compare(scratch, CASES_DIR, args.only)
         shutil.rmtree(scratch)
         for failure in failures:
             print('FAIL', failure)
