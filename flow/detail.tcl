@@ -31,8 +31,9 @@ if {[string trim $open_ends] ne ""} { error "unconstrained endpoints:\n$open_end
 
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > [file join $::env(LAYOUT) 8_detail_setup.rpt]
-report_tns
-report_wns
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
 report_design_area
 
 save_stage 8_detail
