@@ -40,6 +40,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the nine chains stitched by location after the first placement"
 
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite: the slave answers IDLE and BUSY alike and serves NONSEQ and SEQ alike, so only htrans[1] tells a transfer"
+
 # Resets
 [[crossing]]
 scheme = "reset"
