@@ -99,7 +99,14 @@ early sign-off on the placed DEF           PARTIAL: lock, constrained, exception
 equivalence with the RTL (scan_en low)     equivalent
 floorplan and scan check                   0 misses: 48.6% placed over the L, 9 chains
 floorplan check on a damaged copy          2 misses, exit 1 (see below)
+sign-off placement, macros, grid           pass, on the placed DEF
+sign-off crossings                         pass, 6 of 6 (shift mode not searched)
+sign-off structure                         htrans[0] unread, now listed under [[allow]]
 =========================================  ==========================================
+
+Sign-off reports die and core areas of the L's bounding box (2,516,874 and
+2,448,749 um2), so its utilization reads lower than ours, which counts over
+the L.
 
 To see the floorplan check fail, a copy of the DEF had window 2's SRAM turned
 to N and vid_data[0] moved to the south edge. It reported::
