@@ -14,7 +14,7 @@ LINE_LENGTH = 280
 
 
 class ReversedCentring(CastlegarModel):
-    """The model with C = (c_7 - c_9) >>> shift, for comparison only."""
+    """The model with C = (c_9 - c_7) >>> shift, for comparison only."""
 
     def timing_error(self, n):
         self.ff[7], self.ff[9] = self.ff[9], self.ff[7]
@@ -79,7 +79,7 @@ def show(title, rows, every):
 
 
 def summary(rows, settle):
-    """Loop phase, tap skew c_9 - c_7 and line error before the ramp and at the end."""
+    """Loop phase, tap skew c_7 - c_9 and line error before the ramp and at the end."""
     before = [row for row in rows if settle - 5 <= row[0] < settle]
     end = rows[-10:]
 
@@ -89,8 +89,8 @@ def summary(rows, settle):
 
     return {
         'phase': mean(row[2] for row in end),
-        'skew_before': mean(row[5] - row[3] for row in before),
-        'skew_end': mean(row[5] - row[3] for row in end),
+        'skew_before': mean(row[3] - row[5] for row in before),
+        'skew_end': mean(row[3] - row[5] for row in end),
         'error_before': mean(row[6] for row in before),
         'error_end': mean(row[6] for row in end),
     }
@@ -119,7 +119,7 @@ def main():
         rows = run(shift, args, reversed_centring)
         title = {'off': 'CENTRING_SHIFT = 0',
                  'on': f'CENTRING_SHIFT = {shift}',
-                 'reversed': f'CENTRING_SHIFT = {shift} with C = (c_7 - c_9) >>> shift, '
+                 'reversed': f'CENTRING_SHIFT = {shift} with C = (c_9 - c_7) >>> shift, '
                              'not the specification'}[name]
         show(title, rows, args.every)
         results[name] = summary(rows, args.settle)
@@ -136,19 +136,19 @@ def main():
         return (result['error_end'] < 0.5 * off['error_end']
                 and abs(result['skew_end']) < 0.5 * abs(off['skew_end']))
 
-    without = (f'without it the loop ends at phase {off["phase"]:.2f} with c_9 - c_7 '
-               f'{off["skew_end"]:+.4f} and line error {off["error_end"]:.0f}')
+    def state(result):
+        return (f'phase {result["phase"]:.2f} for a delay of {args.drift:.2f}, c_7 - c_9 '
+                f'{result["skew_end"]:+.4f}, line error {result["error_end"]:.0f}')
+
     if holds(on):
-        verdict = (f'the centring term keeps the taps centred (c_9 - c_7 {on["skew_end"]:+.4f}) and the '
-                   f'loop takes the ramp (phase {on["phase"]:.2f}, line error {on["error_end"]:.0f}), '
-                   f'while {without}')
+        verdict = f'the centring term keeps the taps centred and the loop follows the ramp ({state(on)})'
     else:
-        verdict = (f'the centring term as specified does not centre the taps (phase {on["phase"]:.2f}, '
-                   f'c_9 - c_7 {on["skew_end"]:+.4f}, line error {on["error_end"]:.0f}) and {without}')
-        if holds(turned):
-            verdict += (f', but with its sign reversed the taps stay centred (c_9 - c_7 '
-                        f'{turned["skew_end"]:+.4f}, phase {turned["phase"]:.2f}, line error '
-                        f'{turned["error_end"]:.0f})')
+        verdict = f'the centring term as specified does not centre the taps ({state(on)})'
+    verdict += f', without it the taps drift ({state(off)})'
+    if holds(turned):
+        verdict += f', and with its sign reversed the taps stay centred ({state(turned)})'
+    else:
+        verdict += f', and with its sign reversed they do not ({state(turned)})'
     print(f'\nverdict: {verdict}')
     return 0
 
