@@ -1,8 +1,4 @@
-# castlegar_dfe: synthesis, and layout through detailed placement
-#
-# A stage runs again when the content of its inputs changes: each stage
-# depends on a stamp that holds the checksums of its inputs, and the stamp
-# is rewritten only when they differ.
+# castlegar_dfe
 
 include tools/flow.mk
 -include tb/bench.mk
@@ -27,7 +23,10 @@ export LAYOUT NETLIST SDC
 .PHONY: all synth floorplan place ci check early equivalence source power-sources clean FORCE
 all: $(LAYOUT)/8_detail.odb
 
-# stamp NAME, INPUTS
+# A stage runs again when the content of its inputs changes, not their dates:
+# it depends on a stamp of their checksums, which is rewritten only when they
+# differ. stamp NAME, INPUTS, WORDS
+
 define stamp
 $(STAMPS)/$(1).sha256: $(2) FORCE
 	@mkdir -p $$(@D)

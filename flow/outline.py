@@ -1,22 +1,5 @@
 #!/usr/bin/env python3
-"""Die and core of the L from the synthesized area.
-
-The die is a box of W x H less a notch of W/3 x 2H/5 at its northwest corner.
-The core is inset from every edge of the die, the notch's edges too, so the
-core's notch is also W/3 wide and 2H/5 tall, and the L's core area is
-
-    A = (W - 2 mx) (H - 2 my) - 2 W H / 15
-
-A has to hold the placed cells and the SRAMs at the planned utilization:
-
-    placed = (logic + scan) (1 + growth)
-    A      = (placed + macros) / utilization
-
-where scan is what the scan twins of the flip-flops add, and growth is what
-the clock tree, buffering and repair add after synthesis. H = aspect W, and
-W and H are rounded up so that every corner of die and core lies on the site
-and row grid (W a multiple of three sites, H of five rows).
-"""
+"""Die and core of the L from the synthesized area."""
 
 import argparse
 import json
@@ -46,6 +29,8 @@ def scan_growth(masters, areas):
     return added
 
 
+# The core is inset from every edge of the die, the notch's too, so its notch
+# is W/3 x 2H/5 like the die's.
 def core_area(width, height, settings):
     margin_x, margin_y = settings['margin_x'], settings['margin_y']
     return (width - 2 * margin_x) * (height - 2 * margin_y) - 2 * width * height / 15
@@ -71,7 +56,8 @@ def main():
     macros = figures['total'].get('macro_area', 0.0)
     needed = (placed + macros) / settings['utilization']
 
-    # Smallest width on the grid whose L holds the needed area
+    # Smallest width on the grid whose L holds the needed area, with every
+    # corner of die and core on the site and row grid
     step_x = 3 * settings['site_width']
     step_y = 5 * settings['row_height']
     width = step_x * math.ceil(math.sqrt(needed / settings['aspect']) / step_x)

@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""SRAM slots and pin places on the L, from the outline and the netlist's ports.
-
-The SRAMs stand in two mirrored pairs on the south edge of the core, flush
-with its corners, with their pins (all on one edge of the macro) turned north
-to their windows' logic. The AHB-Lite and scan pins take the south edge
-between the pairs. Samples, clock and reset enter on the notch's east edge,
-and the timing error leaves on the notch's south edge, both counted from the
-notch's inner corner, where the data enters the core. Video leaves on the
-east edge of the die at the height of the L's centroid.
-"""
+"""SRAM slots and pin places on the L, from the outline and the netlist's ports."""
 
 import argparse
 import json
@@ -79,7 +70,8 @@ def main():
     gap = settings['pair_gap']
     sram_width, sram_height = macro_size(args.sram_lef)
 
-    # SRAM slots: window order, lower-left corner, orientation
+    # SRAM slots in window order: two mirrored pairs flush with the core's
+    # south corners, turned so that their pins face north
     west = core_x1
     east = below_on_grid(core_x2 - 2 * sram_width - gap, site)
     slots = [

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Feed points for the IR-drop check, where the chip's straps would cross ours.
-
-The block's supply pins are its TopMetal1 straps. The chip runs a VDD and a
-VSS strap on TopMetal2 across them, a pair every feed pitch, so each of our
-straps is fed where a strap of its own net crosses it. The points go into the
-sign-off configuration between two marker lines, in place of those there.
-"""
+"""Feed points for the IR-drop check, where the chip's straps would cross ours."""
 
 import argparse
 import re
@@ -39,6 +33,8 @@ def main():
     parser.add_argument('--layer', default='TopMetal1')
     args = parser.parse_args()
 
+    # The chip's TopMetal2 straps run across ours as a VDD and VSS pair every
+    # pitch, so each of our straps is fed where one of its own net crosses it.
     found = straps(args.def_file, args.layer)
     lines = [BEGIN, '[power.sources]']
     for net, offset in (('VDD', args.pitch / 2), ('VSS', args.pitch / 2 + args.pair)):

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed layout and the flow's settings to the floorplan and scan targets.
-
-Checked: the L outline and its utilization, the notch and SRAM keep-outs,
-pin sides, SRAM slots and orientation, the nine scan chains, and the layers
-that signals and supplies use. Exits 1 and lists every miss.
-"""
+"""Holds a placed layout and the flow's settings to the floorplan and scan targets."""
 
 import argparse
 import json
