@@ -48,7 +48,7 @@ Both groups start 59 um from the notch's inner corner and step by about
 4.8 um on Metal3 (east edge) and Metal2 (south edge). Video leaves on the
 east edge around the L's centroid (vid_data[0] at y = 634.2 um), and the
 AHB-Lite and scan pins take the south edge between the SRAM pairs at a
-4.32 um pitch.
+4.8 um pitch.
 
 SRAMs and grid
 --------------
