@@ -4,6 +4,8 @@ include tools/flow.mk
 -include tb/bench.mk
 
 ECHO_TAPS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
 BUILD := build/flow
 SYNTH := $(BUILD)/synth
 LAYOUT := $(BUILD)/layout
@@ -18,7 +20,7 @@ SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x16_
 TYPICAL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_typ_1p20V_25C.lib
 
-export LAYOUT NETLIST SDC
+export LAYOUT NETLIST SDC FLOW_HOME PDK_ROOT
 
 .PHONY: all synth floorplan place ci check early equivalence source power-sources clean FORCE
 all: $(LAYOUT)/8_detail.odb
