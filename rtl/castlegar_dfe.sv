@@ -56,6 +56,14 @@ module castlegar_dfe
     .reset_n_out(fabric_reset_n)
   );
 
+  // The clock gates are also open while the core reset port is low, so that
+  // a two-state simulator, which sees no reset edge when the reset is low from
+  // time zero, still resets the registers behind them. The port rises two
+  // edges before the synchronized reset, so no gate is open at the release.
+  // The path from the port to the gates is asynchronous.
+  logic gate_open;
+  assign gate_open = scan_en | ~core_rst_n;
+
   // fabric side and crossings
   config_t fabric_config;
   config_t config_defaults;
@@ -205,7 +213,7 @@ module castlegar_dfe
   ) u_sample_input (
     .clk(core_clk),
     .rst_n(core_reset_n),
-    .test_enable(scan_en),
+    .test_enable(gate_open),
     .in_sample(in_sample),
     .in_valid(in_valid),
     .config_needed(config_needed),
@@ -253,7 +261,7 @@ module castlegar_dfe
   ) u_feedforward (
     .clk(core_clk),
     .rst_n(core_reset_n),
-    .test_enable(scan_en),
+    .test_enable(gate_open),
     .phase(phase[INPUT_REGION]),
     .advance(advance[INPUT_REGION]),
     .sample(sample),
@@ -274,7 +282,7 @@ module castlegar_dfe
   ) u_feedback (
     .clk(core_clk),
     .rst_n(core_reset_n),
-    .test_enable(scan_en),
+    .test_enable(gate_open),
     .phase(phase[CENTRE_REGION]),
     .advance(advance[CENTRE_REGION]),
     .data(data),
@@ -297,7 +305,7 @@ module castlegar_dfe
     ) u_window (
       .clk(core_clk),
       .rst_n(core_reset_n),
-      .test_enable(scan_en),
+      .test_enable(gate_open),
       .phase(phase[REGION]),
       .advance(advance[REGION]),
       .data(data),
@@ -320,7 +328,7 @@ module castlegar_dfe
   ) u_combiner (
     .clk(core_clk),
     .rst_n(core_reset_n),
-    .test_enable(scan_en),
+    .test_enable(gate_open),
     .phase(phase[CENTRE_REGION]),
     .advance(advance[CENTRE_REGION]),
     .started(started),
@@ -351,7 +359,7 @@ module castlegar_dfe
   error_unit u_error_unit (
     .clk(core_clk),
     .rst_n(core_reset_n),
-    .test_enable(scan_en),
+    .test_enable(gate_open),
     .phase(phase[CENTRE_REGION]),
     .advance(advance[CENTRE_REGION]),
     .started(started),
@@ -395,7 +403,7 @@ module castlegar_dfe
   lock_detector u_lock_detector (
     .clk(core_clk),
     .rst_n(core_reset_n),
-    .test_enable(scan_en),
+    .test_enable(gate_open),
     .phase(phase[CENTRE_REGION][3:1]),
     .advance(advance[CENTRE_REGION]),
     .error_fixed(error_fixed),
@@ -468,7 +476,7 @@ module castlegar_dfe
   ) u_ff_bank (
     .clk(core_clk),
     .rst_n(core_reset_n),
-    .test_enable(scan_en),
+    .test_enable(gate_open),
     .update({FF_TAPS{adapt & phase[INPUT_REGION][3]}}),
     .data_negative(ff_negative),
     .step_size(step_ff),
@@ -485,7 +493,7 @@ module castlegar_dfe
   ) u_fb_bank (
     .clk(core_clk),
     .rst_n(core_reset_n),
-    .test_enable(scan_en),
+    .test_enable(gate_open),
     .update({FB_TAPS{adapt & phase[CENTRE_REGION][3]}}),
     .data_negative(fb_negative),
     .step_size(step_fb),
@@ -502,7 +510,7 @@ module castlegar_dfe
   ) u_echo_bank (
     .clk(core_clk),
     .rst_n(core_reset_n),
-    .test_enable(scan_en),
+    .test_enable(gate_open),
     .update(echo_update),
     .data_negative(echo_negative),
     .step_size(step_echo),
