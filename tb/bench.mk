@@ -8,10 +8,10 @@ BENCH_RUNS ?= workload valid_drops lock_switch echo_delays saturation preload_mi
 BENCH_TOP := castlegar_dfe_tb
 BENCH_FILES := tb/ahb_lite_monitor.sv tb/castlegar_dfe_tb.sv
 
-# RTL in the order that design.json gives, else the package first
+# RTL in the order that design.json gives, else the packages first
 BENCH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(BENCH_RTL)),)
-BENCH_RTL := rtl/castlegar_pkg.sv $(filter-out rtl/castlegar_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 
 # kit models
@@ -36,7 +36,7 @@ $(BENCH_CELLS): $(KIT_CELLS)
 
 $(BENCH_BINARY): $(BENCH_FILES) $(BENCH_RTL) $(BENCH_CELLS) $(KIT_SRAM)
 	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
-		-DFUNCTIONAL --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj \
+		-DFUNCTIONAL --timescale 1ns/1ps --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj \
 		$(BENCH_RTL) $(KIT_UDP) $(BENCH_CELLS) $(KIT_SRAM) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 		|| (tail -40 $(BENCH_DIR)/build.log; exit 1)
 

@@ -136,6 +136,21 @@ module castlegar_dfe_tb;
 
   always @(posedge core_clk) core_cycle <= core_cycle + 1;
 
+  // The bench drives and samples a nanosecond after each edge, never on it,
+  // because Verilator lets an always block see a value that a timed process
+  // assigned at the same edge.
+  localparam real DRIVE_DELAY_NS = 1.0;
+
+  task automatic wait_core();
+    @(posedge core_clk);
+    #(DRIVE_DELAY_NS);
+  endtask
+
+  task automatic wait_hclk();
+    @(posedge hclk);
+    #(DRIVE_DELAY_NS);
+  endtask
+
   function automatic void finish_run();
     if (failures == 0 && bus_violations == 0)
       $display("BENCH PASS");
@@ -158,6 +173,16 @@ module castlegar_dfe_tb;
       bus_violations_seen = bus_violations;
       if (bus_violations >= MAX_FAILURES) finish_run();
     end
+
+  // configuration registers 0x004 .. 0x04C
+  logic [31:0] config_default [CONFIG_REGISTERS] = '{32'h0000_0000, 32'h000B_0B0B, 32'h000D_0D0D, 32'h0001_0000, 32'h0004_0000,
+                       32'h0004_0640, 32'h0000_02CD, 32'h0000_0366, 32'h0050_000C, 32'h00C8_0078,
+                       32'h005A_0000, 32'h03EC_0000, 32'h0388_03C4, 32'h0306_0342, 32'h02CF_02DE,
+                       32'h0000_0200, 32'h0000_0200, 32'h0000_0200, 32'h0000_0200};
+  logic [31:0] config_mask [CONFIG_REGISTERS] = '{32'h0000_1F77, 32'h001F_1F1F, 32'h001F_1F1F, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
+                    32'h0FFF_0FFF, 32'h03FF_03FF, 32'h0000_03FF, 32'h0FFF_0FFF, 32'h0FFF_0FFF,
+                    32'h0FFF_0FFF, 32'h03FF_03FF, 32'h03FF_03FF, 32'h03FF_03FF, 32'h03FF_03FF,
+                    32'h0000_03FF, 32'h0000_03FF, 32'h0000_03FF, 32'h0000_03FF};
 
   // vectors
   logic [10:0] stimulus [MAX_LINES];
@@ -323,7 +348,7 @@ module castlegar_dfe_tb;
     if (sample + 2 >= valid_count) return;
     if (valid_cycle[sample + 1] != valid_cycle[sample] + 2) return;
     if (valid_cycle[sample + 2] != valid_cycle[sample] + 4) return;
-    latency = core_cycle - (valid_cycle[sample] + 2);
+    latency = core_cycle - (valid_cycle[sample] + 1);
     latency_checked++;
     if (latency > latency_max) latency_max = latency;
     if (latency > LATENCY_LIMIT)
@@ -427,12 +452,12 @@ module castlegar_dfe_tb;
   task automatic play_direct(input int samples);
     logic [9:0] sample;
     repeat (samples) begin
-      @(posedge core_clk);
+      wait_core();
       sample = next_random_sample();
       in_valid <= 1'b1;
       in_sample <= sample;
       direct_x.push_back(sample);
-      @(posedge core_clk);
+      wait_core();
       in_valid <= 1'b0;
       in_sample <= next_random_sample();
     end
@@ -449,21 +474,27 @@ module castlegar_dfe_tb;
   int bus_ticket_serving = 0;
   int coefficient_accesses = 0;
 
+  // what the fabric registers, the core's active set and the main tap hold
+  logic [31:0] fabric_set [CONFIG_REGISTERS];
+  logic [31:0] core_set [CONFIG_REGISTERS];
+  logic [31:0] main_tap_now = {8'h0, ONE};
+
   task automatic bus_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
                               input logic [2:0] size, input logic aligned,
                               output logic [31:0] read_data, output logic error, output int waits);
     int ticket;
     int cycles;
+    logic ready;
     ticket = bus_ticket_next;
     bus_ticket_next++;
     while (ticket != bus_ticket_serving) begin
-      @(posedge hclk);
+      wait_hclk();
       aligned = 1'b1;
     end
-    if (!aligned) @(posedge hclk);
+    if (!aligned) wait_hclk();
     if (address >= COEF_BASE) coefficient_accesses++;
 
-    // address phase
+    // address phase, taken on the first edge with hready high
     hsel <= 1'b1;
     haddr <= address;
     htrans <= 2'b10;
@@ -471,29 +502,45 @@ module castlegar_dfe_tb;
     hsize <= size;
     cycles = 0;
     do begin
-      @(posedge hclk);
+      ready = hready;
+      wait_hclk();
       cycles++;
-    end while (hready !== 1'b1 && cycles < BUS_TIMEOUT);
+    end while (ready !== 1'b1 && cycles < BUS_TIMEOUT);
 
-    // data phase
+    // data phase, sampled during its last cycle
     hsel <= 1'b0;
     htrans <= 2'b00;
     hwrite <= 1'b0;
     hwdata <= write ? data : 32'h0;
-    waits = 0;
-    @(posedge hclk);
-    while (hreadyout !== 1'b1 && waits < BUS_TIMEOUT) begin
+    waits = -1;
+    do begin
+      ready = hreadyout;
+      read_data = hrdata;
+      error = hresp === 1'b1;
+      wait_hclk();
       waits++;
-      @(posedge hclk);
-    end
-    read_data = hrdata;
-    error = hresp === 1'b1;
+    end while (ready !== 1'b1 && waits < BUS_TIMEOUT);
     if (cycles >= BUS_TIMEOUT || waits >= BUS_TIMEOUT) begin
       fail($sformatf("bus access to %h hangs", address));
       finish_run();
     end
+    if (write && !error && size == 3'd2) track_write(address, data);
     bus_ticket_serving++;
   endtask
+
+  function automatic void track_write(input logic [11:0] address, input logic [31:0] data);
+    int register;
+    if (address >= 12'h004 && address <= 12'h04C && address[1:0] == 2'b00) begin
+      register = (address - 12'h004) / 4;
+      fabric_set[register] = data & config_mask[register];
+      if (register >= 15) begin
+        if (fabric_set[register] < 16) fabric_set[register] = 16;
+        if (fabric_set[register] > 512) fabric_set[register] = 512;
+      end
+    end
+    if (address == COMMIT_ADDRESS) core_set = fabric_set;
+    if (address == coefficient_address(MAIN_TAP)) main_tap_now = sign_extend24(data);
+  endfunction
 
   task automatic write_register(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] unused;
@@ -572,9 +619,18 @@ module castlegar_dfe_tb;
   // ---------------------------------------------------------------------------
   // Resets
 
+  // The fabric registers load their defaults after hresetn, and the core's set
+  // is the fabric's again once the core has been reset and served.
   task automatic assert_resets(input logic core, input logic fabric);
-    if (core) core_rst_n = 1'b0;
-    if (fabric) hresetn = 1'b0;
+    if (core) begin
+      core_rst_n = 1'b0;
+      main_tap_now = {8'h0, ONE};
+    end
+    if (fabric) begin
+      hresetn = 1'b0;
+      fabric_set = config_default;
+    end
+    if (core) core_set = fabric_set;
     in_valid <= 1'b0;
   endtask
 
@@ -582,32 +638,32 @@ module castlegar_dfe_tb;
   // start from random states.
   task automatic power_up(input int order);
     assert_resets(1'b1, 1'b1);
-    repeat (8) @(posedge hclk);
+    repeat (8) wait_hclk();
     core_checks_on = 1'b1;
     bus_checks_on = 1'b1;
     case (order)
       1: begin
-        @(posedge core_clk);
+        wait_core();
         core_rst_n <= 1'b1;
         #2000;
-        @(posedge hclk);
+        wait_hclk();
         hresetn <= 1'b1;
       end
       2: begin
-        @(posedge hclk);
+        wait_hclk();
         hresetn <= 1'b1;
         #2000;
-        @(posedge core_clk);
+        wait_core();
         core_rst_n <= 1'b1;
       end
       default: begin
-        @(posedge hclk);
+        wait_hclk();
         hresetn <= 1'b1;
-        @(posedge core_clk);
+        wait_core();
         core_rst_n <= 1'b1;
       end
     endcase
-    repeat (4) @(posedge hclk);
+    repeat (4) wait_hclk();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -632,7 +688,7 @@ module castlegar_dfe_tb;
     logic [31:0] unused;
     logic error;
     int waits;
-    @(posedge hclk);
+    wait_hclk();
     if (live_queue.size() > 0) begin
       entry = live_queue.pop_front();
       bus_transfer(1'b1, entry[43:32], entry[31:0], 3'd2, 1'b1, unused, error, waits);
@@ -642,7 +698,7 @@ module castlegar_dfe_tb;
   end
 
   task automatic wait_live_writes();
-    while (live_pending != 0) @(posedge hclk);
+    while (live_pending != 0) wait_hclk();
   endtask
 
   function automatic logic is_config_address(input logic [11:0] address);
@@ -679,9 +735,9 @@ module castlegar_dfe_tb;
   // Stops the stream so that the engine waits in phase 0; the vectors guarantee
   // an even number of accepted samples at every paused action.
   task automatic pause_stream();
-    @(posedge core_clk);
+    wait_core();
     in_valid <= 1'b0;
-    repeat (PAUSE_CYCLES) @(posedge core_clk);
+    repeat (PAUSE_CYCLES) wait_core();
     wait_live_writes();
     check_landed();
   endtask
@@ -694,8 +750,8 @@ module castlegar_dfe_tb;
     data = action_data(group);
     case (action_op(group))
       0: begin
-        // a replay after a core reset leaves the set to the fabric's own resend
-        if (replay && is_config_address(address)) return;
+        // a replay after a core reset leaves the set-up to the fabric's own resend
+        if (replay && action_line(group) == 0 && is_config_address(address)) return;
         write_register(address, data);
         if (address == COMMIT_ADDRESS) wait_transfer_done();
       end
@@ -734,7 +790,7 @@ module castlegar_dfe_tb;
         run_action(action_next, replay);
         action_next++;
       end
-      @(posedge core_clk);
+      wait_core();
       in_valid <= stimulus[line][10];
       in_sample <= stimulus[line][9:0];
       stream_line = line;
@@ -743,7 +799,7 @@ module castlegar_dfe_tb;
         valid_count++;
       end
     end
-    @(posedge core_clk);
+    wait_core();
     in_valid <= 1'b0;
     stream_running = 1'b0;
   endtask
@@ -812,20 +868,7 @@ module castlegar_dfe_tb;
   // ---------------------------------------------------------------------------
   // Test: registers
 
-  logic [31:0] config_default [CONFIG_REGISTERS];
-  logic [31:0] config_mask [CONFIG_REGISTERS];
   int echo_taps = 8;
-
-  initial begin
-    config_default = '{32'h0000_0000, 32'h0014_1414, 32'h0016_1616, 32'h0001_0000, 32'h0004_0000,
-                       32'h0004_0640, 32'h0000_02CD, 32'h0000_0366, 32'h0050_000C, 32'h00C8_0078,
-                       32'h005A_0000, 32'h03EC_0000, 32'h0388_03C4, 32'h0306_0342, 32'h02CF_02DE,
-                       32'h0000_0200, 32'h0000_0200, 32'h0000_0200, 32'h0000_0200};
-    config_mask = '{32'h0000_1F77, 32'h001F_1F1F, 32'h001F_1F1F, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
-                    32'h0FFF_0FFF, 32'h03FF_03FF, 32'h0000_03FF, 32'h0FFF_0FFF, 32'h0FFF_0FFF,
-                    32'h0FFF_0FFF, 32'h03FF_03FF, 32'h03FF_03FF, 32'h03FF_03FF, 32'h03FF_03FF,
-                    32'h0000_03FF, 32'h0000_03FF, 32'h0000_03FF, 32'h0000_03FF};
-  end
 
   function automatic logic [11:0] config_address(input int register);
     return 12'h004 + 12'(4 * register);
@@ -977,7 +1020,7 @@ module castlegar_dfe_tb;
 
     // traffic with the reset set
     play_direct(24);
-    repeat (PAUSE_CYCLES) @(posedge core_clk);
+    repeat (PAUSE_CYCLES) wait_core();
 
     // changes while the engine waits in phase 0 land for the waiting period
     period = direct_period();
@@ -999,7 +1042,7 @@ module castlegar_dfe_tb;
 
     // a preload while frozen in phase 2 waits for the boundary
     play_direct(1);
-    repeat (4) @(posedge core_clk);
+    repeat (4) wait_core();
     period = direct_period() + 1;
     done = 1'b0;
     fork
@@ -1008,7 +1051,7 @@ module castlegar_dfe_tb;
         done = 1'b1;
       end
       begin
-        repeat (100) @(posedge core_clk);
+        repeat (100) wait_core();
         if (done) fail("preload while frozen in phase 2 finished before the boundary");
         play_direct(1);
       end
@@ -1022,7 +1065,7 @@ module castlegar_dfe_tb;
 
     // and gets ERROR when no boundary comes
     play_direct(1);
-    repeat (4) @(posedge core_clk);
+    repeat (4) wait_core();
     start_cycle = core_cycle;
     bus_transfer(1'b1, coefficient_address(MAIN_TAP), 32'h0010_0000, 3'd2, 1'b0, read_data, error, waits);
     if (!error)
@@ -1039,20 +1082,20 @@ module castlegar_dfe_tb;
     play_direct(16);
 
     // a sample in the cycle after an accepted one is dropped
-    repeat (PAUSE_CYCLES) @(posedge core_clk);
+    repeat (PAUSE_CYCLES) wait_core();
     read_status(status);
     if (status[5] !== 1'b0) fail("STATUS.OVERRUN set without a drop");
-    @(posedge core_clk);
+    wait_core();
     in_valid <= 1'b1;
     in_sample <= 10'h155;
     direct_x.push_back(10'h155);
-    @(posedge core_clk);
+    wait_core();
     in_sample <= 10'h2AA;
-    @(posedge core_clk);
+    wait_core();
     in_valid <= 1'b0;
     play_direct(1);
     play_direct(16);
-    repeat (PAUSE_CYCLES) @(posedge core_clk);
+    repeat (PAUSE_CYCLES) wait_core();
     wait_status_renewal();
     read_status(status);
     if (status[5] !== 1'b1) fail("STATUS.OVERRUN not set by a dropped sample");
@@ -1068,7 +1111,7 @@ module castlegar_dfe_tb;
     read_status(status);
     if (status[5] !== 1'b0) fail("STATUS.OVERRUN not cleared by CLEAR_OVERRUN");
     play_direct(16);
-    repeat (40) @(posedge core_clk);
+    repeat (40) wait_core();
     if (vid_index < direct_period() - 2)
       fail($sformatf("%0d outputs for %0d periods", vid_index, direct_period()));
     $display("registers: compared %0d outputs with the pass-through reference", vid_index);
@@ -1077,39 +1120,32 @@ module castlegar_dfe_tb;
   // ---------------------------------------------------------------------------
   // Tests on the workload's vectors
 
-  logic [31:0] setup_control;
-  logic [31:0] setup_main_tap;
   int accesses_at_release;
 
-  // The set-up at line 0 of the loaded case, as far as these tests need it.
-  task automatic read_setup();
-    setup_control = 32'h0;
-    setup_main_tap = {8'h0, ONE};
-    for (int g = 0; g < action_groups && action_line(g) == 0; g++)
-      if (action_op(g) == 0) begin
-        if (action_address(g) == CONTROL_ADDRESS) setup_control = action_data(g);
-        if (action_address(g) == coefficient_address(MAIN_TAP)) setup_main_tap = sign_extend24(action_data(g));
-      end
-  endtask
-
-  // Rewrites the set-up's configuration registers, and the reset value of the others.
+  // Writes the case's set-up into the fabric registers, so that a resend
+  // starts the case from scratch.
   task automatic write_setup_set();
     for (int r = 0; r < CONFIG_REGISTERS; r++) begin
       logic [31:0] value;
       value = config_default[r];
       for (int g = 0; g < action_groups && action_line(g) == 0; g++)
         if (action_op(g) == 0 && action_address(g) == config_address(r)) value = action_data(g);
-      write_register(config_address(r), value);
+      if (fabric_set[r] != value) write_register(config_address(r), value);
     end
   endtask
 
+  // Writes the core's active set back into the fabric registers.
+  task automatic write_core_set();
+    for (int r = 0; r < CONFIG_REGISTERS; r++) write_register(config_address(r), core_set[r]);
+  endtask
+
   task automatic wait_line(input int line);
-    while (stream_line < line && !stream_abort) @(posedge core_clk);
+    while (stream_line < line && !stream_abort) wait_core();
   endtask
 
   task automatic stop_stream();
     stream_abort = 1'b1;
-    while (stream_running) @(posedge core_clk);
+    while (stream_running) wait_core();
     wait_live_writes();
   endtask
 
@@ -1117,7 +1153,7 @@ module castlegar_dfe_tb;
   // ending with a preload of the main tap so that a replayed request would show.
   task automatic coefficient_accesses_to(input int start, input logic odd, input logic [31:0] preload);
     while (((coefficient_accesses - start + 1) % 2 == 1) != odd)
-      expect_register(coefficient_address(MAIN_TAP), setup_main_tap, "main tap readback in traffic");
+      expect_register(coefficient_address(MAIN_TAP), main_tap_now, "main tap readback in traffic");
     check_mode = CHECK_NONE;
     write_register(coefficient_address(MAIN_TAP), preload);
     $display("core reset after %0d coefficient accesses since the last core reset, %0d in all",
@@ -1127,27 +1163,31 @@ module castlegar_dfe_tb;
   // Core reset in mid-traffic. A wrong CONTROL is committed first and the right
   // one written back while the core is in reset, so the resend must carry it.
   task automatic core_reset_in_traffic(input logic access_after);
+    logic [31:0] control;
     logic [31:0] status;
     logic [31:0] read_data;
     logic error;
     int waits;
-    write_register(CONTROL_ADDRESS, setup_control ^ 32'h1);
+    write_setup_set();
+    control = fabric_set[0];
+    write_register(CONTROL_ADDRESS, control ^ 32'h1);
     write_register(COMMIT_ADDRESS, 32'h1);
-    repeat (50) @(posedge core_clk);
+    repeat (50) wait_core();
     #1.3;
-    core_rst_n = 1'b0;
+    assert_resets(1'b1, 1'b0);
 
     #1000;
     read_status(status);
     if ((status & (CORE_READY | NEEDED)) !== NEEDED)
       fail($sformatf("STATUS during core_rst_n reads %h", status));
     expect_error(1'b0, coefficient_address(MAIN_TAP), 3'd2, "coefficient read during core_rst_n");
-    write_register(CONTROL_ADDRESS, setup_control);
-    expect_register(CONTROL_ADDRESS, setup_control, "configuration write during core_rst_n");
+    write_register(CONTROL_ADDRESS, control);
+    expect_register(CONTROL_ADDRESS, control, "configuration write during core_rst_n");
+    core_set = fabric_set;
     stop_stream();
 
     // in_valid is ignored until the set has landed again
-    @(posedge hclk);
+    wait_hclk();
     core_rst_n <= 1'b1;
     accesses_at_release = coefficient_accesses;
     fork
@@ -1159,10 +1199,10 @@ module castlegar_dfe_tb;
                  error ? "ERROR" : "OKAY", waits);
       end
       repeat (3) begin
-        @(posedge core_clk);
+        wait_core();
         in_valid <= 1'b1;
         in_sample <= next_random_sample();
-        @(posedge core_clk);
+        wait_core();
         in_valid <= 1'b0;
       end
     join
@@ -1174,12 +1214,13 @@ module castlegar_dfe_tb;
     restart_checks(CHECK_CASE);
     stream_abort = 1'b0;
     play_lines(0, last, 1'b1);
-    repeat (PAUSE_CYCLES) @(posedge core_clk);
+    repeat (PAUSE_CYCLES) wait_core();
     $display("restart: compared %0d outputs and %0d timing errors from scratch", vid_index, te_index);
     if (vid_index < 100) fail("restart: too few outputs to compare");
   endtask
 
   task automatic test_core_reset();
+    string base_case;
     int segment;
     int start;
     int start_cycle;
@@ -1188,8 +1229,9 @@ module castlegar_dfe_tb;
     int waits;
     logic done;
 
-    load_case("workload");
-    read_setup();
+    base_case = "workload";
+    void'($value$plusargs("case=%s", base_case));
+    load_case(base_case);
     segment = stimulus_lines / 5;
     void'($value$plusargs("segment_lines=%d", segment));
     watchdog_ns = $realtime + 4.0 * stimulus_lines * core_period_ns + 3.0e6;
@@ -1221,12 +1263,12 @@ module castlegar_dfe_tb;
 
     // during a preload that waits for a boundary
     if (valid_count % 2 == 0) begin
-      @(posedge core_clk);
+      wait_core();
       in_valid <= 1'b1;
-      @(posedge core_clk);
+      wait_core();
       in_valid <= 1'b0;
     end
-    repeat (4) @(posedge core_clk);
+    repeat (4) wait_core();
     check_mode = CHECK_NONE;
     start_cycle = core_cycle;
     done = 1'b0;
@@ -1236,17 +1278,17 @@ module castlegar_dfe_tb;
         done = 1'b1;
       end
       begin
-        repeat (20) @(posedge core_clk);
+        repeat (20) wait_core();
         if (done) fail("preload while frozen in phase 2 finished at once");
         #1.3;
-        core_rst_n = 1'b0;
+        assert_resets(1'b1, 1'b0);
       end
     join
     if (!error) fail("preload waiting during core_rst_n did not get ERROR");
     if (core_cycle - start_cycle > 150)
       fail($sformatf("waiting preload ended %0d core cycles after it began", core_cycle - start_cycle));
-    repeat (20) @(posedge hclk);
-    @(posedge hclk);
+    repeat (20) wait_hclk();
+    wait_hclk();
     core_rst_n <= 1'b1;
     wait_configured("the fabric does not resend its set after core_rst_n");
     expect_register(coefficient_address(MAIN_TAP), {8'h0, ONE}, "main tap after core_rst_n");
@@ -1257,72 +1299,82 @@ module castlegar_dfe_tb;
     restart_direct();
     restart_checks(CHECK_DIRECT);
     play_direct(48);
-    repeat (PAUSE_CYCLES) @(posedge core_clk);
+    repeat (PAUSE_CYCLES) wait_core();
     if (vid_index < 22) fail($sformatf("%s: %0d outputs for 24 periods", what, vid_index));
     check_mode = CHECK_NONE;
   endtask
 
   // hresetn alone, with the next access presented in its first cycle.
-  task automatic fabric_reset_in_traffic(input logic [11:0] address, input logic [31:0] expected);
+  // The access reads a register whose core value is not its reset value.
+  task automatic fabric_reset_in_traffic();
     logic [31:0] read_data;
     logic error;
     int waits;
+    int probe;
+    probe = -1;
+    for (int r = 0; r < CONFIG_REGISTERS; r++)
+      if (probe < 0 && core_set[r] != config_default[r]) probe = r;
+    if (probe < 0) begin
+      fail("the case leaves every register at its reset value");
+      probe = 0;
+    end
     #1.1;
-    hresetn = 1'b0;
-    repeat (3) @(posedge hclk);
+    assert_resets(1'b0, 1'b1);
+    repeat (3) wait_hclk();
 
     // no transfer is taken during the reset
     hsel <= 1'b1;
     haddr <= CONTROL_ADDRESS;
     htrans <= 2'b10;
     hwrite <= 1'b1;
-    @(posedge hclk);
+    wait_hclk();
     hsel <= 1'b0;
     htrans <= 2'b00;
     hwrite <= 1'b0;
     hwdata <= 32'h0000_1F77;
-    repeat (3) @(posedge hclk);
+    repeat (3) wait_hclk();
 
     hresetn <= 1'b1;
-    bus_transfer(1'b0, address, 32'h0, 3'd2, 1'b1, read_data, error, waits);
-    if (error || read_data !== expected)
+    bus_transfer(1'b0, config_address(probe), 32'h0, 3'd2, 1'b1, read_data, error, waits);
+    if (error || read_data !== config_default[probe])
       fail($sformatf("read of %h in the first cycle after hresetn: %s %h, expected the reset value %h",
-                     address, error ? "ERROR" : "OKAY", read_data, expected));
+                     config_address(probe), error ? "ERROR" : "OKAY", read_data, config_default[probe]));
     $display("access in the first hclk cycle after hresetn: answered after %0d wait states", waits);
   endtask
 
   task automatic test_fabric_reset();
+    string base_case;
     logic [31:0] status;
     logic [31:0] read_data;
     logic error;
     int waits;
-    int probe;
 
-    load_case("workload");
-    read_setup();
+    base_case = "workload";
+    void'($value$plusargs("case=%s", base_case));
+    load_case(base_case);
     watchdog_ns = $realtime + 2.0 * stimulus_lines * core_period_ns + 3.0e6;
 
     // both power-up orders
     assert_resets(1'b1, 1'b1);
-    repeat (8) @(posedge hclk);
+    repeat (8) wait_hclk();
     core_checks_on = 1'b1;
     bus_checks_on = 1'b1;
-    @(posedge core_clk);
+    wait_core();
     core_rst_n <= 1'b1;
     #2000;
-    @(posedge hclk);
+    wait_hclk();
     hresetn <= 1'b1;
     wait_configured("core_rst_n released before hresetn");
     check_pass_through("core_rst_n released before hresetn");
 
     assert_resets(1'b1, 1'b1);
-    repeat (8) @(posedge hclk);
+    repeat (8) wait_hclk();
     hresetn <= 1'b1;
     #2000;
     read_status(status);
     if ((status & (CORE_READY | NEEDED)) !== NEEDED)
       fail($sformatf("STATUS with the core in reset reads %h", status));
-    @(posedge core_clk);
+    wait_core();
     core_rst_n <= 1'b1;
     wait_configured("hresetn released before core_rst_n");
     check_pass_through("hresetn released before core_rst_n");
@@ -1336,20 +1388,8 @@ module castlegar_dfe_tb;
       play_lines(0, stimulus_lines, 1'b0);
     join_none
 
-    // a register whose set-up value is not its reset value
-    probe = -1;
-    for (int r = 0; r < CONFIG_REGISTERS; r++)
-      for (int g = 0; g < action_groups && action_line(g) == 0; g++)
-        if (action_op(g) == 0 && action_address(g) == config_address(r) &&
-            (action_data(g) & config_mask[r]) != config_default[r] && probe < 0)
-          probe = r;
-    if (probe < 0) begin
-      fail("the set-up leaves every register at its reset value");
-      probe = 0;
-    end
-
     wait_line(stimulus_lines / 4);
-    fabric_reset_in_traffic(config_address(probe), config_default[probe]);
+    fabric_reset_in_traffic();
     read_status(status);
     if ((status & (CORE_READY | BUSY | DIFFERS | NEEDED)) !== (CORE_READY | DIFFERS))
       fail($sformatf("STATUS after hresetn reads %h, expected DIFFERS and CORE_READY", status));
@@ -1364,7 +1404,7 @@ module castlegar_dfe_tb;
 
     // a full set and a commit clear DIFFERS
     wait_line(stimulus_lines / 2);
-    write_setup_set();
+    write_core_set();
     write_register(COMMIT_ADDRESS, 32'h1);
     wait_transfer_done();
     wait_status_renewal();
@@ -1374,14 +1414,14 @@ module castlegar_dfe_tb;
     // hresetn during a transfer leaves the core with a whole set
     wait_line(3 * stimulus_lines / 4);
     write_register(COMMIT_ADDRESS, 32'h1);
-    fabric_reset_in_traffic(config_address(probe), config_default[probe]);
+    fabric_reset_in_traffic();
     wait_status_renewal();
     read_status(status);
     if ((status & (CORE_READY | BUSY | DIFFERS | NEEDED)) !== (CORE_READY | DIFFERS))
       fail($sformatf("STATUS after hresetn during a transfer reads %h", status));
 
     wait_line(stimulus_lines - 1);
-    repeat (PAUSE_CYCLES) @(posedge core_clk);
+    repeat (PAUSE_CYCLES) wait_core();
     finish_case("fabric_reset");
   endtask
 
