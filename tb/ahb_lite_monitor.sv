@@ -39,9 +39,10 @@ module ahb_lite_monitor (
         if (hresp && hreadyout && !error_first)
           violation("ERROR response without its first cycle (hreadyout low)");
 
-        // read data
-        if (data_phase && data_read && hreadyout && !hresp && $isunknown(hrdata))
-          violation("unknown read data");
+        // read data, and no unknown bit on it at any time
+        if ($isunknown(hrdata))
+          violation($sformatf("unknown hrdata %h%s", hrdata,
+                              data_phase && data_read && hreadyout ? " in a read's last cycle" : ""));
       end
     end
 
