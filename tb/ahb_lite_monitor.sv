@@ -2,6 +2,7 @@
 module ahb_lite_monitor (
   input  logic        hclk,
   input  logic        enable,
+  input  int          print_limit,
   input  logic        hresetn,
   input  logic        hsel,
   input  logic [1:0]  htrans,
@@ -21,7 +22,8 @@ module ahb_lite_monitor (
 
   function automatic void violation(input string message);
     violations++;
-    $display("[%0t] AHB-Lite: %s", $time, message);
+    if (violations <= print_limit)
+      $display("[%0t] AHB-Lite: %s", $time, message);
   endfunction
 
   always @(posedge hclk) begin

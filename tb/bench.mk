@@ -18,21 +18,29 @@ endif
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_UDP := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
 KIT_CELLS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+KIT_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 KIT_SRAM := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v
-BENCH_CELLS := $(BENCH_DIR)/cells/sg13g2_stdcell_zero_delay.v
+BENCH_CELLS := $(BENCH_DIR)/cells/sg13g2_stdcell_functional.v
 BENCH_BINARY := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
 .PHONY: bench bench-build $(addprefix bench-,$(BENCH_RUNS))
 
 bench-build: $(BENCH_BINARY)
 
-# Verilator ignores the delayed nets of $recrem, so the kit's reset flip-flops
-# would never leave reset. This copy, made at build time and never committed,
-# drops the specify blocks and takes every pin straight in.
-$(BENCH_CELLS): $(KIT_CELLS)
+# Verilator cell models, made at build time and never committed. The kit's
+# Verilog models do not work there: Verilator ignores the delayed nets of
+# $recrem, so the reset flip-flops never leave reset, and it updates a UDP
+# flip-flop at once, so the second stage of a synchronizer sees the first
+# stage's new value. Synthesis writes the cells from the kit's Liberty instead,
+# and the clock gates, which it skips, come from the kit's Verilog without
+# their specify blocks.
+$(BENCH_CELLS): $(KIT_LIBERTY) $(KIT_CELLS)
 	mkdir -p $(dir $@)
-	sed -e '/^\s*specify/,/^\s*endspecify/d' -e 's/delayed_//g' $< > $@
+	yosys -q -p "read_liberty -ignore_miss_func $(KIT_LIBERTY); write_verilog -noattr $@.liberty"
+	awk '/^module sg13g2_(s)?lgcp_/,/^endmodule/' $(KIT_CELLS) \
+		| sed -e '/^\s*specify/,/^\s*endspecify/d' -e 's/delayed_//g' > $@.gates
+	cat $@.liberty $@.gates > $@
 
 $(BENCH_BINARY): $(BENCH_FILES) $(BENCH_RTL) $(BENCH_CELLS) $(KIT_SRAM)
 	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \

@@ -112,11 +112,11 @@ module castlegar_dfe_tb;
   // bus protocol
   logic bus_checks_on = 1'b0;
   int bus_violations;
-  int bus_violations_seen = 0;
 
   ahb_lite_monitor monitor (
     .hclk(hclk),
     .enable(bus_checks_on),
+    .print_limit(MAX_FAILURES),
     .hresetn(hresetn),
     .hsel(hsel),
     .htrans(htrans),
@@ -162,17 +162,20 @@ module castlegar_dfe_tb;
   function automatic void fail(input string message);
     failures++;
     $display("[%0t] %s: %s", $time, test_name, message);
-    if (failures >= MAX_FAILURES) begin
-      $display("stopping after %0d failures", failures);
-      finish_run();
-    end
   endfunction
 
-  always @(posedge hclk)
-    if (bus_violations != bus_violations_seen) begin
-      bus_violations_seen = bus_violations;
-      if (bus_violations >= MAX_FAILURES) finish_run();
-    end
+  // Only the first output mismatches are printed. The run goes on, so that the
+  // landing periods and the final state are still reported.
+  int mismatches = 0;
+
+  function automatic void mismatch(input string message);
+    failures++;
+    mismatches++;
+    if (mismatches <= MAX_FAILURES)
+      $display("[%0t] %s: %s", $time, test_name, message);
+    else if (mismatches == MAX_FAILURES + 1)
+      $display("[%0t] %s: further mismatches are counted but not shown", $time, test_name);
+  endfunction
 
   // configuration registers 0x004 .. 0x04C
   logic [31:0] config_default [CONFIG_REGISTERS] = '{32'h0000_0000, 32'h000B_0B0B, 32'h000D_0D0D, 32'h0001_0000, 32'h0004_0000,
@@ -257,9 +260,34 @@ module castlegar_dfe_tb;
   int latency_max = 0;
   int latency_checked = 0;
 
-  // stream bookkeeping for latency
+  // Samples that the engine takes, by the rule of the specification: one in
+  // phase 0 or 2, none in the cycle after. The tracker follows in_valid as the
+  // port register sees it, and marks the stimulus line that starts each period.
+  logic tracking = 1'b0;
+  int stream_line = 0;
+  int track_phase = 0;
+  int track_period = 0;
   int valid_count = 0;
   int valid_cycle [MAX_LINES];
+  int period_start_line [int];
+
+  always @(posedge core_clk)
+    if (tracking) begin
+      if (track_phase % 2 == 0) begin
+        if (in_valid === 1'b1) begin
+          valid_cycle[valid_count] = core_cycle;
+          valid_count++;
+          track_phase++;
+        end
+      end
+      else begin
+        track_phase = (track_phase + 1) % 4;
+        if (track_phase == 0) begin
+          track_period++;
+          period_start_line[track_period] = stream_line + 1;
+        end
+      end
+    end
 
   logic vid_valid_last = 1'b0;
   logic te_valid_last = 1'b0;
@@ -270,21 +298,21 @@ module castlegar_dfe_tb;
   always @(posedge core_clk) begin
     if (core_checks_on) begin
       if ($isunknown({vid_valid, te_valid, vid_data, te_data}))
-        fail($sformatf("unknown core output: vid_valid %b vid_data %h te_valid %b te_data %h",
+        mismatch($sformatf("unknown core output: vid_valid %b vid_data %h te_valid %b te_data %h",
                        vid_valid, vid_data, te_valid, te_data));
 
       // strobes
-      if (vid_valid === 1'b1 && vid_valid_last === 1'b1) fail("vid_valid high for two cycles");
-      if (te_valid === 1'b1 && te_valid_last === 1'b1) fail("te_valid high for two cycles");
+      if (vid_valid === 1'b1 && vid_valid_last === 1'b1) mismatch("vid_valid high for two cycles");
+      if (te_valid === 1'b1 && te_valid_last === 1'b1) mismatch("te_valid high for two cycles");
 
       // outputs in reset and between strobes
       if (core_rst_n === 1'b0 && core_rst_last === 1'b0) begin
         if (vid_valid !== 1'b0 || te_valid !== 1'b0 || vid_data !== '0 || te_data !== '0)
-          fail("core outputs not cleared during core_rst_n");
+          mismatch("core outputs not cleared during core_rst_n");
       end
       else if (core_rst_n === 1'b1 && core_rst_last === 1'b1) begin
-        if (vid_valid !== 1'b1 && vid_data !== vid_data_last) fail("vid_data changed without vid_valid");
-        if (te_valid !== 1'b1 && te_data !== te_data_last) fail("te_data changed without te_valid");
+        if (vid_valid !== 1'b1 && vid_data !== vid_data_last) mismatch("vid_data changed without vid_valid");
+        if (te_valid !== 1'b1 && te_data !== te_data_last) mismatch("te_data changed without te_valid");
       end
 
       if (vid_valid === 1'b1) check_vid();
@@ -312,14 +340,14 @@ module castlegar_dfe_tb;
     if (check_mode == CHECK_CASE && vid_index < vid_total) begin
       expected = vid_expected[vid_index];
       if (vid_data !== expected)
-        fail($sformatf("vid[%0d] expected %0d (%h), got %0d (%h)", vid_index,
+        mismatch($sformatf("vid[%0d] expected %0d (%h), got %0d (%h)", vid_index,
                        $signed(expected), expected, $signed(vid_data), vid_data));
       if (latency_checks) check_latency(vid_index);
     end
     else if (check_mode == CHECK_DIRECT) begin
       expected = direct_expected(vid_index);
       if (vid_data !== expected)
-        fail($sformatf("vid[%0d] expected %0d (%h), got %0d (%h) from the pass-through reference",
+        mismatch($sformatf("vid[%0d] expected %0d (%h), got %0d (%h) from the pass-through reference",
                        vid_index, $signed(expected), expected, $signed(vid_data), vid_data));
     end
     vid_index++;
@@ -331,7 +359,7 @@ module castlegar_dfe_tb;
       if (te_index < te_total) begin
         expected = te_expected[te_index];
         if (te_data !== expected)
-          fail($sformatf("te[%0d] expected %0d (%h), got %0d (%h)", te_index,
+          mismatch($sformatf("te[%0d] expected %0d (%h), got %0d (%h)", te_index,
                          $signed(expected), expected, $signed(te_data), te_data));
       end
     end
@@ -352,17 +380,21 @@ module castlegar_dfe_tb;
     latency_checked++;
     if (latency > latency_max) latency_max = latency;
     if (latency > LATENCY_LIMIT)
-      fail($sformatf("vid[%0d] came %0d core cycles after its last sample, more than %0d",
+      mismatch($sformatf("vid[%0d] came %0d core cycles after its last sample, more than %0d",
                      n, latency, LATENCY_LIMIT));
   endfunction
 
   task automatic restart_checks(input check_mode_t mode);
     check_mode = mode;
+    tracking = mode == CHECK_CASE;
     vid_index = 0;
     te_index = 0;
     vid_strobes = 0;
     uneven_strobes = 0;
     valid_count = 0;
+    track_phase = 0;
+    track_period = 0;
+    period_start_line.delete();
     latency_max = 0;
     latency_checked = 0;
   endtask
@@ -631,12 +663,12 @@ module castlegar_dfe_tb;
       fabric_set = config_default;
     end
     if (core) core_set = fabric_set;
-    in_valid <= 1'b0;
   endtask
 
   // Output checks start only once a reset has acted, because gate-level runs
   // start from random states.
   task automatic power_up(input int order);
+    in_valid <= 1'b0;
     assert_resets(1'b1, 1'b1);
     repeat (8) wait_hclk();
     core_checks_on = 1'b1;
@@ -669,7 +701,6 @@ module castlegar_dfe_tb;
   // ---------------------------------------------------------------------------
   // Case player
 
-  int stream_line = 0;
   logic stream_abort = 1'b0;
   logic stream_running = 1'b0;
   int action_next = 0;
@@ -718,10 +749,15 @@ module castlegar_dfe_tb;
         if (landed_address[j] == landed_address[i]) superseded = 1'b1;
       if (!superseded) begin
         read_register(landed_address[i], value);
-        if (value !== landed_period[i])
+        if (value !== landed_period[i]) begin
           fail($sformatf("unpaused change at line %0d: %s reads period %0d, the model landed it in period %0d",
                          landed_line[i], landed_address[i] == CONFIG_LANDED_ADDRESS ? "CONFIG_LANDED" : "COEF_LANDED",
                          value, landed_period[i]));
+          if (period_start_line.exists(int'(value)) && period_start_line.exists(int'(value) - 1))
+            $display("LANDING line %0d period %0d: a latency of %0d to %0d cycles from the write's line gives the design's period",
+                     landed_line[i], value, period_start_line[int'(value) - 1] - landed_line[i] + 1,
+                     period_start_line[int'(value)] - landed_line[i]);
+        end
         else
           $display("unpaused change at line %0d landed in period %0d as the model has it",
                    landed_line[i], value);
@@ -794,10 +830,6 @@ module castlegar_dfe_tb;
       in_valid <= stimulus[line][10];
       in_sample <= stimulus[line][9:0];
       stream_line = line;
-      if (stimulus[line][10]) begin
-        valid_cycle[valid_count] = core_cycle;
-        valid_count++;
-      end
     end
     wait_core();
     in_valid <= 1'b0;
@@ -1080,6 +1112,29 @@ module castlegar_dfe_tb;
     expect_register(COEF_LANDED_ADDRESS, 32'(period), "cancelled preload");
     play_direct(1);
     play_direct(16);
+
+    // a write right behind a commit waits for the acknowledge, and the set
+    // that lands is the committed one
+    repeat (PAUSE_CYCLES) wait_core();
+    period = direct_period();
+    write_register(ECHO_DELAY0_ADDRESS, 32'd32);
+    write_register(COMMIT_ADDRESS, 32'h1);
+    bus_transfer(1'b1, ECHO_DELAY0_ADDRESS, 32'd64, 3'd2, 1'b1, read_data, error, waits);
+    if (error) fail("configuration write during a transfer got ERROR");
+    if (waits == 0) fail("configuration write during a transfer was not held");
+    $display("configuration write behind a commit held for %0d wait states", waits);
+    delay_period.push_back(period);
+    delay_value.push_back(32);
+    wait_transfer_done();
+    expect_register(ECHO_DELAY0_ADDRESS, 32'd64, "configuration write during a transfer");
+    play_direct(80);
+    repeat (PAUSE_CYCLES) wait_core();
+    period = direct_period();
+    write_register(COMMIT_ADDRESS, 32'h1);
+    wait_transfer_done();
+    delay_period.push_back(period);
+    delay_value.push_back(64);
+    play_direct(80);
 
     // a sample in the cycle after an accepted one is dropped
     repeat (PAUSE_CYCLES) wait_core();
