@@ -2,7 +2,7 @@
 module castlegar_dfe
   import castlegar_pkg::*;
 #(
-  parameter int ECHO_TAPS = 8
+  parameter int ECHO_TAPS = 6
 ) (
   input  logic core_clk,
   input  logic core_rst_n,

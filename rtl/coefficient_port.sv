@@ -7,7 +7,7 @@
 module coefficient_port
   import castlegar_pkg::*;
 #(
-  parameter int ECHO_TAPS = 8,
+  parameter int ECHO_TAPS = 6,
   localparam int FF_INDEX = $clog2(FF_TAPS),
   localparam int FB_INDEX = $clog2(FB_TAPS),
   localparam int ECHO_INDEX = $clog2(4 * ECHO_TAPS)

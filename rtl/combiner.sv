@@ -8,7 +8,7 @@
 module combiner
   import engine_pkg::*;
 #(
-  parameter int ECHO_TAPS = 8,
+  parameter int ECHO_TAPS = 6,
   parameter int FF_TAPS = 24,
   parameter int FB_TAPS = 16
 ) (

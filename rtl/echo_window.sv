@@ -9,7 +9,7 @@
 module echo_window
   import engine_pkg::*;
 #(
-  parameter int TAPS = 8
+  parameter int TAPS = 6
 ) (
   input  logic clk,
   input  logic rst_n,
