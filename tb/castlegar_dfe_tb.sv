@@ -851,9 +851,11 @@ module castlegar_dfe_tb;
       fail($sformatf("%s: %0d vid_valid strobes, the model has %0d outputs", name, vid_index, vid_total));
     if (te_index < te_total)
       fail($sformatf("%s: %0d te_valid strobes, the model has %0d timing errors", name, te_index, te_total));
-    $display("%s: compared %0d outputs and %0d timing errors, latency at most %0d cycles over %0d outputs",
-             name, vid_total < vid_index ? vid_total : vid_index, te_total < te_index ? te_total : te_index,
-             latency_max, latency_checked);
+    $display("%s: compared %0d outputs and %0d timing errors", name,
+             vid_total < vid_index ? vid_total : vid_index, te_total < te_index ? te_total : te_index);
+    if (latency_checked > 0)
+      $display("%s: latency at most %0d core cycles over %0d outputs without a freeze", name,
+               latency_max, latency_checked);
   endtask
 
   task automatic run_case(input string name);
@@ -1207,6 +1209,8 @@ module castlegar_dfe_tb;
   // Coefficient accesses up to the given parity since the last core reset,
   // ending with a preload of the main tap so that a replayed request would show.
   task automatic coefficient_accesses_to(input int start, input logic odd, input logic [31:0] preload);
+    repeat (2)
+      expect_register(coefficient_address(MAIN_TAP), main_tap_now, "main tap readback in traffic");
     while (((coefficient_accesses - start + 1) % 2 == 1) != odd)
       expect_register(coefficient_address(MAIN_TAP), main_tap_now, "main tap readback in traffic");
     check_mode = CHECK_NONE;
@@ -1340,6 +1344,8 @@ module castlegar_dfe_tb;
       end
     join
     if (!error) fail("preload waiting during core_rst_n did not get ERROR");
+    $display("preload waiting for a boundary during core_rst_n: %s after %0d core cycles",
+             error ? "ERROR" : "OKAY", core_cycle - start_cycle);
     if (core_cycle - start_cycle > 150)
       fail($sformatf("waiting preload ended %0d core cycles after it began", core_cycle - start_cycle));
     repeat (20) wait_hclk();
@@ -1466,14 +1472,23 @@ module castlegar_dfe_tb;
     read_status(status);
     if (status[2] !== 1'b0) fail($sformatf("STATUS after the full set and commit reads %h", status));
 
-    // hresetn during a transfer leaves the core with a whole set
-    wait_line(3 * stimulus_lines / 4);
-    write_register(COMMIT_ADDRESS, 32'h1);
-    fabric_reset_in_traffic();
-    wait_status_renewal();
-    read_status(status);
-    if ((status & (CORE_READY | BUSY | DIFFERS | NEEDED)) !== (CORE_READY | DIFFERS))
-      fail($sformatf("STATUS after hresetn during a transfer reads %h", status));
+    // hresetn during a transfer leaves the core with a whole set, whether the
+    // core has not yet seen the request or has captured the set already
+    for (int delay = 0; delay < 3; delay++) begin
+      wait_line((12 + delay) * stimulus_lines / 16);
+      if (delay > 0) begin
+        write_core_set();
+        write_register(COMMIT_ADDRESS, 32'h1);
+        wait_transfer_done();
+      end
+      write_register(COMMIT_ADDRESS, 32'h1);
+      repeat (delay) wait_hclk();
+      fabric_reset_in_traffic();
+      wait_status_renewal();
+      read_status(status);
+      if ((status & (CORE_READY | BUSY | DIFFERS | NEEDED)) !== (CORE_READY | DIFFERS))
+        fail($sformatf("STATUS after hresetn %0d hclk cycles into a transfer reads %h", delay, status));
+    end
 
     wait_line(stimulus_lines - 1);
     repeat (PAUSE_CYCLES) wait_core();
