@@ -6,7 +6,7 @@ from dataclasses import dataclass
 import sys
 
 # sizes
-ECHO_TAPS = 8
+ECHO_TAPS = 6
 FF_TAPS = 24
 FF_MAIN_TAP = 8
 FB_TAPS = 16
@@ -590,6 +590,19 @@ def self_check():
     expect('sync threshold', cfg.sync_threshold, -154)
     expect('line', (cfg.line_length, cfg.sync_offset), (1600, 4))
     expect('steps', (cfg.step_blind, cfg.step_dd), (Steps(11, 11, 11), Steps(13, 13, 13)))
+
+    # ID and the echo bank follow the tap count
+    for taps in (6, 8, 10):
+        expect(f'ID at {taps} taps', RegisterFile(taps).read(ID), 0xCA5D0000 | taps)
+        model = CastlegarModel(echo_taps=taps)
+        last = coefficient_index('echo', taps - 1, WINDOWS - 1)
+        model.preload(last, 0x123456)
+        expect(f'last echo tap at {taps} taps', model.coefficient(last), 0x123456)
+        try:
+            model.preload(coefficient_index('echo', taps, 0), 1)
+            expect(f'echo tap {taps} at {taps} taps', 'accepted', 'rejected')
+        except ValueError:
+            expect(f'echo tap {taps} at {taps} taps', 'rejected', 'rejected')
 
     # delay clamp
     registers = RegisterFile()

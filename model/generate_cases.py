@@ -18,7 +18,7 @@ from castlegar_model import (  # noqa: E402
     CONTROL, STEP_BLIND, STEP_DD, LOCK_ENTER, LOCK_EXIT, LINE, LEVELS,
     SYNC_THRESHOLD, TIP_REGION, PORCH_REGION, EDGES, ECHO_DELAY0,
     COMMIT, CONFIG_LANDED, COEF_LANDED, COEF_BASE, ID,
-    ADAPT_ENABLE, LOCK_ENABLE, CLEAR_OVERRUN, FF_MAIN_TAP, LOCK_MIN_SAMPLES,
+    ADAPT_ENABLE, LOCK_ENABLE, CLEAR_OVERRUN, FF_MAIN_TAP, LOCK_MIN_SAMPLES, ECHO_TAPS,
     coefficient_index, to_q22, signed,
 )
 
@@ -30,9 +30,10 @@ TIP_LEVEL = -307
 TEMPLATE = (0, -20, -60, -120, -190, -250, -290, -305)
 
 # Unpaused changes cross into the core with a latency that only the RTL
-# knows. These are first guesses in core cycles, from the stimulus line of
-# the first write to the cycle in which the change lands, plus one bus write
-# for each unpaused write before it on the same line.
+# knows, so a case gives the period measured on the RTL as landing=. This
+# guess in core cycles from the stimulus line, plus one bus write for each
+# unpaused write before it on that line, is printed beside it and used where
+# no landing is given.
 LANDING_GUESS = 16
 WRITE_CYCLES = 6
 
@@ -184,9 +185,10 @@ class Action:
 
 
 class Case:
-    def __init__(self, name, covers):
+    def __init__(self, name, covers, echo_taps):
         self.name = name
         self.covers = covers
+        self.echo_taps = echo_taps
         self.cycles = []
         self.actions = []
         self.junk = random.Random(zlib.crc32(name.encode()))
@@ -253,7 +255,7 @@ class Result:
     pass
 
 
-def simulate(case, echo_taps=8):
+def simulate(case):
     """Runs the port and the model over a case and returns the expected results."""
 
     # pass 1: port state before every stimulus line, with the pauses
@@ -279,9 +281,7 @@ def simulate(case, echo_taps=8):
     if len(samples) % 2:
         raise ValueError(f'{case.name}: ends with an odd number of accepted samples')
 
-    def landing_of(action):
-        if action.landing is not None:
-            return action.landing, None
+    def guess_of(action):
         cycle = action.line + action.latency
         while cycle < len(case.cycles) and phases[cycle] != 0:
             cycle += 1
@@ -291,9 +291,22 @@ def simulate(case, echo_taps=8):
             raise ValueError(f'{case.name}: unpaused change at line {action.line} crosses a pause')
         return periods[cycle], cycle
 
+    def landing_of(action):
+        guess, cycle = guess_of(action)
+        action.guess = guess
+        if action.landing is None:
+            return guess, cycle
+        if not periods[action.line] <= action.landing < total_periods:
+            raise ValueError(f'{case.name}: landing period {action.landing} outside the run '
+                             f'after line {action.line}')
+        # a measured landing has no cycle of its own, so a pause must not come before it
+        if any(line > action.line and periods[line] <= action.landing for line in pause_lines):
+            raise ValueError(f'{case.name}: unpaused change at line {action.line} crosses a pause')
+        return action.landing, None
+
     # pass 2: the model, with every change at its period
-    registers = RegisterFile(echo_taps)
-    model = CastlegarModel(registers.config(), echo_taps)
+    registers = RegisterFile(case.echo_taps)
+    model = CastlegarModel(registers.config(), case.echo_taps)
     pending = []
     overrun_clears = []
     groups = []
@@ -367,8 +380,11 @@ def simulate(case, echo_taps=8):
             action.comment = f'unpaused {kind}'
             groups.append(action)
             check = Action(action.line, LANDED, address, period)
-            check.comment = f'lands in period {period}' + (
-                ' (given)' if action.landing is not None else f' (guess, {action.latency} cycles)')
+            if action.landing is None:
+                check.comment = f'lands in period {period} (guess, {action.latency} cycles)'
+            else:
+                check.comment = (f'lands in period {period} (measured on the RTL, the guess of '
+                                 f'{action.latency} cycles gives {action.guess})')
             groups.append(check)
             landed_checks.append((address, period))
     advance_to(total_periods)
@@ -531,18 +547,18 @@ def levels(tip, blank=0):
 
 # the cases
 
-def workload():
+def workload(echo_taps):
     case = Case('workload', 'sustained full-rate traffic through ISI and two echoes, adapting and '
-                'locking, which also gives the activity for power')
+                'locking, which also gives the activity for power', echo_taps)
     configure(case, video_registers(centring=10, enter=100000, exit=300000))
     channel = Channel(VideoSource(280, seed=11), seed=11)
     case.stream(channel.samples(2 * 280 * 44))
     return case
 
 
-def valid_drops():
+def valid_drops(echo_taps):
     case = Case('valid_drops', 'random valid gaps at every phase and valid samples in the cycle after '
-                'an accepted one, which are dropped and set the overrun flag')
+                'an accepted one, which are dropped and set the overrun flag', echo_taps)
     configure(case, video_registers(enter=100000, exit=300000))
     channel = Channel(VideoSource(280, seed=21), seed=21)
     chance = random.Random(21)
@@ -562,10 +578,10 @@ def valid_drops():
     return case
 
 
-def lock_switch():
+def lock_switch(echo_taps):
     case = Case('lock_switch', 'main tap preloaded to 0.75: blind training by the neighbouring taps and '
                 'entry into decision-directed mode, then exits on a sync tip one slicer grid step off '
-                '(in the signal, then in TIP_LEVEL) and on a cleared LOCK_ENABLE')
+                '(in the signal, then in TIP_LEVEL) and on a cleared LOCK_ENABLE', echo_taps)
     case.print_lines = True
     exit_threshold = 40000
     registers = video_registers(adapt=False, blind=10, enter=12000, exit=exit_threshold)
@@ -616,24 +632,26 @@ def lock_switch():
     return case
 
 
-def echo_delays():
+def echo_delays(echo_taps):
     case = Case('echo_delays', 'echo windows at delays 16, 512, 100 and 300 with preloaded taps, '
-                'forced zeros before the first written word, and clamping of written delays')
+                'forced zeros before the first written word, and clamping of written delays',
+                echo_taps)
     configure(case, video_registers(adapt=True, lock=False, blind=(14, 14, 10),
                                     delays=(16, 512, 100, 300)))
+    last = echo_taps - 1
     preloads = {}
     for window in range(4):
-        for tap in range(8):
+        for tap in range(echo_taps):
             value = to_q22((-1) ** (tap + window) * 0.01 * (tap + 1))
             index = coefficient_index('echo', tap, window)
             preloads[index] = value
             case.preload(index, value)
-    case.read(ID, 0xCA5D0008)
+    case.read(ID, 0xCA5D0000 | echo_taps)
     channel = Channel(VideoSource(280, seed=31), seed=31, echoes=((20, 0.12), (515, 0.1)))
     case.stream(channel.samples(2 * 400))
 
     # window 1 still reads forced zeros, window 0 has been training
-    for tap in (0, 7):
+    for tap in (0, last):
         case.read(COEF_BASE + 4 * coefficient_index('echo', tap, 0))
         case.read(COEF_BASE + 4 * coefficient_index('echo', tap, 1))
 
@@ -644,18 +662,18 @@ def echo_delays():
 
     # window 0 now waits for sample 0 again, so its taps stop after their last valid data
     case.stream(channel.samples(2 * 80))
-    for tap in (0, 7):
+    for tap in (0, last):
         case.read(COEF_BASE + 4 * coefficient_index('echo', tap, 0))
     case.stream(channel.samples(2 * 26))
-    for tap in (0, 7):
+    for tap in (0, last):
         case.read(COEF_BASE + 4 * coefficient_index('echo', tap, 0))
     case.stream(channel.samples(2 * 2494))
 
     def reads(result, window, period):
-        return [result.reads[period, coefficient_index('echo', tap, window)] for tap in (0, 7)]
+        return [result.reads[period, coefficient_index('echo', tap, window)] for tap in (0, last)]
 
     def first(window):
-        return [preloads[coefficient_index('echo', tap, window)] for tap in (0, 7)]
+        return [preloads[coefficient_index('echo', tap, window)] for tap in (0, last)]
 
     case.claim('window 1 moved on forced zeros', lambda result: reads(result, 1, 400) == first(1))
     case.claim('window 0 did not train', lambda result: reads(result, 0, 400) != first(0))
@@ -679,9 +697,9 @@ def full_scale_line(line_length, phase):
     return samples
 
 
-def saturation():
+def saturation(echo_taps):
     case = Case('saturation', 'full-scale inputs that saturate y both ways, the slicer at both grid ends, '
-                'the timing error both ways and the coefficients both ways')
+                'the timing error both ways and the coefficients both ways', echo_taps)
     registers = video_registers(line_length=260, adapt=False, lock=True, slicer=7,
                                 enter=0xFFFFFFFF, exit=0xFFFFFFFF, blind=0, dd=1)
     registers[LEVELS] = levels(-512)
@@ -708,9 +726,9 @@ def saturation():
     return case
 
 
-def preload_mid():
+def preload_mid(echo_taps):
     case = Case('preload_mid', 'preloads of adapting coefficients in mid-traffic, paused and unpaused, '
-                'replacing the update of their boundary, with readbacks')
+                'replacing the update of their boundary, with readbacks', echo_taps)
     configure(case, video_registers(enter=100000, exit=300000))
     channel = Channel(VideoSource(280, seed=41), seed=41)
 
@@ -725,7 +743,11 @@ def preload_mid():
     for index in (10, coefficient_index('fb', 2)):
         case.read(COEF_BASE + 4 * index)
     case.stream(channel.samples(2 * 280 * 2 - 24))
-    case.preload_live(coefficient_index('echo', 3, 0), to_q22(-0.125))
+
+    # The landing period is the one measured on the RTL, whose crossing is
+    # deterministic in simulation. It must be measured again if the traffic
+    # or the actions before this line change.
+    case.preload_live(coefficient_index('echo', 3, 0), to_q22(-0.125), landing=2320)
     case.stream(channel.samples(2 * 280 + 24))
     case.read(COEF_BASE + 4 * coefficient_index('echo', 3, 0))
     case.stream(channel.samples(2 * 280 * 2))
@@ -737,9 +759,10 @@ def preload_mid():
     return case
 
 
-def commit_mid():
+def commit_mid(echo_taps):
     case = Case('commit_mid', 'an overrun cleared by a paused commit that also changes steps and regions, '
-                'then back-to-back unpaused writes and an unpaused commit in mid-traffic')
+                'then back-to-back unpaused writes and an unpaused commit in mid-traffic',
+                echo_taps)
     configure(case, video_registers(enter=100000, exit=300000))
     channel = Channel(VideoSource(280, seed=51), seed=51)
     case.stream(channel.samples(2 * 280 * 2))
@@ -757,11 +780,13 @@ def commit_mid():
     case.commit()
     case.stream(channel.samples(2 * 280 * 2 + 100))
 
+    # The commit lands in the period measured on the RTL, which must be
+    # measured again if the traffic or the actions before this line change.
     case.write_live(CONTROL, control(adapt=True, lock=True, slicer=3, centring=8))
     case.write_live(STEP_DD, steps(13, 13, 13))
     case.write_live(SYNC_THRESHOLD, -140)
     case.write_live(TIP_REGION, pack(12, 80))
-    case.commit_live()
+    case.commit_live(landing=1739)
     case.stream(channel.samples(2 * 280 * 3 - 100))
     case.read(CONTROL)
     case.read(TIP_REGION)
@@ -770,9 +795,9 @@ def commit_mid():
     return case
 
 
-def centring():
+def centring(echo_taps):
     case = Case('centring', 'timing errors with CENTRING_SHIFT at 6, 12, 1, 31 and 0 and asymmetric '
-                'adapting taps 7 and 9, with readbacks of both taps')
+                'adapting taps 7 and 9, with readbacks of both taps', echo_taps)
     configure(case, video_registers(centring=6, blind=(10, 12, 12), dd=(11, 13, 13),
                                     enter=100000, exit=300000))
     case.preload(7, to_q22(0.05))
@@ -821,6 +846,8 @@ def main():
                         help='regenerate into a scratch folder and compare with tests/cases')
     parser.add_argument('--out', default=CASES_DIR, help='output folder')
     parser.add_argument('--only', action='append', help='generate only this case')
+    parser.add_argument('--echo-taps', type=int, default=ECHO_TAPS, choices=range(6, 11),
+                        metavar='N', help='ECHO_TAPS of the build, 6 to 10')
     args = parser.parse_args()
 
     scratch = tempfile.mkdtemp(prefix='castlegar_cases_') if args.check else None
@@ -829,7 +856,7 @@ def main():
     for build in CASES:
         if args.only and build.__name__ not in args.only:
             continue
-        case = build()
+        case = build(args.echo_taps)
         result = simulate(case)
         describe(case, result)
         coverage(case, result)
