@@ -122,7 +122,7 @@ wait in their transposed partial sums, so they are off that loop::
 Echo canceller
 --------------
 
-Each of the four windows has ECHO_TAPS taps (8 in this build, from 6 to 10 by
+Each of the four windows has ECHO_TAPS taps (6 in this build, from 6 to 10 by
 the parameter) on a delayed copy of d. Window w stores d in its own 512 x 16
 SRAM and reads back the sample D_w periods old, with D_w from 16 to 512::
 
@@ -301,7 +301,7 @@ copies of ``in_valid`` sit at the pins, so that their clock arrival stays
 within the port-register window.
 
 The scaled errors and the adapt enable are registered once in the error unit
-and broadcast to all 72 updaters, which use them on the next boundary. A
+and broadcast to all 64 updaters (72 at 8 echo taps), which use them on the next boundary. A
 pending preload opens its bank's clock gate even while the engine is frozen, so
 that a preload with no camera connected still completes.
 
