@@ -57,8 +57,10 @@ def main():
     needed = (placed + macros) / settings['utilization']
 
     # Smallest width on the grid whose L holds the needed area, with every
-    # corner of die and core on the site and row grid
-    step_x = 3 * settings['site_width']
+    # corner of die and core on the site and row grid. The floorplan moves a
+    # die corner that is not on a grid of two sites, so the notch, a third
+    # of the width, takes whole pairs of sites.
+    step_x = 6 * settings['site_width']
     step_y = 5 * settings['row_height']
     width = step_x * math.ceil(math.sqrt(needed / settings['aspect']) / step_x)
     while True:
@@ -75,6 +77,12 @@ def main():
             (notch_x + margin_x, height - margin_y), (notch_x + margin_x, notch_y - margin_y),
             (margin_x, notch_y - margin_y)]
     round_points = lambda points: [(round(x, 3), round(y, 3)) for x, y in points]
+
+    # Centroid of the L, where the clock root stands
+    whole = width * height
+    notch = notch_x * (height - notch_y)
+    centroid = ((whole * width / 2 - notch * notch_x / 2) / (whole - notch),
+                (whole * height / 2 - notch * (notch_y + height) / 2) / (whole - notch))
     outline = {
         'logic_area_um2': round(logic, 1),
         'scan_area_um2': round(scan, 1),
@@ -89,6 +97,7 @@ def main():
         'die': round_points(die),
         'core': round_points(core),
         'notch': round_points([(0, notch_y), (notch_x, height)]),
+        'centroid': round_points([centroid])[0],
     }
     with open(args.json, 'w') as out:
         json.dump(outline, out, indent=1)
@@ -97,6 +106,7 @@ def main():
         out.write(f'set die_width {width:g}\nset die_height {height:g}\n')
         out.write(f'set notch {{{flat(outline["notch"])}}}\n')
         out.write(f'set die_polygon {{{flat(die)}}}\nset core_polygon {{{flat(core)}}}\n')
+        out.write(f'set centroid {{{flat([centroid])}}}\n')
     print(f'logic {logic:.0f} um2, scan {scan:.0f}, after growth {placed:.0f}, SRAMs {macros:.0f}')
     print(f'L core needed {needed:.0f} um2 at {settings["utilization"]:.0%}; '
           f'die {width:g} x {height:g} um, L core {outline["core_area_um2"]:.0f} um2')
