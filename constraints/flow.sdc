@@ -28,4 +28,7 @@ set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 $test_inputs
 set_input_delay {*}[at_mean_arrival hclk] -max $scan_fabric_budget -add_delay $test_inputs
 set_input_delay {*}[at_mean_arrival hclk] -min 0.0 -add_delay $test_inputs
 
+# scan_mode holds one value in each mode, so no path from it needs timing
+set_false_path -from [get_ports scan_mode]
+
 source [file join $here crossings.sdc]

@@ -2,11 +2,19 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-proc read_kit {} {
+# Up to the clock tree the slow corner alone; from then on slow and fast
+proc read_kit {{corners slow}} {
     read_lef $::tech_lef
     read_lef $::cell_lef
     read_lef $::sram_lef
-    foreach library $::slow_libs { read_liberty $library }
+    if {[llength $corners] == 1} {
+        foreach library [set ::${corners}_libs] { read_liberty $library }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach library [set ::${corner}_libs] { read_liberty -corner $corner $library }
+    }
 }
 
 # A query in the constraints that finds nothing stops the stage, so that a
@@ -31,8 +39,8 @@ proc read_constraints {} {
     if {$failed} { error "constraints: $message" }
 }
 
-proc open_stage {name} {
-    read_kit
+proc open_stage {name {corners slow}} {
+    read_kit $corners
     read_db [file join $::env(LAYOUT) $name.odb]
 }
 
@@ -48,4 +56,31 @@ proc supply_connections {} {
     add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDDARRAY!$} -power
     add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS!$} -ground
     global_connect
+}
+
+# Worst setup and hold slack and setup TNS at each corner, and the spread
+# and mean of each clock's arrivals at its registers, as sign-off reads them
+proc report_corners {stage} {
+    set figures {}
+    foreach scene [sta::scenes] {
+        set corner [$scene name]
+        dict set figures setup_wns_$corner [expr {[sta::worst_slack_scene $scene max] * 1e9}]
+        dict set figures setup_tns_$corner [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}]
+        dict set figures hold_wns_$corner [expr {[sta::worst_slack_scene $scene min] * 1e9}]
+    }
+    foreach clock {core_clk hclk} {
+        dict for {corner pins} [::clock_arrival::sinks $clock] {
+            set times [dict values $pins]
+            set low [tcl::mathfunc::min {*}$times]
+            set high [tcl::mathfunc::max {*}$times]
+            dict set figures skew_${clock}_$corner [expr {$high - $low}]
+            dict set figures latency_${clock}_$corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        }
+    }
+    set out [open [file join $::env(LAYOUT) $stage.figures] w]
+    dict for {name value} $figures {
+        puts "figure $name [format %.3f $value]"
+        puts $out "$name [format %.3f $value]"
+    }
+    close $out
 }

@@ -9,6 +9,10 @@ set sram_master RM_IHPSG13_1P_512x16_c2_bm_bist
 set sram_lef $sram_views/lef/$sram_master.lef
 set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $sram_views/lib/${sram_master}_slow_1p08V_125C.lib]
+# The SRAM has no -40 C view: its -55 C one stands in at the fast corner
+set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $sram_views/lib/${sram_master}_fast_1p32V_m55C.lib]
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Floorplan
 set utilization 0.54
@@ -56,3 +60,26 @@ set wire_values $platform/setRC.tcl
 set signal_layers Metal2-Metal5
 set place_density 0.62
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dl*}
+
+# Clock trees
+set clock_root_cell sg13g2_buf_16
+set clock_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_max_skew 0.3
+
+# Repair
+set setup_margin 0.05
+set hold_margin 0.1
+
+# Global route
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+
+# Detailed route
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO and extraction: sign-off scales the extracted capacitance by these
+# factors at the slow and the fast corner
+set capacitance_scale {slow 1.12 fast 0.88}
+set eco_rounds 4
