@@ -3,7 +3,7 @@
 include tools/flow.mk
 -include tb/bench.mk
 
-ECHO_TAPS ?= 8
+ECHO_TAPS ?= 6
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 BUILD := build/flow
@@ -22,8 +22,9 @@ TYPICAL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25
 
 export LAYOUT NETLIST SDC FLOW_HOME PDK_ROOT
 
-.PHONY: all synth floorplan place ci check early equivalence source power-sources clean FORCE
-all: $(LAYOUT)/8_detail.odb
+.PHONY: all synth floorplan place route gds views picture ci check checks early equivalence source power-sources \
+    signoff signoff-run clean FORCE
+all: views
 
 # A stage runs again when the content of its inputs changes, not their dates:
 # it depends on a stamp of their checksums, which is rewritten only when they
@@ -76,11 +77,53 @@ $(eval $(call stage,6_place,place,$(LAYOUT)/5_grid.odb $(CONSTRAINTS)))
 $(eval $(call stage,7_stitch,stitch,$(LAYOUT)/6_place.odb $(CONSTRAINTS)))
 $(eval $(call stage,8_detail,detail,$(LAYOUT)/7_stitch.odb $(CONSTRAINTS)))
 
+$(eval $(call stage,9_cts,cts,$(LAYOUT)/8_detail.odb $(LAYOUT)/outline.json $(CONSTRAINTS)))
+$(eval $(call stage,10_groute,groute,$(LAYOUT)/9_cts.odb $(CONSTRAINTS)))
+$(eval $(call stage,11_route,route,$(LAYOUT)/10_groute.odb $(CONSTRAINTS)))
+$(eval $(call stage,12_eco,eco,$(LAYOUT)/11_route.odb $(CONSTRAINTS)))
+
 floorplan: $(LAYOUT)/5_grid.odb
 place: $(LAYOUT)/8_detail.odb
+route: $(LAYOUT)/12_eco.odb
+
+# The ECO stage writes the final database, DEF, netlist and parasitics
+FINAL := $(LAYOUT)/final.def $(LAYOUT)/final.v $(LAYOUT)/final_slow.spef $(LAYOUT)/final_fast.spef
+$(FINAL): $(LAYOUT)/12_eco.odb
+
+# GDS: the DEF with the kit's cell and SRAM layouts
+KIT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SRAM_LEF)
+TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+KIT_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x16_c2_bm_bist.gds
+$(eval $(call stamp,gds,$(LAYOUT)/final.def flow/gds.py))
+$(LAYOUT)/final.gds: $(STAMPS)/gds.sha256
+	python3 flow/gds.py $(LAYOUT)/final.def --top castlegar_dfe --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	    $(addprefix --lef ,$(TECH_LEF) $(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) --out $@
+
+gds: $(LAYOUT)/final.gds
+
+# Views for the chip: GDS, L-shaped LEF, Liberty at each corner (a session
+# each), netlist, parasitics and constraints
+VIEWS := $(BUILD)/views
+$(eval $(call stamp,views,$(FINAL) $(LAYOUT)/final.gds flow/views.tcl flow/abstract.py $(CONSTRAINTS) $(SETTINGS)))
+$(VIEWS)/castlegar_dfe.lef: $(STAMPS)/views.sha256
+	@mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	    VIEW_CORNER=$$corner VIEWS=$(VIEWS) SDC=constraints/func.sdc $(LAYOUT_TOOL) flow/views.tcl > $(VIEWS)/$$corner.log 2>&1 \
+	        || { tail -30 $(VIEWS)/$$corner.log; exit 1; }; \
+	    cp $(LAYOUT)/final_$$corner.spef $(VIEWS)/castlegar_dfe_$$corner.spef; \
+	done
+	cp $(LAYOUT)/final.gds $(VIEWS)/castlegar_dfe.gds
+	cp $(LAYOUT)/final.v $(VIEWS)/castlegar_dfe.v
+	python3 flow/abstract.py $(VIEWS)/abstract.lef --outline $(LAYOUT)/outline.json --out $@
+
+views: $(VIEWS)/castlegar_dfe.lef
+
+# Picture of the routed block, committed under doc/
+picture: $(LAYOUT)/final.def
+	PICTURE=doc/castlegar_dfe_layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(LAYOUT)/picture.log 2>&1 || (tail -20 $(LAYOUT)/picture.log; false)
 
 # Checks of the placed layout
-KIT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SRAM_LEF)
 
 equivalence: $(LAYOUT)/8_detail.odb
 	$(EQUIVALENCE) $(LAYOUT)/8_detail.v $(BUILD)/equivalence $(ECHO_TAPS) $(SYNTH)/stages $(RTL)
@@ -96,9 +139,9 @@ early: $(LAYOUT)/8_detail.odb
 source:
 	signoff run signoff/castlegar_dfe.toml --only lock,design,bench
 
-# Feed points of the IR-drop check from the placed straps
-power-sources: $(LAYOUT)/5_grid.odb
-	python3 flow/power_sources.py $(LAYOUT)/5_grid.def --config signoff/castlegar_dfe.toml
+# Feed points of the IR-drop check from the routed straps
+power-sources: $(LAYOUT)/final.def
+	python3 flow/power_sources.py $(LAYOUT)/final.def --config signoff/castlegar_dfe.toml
 
 # Continuous integration: every step runs, and the last line counts them
 CI_STEPS := source place equivalence early check
