@@ -299,16 +299,16 @@ module ahb_registers
 
   // The bus side takes the synchronized reset synchronously. A master may start
   // an access in the first cycle after hresetn, while the synchronizer still
-  // holds our reset for two or three edges, so an access taken in the last few
-  // edges of the reset is kept and waits for the defaults. Anything older is
-  // dropped. The history has no feedback, so it is known after three edges.
-  logic [2:0] accept_history;
+  // holds our reset for one or two more edges, so an access taken in the last
+  // two edges of the reset is kept and waits for the defaults. Anything older
+  // is dropped. The history has no feedback, so it is known after two edges.
+  logic [1:0] accept_history;
   logic keep;
 
   assign keep = fabric_reset_n | accept | (|accept_history);
 
   always_ff @(posedge hclk) begin
-    accept_history <= {accept_history[1:0], accept};
+    accept_history <= {accept_history[0], accept};
 
     if (keep) begin
       phase <= phase_next;
