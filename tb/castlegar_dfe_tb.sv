@@ -1368,6 +1368,7 @@ module castlegar_dfe_tb;
   // hresetn alone, with the next access presented in its first cycle.
   // The access reads a register whose core value is not its reset value.
   task automatic fabric_reset_in_traffic();
+    logic taken;
     logic [31:0] read_data;
     logic error;
     int waits;
@@ -1393,7 +1394,12 @@ module castlegar_dfe_tb;
     htrans <= 2'b00;
     hwrite <= 1'b0;
     hwdata <= 32'h0000_1F77;
-    repeat (3) wait_hclk();
+    taken = 1'b0;
+    repeat (3) begin
+      if (hreadyout !== 1'b1) taken = 1'b1;
+      wait_hclk();
+    end
+    if (taken) fail("a write presented while hresetn was low was taken (hreadyout low during the reset)");
 
     hresetn <= 1'b1;
     bus_transfer(1'b0, config_address(probe), 32'h0, 3'd2, 1'b1, read_data, error, waits);
