@@ -1,9 +1,9 @@
 // AHB-Lite register file of the fabric side. Every output comes from a
-// register, so each answer is decided from the address phase and the state of
-// the handshakes one cycle ahead. Register accesses take no wait states, except
-// a configuration write or commit that meets a transfer in flight and any access
-// before the defaults are loaded after reset; coefficient accesses wait for the
-// coefficient handshake.
+// register, so each answer is decided one cycle ahead from the address phase
+// and the state of the handshakes. Register accesses take no wait states,
+// except a configuration write or commit that meets an unacknowledged transfer
+// and any access before the defaults are loaded after reset. A coefficient
+// access waits for the coefficient handshake.
 
 module ahb_registers
   import castlegar_pkg::*;
@@ -199,7 +199,7 @@ module ahb_registers
     return value;
   endfunction
 
-  // ------------------------------------------------------------- address phase
+  // address phase
 
   logic accept;
   logic [6:0] address_word;
@@ -216,7 +216,7 @@ module ahb_registers
                        | ~((address_register & listed_register(address_word))
                            | (address_coefficient & listed_coefficient(address_word)));
 
-  // ---------------------------------------------------------------- data phase
+  // data phase
 
   phase_t phase;
   phase_t phase_next;
@@ -333,14 +333,14 @@ module ahb_registers
     end
   end
 
-  // ------------------------------------------------------------- coefficients
+  // coefficients
 
   assign coef_start = (phase == PHASE_COEF) & ~coef_started & coef_idle & defaults_loaded;
   assign coef_start_write = access_write;
   assign coef_start_index = access_word;
   assign coef_start_wdata = hwdata[COEF_WIDTH-1:0];
 
-  // ------------------------------------------------------- configuration set
+  // configuration set
 
   always_comb begin
     fabric_config_next = fabric_config;

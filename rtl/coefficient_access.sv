@@ -47,7 +47,7 @@ module coefficient_access
   logic held_error;
   logic [COEF_WIDTH-1:0] held_rdata;
 
-  // ---------------------------------------------------------------- fabric side
+  // fabric side
 
   logic acknowledge_sync;
   logic answered;
@@ -106,7 +106,7 @@ module coefficient_access
 
   assign coef_fail = aborted | response_error;
 
-  // ------------------------------------------------------------------ core side
+  // core side
 
   logic request_sync;
   logic take;
@@ -128,7 +128,8 @@ module coefficient_access
 
   // A request that falls while the datapath serves it was dropped by hresetn.
   // Its answer is thrown away, because the next request may already be up by
-  // the time the datapath is done.
+  // the time the datapath is done. The fabric holds its request low for ten
+  // hclk cycles or more after hresetn, so the drop is always seen here.
   always_ff @(posedge core_clk) begin
     if (take) begin
       coef_write <= held_write;

@@ -69,7 +69,7 @@ module config_transfer
   logic config_request;
   logic config_acknowledge;
 
-  // ---------------------------------------------------------------- fabric side
+  // fabric side
 
   logic acknowledge_sync;
   logic ready_sync;
@@ -168,7 +168,7 @@ module config_transfer
     end
   end
 
-  // ------------------------------------------------------------------ core side
+  // core side
 
   logic request_sync;
   logic capture;

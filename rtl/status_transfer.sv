@@ -23,7 +23,7 @@ module status_transfer
   logic status_request;
   logic status_acknowledge;
 
-  // ------------------------------------------------------------------ core side
+  // core side
 
   logic acknowledge_sync;
   logic start;
@@ -56,7 +56,7 @@ module status_transfer
     end
   end
 
-  // ---------------------------------------------------------------- fabric side
+  // fabric side
 
   logic request_sync;
   logic capture;
