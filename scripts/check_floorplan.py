@@ -73,12 +73,32 @@ class Def:
             if '+ DIRECTION INPUT' in block:
                 self.inputs.add(name)
         self.nets = {}
+        self.wiring = {}
         for block in re.split(r'\n\s*- ', self.section(text, 'NETS'))[1:]:
             name = self.name(block.split()[0])
-            self.nets[name] = [(self.name(inst), pin) for inst, pin in re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', block)]
+            connections, _, wires = block.partition('+ ')
+            self.nets[name] = [(self.name(inst), pin) for inst, pin in re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', connections)]
+            if re.search(r'\b(ROUTED|FIXED|COVER)\b', wires):
+                self.wiring[name] = self.wires(wires)
         self.special_layers = set(re.findall(r'(?:ROUTED|NEW|FIXED) (\w+) \d+', self.section(text, 'SPECIALNETS')))
         self.obstructions = [(layer, [self.point(x, y) for x, y in re.findall(r'\(\s*(-?\d+)\s+(-?\d+)\s*\)', rect)])
                              for layer, rect in re.findall(r'- LAYER (\S+)[^;]*?RECT ([^;]*);', self.section(text, 'BLOCKAGES'))]
+
+    def wires(self, text):
+        """Layers of a net's wiring, and the points of its wires and vias in um."""
+        layers, points = set(), []
+        for statement in re.split(r'\b(?:ROUTED|FIXED|COVER|NEW)\b', text)[1:]:
+            words = statement.split()
+            if not words:
+                continue
+            layers.add(words[0])
+            statement = re.sub(r'RECT\s*\([^)]*\)', '', statement)
+            x = y = None
+            for first, second in re.findall(r'\(\s*(-?\d+|\*)\s+(-?\d+|\*)[^)]*\)', statement):
+                x = x if first == '*' else int(first)
+                y = y if second == '*' else int(second)
+                points.append((x / self.units, y / self.units))
+        return layers, points
 
     def point(self, x, y):
         return (int(x) / self.units, int(y) / self.units)
@@ -93,6 +113,101 @@ class Def:
         return found.group(1) if found else ''
 
 
+def scan_chains(layout, lef, miss):
+    """Traces the nine chains from their inputs: {chain: registers in order}, and the scan flops."""
+    driver_of = {}
+    loads_of = defaultdict(list)
+    for net, connections in layout.nets.items():
+        for inst, pin in connections:
+            if inst == 'PIN':
+                if pin in layout.inputs:
+                    driver_of[net] = ('PIN', pin)
+                else:
+                    loads_of[net].append(('PIN', pin))
+            elif pin in lef.outputs[layout.components[inst][0]]:
+                driver_of[net] = (inst, pin)
+            else:
+                loads_of[net].append((inst, pin))
+    net_of = {}
+    for net, connections in layout.nets.items():
+        for inst, pin in connections:
+            net_of[(inst, pin)] = net
+
+    def clock_of(inst):
+        seen = 0
+        net = net_of.get((inst, 'CLK'))
+        while net and seen < 64:
+            driver = driver_of.get(net)
+            if driver is None:
+                return None
+            if driver[0] == 'PIN':
+                return driver[1]
+            master = layout.components[driver[0]][0]
+            through = 'CLK' if 'gcp' in master else 'A'
+            net = net_of.get((driver[0], through))
+            seen += 1
+        return None
+
+    # Repair may put buffers, delay cells or pairs of inverters into a chain
+    def loads_through_buffers(net, depth=0):
+        found = []
+        for inst, pin in loads_of.get(net, []):
+            master = layout.components[inst][0] if inst != 'PIN' else ''
+            if re.match(r'^sg13g2_(buf_|dlygate|inv_)', master) and depth < 32:
+                output = 'Y' if 'inv' in master else 'X'
+                found += loads_through_buffers(net_of.get((inst, output)), depth + 1)
+            else:
+                found.append((inst, pin))
+        return found
+
+    flops = {name for name, item in layout.components.items() if SCAN_FLOP.match(item[0])}
+    follows = {}
+    for inst in flops:
+        net = net_of.get((inst, 'Q'))
+        loads = loads_through_buffers(net)
+        if len(loads) == 2 and all(load[0] in flops for load in loads):
+            pins = sorted(pin for _, pin in loads)
+            if pins == ['D', 'SCD'] and loads[0][0] == loads[1][0]:
+                follows[inst] = loads[0][0]
+        elif len(loads) == 1 and loads[0][1] == 'D' and loads[0][0] in flops:
+            follows[inst] = loads[0][0]
+    chained = set()
+    orders = {}
+    for chain in range(9):
+        start = net_of.get(('PIN', f'scan_in[{chain}]'))
+        clock = 'hclk' if chain == 8 else 'core_clk'
+        order = []
+        net = start
+        while net:
+            nexts = [inst for inst, pin in loads_through_buffers(net) if pin == 'SCD']
+            if len(nexts) != 1:
+                break
+            inst = nexts[0]
+            if inst in chained or inst in order:
+                miss(f'chain {chain} loops at {inst}')
+                break
+            order.append(inst)
+            net = net_of.get((inst, 'Q'))
+        if not order:
+            miss(f'chain {chain} is not stitched')
+            continue
+        chained.update(order)
+        orders[chain] = order
+        if ('PIN', f'scan_out[{chain}]') not in loads_through_buffers(net_of.get((order[-1], 'Q'))):
+            miss(f'chain {chain} does not end on scan_out[{chain}]')
+        if order[-1] in follows:
+            miss(f'chain {chain} ends on {order[-1]}, which feeds a synchronizer or delay stage')
+        for inst, after in zip(order, order[1:] + [None]):
+            if inst in follows and follows[inst] != after:
+                miss(f'chain {chain} parts {inst} from {follows[inst]}, the register it alone feeds')
+        clocks = {clock_of(inst) for inst in order}
+        if clocks != {clock}:
+            miss(f'chain {chain} holds registers of {sorted(str(c) for c in clocks)}, not only {clock}')
+    if flops - chained:
+        miss(f'{len(flops - chained)} scan flops are on no chain, such as {sorted(flops - chained)[0]}')
+    return orders, flops
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument('def_file')
@@ -100,6 +215,7 @@ def main():
     parser.add_argument('--settings', required=True)
     parser.add_argument('--limits', required=True)
     parser.add_argument('--lef', action='append', required=True)
+    parser.add_argument('--routed', action='store_true', help='also hold the wiring and fill to the targets')
     parser.add_argument('--json', help='write the figures here')
     args = parser.parse_args()
 
@@ -232,100 +348,38 @@ def main():
         if layer and layer_order.index(layer) > layer_order.index(top):
             miss(f'pin {name} is on {layer}, above {top}')
 
+    # Wiring: signal nets on Metal1 to the top layer, none over the notch;
+    # plain fill only, since decap cells break M1.b
+    wired_layers = set()
+    if args.routed:
+        if not layout.wiring:
+            miss('no net is routed')
+        allowed = layer_order[:layer_order.index(top) + 1]
+        over_notch = []
+        for net, (layers, points) in layout.wiring.items():
+            wired_layers |= layers
+            above = sorted(layer for layer in layers if layer in layer_order and layer not in allowed)
+            if above:
+                miss(f'net {net} is routed on {", ".join(above)}, above {top}')
+            if any(in_notch(x, y) for x, y in points):
+                over_notch.append(net)
+        if over_notch:
+            miss(f'{len(over_notch)} nets are routed over the notch, such as {over_notch[0]}')
+        masters = [item[0] for item in layout.components.values()]
+        decaps = sum(master.startswith('sg13g2_decap') for master in masters)
+        if decaps:
+            miss(f'{decaps} decap cells, which break rule M1.b')
+        if not any(master.startswith('sg13g2_fill') for master in masters):
+            miss('no fill cell is placed')
+
     # Scan chains
-    driver_of = {}
-    loads_of = defaultdict(list)
-    for net, connections in layout.nets.items():
-        for inst, pin in connections:
-            if inst == 'PIN':
-                if pin in layout.inputs:
-                    driver_of[net] = ('PIN', pin)
-                else:
-                    loads_of[net].append(('PIN', pin))
-            elif pin in lef.outputs[layout.components[inst][0]]:
-                driver_of[net] = (inst, pin)
-            else:
-                loads_of[net].append((inst, pin))
-    net_of = {}
-    for net, connections in layout.nets.items():
-        for inst, pin in connections:
-            net_of[(inst, pin)] = net
-
-    def clock_of(inst):
-        seen = 0
-        net = net_of.get((inst, 'CLK'))
-        while net and seen < 64:
-            driver = driver_of.get(net)
-            if driver is None:
-                return None
-            if driver[0] == 'PIN':
-                return driver[1]
-            master = layout.components[driver[0]][0]
-            through = 'CLK' if 'gcp' in master else 'A'
-            net = net_of.get((driver[0], through))
-            seen += 1
-        return None
-
-    # Repair may put buffers, delay cells or pairs of inverters into a chain
-    def loads_through_buffers(net, depth=0):
-        found = []
-        for inst, pin in loads_of.get(net, []):
-            master = layout.components[inst][0] if inst != 'PIN' else ''
-            if re.match(r'^sg13g2_(buf_|dlygate|inv_)', master) and depth < 32:
-                output = 'Y' if 'inv' in master else 'X'
-                found += loads_through_buffers(net_of.get((inst, output)), depth + 1)
-            else:
-                found.append((inst, pin))
-        return found
-
-    flops = {name for name, item in layout.components.items() if SCAN_FLOP.match(item[0])}
-    follows = {}
-    for inst in flops:
-        net = net_of.get((inst, 'Q'))
-        loads = loads_through_buffers(net)
-        if len(loads) == 2 and all(load[0] in flops for load in loads):
-            pins = sorted(pin for _, pin in loads)
-            if pins == ['D', 'SCD'] and loads[0][0] == loads[1][0]:
-                follows[inst] = loads[0][0]
-        elif len(loads) == 1 and loads[0][1] == 'D' and loads[0][0] in flops:
-            follows[inst] = loads[0][0]
-    chained = set()
-    chain_count = 0
-    for chain in range(9):
-        start = net_of.get(('PIN', f'scan_in[{chain}]'))
-        clock = 'hclk' if chain == 8 else 'core_clk'
-        order = []
-        net = start
-        while net:
-            nexts = [inst for inst, pin in loads_through_buffers(net) if pin == 'SCD']
-            if len(nexts) != 1:
-                break
-            inst = nexts[0]
-            if inst in chained or inst in order:
-                miss(f'chain {chain} loops at {inst}')
-                break
-            order.append(inst)
-            net = net_of.get((inst, 'Q'))
-        if not order:
-            miss(f'chain {chain} is not stitched')
-            continue
-        chain_count += 1
-        chained.update(order)
-        if ('PIN', f'scan_out[{chain}]') not in loads_through_buffers(net_of.get((order[-1], 'Q'))):
-            miss(f'chain {chain} does not end on scan_out[{chain}]')
-        if order[-1] in follows:
-            miss(f'chain {chain} ends on {order[-1]}, which feeds a synchronizer or delay stage')
-        for inst, after in zip(order, order[1:] + [None]):
-            if inst in follows and follows[inst] != after:
-                miss(f'chain {chain} parts {inst} from {follows[inst]}, the register it alone feeds')
-        clocks = {clock_of(inst) for inst in order}
-        if clocks != {clock}:
-            miss(f'chain {chain} holds registers of {sorted(str(c) for c in clocks)}, not only {clock}')
-    if flops - chained:
-        miss(f'{len(flops - chained)} scan flops are on no chain, such as {sorted(flops - chained)[0]}')
+    orders, flops = scan_chains(layout, lef, miss)
+    chain_count = len(orders)
 
     figures = {'placed_utilization': round(placed, 4), 'planned_utilization': round(planned, 4),
                'l_core_um2': core, 'cell_area_um2': round(cells, 1), 'scan_flops': len(flops), 'chains': chain_count}
+    if args.routed:
+        figures['signal_layers'] = sorted(wired_layers, key=lambda layer: layer_order.index(layer) if layer in layer_order else -1)
     if args.json:
         json.dump(figures, open(args.json, 'w'), indent=1)
     print(' '.join(f'{key}={value}' for key, value in figures.items()))

@@ -1,0 +1,29 @@
+# Clock arrivals at every register of the routed block, at one corner
+
+foreach library $::env(CLOCK_LIBS) { read_liberty $library }
+read_verilog $::env(CLOCK_NETLIST)
+link_design castlegar_dfe
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+read_spef $::env(CLOCK_SPEF)
+
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        set kind sink
+        if {[string match *lgcp* [get_property $cell ref_name]]} {
+            set kind gate
+        }
+        puts "$kind $name [get_full_name $pin] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]"
+    }
+}
+
+# SRAM clock pins, which the timer lists among no registers
+foreach pin [get_pins -quiet -hierarchical */A_CLK] {
+    if {![string match RM_* [get_property [$pin instance] ref_name]]} continue
+    foreach clock [get_property $pin clocks] {
+        puts "macro [get_name $clock] [get_full_name $pin] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]"
+    }
+}
+puts "arrivals done"
