@@ -22,8 +22,8 @@ TYPICAL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25
 
 export LAYOUT NETLIST SDC FLOW_HOME PDK_ROOT
 
-.PHONY: all synth floorplan place route gds views picture ci check checks early equivalence source power-sources \
-    signoff signoff-run clean FORCE
+.PHONY: all synth floorplan place route gds views picture ci check checks check-routed check-clocks check-scan \
+    early equivalence source power-sources signoff clean FORCE
 all: views
 
 # A stage runs again when the content of its inputs changes, not their dates:
@@ -132,6 +132,45 @@ check: $(LAYOUT)/8_detail.odb
 	python3 scripts/check_floorplan.py $(LAYOUT)/8_detail.def --outline $(LAYOUT)/outline.json \
 	    --settings flow/settings.tcl --limits signoff/castlegar_dfe.limits.toml \
 	    $(addprefix --lef ,$(KIT_LEFS)) --json $(LAYOUT)/floorplan_check.json
+
+# Checks of the routed layout that sign-off leaves to the project
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_LIB = $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist
+
+check-routed: $(LAYOUT)/final.def
+	python3 scripts/check_floorplan.py $(LAYOUT)/final.def --routed --outline $(LAYOUT)/outline.json \
+	    --settings flow/settings.tcl --limits signoff/castlegar_dfe.limits.toml \
+	    $(addprefix --lef ,$(KIT_LEFS)) --json $(LAYOUT)/routed_check.json
+
+check-clocks: $(FINAL)
+	python3 scripts/check_clocks.py --netlist $(LAYOUT)/final.v --sdc constraints/func.sdc --work $(BUILD)/clocks \
+	    --corner slow $(LAYOUT)/final_slow.spef $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib,$(SRAM_LIB)_slow_1p08V_125C.lib \
+	    --corner typ $(LAYOUT)/final.spef $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib,$(SRAM_LIB)_typ_1p20V_25C.lib \
+	    --corner fast $(LAYOUT)/final_fast.spef $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib,$(SRAM_LIB)_fast_1p32V_m55C.lib \
+	    --json $(BUILD)/clocks/clocks.json
+
+check-scan: $(FINAL)
+	python3 scripts/scan_shift.py $(LAYOUT)/final.v --def $(LAYOUT)/final.def $(addprefix --lef ,$(KIT_LEFS)) \
+	    --cells $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v --models $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	    --models $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	    --models $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v --work $(BUILD)/scan
+
+CHECKS := check-routed check-clocks check-scan
+checks:
+	@failed=0; \
+	for step in $(CHECKS); do \
+	    if $(MAKE) --no-print-directory $$step; then echo "PASS $$step"; else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
+	done; \
+	test $$failed -eq 0
+
+# The whole sign-off: every result rebuilt as needed, the project's own
+# checks, then the sign-off command on the routed layout
+signoff: views power-sources
+	@failed=0; \
+	$(MAKE) --no-print-directory checks || failed=1; \
+	signoff run signoff/castlegar_dfe.toml -j $(THREADS) || failed=1; \
+	test $$failed -eq 0
 
 early: $(LAYOUT)/8_detail.odb
 	signoff run signoff/castlegar_dfe.toml --early $(LAYOUT)/8_detail.def

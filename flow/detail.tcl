@@ -8,6 +8,9 @@ source $wire_values
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells
 
+# A buffer at every port that switches, so that no port meets the logic
+# directly. The clock ports get their trees instead.
+buffer_ports
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
