@@ -667,34 +667,16 @@ module castlegar_dfe_tb;
 
   // Output checks start only once a reset has acted, because gate-level runs
   // start from random states.
-  task automatic power_up(input int order);
+  task automatic power_up();
     in_valid <= 1'b0;
     assert_resets(1'b1, 1'b1);
     repeat (8) wait_hclk();
     core_checks_on = 1'b1;
     bus_checks_on = 1'b1;
-    case (order)
-      1: begin
-        wait_core();
-        core_rst_n <= 1'b1;
-        #2000;
-        wait_hclk();
-        hresetn <= 1'b1;
-      end
-      2: begin
-        wait_hclk();
-        hresetn <= 1'b1;
-        #2000;
-        wait_core();
-        core_rst_n <= 1'b1;
-      end
-      default: begin
-        wait_hclk();
-        hresetn <= 1'b1;
-        wait_core();
-        core_rst_n <= 1'b1;
-      end
-    endcase
+    wait_hclk();
+    hresetn <= 1'b1;
+    wait_core();
+    core_rst_n <= 1'b1;
     repeat (4) wait_hclk();
   endtask
 
@@ -861,7 +843,7 @@ module castlegar_dfe_tb;
   task automatic run_case(input string name);
     load_case(name);
     watchdog_ns = $realtime + 2.0 * stimulus_lines * core_period_ns + 3.0e6;
-    power_up(0);
+    power_up();
     wait_configured("power-up");
     restart_checks(CHECK_CASE);
     latency_checks = 1'b1;
@@ -878,7 +860,7 @@ module castlegar_dfe_tb;
     int stream_start;
     load_case("workload");
     watchdog_ns = $realtime + 2.0 * stimulus_lines * core_period_ns + 3.0e6;
-    power_up(0);
+    power_up();
     wait_configured("power-up");
     restart_checks(CHECK_CASE);
     latency_checks = 1'b1;
@@ -948,7 +930,7 @@ module castlegar_dfe_tb;
     logic [11:0] unlisted [6];
     logic done;
 
-    power_up(0);
+    power_up();
     wait_configured("power-up");
     restart_direct();
     restart_checks(CHECK_DIRECT);
@@ -1296,7 +1278,7 @@ module castlegar_dfe_tb;
     watchdog_ns = $realtime + 4.0 * stimulus_lines * core_period_ns + 3.0e6;
 
     // reset after an odd number of accesses
-    power_up(0);
+    power_up();
     wait_configured("power-up");
     restart_checks(CHECK_CASE);
     stream_abort = 1'b0;
@@ -1447,7 +1429,7 @@ module castlegar_dfe_tb;
     check_pass_through("hresetn released before core_rst_n");
 
     // workload from scratch
-    power_up(0);
+    power_up();
     wait_configured("power-up");
     restart_checks(CHECK_CASE);
     stream_abort = 1'b0;
