@@ -10,7 +10,7 @@ SIM_RUNS ?= $(BENCH_RUNS)
 SIM_FILES := $(SIM_DIR)/files.f
 SIM_BAD_DIR := $(SIM_DIR)/unreset
 
-.PHONY: xcheck xcheck-bad $(addprefix xcheck-,$(SIM_RUNS))
+.PHONY: xcheck xcheck-bad xcheck-netlist $(addprefix xcheck-,$(SIM_RUNS))
 
 # file list: RTL, the kit's own cell and SRAM models, bench
 define sim_file_list
@@ -41,6 +41,31 @@ xcheck: $(SIM_FILES)
 		$(MAKE) --no-print-directory -f tools/sim.mk xcheck-$$run || failed=$$((failed + 1)); \
 	done; \
 	echo "$$failed of $(words $(SIM_RUNS)) four-state runs failed"; \
+	test $$failed -eq 0
+
+# Every run on the synthesized netlist, from an unknown start, without the
+# cells' timing checks.
+SIM_NETLIST ?= build/flow/synth/castlegar_dfe.v
+SIM_NETLIST_DIR := $(SIM_DIR)/netlist
+
+xcheck-netlist: $(SIM_NETLIST) $(BENCH_FILES)
+	mkdir -p $(SIM_NETLIST_DIR)
+	printf '%s\n' -DFUNCTIONAL '--timescale 1ns/1ps' -nospecify $(SIM_NETLIST) '-v $(KIT_UDP)' '-v $(KIT_CELLS)' \
+		$(KIT_SRAM) $(BENCH_FILES) > $(SIM_NETLIST_DIR)/files.f
+	@failed=0; \
+	for run in $(SIM_RUNS); do \
+		status=0; \
+		poppy sim -f $(SIM_NETLIST_DIR)/files.f --top $(BENCH_TOP) --seed $(SIM_SEED) +test=$$run \
+			+period_ns=$(BENCH_PERIOD_NS) > $(SIM_NETLIST_DIR)/$$run.log 2>&1 || status=$$?; \
+		last=$$(grep -v '^- ' $(SIM_NETLIST_DIR)/$$run.log | tail -n 1); \
+		if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+			echo "$$run four-state on the netlist: pass"; \
+		else \
+			echo "$$run four-state on the netlist: FAIL, see $(SIM_NETLIST_DIR)/$$run.log"; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "$$failed of $(words $(SIM_RUNS)) four-state netlist runs failed"; \
 	test $$failed -eq 0
 
 # The same check on a copy of the RTL whose vid_data register has lost its
