@@ -66,6 +66,11 @@ ignored with OKAY. Accesses take no wait states, except in these cases:
 - an access in the first cycles after ``hresetn`` ends waits until the fabric
   registers have been loaded with their defaults (about 12 hclk cycles).
 
+While ``hresetn`` is low the master drives IDLE, as AMBA requires, and the
+slave answers with ``hreadyout`` high and OKAY. Outside a data phase the slave
+also drives ``hreadyout`` high and ``hresp`` low. ``ECHO_DELAYn`` takes the
+whole written word as an unsigned number and clamps it to 16 .. 512.
+
 Registers
 ---------
 
@@ -124,7 +129,7 @@ bit    name              meaning
 =====  ================  ==========================================================
 0      CORE_READY        the core is out of reset and its crossings are idle-aligned
 1      BUSY              a configuration transfer is in flight
-2      DIFFERS           the fabric set may differ from the core's, since ``hresetn``
+2      DIFFERS           set by ``hresetn``, cleared when a transfer completes
 3      NEEDED            the core has no configuration since its reset
 4      LOCKED            the lock detector is in decision-directed mode
 5      OVERRUN           a sample was dropped (sticky)
@@ -162,6 +167,8 @@ configuration write or ``COMMIT`` during a transfer          waits for the ackno
 two commits before the first lands                           the newer set lands, the older never does
 readback during traffic                                     the value in the cycle the core serves it
 any coefficient access while ``CORE_READY`` is low           ERROR
+``COMMIT`` while ``CORE_READY`` is low                       completes at once, and the set is sent when the
+                                                            core becomes ready, because ``NEEDED`` is then high
 SRAM read and write of one address                          never in one cycle: a period reads before it
                                                             writes, and no period reads the address it writes
 a sample in the cycle after an accepted one                 dropped, ``OVERRUN`` set

@@ -268,8 +268,9 @@ way it is in force from the start of a whole period, so the model only needs
 the period number at which it landed. The core latches that number in
 ``CONFIG_LANDED`` or ``COEF_LANDED``.
 
-A preload waits for a boundary at most 256 core cycles. If the engine is frozen
-in phase 2 for longer, the preload is cancelled and the AHB access ends with an
+A preload waits for a boundary at most 256 core cycles, counted from the cycle
+in which the core sees the request. If the engine is frozen in phase 2 for
+longer, the preload is cancelled and the AHB access ends with an
 ERROR response. A readback returns the coefficient as it is in the cycle in
 which the core serves it.
 
