@@ -155,24 +155,32 @@ read returns it sign-extended to 32 bits. Any other index gets ERROR.
 Where requests meet
 -------------------
 
-==========================================================  ==================================================
-case                                                        outcome
-==========================================================  ==================================================
-preload and the LMS update of one coefficient on one        the preload wins, and the update of that
-boundary                                                    coefficient on that boundary is dropped
-preload while the engine waits in phase 0                   lands at once, for the period that is waiting
-preload while the engine is frozen in phase 2               lands on the next boundary, or ERROR after
-                                                            256 core cycles without one
-configuration write or ``COMMIT`` during a transfer          waits for the acknowledge, then completes
-two commits before the first lands                           the newer set lands, the older never does
-readback during traffic                                     the value in the cycle the core serves it
-any coefficient access while ``CORE_READY`` is low           ERROR
-``COMMIT`` while ``CORE_READY`` is low                       completes at once, and the set is sent when the
-                                                            core becomes ready, because ``NEEDED`` is then high
-SRAM read and write of one address                          never in one cycle: a period reads before it
-                                                            writes, and no period reads the address it writes
-a sample in the cycle after an accepted one                 dropped, ``OVERRUN`` set
-==========================================================  ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - A preload and the LMS update of one coefficient on one boundary
+     - The preload wins, and the update of that coefficient on that boundary is dropped.
+   * - A preload while the engine waits in phase 0
+     - It lands at once, for the period that is waiting.
+   * - A preload while the engine is frozen in phase 2
+     - It lands on the next boundary, or ends with ERROR after 256 core cycles without one.
+   * - A configuration write or ``COMMIT`` during a transfer
+     - It waits for the acknowledge, then completes.
+   * - Two commits before the first lands
+     - The newer set lands, and the older never does.
+   * - A readback during traffic
+     - It returns the value in the cycle in which the core serves it.
+   * - Any coefficient access while ``CORE_READY`` is low
+     - ERROR.
+   * - ``COMMIT`` while ``CORE_READY`` is low
+     - It completes at once. The set is sent when the core becomes ready, because ``NEEDED`` is then high.
+   * - SRAM read and write of one address
+     - Never in one cycle. A period reads before it writes, and no period reads the address that it writes.
+   * - A sample in the cycle after an accepted one
+     - It is dropped, and ``OVERRUN`` is set.
 
 Resets
 ------
