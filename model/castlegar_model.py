@@ -610,6 +610,17 @@ def self_check():
         registers.write(ECHO_DELAY0, written)
         expect(f'delay {written}', registers.read(ECHO_DELAY0), read)
 
+    # a write after a commit changes the fabric copy only
+    registers = RegisterFile()
+    registers.write(TIP_REGION, 0x0050000C)
+    model = CastlegarModel()
+    model.land_config(registers.config())
+    registers.write(TIP_REGION, 0x003C001E)
+    expect('fabric copy after a write', registers.read(TIP_REGION), 0x003C001E)
+    expect('core set after a write', (model.config.tip_start, model.config.tip_end), (12, 80))
+    model.land_config(registers.config())
+    expect('core set after the next commit', (model.config.tip_start, model.config.tip_end), (30, 60))
+
     # slicer
     model = CastlegarModel()
     for g, y, wanted in ((0, 511, 511), (3, 511, 504), (3, -512, -512), (7, 511, 384),
