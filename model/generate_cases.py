@@ -17,7 +17,7 @@ from castlegar_model import (  # noqa: E402
     CastlegarModel, Config, InputPort, RegisterFile, REGISTER_DEFAULTS,
     CONTROL, STEP_BLIND, STEP_DD, LOCK_ENTER, LOCK_EXIT, LINE, LEVELS,
     SYNC_THRESHOLD, TIP_REGION, PORCH_REGION, EDGES, ECHO_DELAY0,
-    COMMIT, CONFIG_LANDED, COEF_LANDED, COEF_BASE, ID,
+    COMMIT, LINE_ERROR, CONFIG_LANDED, COEF_LANDED, COEF_BASE, ID,
     ADAPT_ENABLE, LOCK_ENABLE, CLEAR_OVERRUN, FF_MAIN_TAP, LOCK_MIN_SAMPLES, ECHO_TAPS,
     coefficient_index, to_q22, signed,
 )
@@ -36,6 +36,11 @@ TEMPLATE = (0, -20, -60, -120, -190, -250, -290, -305)
 # no landing is given.
 LANDING_GUESS = 16
 WRITE_CYCLES = 6
+
+# The fabric's copy of LINE_ERROR is renewed every few hundred nanoseconds, so
+# a read of it follows 5 us (600 core cycles) of idle lines in which the
+# engine waits in phase 0 and the copy has caught up with the core.
+STATUS_RENEWAL_CYCLES = 600
 
 PAUSED_WRITE, LIVE_WRITE, LANDED, PAUSED_READ, END = 0, 1, 2, 3, 0xF
 
@@ -229,6 +234,10 @@ class Case:
         action = Action(len(self.cycles), PAUSED_READ, address, expected)
         self.actions.append(action)
 
+    def read_line_error(self):
+        self.idle(STATUS_RENEWAL_CYCLES)
+        self.read(LINE_ERROR)
+
     # unpaused actions
 
     def write_live(self, address, data, landing=None, latency=None):
@@ -312,6 +321,20 @@ def simulate(case):
     groups = []
     landed_checks = []
 
+    def check_landed():
+        # the testbench reads the landed registers at the next pause or at the end
+        for address, period in landed_checks:
+            last = model.config_landed if address == CONFIG_LANDED else model.coef_landed
+            if last != period:
+                raise ValueError(f'{case.name}: a later landing overwrites the one checked at '
+                                 f'{address:03x} before it is read')
+        landed_checks.clear()
+
+    def settled(line):
+        first = line - STATUS_RENEWAL_CYCLES
+        return (first >= 0 and phases[first] == 0
+                and not any(valid for valid, _ in case.cycles[first:line]))
+
     def advance_to(period):
         while model.period < period:
             for change in [c for c in pending if c[0] == model.period]:
@@ -331,6 +354,7 @@ def simulate(case):
                 raise ValueError(f'{case.name}: paused action at line {action.line} '
                                  'meets an unpaused change in flight')
             advance_to(period)
+            check_landed()
             if action.op == PAUSED_WRITE:
                 if action.address == COMMIT:
                     model.land_config(registers.config())
@@ -349,6 +373,12 @@ def simulate(case):
                     index = (action.address - COEF_BASE) // 4
                     value = word(model.coefficient(index))
                     action.comment = f'read COEF[{index}] in period {period}'
+                elif action.address == LINE_ERROR:
+                    if not settled(action.line):
+                        raise ValueError(f'{case.name}: LINE_ERROR read at line {action.line} without '
+                                         f'{STATUS_RENEWAL_CYCLES} idle lines in phase 0 before it')
+                    value = model.line_error
+                    action.comment = f'read LINE_ERROR in period {period}'
                 else:
                     value = registers.read(action.address)
                     action.comment = f'read {action.address:03x}'
@@ -388,6 +418,7 @@ def simulate(case):
             groups.append(check)
             landed_checks.append((address, period))
     advance_to(total_periods)
+    check_landed()
 
     # ADAPT_ENABLE may change only where it cannot matter which period's copy
     # gates a sample, because the specification leaves that open
@@ -397,12 +428,6 @@ def simulate(case):
                 0 <= n < len(model.training) and model.training[n] for n in (period - 2, period - 1)):
             raise ValueError(f'{case.name}: ADAPT_ENABLE changes in period {period} next to a training sample')
         enabled = config.adapt_enable
-
-    # landed registers hold the last landing of each kind
-    for address, period in landed_checks:
-        last = model.config_landed if address == CONFIG_LANDED else model.coef_landed
-        if last != period:
-            raise ValueError(f'{case.name}: a later landing overwrites the one checked at {address:03x}')
 
     # overrun flag, in cycle order
     port = InputPort()
@@ -759,10 +784,11 @@ def preload_mid(echo_taps):
     return case
 
 
-def commit_mid(echo_taps):
+def commit_mid(echo_taps, late_tip=pack(30, 60)):
     case = Case('commit_mid', 'an overrun cleared by a paused commit that also changes steps and regions, '
-                'then back-to-back unpaused writes and an unpaused commit in mid-traffic',
-                echo_taps)
+                'back-to-back unpaused writes and an unpaused commit in mid-traffic, a write behind that '
+                'commit that waits for its transfer and lands only with a later paused commit, and '
+                'LINE_ERROR readbacks before and after it', echo_taps)
     configure(case, video_registers(enter=100000, exit=300000))
     channel = Channel(VideoSource(280, seed=51), seed=51)
     case.stream(channel.samples(2 * 280 * 2))
@@ -787,11 +813,33 @@ def commit_mid(echo_taps):
     case.write_live(SYNC_THRESHOLD, -140)
     case.write_live(TIP_REGION, pack(12, 80))
     case.commit_live(landing=1739)
+
+    # This write waits until the core has acknowledged the commit, so the set
+    # that lands in period 1739 still has the tip region of 12 to 80.
+    case.write_live(TIP_REGION, late_tip)
     case.stream(channel.samples(2 * 280 * 3 - 100))
+    case.read_line_error()
     case.read(CONTROL)
-    case.read(TIP_REGION)
+    case.read(TIP_REGION, late_tip)
+
+    # the later commit brings the written tip region into the core
+    case.commit()
+    case.stream(channel.samples(2 * 280 * 3))
+    case.read_line_error()
+    case.stream(channel.samples(2 * 20))
+
     case.claim('the overrun was not set and then cleared',
                lambda result: result.drops and not result.overrun)
+
+    def late_write_lands_with_commit(result):
+        if late_tip == pack(12, 80):
+            return True
+        later = [a.period for a in result.groups if a.op == PAUSED_WRITE and a.address == COMMIT][-1]
+        without = simulate(commit_mid(echo_taps, late_tip=pack(12, 80)))
+        return result.vid[:later] == without.vid[:later] and result.vid[later:] != without.vid[later:]
+
+    case.claim('the write behind the unpaused commit reaches the outputs before the later commit, '
+               'or not after it', late_write_lands_with_commit)
     return case
 
 
