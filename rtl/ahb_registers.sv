@@ -1,14 +1,15 @@
-// AHB-Lite register file of the fabric side. Every output comes from a
-// register, so each answer is decided one cycle ahead from the address phase
-// and the state of the handshakes. Register accesses take no wait states,
-// except a configuration write or commit that meets an unacknowledged transfer
-// and any access before the defaults are loaded after reset. A coefficient
-// access waits for the coefficient handshake.
+// AHB-Lite register file of the fabric side. Every answer is decided one cycle
+// ahead from the address phase and the state of the handshakes, and held in a
+// register. Register accesses take no wait states, except a configuration write
+// or commit that meets an unacknowledged transfer and any access before the
+// defaults are loaded after reset. A coefficient access waits for the
+// coefficient handshake. While the bus reset is low the slave answers OKAY with
+// hreadyout high, unless it holds an access that may belong to the release.
 
 module ahb_registers
   import castlegar_pkg::*;
 #(
-  parameter int ECHO_TAPS = 8
+  parameter int ECHO_TAPS = 6
 ) (
   input  logic hclk,
   input  logic fabric_reset_n,
@@ -225,6 +226,8 @@ module ahb_registers
   logic [6:0] access_word;
   logic [6:0] access_word_next;
   logic coef_started;
+  logic hreadyout_held;
+  logic hresp_held;
   logic completing;
   logic register_write;
   logic loaded_next;
@@ -233,8 +236,8 @@ module ahb_registers
   logic [3:0] handshake_flags;
   config_t fabric_config_next;
 
-  assign completing = (phase != PHASE_IDLE) & hreadyout;
-  assign register_write = (phase == PHASE_REGISTER) & hreadyout & access_write;
+  assign completing = (phase != PHASE_IDLE) & hreadyout_held;
+  assign register_write = fabric_reset_n & (phase == PHASE_REGISTER) & hreadyout_held & access_write;
   assign config_commit = register_write & (access_word == WORD_COMMIT);
   assign loaded_next = defaults_loaded | defaults_load;
 
@@ -261,6 +264,8 @@ module ahb_registers
 
   // Wait states. A configuration write completes only in a cycle in which the
   // request is low, so the core never captures a register that is changing.
+  // The second ERROR cycle follows a first one that was shown, which an access
+  // held through the end of the bus reset has not had.
   always_comb begin
     case (phase_next)
       PHASE_REGISTER: begin
@@ -271,7 +276,7 @@ module ahb_registers
         hreadyout_next = ~accept & coef_finish & ~coef_fail;
       end
       PHASE_ERROR: begin
-        hreadyout_next = (phase == PHASE_ERROR) & ~hreadyout;
+        hreadyout_next = (phase == PHASE_ERROR) & hresp_held & ~hreadyout_held;
       end
       default: begin
         hreadyout_next = 1'b1;
@@ -297,31 +302,43 @@ module ahb_registers
     end
   end
 
-  // The bus side takes the synchronized reset synchronously. A master may start
-  // an access in the first cycle after hresetn, while the synchronizer still
-  // holds our reset for one or two more edges, so an access taken in the last
-  // two edges of the reset is kept and waits for the defaults. Anything older
-  // is dropped. The history has no feedback, so it is known after two edges.
-  logic [1:0] accept_history;
-  logic keep;
-
-  assign keep = fabric_reset_n | accept | (|accept_history);
+  // Bus reset. The synchronized reset rises two edges after hresetn, and a
+  // master may start an access on the first edge after the release, so the
+  // bus registers take the synchronized reset synchronously and keep an
+  // access taken while it is low as provisional. An access on edge n came
+  // after the release when the synchronized reset is high before edge n + 2.
+  // A provisional access is held with wait states until then, and dropped with
+  // no effect if the reset is still low on that edge.
+  logic provisional;
+  logic provisional_kept;
 
   always_ff @(posedge hclk) begin
-    accept_history <= {accept_history[0], accept};
-
-    if (keep) begin
+    if (fabric_reset_n) begin
       phase <= phase_next;
       access_write <= access_write_next;
       access_word <= access_word_next;
-      hreadyout <= hreadyout_next;
-      hresp <= phase_next == PHASE_ERROR;
+      hreadyout_held <= hreadyout_next;
+      hresp_held <= phase_next == PHASE_ERROR;
+      provisional <= 1'b0;
+      provisional_kept <= 1'b0;
+    end else if (accept) begin
+      phase <= phase_next;
+      access_write <= access_write_next;
+      access_word <= access_word_next;
+      hreadyout_held <= 1'b0;
+      hresp_held <= 1'b0;
+      provisional <= 1'b1;
+      provisional_kept <= 1'b0;
+    end else if (provisional & ~provisional_kept) begin
+      provisional_kept <= 1'b1;
     end else begin
       phase <= PHASE_IDLE;
       access_write <= 1'b0;
       access_word <= '0;
-      hreadyout <= 1'b1;
-      hresp <= 1'b0;
+      hreadyout_held <= 1'b1;
+      hresp_held <= 1'b0;
+      provisional <= 1'b0;
+      provisional_kept <= 1'b0;
     end
 
     if (fabric_reset_n) begin
@@ -332,6 +349,17 @@ module ahb_registers
       hrdata <= '0;
     end
   end
+
+  // The synchronized reset forces OKAY with hreadyout high as soon as it is
+  // asserted, also in a wait state, so these two ports pass one gate after
+  // their registers. The force is lifted only for a provisional access, which
+  // must see wait states at once. Until two edges after the release, an access
+  // taken just after it looks the same as one taken in reset, and only the raw
+  // hresetn could tell them apart. A master that drives IDLE in reset, as AMBA
+  // requires, never meets this. One that presents an access while hresetn is
+  // low sees two wait states, then OKAY with no effect.
+  assign hreadyout = hreadyout_held | (~fabric_reset_n & ~provisional);
+  assign hresp = hresp_held & fabric_reset_n;
 
   // coefficients
 
