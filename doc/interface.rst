@@ -37,7 +37,7 @@ port                 dir  width  clock      function
 ``scan_out``         out  9                 chain outputs
 ===================  ===  =====  =========  ============================================
 
-No port is on a divided clock. Every clocked port is registered at the pins.
+No port is on a divided clock. Every clocked port is registered at the pins, except that ``hreadyout`` and ``hresp`` pass one gate after their registers, which forces them to OKAY as soon as ``hresetn`` asserts.
 The resampler must present at most one valid sample in any two consecutive
 cycles. ``scan_out`` is driven low until the chains are stitched in the layout.
 
