@@ -31,4 +31,9 @@ set_input_delay {*}[at_mean_arrival hclk] -min 0.0 -add_delay $test_inputs
 # scan_mode holds one value in each mode, so no path from it needs timing
 set_false_path -from [get_ports scan_mode]
 
+# The bus reset reaches hreadyout and hresp through the asynchronous clear of
+# its synchronizer, while the master is in reset as well. Sign-off's timer
+# follows no clear arc, so the layout leaves this path untimed too.
+set_false_path -from [get_ports hresetn] -to [get_ports {hreadyout hresp}]
+
 source [file join $here crossings.sdc]

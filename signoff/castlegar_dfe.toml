@@ -45,7 +45,15 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "AHB-Lite: the slave answers IDLE and BUSY alike and serves NONSEQ and SEQ alike, so only htrans[1] tells a transfer"
 
-# Resets
+# Resets. The core reset port also opens every clock gate while it is low,
+# so that registers behind the gates see the reset; that path comes first.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["*gate_cell"]
+modes = ["func"]
+reason = "the port only opens the latch-based clock gates while it is low; each gate takes its enable while the clock is low, and the port rises two core_clk edges before the synchronized reset, so any pulse that the release cuts reaches registers still held in reset"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "hresetn"]
@@ -82,6 +90,10 @@ from = [
     "u_status_transfer.held_status*",
 ]
 reason = "held data: it stands still from the request until the acknowledge, and the other side loads it only on its synchronized request"
+
+# Power from the testbench's sustained run
+[power]
+workload = "test=workload"
 
 # feed points, written by flow/power_sources.py
 [power.sources]
@@ -337,7 +349,6 @@ VSS = [
     ["TopMetal1", 634.88, 985],
     ["TopMetal1", 634.88, 1135],
     ["TopMetal1", 634.88, 1285],
-    ["TopMetal1", 634.88, 1435],
     ["TopMetal1", 710.48, 85],
     ["TopMetal1", 710.48, 235],
     ["TopMetal1", 710.48, 385],
@@ -347,7 +358,6 @@ VSS = [
     ["TopMetal1", 710.48, 985],
     ["TopMetal1", 710.48, 1135],
     ["TopMetal1", 710.48, 1285],
-    ["TopMetal1", 710.48, 1435],
     ["TopMetal1", 786.08, 85],
     ["TopMetal1", 786.08, 235],
     ["TopMetal1", 786.08, 385],
@@ -357,7 +367,6 @@ VSS = [
     ["TopMetal1", 786.08, 985],
     ["TopMetal1", 786.08, 1135],
     ["TopMetal1", 786.08, 1285],
-    ["TopMetal1", 786.08, 1435],
     ["TopMetal1", 861.68, 85],
     ["TopMetal1", 861.68, 235],
     ["TopMetal1", 861.68, 385],
@@ -367,7 +376,6 @@ VSS = [
     ["TopMetal1", 861.68, 985],
     ["TopMetal1", 861.68, 1135],
     ["TopMetal1", 861.68, 1285],
-    ["TopMetal1", 861.68, 1435],
     ["TopMetal1", 937.28, 85],
     ["TopMetal1", 937.28, 235],
     ["TopMetal1", 937.28, 385],
@@ -377,7 +385,6 @@ VSS = [
     ["TopMetal1", 937.28, 985],
     ["TopMetal1", 937.28, 1135],
     ["TopMetal1", 937.28, 1285],
-    ["TopMetal1", 937.28, 1435],
     ["TopMetal1", 1012.88, 85],
     ["TopMetal1", 1012.88, 235],
     ["TopMetal1", 1012.88, 385],
@@ -387,7 +394,6 @@ VSS = [
     ["TopMetal1", 1012.88, 985],
     ["TopMetal1", 1012.88, 1135],
     ["TopMetal1", 1012.88, 1285],
-    ["TopMetal1", 1012.88, 1435],
     ["TopMetal1", 1088.48, 85],
     ["TopMetal1", 1088.48, 235],
     ["TopMetal1", 1088.48, 385],
@@ -397,7 +403,6 @@ VSS = [
     ["TopMetal1", 1088.48, 985],
     ["TopMetal1", 1088.48, 1135],
     ["TopMetal1", 1088.48, 1285],
-    ["TopMetal1", 1088.48, 1435],
     ["TopMetal1", 1164.08, 85],
     ["TopMetal1", 1164.08, 235],
     ["TopMetal1", 1164.08, 385],
@@ -407,7 +412,6 @@ VSS = [
     ["TopMetal1", 1164.08, 985],
     ["TopMetal1", 1164.08, 1135],
     ["TopMetal1", 1164.08, 1285],
-    ["TopMetal1", 1164.08, 1435],
     ["TopMetal1", 1239.68, 85],
     ["TopMetal1", 1239.68, 235],
     ["TopMetal1", 1239.68, 385],
@@ -417,7 +421,6 @@ VSS = [
     ["TopMetal1", 1239.68, 985],
     ["TopMetal1", 1239.68, 1135],
     ["TopMetal1", 1239.68, 1285],
-    ["TopMetal1", 1239.68, 1435],
     ["TopMetal1", 1315.28, 85],
     ["TopMetal1", 1315.28, 235],
     ["TopMetal1", 1315.28, 385],
@@ -427,7 +430,6 @@ VSS = [
     ["TopMetal1", 1315.28, 985],
     ["TopMetal1", 1315.28, 1135],
     ["TopMetal1", 1315.28, 1285],
-    ["TopMetal1", 1315.28, 1435],
     ["TopMetal1", 1390.88, 85],
     ["TopMetal1", 1390.88, 235],
     ["TopMetal1", 1390.88, 385],
@@ -437,7 +439,6 @@ VSS = [
     ["TopMetal1", 1390.88, 985],
     ["TopMetal1", 1390.88, 1135],
     ["TopMetal1", 1390.88, 1285],
-    ["TopMetal1", 1390.88, 1435],
     ["TopMetal1", 1466.48, 85],
     ["TopMetal1", 1466.48, 235],
     ["TopMetal1", 1466.48, 385],
@@ -447,7 +448,6 @@ VSS = [
     ["TopMetal1", 1466.48, 985],
     ["TopMetal1", 1466.48, 1135],
     ["TopMetal1", 1466.48, 1285],
-    ["TopMetal1", 1466.48, 1435],
     ["TopMetal1", 1542.08, 85],
     ["TopMetal1", 1542.08, 235],
     ["TopMetal1", 1542.08, 385],
@@ -457,7 +457,6 @@ VSS = [
     ["TopMetal1", 1542.08, 985],
     ["TopMetal1", 1542.08, 1135],
     ["TopMetal1", 1542.08, 1285],
-    ["TopMetal1", 1542.08, 1435],
     ["TopMetal1", 1617.68, 85],
     ["TopMetal1", 1617.68, 235],
     ["TopMetal1", 1617.68, 385],
@@ -467,7 +466,6 @@ VSS = [
     ["TopMetal1", 1617.68, 985],
     ["TopMetal1", 1617.68, 1135],
     ["TopMetal1", 1617.68, 1285],
-    ["TopMetal1", 1617.68, 1435],
     ["TopMetal1", 1693.28, 85],
     ["TopMetal1", 1693.28, 235],
     ["TopMetal1", 1693.28, 385],
@@ -477,6 +475,5 @@ VSS = [
     ["TopMetal1", 1693.28, 985],
     ["TopMetal1", 1693.28, 1135],
     ["TopMetal1", 1693.28, 1285],
-    ["TopMetal1", 1693.28, 1435],
 ]
 # end of feed points
