@@ -25,3 +25,8 @@ set scan_fabric_budget 10.0
 source [file join $here scan_ports.sdc]
 
 source [file join $here crossings.sdc]
+
+# In shift the bus reset passes the reset bypass straight to hreadyout and
+# hresp. The tester holds hresetn high while it shifts, so this path carries
+# nothing and has no output budget.
+set_false_path -from [get_ports hresetn] -to [get_ports {hreadyout hresp}]
