@@ -41,6 +41,12 @@ module ahb_lite_monitor (
         if (hresp && hreadyout && !error_first)
           violation("ERROR response without its first cycle (hreadyout low)");
 
+        // bus reset: the master idles and the slave answers OKAY
+        if (hresetn !== 1'b1 && hsel === 1'b1 && htrans[1] === 1'b1)
+          violation("transfer presented while hresetn is low");
+        if (hresetn !== 1'b1 && (!hreadyout || hresp))
+          violation($sformatf("hresetn low, but hreadyout %b and hresp %b", hreadyout, hresp));
+
         // read data, and no unknown bit on it at any time
         if ($isunknown(hrdata))
           violation($sformatf("unknown hrdata %h%s", hrdata,

@@ -505,6 +505,7 @@ module castlegar_dfe_tb;
   int bus_ticket_next = 0;
   int bus_ticket_serving = 0;
   int coefficient_accesses = 0;
+  logic bus_aborted = 1'b0;
 
   // what the fabric registers, the core's active set and the main tap hold
   logic [31:0] fabric_set [CONFIG_REGISTERS];
@@ -519,12 +520,15 @@ module castlegar_dfe_tb;
     logic ready;
     ticket = bus_ticket_next;
     bus_ticket_next++;
-    while (ticket != bus_ticket_serving) begin
-      wait_hclk();
-      aligned = 1'b1;
-    end
     if (!aligned) wait_hclk();
+
+    // the bus stays idle while hresetn is low
+    while (ticket != bus_ticket_serving || hresetn !== 1'b1) wait_hclk();
     if (address >= COEF_BASE) coefficient_accesses++;
+    bus_aborted = 1'b0;
+    read_data = 32'h0;
+    error = 1'b0;
+    waits = 0;
 
     // address phase, taken on the first edge with hready high
     hsel <= 1'b1;
@@ -537,7 +541,7 @@ module castlegar_dfe_tb;
       ready = hready;
       wait_hclk();
       cycles++;
-    end while (ready !== 1'b1 && cycles < BUS_TIMEOUT);
+    end while (ready !== 1'b1 && hresetn === 1'b1 && cycles < BUS_TIMEOUT);
 
     // data phase, sampled during its last cycle
     hsel <= 1'b0;
@@ -545,18 +549,26 @@ module castlegar_dfe_tb;
     hwrite <= 1'b0;
     hwdata <= write ? data : 32'h0;
     waits = -1;
-    do begin
-      ready = hreadyout;
-      read_data = hrdata;
-      error = hresp === 1'b1;
-      wait_hclk();
-      waits++;
-    end while (ready !== 1'b1 && waits < BUS_TIMEOUT);
-    if (cycles >= BUS_TIMEOUT || waits >= BUS_TIMEOUT) begin
+    if (hresetn === 1'b1)
+      do begin
+        ready = hreadyout;
+        read_data = hrdata;
+        error = hresp === 1'b1;
+        wait_hclk();
+        waits++;
+      end while (ready !== 1'b1 && hresetn === 1'b1 && waits < BUS_TIMEOUT);
+
+    // hresetn ends the transfer wherever it is
+    if (hresetn !== 1'b1) begin
+      bus_aborted = 1'b1;
+      error = 1'b0;
+    end
+    else if (cycles >= BUS_TIMEOUT || waits >= BUS_TIMEOUT) begin
       fail($sformatf("bus access to %h hangs", address));
       finish_run();
     end
-    if (write && !error && size == 3'd2) track_write(address, data);
+    else if (write && !error && size == 3'd2)
+      track_write(address, data);
     bus_ticket_serving++;
   endtask
 
@@ -565,10 +577,7 @@ module castlegar_dfe_tb;
     if (address >= 12'h004 && address <= 12'h04C && address[1:0] == 2'b00) begin
       register = (address - 12'h004) / 4;
       fabric_set[register] = data & config_mask[register];
-      if (register >= 15) begin
-        if (fabric_set[register] < 16) fabric_set[register] = 16;
-        if (fabric_set[register] > 512) fabric_set[register] = 512;
-      end
+      if (register >= 15) fabric_set[register] = clamp_delay(data);
     end
     if (address == COMMIT_ADDRESS) core_set = fabric_set;
     if (address == coefficient_address(MAIN_TAP)) main_tap_now = sign_extend24(data);
@@ -606,6 +615,13 @@ module castlegar_dfe_tb;
                      write ? "write" : "read", address, size));
   endtask
 
+  // echo delays take the whole word, unsigned
+  function automatic logic [31:0] clamp_delay(input logic [31:0] data);
+    if (data < 16) return 32'd16;
+    if (data > 512) return 32'd512;
+    return data;
+  endfunction
+
   function automatic logic [11:0] coefficient_address(input int index);
     return COEF_BASE + 12'(4 * index);
   endfunction
@@ -635,8 +651,13 @@ module castlegar_dfe_tb;
     end
   endtask
 
+  // Every caller waits for the fabric's automatic send, which clears DIFFERS.
   task automatic wait_configured(input string what);
+    logic [31:0] status;
     wait_status(CORE_READY | BUSY | NEEDED, CORE_READY, 20000, what);
+    read_status(status);
+    if (status[2] !== 1'b0)
+      fail($sformatf("%s: STATUS.DIFFERS still set after the automatic send (STATUS %h)", what, status));
   endtask
 
   task automatic wait_transfer_done();
@@ -660,6 +681,9 @@ module castlegar_dfe_tb;
     end
     if (fabric) begin
       hresetn = 1'b0;
+      hsel = 1'b0;
+      htrans = 2'b00;
+      hwrite = 1'b0;
       fabric_set = config_default;
     end
     if (core) core_set = fabric_set;
@@ -924,8 +948,7 @@ module castlegar_dfe_tb;
     int waits;
     int start_cycle;
     int period;
-    int clamp_in [9];
-    int clamp_out [9];
+    logic [31:0] clamp_in [14];
     logic [31:0] patterns [4];
     logic [11:0] unlisted [6];
     logic done;
@@ -944,8 +967,9 @@ module castlegar_dfe_tb;
     $display("ECHO_TAPS = %0d", echo_taps);
     check_config_defaults("reset value");
     read_status(status);
-    if ((status & (CORE_READY | BUSY | NEEDED | LOCKED | OVERRUN)) !== CORE_READY)
-      fail($sformatf("STATUS after power-up reads %h", status));
+    if ((status & (CORE_READY | BUSY | DIFFERS | NEEDED | LOCKED | OVERRUN)) !== CORE_READY)
+      fail($sformatf("STATUS after power-up reads %h, expected only CORE_READY (DIFFERS cleared by the automatic send)",
+                     status));
     expect_register(LINE_ERROR_ADDRESS, 32'h0, "reset value");
     expect_register(CONFIG_LANDED_ADDRESS, 32'h0, "reset value");
     expect_register(COEF_LANDED_ADDRESS, 32'h0, "reset value");
@@ -997,14 +1021,15 @@ module castlegar_dfe_tb;
                         $sformatf("pattern %h", patterns[p]));
     end
 
-    // echo delays clamp into 16 .. 512
-    clamp_in = '{0, 15, 16, 17, 300, 511, 512, 513, 1023};
-    clamp_out = '{16, 16, 16, 17, 300, 511, 512, 512, 512};
+    // Echo delays clamp the whole word into 16 .. 512. Words above 1023 would
+    // read 16 or a small delay if only the low ten bits were taken.
+    clamp_in = '{32'd0, 32'd15, 32'd16, 32'd17, 32'd300, 32'd511, 32'd512, 32'd513, 32'd1023,
+                 32'h0000_0400, 32'h0000_0410, 32'h0001_0000, 32'h8000_0020, 32'hFFFF_FFFF};
     for (int w = 0; w < 4; w++)
       foreach (clamp_in[k]) begin
-        write_register(ECHO_DELAY0_ADDRESS + 12'(4 * w), 32'(clamp_in[k]));
-        expect_register(ECHO_DELAY0_ADDRESS + 12'(4 * w), 32'(clamp_out[k]),
-                        $sformatf("ECHO_DELAY%0d written %0d", w, clamp_in[k]));
+        write_register(ECHO_DELAY0_ADDRESS + 12'(4 * w), clamp_in[k]);
+        expect_register(ECHO_DELAY0_ADDRESS + 12'(4 * w), clamp_delay(clamp_in[k]),
+                        $sformatf("ECHO_DELAY%0d written %h", w, clamp_in[k]));
       end
     for (int r = 0; r < CONFIG_REGISTERS; r++) write_register(config_address(r), config_default[r]);
     check_config_defaults("restored");
@@ -1014,7 +1039,7 @@ module castlegar_dfe_tb;
     expect_register(ID_ADDRESS, {24'hCA5D00, 8'(echo_taps)}, "ID after a write");
     write_register(STATUS_ADDRESS, 32'hFFFF_FFFF);
     read_status(status);
-    if ((status & (CORE_READY | BUSY | NEEDED | LOCKED | OVERRUN)) !== CORE_READY)
+    if ((status & (CORE_READY | BUSY | DIFFERS | NEEDED | LOCKED | OVERRUN)) !== CORE_READY)
       fail($sformatf("STATUS after a write reads %h", status));
     write_register(LINE_ERROR_ADDRESS, 32'hFFFF_FFFF);
     write_register(CONFIG_LANDED_ADDRESS, 32'hFFFF_FFFF);
@@ -1086,9 +1111,12 @@ module castlegar_dfe_tb;
     bus_transfer(1'b1, coefficient_address(MAIN_TAP), 32'h0010_0000, 3'd2, 1'b0, read_data, error, waits);
     if (!error)
       fail("preload while frozen in phase 2 without a boundary did not get ERROR");
-    if (core_cycle - start_cycle < PRELOAD_WAIT_LIMIT)
-      fail($sformatf("preload ended after %0d core cycles, before the %0d allowed",
+    // The limit counts from the cycle in which the core sees the request, two
+    // synchronizer stages after the fabric raises it.
+    if (core_cycle - start_cycle < PRELOAD_WAIT_LIMIT + 2)
+      fail($sformatf("preload ended after %0d core cycles, before the %0d allowed after the core saw it",
                      core_cycle - start_cycle, PRELOAD_WAIT_LIMIT));
+    $display("preload without a boundary: ERROR %0d core cycles after the access began", core_cycle - start_cycle);
     if (core_cycle - start_cycle > PRELOAD_WAIT_LIMIT + 150)
       fail($sformatf("preload ended after %0d core cycles", core_cycle - start_cycle));
     expect_register(coefficient_address(MAIN_TAP), 32'h0050_0000, "cancelled preload");
@@ -1203,7 +1231,7 @@ module castlegar_dfe_tb;
 
   // Core reset in mid-traffic. A wrong CONTROL is committed first and the right
   // one written back while the core is in reset, so the resend must carry it.
-  task automatic core_reset_in_traffic(input logic access_after);
+  task automatic core_reset_in_traffic(input logic access_after, input logic commit_first);
     logic [31:0] control;
     logic [31:0] status;
     logic [31:0] read_data;
@@ -1222,8 +1250,14 @@ module castlegar_dfe_tb;
     if ((status & (CORE_READY | NEEDED)) !== NEEDED)
       fail($sformatf("STATUS during core_rst_n reads %h", status));
     expect_error(1'b0, coefficient_address(MAIN_TAP), 3'd2, "coefficient read during core_rst_n");
+
+    // A commit while the core is not ready completes at once, and whatever the
+    // fabric holds when the core is ready is sent, so a write behind the commit
+    // goes with the resend too.
+    if (commit_first) commit_in_core_reset();
     write_register(CONTROL_ADDRESS, control);
     expect_register(CONTROL_ADDRESS, control, "configuration write during core_rst_n");
+    if (!commit_first) commit_in_core_reset();
     core_set = fabric_set;
     stop_stream();
 
@@ -1249,6 +1283,20 @@ module castlegar_dfe_tb;
     join
     wait_configured("the fabric does not resend its set after core_rst_n");
     expect_register(coefficient_address(MAIN_TAP), {8'h0, ONE}, "main tap after core_rst_n");
+  endtask
+
+  task automatic commit_in_core_reset();
+    logic [31:0] status;
+    logic [31:0] unused;
+    logic error;
+    int waits;
+    bus_transfer(1'b1, COMMIT_ADDRESS, 32'h1, 3'd2, 1'b0, unused, error, waits);
+    if (error || waits != 0)
+      fail($sformatf("COMMIT during core_rst_n: %s after %0d wait states, expected OKAY at once",
+                     error ? "ERROR" : "OKAY", waits));
+    read_status(status);
+    if ((status & (CORE_READY | NEEDED)) !== NEEDED)
+      fail($sformatf("STATUS after a COMMIT during core_rst_n reads %h", status));
   endtask
 
   task automatic restart_from_scratch(input int last);
@@ -1288,7 +1336,7 @@ module castlegar_dfe_tb;
     join_none
     wait_line(segment);
     coefficient_accesses_to(start, 1'b1, 32'h003C_0000);
-    core_reset_in_traffic(1'b1);
+    core_reset_in_traffic(1'b1, 1'b0);
     start = accesses_at_release;
     restart_from_scratch(segment);
 
@@ -1299,7 +1347,7 @@ module castlegar_dfe_tb;
     join_none
     wait_line(segment + 200);
     coefficient_accesses_to(start, 1'b0, 32'h0044_0000);
-    core_reset_in_traffic(1'b1);
+    core_reset_in_traffic(1'b1, 1'b1);
     restart_from_scratch(segment);
 
     // during a preload that waits for a boundary
@@ -1347,10 +1395,21 @@ module castlegar_dfe_tb;
     check_mode = CHECK_NONE;
   endtask
 
+  // The master idles through the bus reset, and the slave must answer OKAY
+  // with hreadyout high in every cycle of it.
+  task automatic idle_in_fabric_reset(input int cycles, input string what);
+    logic answered;
+    answered = 1'b1;
+    repeat (cycles) begin
+      if (hreadyout !== 1'b1 || hresp !== 1'b0) answered = 1'b0;
+      wait_hclk();
+    end
+    if (!answered) fail($sformatf("%s: hreadyout low or hresp high while hresetn is low", what));
+  endtask
+
   // hresetn alone, with the next access presented in its first cycle.
   // The access reads a register whose core value is not its reset value.
   task automatic fabric_reset_in_traffic();
-    logic taken;
     logic [31:0] read_data;
     logic error;
     int waits;
@@ -1364,31 +1423,55 @@ module castlegar_dfe_tb;
     end
     #1.1;
     assert_resets(1'b0, 1'b1);
-    repeat (3) wait_hclk();
-
-    // no transfer is taken during the reset
-    hsel <= 1'b1;
-    haddr <= CONTROL_ADDRESS;
-    htrans <= 2'b10;
-    hwrite <= 1'b1;
     wait_hclk();
-    hsel <= 1'b0;
-    htrans <= 2'b00;
-    hwrite <= 1'b0;
-    hwdata <= 32'h0000_1F77;
-    taken = 1'b0;
-    repeat (3) begin
-      if (hreadyout !== 1'b1) taken = 1'b1;
-      wait_hclk();
-    end
-    if (taken) fail("a write presented while hresetn was low was taken (hreadyout low during the reset)");
+    idle_in_fabric_reset(6, "hresetn in traffic");
 
-    hresetn <= 1'b1;
+    // blocking, so that the access goes out on the first edge after the release
+    hresetn = 1'b1;
     bus_transfer(1'b0, config_address(probe), 32'h0, 3'd2, 1'b1, read_data, error, waits);
     if (error || read_data !== config_default[probe])
       fail($sformatf("read of %h in the first cycle after hresetn: %s %h, expected the reset value %h",
                      config_address(probe), error ? "ERROR" : "OKAY", read_data, config_default[probe]));
     $display("access in the first hclk cycle after hresetn: answered after %0d wait states", waits);
+  endtask
+
+  // hresetn in a wait state of a preload that a freeze in phase 2 holds. The
+  // request may still land in the core, so either main tap value is accepted.
+  task automatic fabric_reset_in_wait_state();
+    logic [31:0] read_data;
+    logic [31:0] status;
+    logic error;
+    int waits;
+    logic held;
+    play_direct(1);
+    repeat (4) wait_core();
+    held = 1'b0;
+    fork
+      bus_transfer(1'b1, coefficient_address(MAIN_TAP), 32'h0030_0000, 3'd2, 1'b0, read_data, error, waits);
+      begin
+        repeat (40) wait_core();
+        held = hreadyout === 1'b0;
+        #1.3;
+        assert_resets(1'b0, 1'b1);
+      end
+    join
+    if (!held) fail("preload while frozen in phase 2 was not held, so hresetn did not meet a wait state");
+    if (!bus_aborted) fail("the held preload was not ended by hresetn");
+    idle_in_fabric_reset(6, "hresetn in a wait state");
+
+    hresetn = 1'b1;
+    read_status(status);
+    if ((status & (CORE_READY | BUSY | DIFFERS | NEEDED)) !== (CORE_READY | DIFFERS))
+      fail($sformatf("STATUS after hresetn in a wait state reads %h, expected DIFFERS and CORE_READY", status));
+    play_direct(1);
+    repeat (PAUSE_CYCLES) wait_core();
+    read_register(coefficient_address(MAIN_TAP), read_data);
+    if (read_data !== {8'h0, ONE} && read_data !== 32'h0030_0000)
+      fail($sformatf("main tap after hresetn in a held preload reads %h", read_data));
+    if (read_data === 32'h0030_0000)
+      $display("hresetn in a held preload: the dropped preload landed afterwards");
+    else
+      $display("hresetn in a held preload: the dropped preload did not land");
   endtask
 
   task automatic test_fabric_reset();
@@ -1427,6 +1510,7 @@ module castlegar_dfe_tb;
     core_rst_n <= 1'b1;
     wait_configured("hresetn released before core_rst_n");
     check_pass_through("hresetn released before core_rst_n");
+    fabric_reset_in_wait_state();
 
     // workload from scratch
     power_up();
@@ -1530,15 +1614,15 @@ module castlegar_dfe_tb;
         run_case(test_name);
       end
       "registers": begin
-        $display("COVERS registers: R8 and S5, reset values, access rules, ERROR, clamping, every coefficient with in_valid low");
+        $display("COVERS registers: R8 and S5, reset values, DIFFERS after power-up, access rules, ERROR, whole-word clamping, every coefficient with in_valid low");
         test_registers();
       end
       "core_reset": begin
-        $display("COVERS core_reset: R7, core_rst_n alone in mid-traffic, resend of the set, restart bit-exact from scratch");
+        $display("COVERS core_reset: R7, core_rst_n alone in mid-traffic, COMMIT while the core is not ready, resend of the set, restart bit-exact from scratch");
         test_core_reset();
       end
       "fabric_reset": begin
-        $display("COVERS fabric_reset: R9, S1 and S2, hresetn alone in mid-traffic and during a transfer, both power-up orders");
+        $display("COVERS fabric_reset: R9, S1 and S2, hresetn alone in mid-traffic, in a wait state and during a transfer, both power-up orders");
         test_fabric_reset();
       end
       default: fail($sformatf("unknown test %s", test_name));
