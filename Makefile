@@ -15,6 +15,9 @@ PACKAGES := rtl/castlegar_pkg.sv $(filter-out rtl/castlegar_pkg.sv,$(sort $(wild
 RTL ?= $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
 SDC := constraints/flow.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+# The sign-off modes' own files shape no layout
+MODE_CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
+FLOW_CONSTRAINTS := $(filter-out $(MODE_CONSTRAINTS),$(CONSTRAINTS))
 SETTINGS := flow/settings.tcl flow/common.tcl
 SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
 TYPICAL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -38,7 +41,7 @@ $(STAMPS)/$(1).sha256: $(2) FORCE
 endef
 
 # Synthesis
-$(eval $(call stamp,synth,$(RTL) tools/synth.tcl $(CONSTRAINTS),ECHO_TAPS=$(ECHO_TAPS)))
+$(eval $(call stamp,synth,$(RTL) tools/synth.tcl $(FLOW_CONSTRAINTS),ECHO_TAPS=$(ECHO_TAPS)))
 $(NETLIST): $(STAMPS)/synth.sha256
 	@mkdir -p $(SYNTH)
 	$(SYNTHESIS) $(SYNTH) $(ECHO_TAPS) $(SDC) $(RTL) > $(SYNTH)/synth.log 2>&1 || (tail -30 $(SYNTH)/synth.log; false)
@@ -68,19 +71,19 @@ $(LAYOUT)/$(1).odb: $(STAMPS)/$(1).sha256
 	$(LAYOUT_TOOL) flow/$(2).tcl > $(LAYOUT)/$(1).log 2>&1 || (tail -30 $(LAYOUT)/$(1).log; false)
 endef
 
-$(eval $(call stage,1_floorplan,floorplan,$(NETLIST) $(LAYOUT)/outline.json $(CONSTRAINTS)))
+$(eval $(call stage,1_floorplan,floorplan,$(NETLIST) $(LAYOUT)/outline.json $(FLOW_CONSTRAINTS)))
 $(eval $(call stage,2_scan,scan_swap,$(LAYOUT)/1_floorplan.odb))
 $(eval $(call stage,3_pins,pins,$(LAYOUT)/2_scan.odb $(LAYOUT)/pins.txt))
 $(eval $(call stage,4_macros,macros,$(LAYOUT)/3_pins.odb $(LAYOUT)/pins.txt))
 $(eval $(call stage,5_grid,grid,$(LAYOUT)/4_macros.odb))
-$(eval $(call stage,6_place,place,$(LAYOUT)/5_grid.odb $(CONSTRAINTS)))
-$(eval $(call stage,7_stitch,stitch,$(LAYOUT)/6_place.odb $(CONSTRAINTS)))
-$(eval $(call stage,8_detail,detail,$(LAYOUT)/7_stitch.odb $(CONSTRAINTS)))
+$(eval $(call stage,6_place,place,$(LAYOUT)/5_grid.odb $(FLOW_CONSTRAINTS)))
+$(eval $(call stage,7_stitch,stitch,$(LAYOUT)/6_place.odb $(FLOW_CONSTRAINTS)))
+$(eval $(call stage,8_detail,detail,$(LAYOUT)/7_stitch.odb $(FLOW_CONSTRAINTS)))
 
-$(eval $(call stage,9_cts,cts,$(LAYOUT)/8_detail.odb $(LAYOUT)/outline.json $(CONSTRAINTS)))
-$(eval $(call stage,10_groute,groute,$(LAYOUT)/9_cts.odb $(CONSTRAINTS)))
-$(eval $(call stage,11_route,route,$(LAYOUT)/10_groute.odb $(CONSTRAINTS)))
-$(eval $(call stage,12_eco,eco,$(LAYOUT)/11_route.odb $(CONSTRAINTS)))
+$(eval $(call stage,9_cts,cts,$(LAYOUT)/8_detail.odb $(LAYOUT)/outline.json $(FLOW_CONSTRAINTS)))
+$(eval $(call stage,10_groute,groute,$(LAYOUT)/9_cts.odb $(FLOW_CONSTRAINTS)))
+$(eval $(call stage,11_route,route,$(LAYOUT)/10_groute.odb $(FLOW_CONSTRAINTS)))
+$(eval $(call stage,12_eco,eco,$(LAYOUT)/11_route.odb $(FLOW_CONSTRAINTS)))
 
 floorplan: $(LAYOUT)/5_grid.odb
 place: $(LAYOUT)/8_detail.odb
@@ -105,7 +108,7 @@ gds: $(LAYOUT)/final.gds
 # Views for the chip: GDS, L-shaped LEF, Liberty at each corner (a session
 # each), netlist, parasitics and constraints
 VIEWS := $(BUILD)/views
-$(eval $(call stamp,views,$(FINAL) $(LAYOUT)/final.gds flow/views.tcl flow/abstract.py $(CONSTRAINTS) $(SETTINGS)))
+$(eval $(call stamp,views,$(FINAL) $(LAYOUT)/final.gds flow/views.tcl flow/abstract.py $(FLOW_CONSTRAINTS) constraints/func.sdc $(SETTINGS)))
 $(VIEWS)/castlegar_dfe.lef: $(STAMPS)/views.sha256
 	@mkdir -p $(VIEWS)
 	for corner in slow fast; do \
