@@ -366,6 +366,70 @@ on ``hclk``, so that no chain crosses a clock and no lockup latch is needed.
 The effect of each reset alone is given in *Castlegar-DFE interface*, section
 Resets.
 
+Floorplan
+---------
+
+The die is an L. Its bounding box is W x H, and a notch of W/3 by 2H/5 at
+the northwest corner is left to the channel's AFE and ADC, with no rows,
+routing or power of ours. Samples enter on the notch's east edge and the
+timing error leaves on its south edge, next to the AFE. The video leaves on
+the east edge of the die, at the height of the L's centroid. The AHB-Lite and
+scan pins take the south edge between the two SRAM pairs.
+
+Data flows from the notch's inner corner towards the east edge, so that band
+holds no SRAM. The feedforward filter sits east of the sample pins, and the
+combiner, the feedback filter and the error unit sit at the centre of the L,
+with the output stage against the east edge. The four SRAMs stand in two
+mirrored pairs along the south edge with their pins facing north into their
+windows' logic. Windows 0 and 1 take the west pair and windows 2 and 3 the
+east pair. The register file and the crossings sit between the pairs, next
+to their pins.
+
+The outline is derived from the measured synthesis at 54% utilization over
+the L's core, not over its bounding box. The area that the cells will take is
+the synthesized area, plus what the scan twins add to each flip-flop, plus
+17.5% for the clock trees, buffering and repair. For the present build:
+
+=========================================  =============
+synthesized cells (45,890 cells)           688,342 um2
+scan twins (6,119 flip-flops)              89,464 um2
+after 17.5% growth                         913,923 um2
+four SRAMs                                 181,237 um2
+L core needed at 54%                       2,028,074 um2
+=========================================  =============
+
+With the core inset of 10.08 um in x and 11.34 um in y on every edge, the
+notch's edges too, the L's core area is (W - 20.16)(H - 22.68) - 2WH/15. The
+aspect of the plan (H = 0.831 W) and the site and row grid then give a die of
+1707.84 x 1436.4 um with a notch of 569.28 x 574.56 um, and an L core of
+2,058,822 um2. The outline is fixed at RTL freeze from these figures.
+
+The grid has Metal1 rails, Metal5 straps over the SRAMs that cross their
+Metal4 supply pins, and TopMetal1 straps that are the block's VDD and VSS
+pins. Nothing of ours is on TopMetal2, which belongs to the chip's grid. IR
+drop is judged with feeds only where the chip's TopMetal2 straps cross our
+TopMetal1 pins, at a VDD and VSS pair every 150 um, against 2% per rail.
+
+Clock tree
+----------
+
+``core_clk`` enters beside the samples on the notch's east edge, about
+0.5 mm from the L's centroid. A trunk with one repeater takes it to a root
+buffer at the centroid, from which the tree drives about 6,100 registers
+through the clock gates of the register banks. The tree builder balances the
+gated branches against the free ones, with clusters of at most eight sinks
+because the kit limits every net to a fanout of 8. Skew must stay within
+0.6 ns. ``hclk`` drives only the fabric registers near the south edge.
+
+Latency and throughput
+----------------------
+
+The engine produces one output per period of four cycles, so it delivers
+30 Msps at 120 MHz whatever ECHO_TAPS is. The latency from the edge that
+registers x(2n+1) at the port to the edge that drives y(n) is 5 cycles, and to
+the timing error of an edge that ends with sample n it is 9 cycles, against
+the limit of 12.
+
 References
 ----------
 
