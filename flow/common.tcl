@@ -59,7 +59,8 @@ proc supply_connections {} {
 }
 
 # Worst setup and hold slack and setup TNS at each corner, and the spread
-# and mean of each clock's arrivals at its registers, as sign-off reads them
+# and mean of each clock's arrivals at its registers, as sign-off reads them.
+# The SRAMs' clock pins are left out, since sign-off counts no macro.
 proc report_corners {stage} {
     set figures {}
     foreach scene [sta::scenes] {
@@ -70,7 +71,10 @@ proc report_corners {stage} {
     }
     foreach clock {core_clk hclk} {
         dict for {corner pins} [::clock_arrival::sinks $clock] {
-            set times [dict values $pins]
+            set times {}
+            dict for {pin time} $pins {
+                if {![string match RM_* [get_property [$pin instance] ref_name]]} { lappend times $time }
+            }
             set low [tcl::mathfunc::min {*}$times]
             set high [tcl::mathfunc::max {*}$times]
             dict set figures skew_${clock}_$corner [expr {$high - $low}]

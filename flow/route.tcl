@@ -2,6 +2,16 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
+# Detailed routing starts only from a global route that nearly meets timing
+set figures [read [set channel [open [file join $::env(LAYOUT) 10_groute.figures]]]]
+close $channel
+foreach corner {slow fast} {
+    set slack [dict get $figures setup_wns_$corner]
+    if {$slack < $route_entry_slack} {
+        error "setup slack $slack ns at the $corner corner after global route, under $route_entry_slack ns: mend that first"
+    }
+}
+
 open_stage 10_groute {slow fast}
 set ::clock_tree_built 1
 read_constraints

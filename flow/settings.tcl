@@ -77,6 +77,7 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 
 # Detailed route
+set route_entry_slack -0.1
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO and extraction: sign-off scales the extracted capacitance by these
