@@ -11,19 +11,15 @@ foreach clock [all_clocks] {
     set name [get_name $clock]
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set cell [$pin instance]
+        set master [get_property $cell ref_name]
         set kind sink
-        if {[string match *lgcp* [get_property $cell ref_name]]} {
+        if {[string match RM_* $master]} {
+            set kind macro
+        } elseif {[string match *lgcp* $master]} {
             set kind gate
         }
         puts "$kind $name [get_full_name $pin] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]"
     }
 }
 
-# SRAM clock pins, which the timer lists among no registers
-foreach pin [get_pins -quiet -hierarchical */A_CLK] {
-    if {![string match RM_* [get_property [$pin instance] ref_name]]} continue
-    foreach clock [get_property $pin clocks] {
-        puts "macro [get_name $clock] [get_full_name $pin] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]"
-    }
-}
 puts "arrivals done"
