@@ -572,6 +572,69 @@ module castlegar_dfe_tb;
     bus_ticket_serving++;
   endtask
 
+  // A pipelined burst: each address phase overlaps the previous data phase, so
+  // the slave takes a new access in the cycle in which it ends the last one.
+  typedef struct {
+    logic write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] read_data;
+    logic error;
+  } burst_beat_t;
+
+  task automatic bus_burst(ref burst_beat_t beats [$]);
+    int ticket;
+    int cycles;
+    logic ready;
+    ticket = bus_ticket_next;
+    bus_ticket_next++;
+    wait_hclk();
+    while (ticket != bus_ticket_serving || hresetn !== 1'b1) wait_hclk();
+
+    hsel <= 1'b1;
+    htrans <= 2'b10;
+    hsize <= 3'd2;
+    haddr <= beats[0].address;
+    hwrite <= beats[0].write;
+    cycles = 0;
+    do begin
+      ready = hready;
+      wait_hclk();
+      cycles++;
+    end while (ready !== 1'b1 && cycles < BUS_TIMEOUT);
+
+    foreach (beats[k]) begin
+      if (beats[k].address >= COEF_BASE) coefficient_accesses++;
+      hwdata <= beats[k].write ? beats[k].data : 32'h0;
+      if (k + 1 < beats.size()) begin
+        haddr <= beats[k + 1].address;
+        hwrite <= beats[k + 1].write;
+      end
+      else begin
+        hsel <= 1'b0;
+        htrans <= 2'b00;
+        hwrite <= 1'b0;
+      end
+      do begin
+        ready = hreadyout;
+        beats[k].read_data = hrdata;
+        beats[k].error = hresp === 1'b1;
+        wait_hclk();
+        cycles++;
+      end while (ready !== 1'b1 && cycles < BUS_TIMEOUT);
+      if (beats[k].write && !beats[k].error) track_write(beats[k].address, beats[k].data);
+    end
+    if (cycles >= BUS_TIMEOUT) begin
+      fail($sformatf("pipelined burst of %0d accesses hangs", beats.size()));
+      finish_run();
+    end
+    bus_ticket_serving++;
+  endtask
+
+  function automatic burst_beat_t beat(input logic write, input logic [11:0] address, input logic [31:0] data);
+    beat = '{write: write, address: address, data: data, read_data: 32'h0, error: 1'b0};
+  endfunction
+
   function automatic void track_write(input logic [11:0] address, input logic [31:0] data);
     int register;
     if (address >= 12'h004 && address <= 12'h04C && address[1:0] == 2'b00) begin
@@ -730,6 +793,8 @@ module castlegar_dfe_tb;
       entry = live_queue.pop_front();
       bus_transfer(1'b1, entry[43:32], entry[31:0], 3'd2, 1'b1, unused, error, waits);
       if (error) fail($sformatf("unpaused write of %h to %h got ERROR", entry[31:0], entry[43:32]));
+      if (waits > 0 && is_config_address(entry[43:32]))
+        $display("unpaused write to %h held for %0d wait states", entry[43:32], waits);
       live_pending--;
     end
   end
@@ -952,6 +1017,7 @@ module castlegar_dfe_tb;
     logic [31:0] patterns [4];
     logic [11:0] unlisted [6];
     logic done;
+    burst_beat_t burst [$];
 
     power_up();
     wait_configured("power-up");
@@ -1048,12 +1114,37 @@ module castlegar_dfe_tb;
     expect_register(CONFIG_LANDED_ADDRESS, 32'h0, "CONFIG_LANDED after a write");
     expect_register(COEF_LANDED_ADDRESS, 32'h0, "COEF_LANDED after a write");
 
-    // every coefficient with in_valid low
+    // every coefficient with in_valid low, in pipelined bursts
+    burst.delete();
     for (int i = 0; i < 128; i++)
-      if (coefficient_exists(i)) write_register(coefficient_address(i), preload_pattern(i));
+      if (coefficient_exists(i)) burst.push_back(beat(1'b1, coefficient_address(i), preload_pattern(i)));
+    bus_burst(burst);
+    foreach (burst[k])
+      if (burst[k].error) fail($sformatf("pipelined preload of %h got ERROR", burst[k].address));
+    burst.delete();
     for (int i = 0; i < 128; i++)
-      if (coefficient_exists(i))
-        expect_register(coefficient_address(i), sign_extend24(preload_pattern(i)), $sformatf("COEF[%0d] preload", i));
+      if (coefficient_exists(i)) burst.push_back(beat(1'b0, coefficient_address(i), sign_extend24(preload_pattern(i))));
+    bus_burst(burst);
+    foreach (burst[k])
+      if (burst[k].error || burst[k].read_data !== burst[k].data)
+        fail($sformatf("pipelined readback of %h: %s %h, expected %h", burst[k].address,
+                       burst[k].error ? "ERROR" : "OKAY", burst[k].read_data, burst[k].data));
+
+    // registers, coefficients and an ERROR back to back
+    burst = '{beat(1'b0, ID_ADDRESS, {24'hCA5D00, 8'(echo_taps)}),
+              beat(1'b0, coefficient_address(MAIN_TAP), sign_extend24(preload_pattern(MAIN_TAP))),
+              beat(1'b1, CONTROL_ADDRESS, 32'h0),
+              beat(1'b0, coefficient_address(MAIN_TAP + 1), sign_extend24(preload_pattern(MAIN_TAP + 1))),
+              beat(1'b0, 12'h050, 32'h0),
+              beat(1'b0, coefficient_address(0), sign_extend24(preload_pattern(0))),
+              beat(1'b1, coefficient_address(1), preload_pattern(1)),
+              beat(1'b0, CONTROL_ADDRESS, 32'h0)};
+    bus_burst(burst);
+    foreach (burst[k])
+      if (burst[k].error !== (burst[k].address == 12'h050)
+          || !burst[k].write && !burst[k].error && burst[k].read_data !== burst[k].data)
+        fail($sformatf("mixed burst, access %0d to %h: %s %h, expected %h", k, burst[k].address,
+                       burst[k].error ? "ERROR" : "OKAY", burst[k].read_data, burst[k].data));
     restore_coefficients();
     for (int i = 0; i < 128; i++)
       if (coefficient_exists(i))
@@ -1182,6 +1273,106 @@ module castlegar_dfe_tb;
     if (vid_index < direct_period() - 2)
       fail($sformatf("%0d outputs for %0d periods", vid_index, direct_period()));
     $display("registers: compared %0d outputs with the pass-through reference", vid_index);
+    test_line_training();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Line timing and the lock detector
+  //
+  // With the reset coefficients y(n) = x(2n-7), so a period whose samples dip
+  // below SYNC_THRESHOLD once every SYNC_PERIODS gives one sync detection per
+  // line, at the count SYNC_OFFSET that the line counter has there anyway.
+  // Every other output is zero, and e_fixed of a training sample is its
+  // reference.
+
+  localparam int SYNC_PERIODS = 64;
+  localparam int SYNC_COUNT = 40;
+  localparam logic [9:0] SYNC_DIP = 10'h338;
+
+  localparam logic [11:0] LOCK_ENTER_ADDRESS = 12'h010;
+  localparam logic [11:0] LOCK_EXIT_ADDRESS = 12'h014;
+  localparam logic [11:0] LINE_ADDRESS = 12'h018;
+  localparam logic [11:0] TIP_REGION_ADDRESS = 12'h024;
+  localparam logic [11:0] PORCH_REGION_ADDRESS = 12'h028;
+  localparam logic [11:0] EDGES_ADDRESS = 12'h02C;
+
+  task automatic play_sync_lines(input int lines);
+    for (int period = 0; period < lines * SYNC_PERIODS; period++)
+      repeat (2) begin
+        wait_core();
+        in_valid <= 1'b1;
+        in_sample <= period % SYNC_PERIODS == 0 ? SYNC_DIP : 10'h0;
+        wait_core();
+        in_valid <= 1'b0;
+        in_sample <= 10'h0;
+      end
+  endtask
+
+  // sum of e_fixed^2 over both edge regions and a sync tip of the given length
+  function automatic longint line_sum(input int tip_samples);
+    longint sum;
+    logic signed [9:0] level;
+    sum = 0;
+    for (int t = 0; t < 8; t++) begin
+      level = t % 2 == 0 ? fabric_set[11 + t / 2][9:0] : fabric_set[11 + t / 2][25:16];
+      sum += 2 * longint'(level) * longint'(level);
+    end
+    level = fabric_set[6][9:0];
+    sum += tip_samples * longint'(level) * longint'(level);
+    return sum;
+  endfunction
+
+  task automatic commit_set();
+    write_register(COMMIT_ADDRESS, 32'h1);
+    wait_transfer_done();
+  endtask
+
+  task automatic test_line_training();
+    logic [31:0] status;
+    logic [31:0] settled;
+    logic [31:0] line_error;
+    longint expected;
+    check_mode = CHECK_NONE;
+    restore_coefficients();
+
+    // Lines of 64 samples with edges at 0 .. 15, the tip at 16 .. 19, no porch
+    // and sync detected at 40: 20 training samples each. Such short lines
+    // change neither LOCKED nor LINE_ERROR, even with a threshold that any
+    // judged line would pass.
+    write_register(CONTROL_ADDRESS, 32'h0);
+    write_register(LOCK_ENTER_ADDRESS, 32'h0100_0000);
+    write_register(LOCK_EXIT_ADDRESS, 32'h0100_0000);
+    write_register(LINE_ADDRESS, {4'h0, 12'(SYNC_COUNT), 4'h0, 12'(SYNC_PERIODS)});
+    write_register(EDGES_ADDRESS, 32'h0008_0000);
+    write_register(TIP_REGION_ADDRESS, 32'h0014_0010);
+    write_register(PORCH_REGION_ADDRESS, 32'h0);
+    commit_set();
+    play_sync_lines(3);
+    wait_status_renewal();
+    read_register(LINE_ERROR_ADDRESS, settled);
+
+    write_register(CONTROL_ADDRESS, 32'h2);
+    commit_set();
+    play_sync_lines(6);
+    wait_status_renewal();
+    read_status(status);
+    if (status[4] !== 1'b0) fail("lines of 20 training samples were judged: STATUS.LOCKED is set");
+    expect_register(LINE_ERROR_ADDRESS, settled, "lines of 20 training samples");
+
+    // A tip of 16 .. 35 gives 36 training samples. The sync sample at 40 lies
+    // beyond TIP_END and is not one of them.
+    write_register(TIP_REGION_ADDRESS, 32'h0024_0010);
+    commit_set();
+    play_sync_lines(4);
+    wait_status_renewal();
+    read_status(status);
+    if (status[4] !== 1'b1) fail("lines of 36 training samples below LOCK_ENTER: STATUS.LOCKED stays clear");
+    expected = line_sum(20);
+    read_register(LINE_ERROR_ADDRESS, line_error);
+    if (line_error !== 32'(expected))
+      fail($sformatf("LINE_ERROR of a line of 36 training samples reads %0d, expected %0d", line_error, expected));
+    $display("registers: short lines left LOCKED and LINE_ERROR alone, whole lines locked with LINE_ERROR %0d",
+             line_error);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1407,18 +1598,19 @@ module castlegar_dfe_tb;
     if (!answered) fail($sformatf("%s: hreadyout low or hresp high while hresetn is low", what));
   endtask
 
-  // hresetn alone, with the next access presented in its first cycle.
-  // The access reads a register whose core value is not its reset value.
+  // hresetn alone, with the next access presented in its first cycle. The
+  // access reads a register whose core value is not its non-zero reset value.
   task automatic fabric_reset_in_traffic();
     logic [31:0] read_data;
     logic error;
     int waits;
     int probe;
+    // a zero reset value would not show an access that read nothing
     probe = -1;
     for (int r = 0; r < CONFIG_REGISTERS; r++)
-      if (probe < 0 && core_set[r] != config_default[r]) probe = r;
+      if (probe < 0 && core_set[r] != config_default[r] && config_default[r] != 0) probe = r;
     if (probe < 0) begin
-      fail("the case leaves every register at its reset value");
+      fail("the case changes no register whose reset value is non-zero");
       probe = 0;
     end
     #1.1;
