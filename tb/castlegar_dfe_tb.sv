@@ -1039,6 +1039,11 @@ module castlegar_dfe_tb;
     expect_register(LINE_ERROR_ADDRESS, 32'h0, "reset value");
     expect_register(CONFIG_LANDED_ADDRESS, 32'h0, "reset value");
     expect_register(COEF_LANDED_ADDRESS, 32'h0, "reset value");
+
+    // COMMIT is write-only: a read returns its reset value and sends nothing
+    expect_register(COMMIT_ADDRESS, 32'h0, "read of COMMIT");
+    read_status(status);
+    if (status[1] !== 1'b0) fail("a read of COMMIT started a configuration transfer");
     for (int i = 0; i < 128; i++)
       if (coefficient_exists(i))
         expect_register(coefficient_address(i), coefficient_reset(i), $sformatf("COEF[%0d] reset value", i));
@@ -1371,8 +1376,7 @@ module castlegar_dfe_tb;
     read_register(LINE_ERROR_ADDRESS, line_error);
     if (line_error !== 32'(expected))
       fail($sformatf("LINE_ERROR of a line of 36 training samples reads %0d, expected %0d", line_error, expected));
-    $display("registers: short lines left LOCKED and LINE_ERROR alone, whole lines locked with LINE_ERROR %0d",
-             line_error);
+    $display("registers: LINE_ERROR of a line of 36 training samples reads %0d", line_error);
   endtask
 
   // ---------------------------------------------------------------------------
