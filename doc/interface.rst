@@ -97,7 +97,7 @@ address    name                 access  reset        contents
 0x044      ``ECHO_DELAY1``      RW      0x00000200   window 1
 0x048      ``ECHO_DELAY2``      RW      0x00000200   window 2
 0x04C      ``ECHO_DELAY3``      RW      0x00000200   window 3
-0x060      ``COMMIT``           WO      0            any write sends the set 0x004 .. 0x04C
+0x060      ``COMMIT``           WO      0            any write sends the set 0x004 .. 0x04C, reads 0
 0x064      ``STATUS``           RO      see below    flags
 0x068      ``LINE_ERROR``       RO      0            error sum of the last complete line
 0x06C      ``CONFIG_LANDED``    RO      0            period number at which the last set landed
@@ -179,6 +179,10 @@ Where requests meet
      - It completes at once. The set is sent when the core becomes ready, because ``NEEDED`` is then high.
    * - SRAM read and write of one address
      - Never in one cycle. A period reads before it writes, and no period reads the address that it writes.
+   * - ``hresetn`` during a coefficient access
+     - The access ends with the reset. A preload that the core has already taken may still land.
+   * - ``COMMIT`` while a set waits for the core to become ready
+     - ``BUSY`` stays high until that set has been sent.
    * - A sample in the cycle after an accepted one
      - It is dropped, and ``OVERRUN`` is set.
 
