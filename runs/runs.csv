@@ -4,3 +4,8 @@ trial8,16e935e,8,synthesis,47445,720962,,,,,,trial_synthesis.rst
 trial10,16e935e,10,synthesis,52736,792647,,,,,,trial_synthesis.rst
 place8,16e935e,8,detailed placement,50594,845610,0.601,0.000,-0.44,0.0985,,first_placement.rst
 ci-head,1f97933,8,detailed placement,,,0.407,0.000,-0.43,,,(CI run from a clean clone; 46640 cells synthesized)
+cts1,b2c2fa3,6,clock tree (gated nets left without a tree),,,-1.403,-3942.5,-0.610,,,clock_tree.rst
+cts2,b2c2fa3,6,clock tree below the held root,,,-0.356,-103.0,0.100,,,clock_tree.rst
+cts3,b2c2fa3,6,clock tree (scan_mode untimed),,,0.342,0.000,0.100,,,clock_tree.rst
+signoff1,b2c2fa3,6,sign-off (FAIL: port buffers and reset crossing),50357,828317,0.604,0.000,0.113,0,0,first_signoff.rst
+signoff2,0813a4e,6,sign-off (PASS),52531,841225,0.485,0.000,0.116,0,0,first_signoff.rst
