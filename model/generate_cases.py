@@ -157,7 +157,7 @@ class Channel:
         return [self.next() for _ in range(count)]
 
 
-# register helpers
+# register access
 
 def pack(low, high, width=12):
     return (low & ((1 << width) - 1)) | ((high & ((1 << width) - 1)) << 16)
