@@ -484,6 +484,7 @@ def write_case(case, result, directory):
     emit('actions.hex', action_lines)
     emit('vid.hex', [f'{y & 0x3FF:03x}' for y in result.vid])
     emit('te.hex', [f'{te & 0xFFF:03x}' for _, te in result.te])
+    emit('te_sample.hex', [f'{n:08x}' for n, _ in result.te])
     emit('counts.hex', [
         f'{len(case.cycles):08x}  // stimulus lines',
         f'{len(result.groups):08x}  // action groups, not counting the end group',
