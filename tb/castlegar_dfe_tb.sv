@@ -192,6 +192,7 @@ module castlegar_dfe_tb;
   logic [31:0] actions [MAX_ACTION_WORDS];
   logic [9:0] vid_expected [MAX_VID];
   logic [11:0] te_expected [MAX_TE];
+  int te_sample [MAX_TE];
   logic [31:0] counts [6];
   int stimulus_lines;
   int action_groups;
@@ -219,12 +220,28 @@ module castlegar_dfe_tb;
     $readmemh({folder, "actions.hex"}, actions);
     if (vid_total > 0) $readmemh({folder, "vid.hex"}, vid_expected);
     if (te_total > 0) $readmemh({folder, "te.hex"}, te_expected);
+    load_te_samples(folder);
     if (actions[action_groups * 4 + 1] !== 32'hF) begin
       fail($sformatf("actions of %s do not end where counts.hex says", name));
       finish_run();
     end
     $display("case %s: %0d stimulus lines, %0d action groups, %0d outputs, %0d timing errors",
              name, stimulus_lines, action_groups, vid_total, te_total);
+  endtask
+
+  // The last sample of each edge must rise from one timing error to the next.
+  // A missing or short file leaves the filler of -1 and fails here.
+  task automatic load_te_samples(input string folder);
+    foreach (te_sample[i]) te_sample[i] = -1;
+    if (te_total == 0) return;
+    $readmemh({folder, "te_sample.hex"}, te_sample);
+    for (int i = 0; i < te_total; i++)
+      if (te_sample[i] < 0 || (i > 0 && te_sample[i] <= te_sample[i - 1])) begin
+        fail($sformatf("te_sample.hex in %s does not give %0d rising sample indices (word %0d is %0d)",
+                       folder, te_total, i, te_sample[i]));
+        finish_run();
+        return;
+      end
   endtask
 
   function automatic int action_line(input int group);
@@ -257,8 +274,10 @@ module castlegar_dfe_tb;
   int first_vid_cycle = 0;
   int last_vid_cycle = 0;
   int uneven_strobes = 0;
-  int latency_max = 0;
-  int latency_checked = 0;
+  int vid_latency_max = 0;
+  int vid_latency_checked = 0;
+  int te_latency_max = 0;
+  int te_latency_checked = 0;
 
   // Samples that the engine takes, by the rule of the specification: one in
   // phase 0 or 2, none in the cycle after. The tracker follows in_valid as the
@@ -342,7 +361,7 @@ module castlegar_dfe_tb;
       if (vid_data !== expected)
         mismatch($sformatf("vid[%0d] expected %0d (%h), got %0d (%h)", vid_index,
                        $signed(expected), expected, $signed(vid_data), vid_data));
-      if (latency_checks) check_latency(vid_index);
+      if (latency_checks) check_vid_latency(vid_index);
     end
     else if (check_mode == CHECK_DIRECT) begin
       expected = direct_expected(vid_index);
@@ -361,27 +380,53 @@ module castlegar_dfe_tb;
         if (te_data !== expected)
           mismatch($sformatf("te[%0d] expected %0d (%h), got %0d (%h)", te_index,
                          $signed(expected), expected, $signed(te_data), te_data));
+        if (latency_checks) check_te_latency(te_index);
       end
     end
     te_index++;
   endfunction
 
-  // The result y(n) needs x(2n+1). The latency is counted from the edge that
-  // registers that sample at the port to the edge that drives vid_valid, and is
-  // judged only where the stream did not freeze the engine in between.
-  function automatic void check_latency(input int n);
+  // Latency of a strobe seen now, whose result needs x(2n+1) last: the core
+  // cycles from the edge that registered that sample at the port to the edge
+  // that drove the strobe. It is -1 where the engine froze in between, that is
+  // where an edge in phase 0 or 2 before the driving one took no sample.
+  function automatic int unfrozen_latency(input int n, input string result);
     int sample;
-    int latency;
+    int driven;
     sample = 2 * n + 1;
-    if (sample + 2 >= valid_count) return;
-    if (valid_cycle[sample + 1] != valid_cycle[sample] + 2) return;
-    if (valid_cycle[sample + 2] != valid_cycle[sample] + 4) return;
-    latency = core_cycle - (valid_cycle[sample] + 1);
-    latency_checked++;
-    if (latency > latency_max) latency_max = latency;
+    driven = core_cycle - 1;
+    if (sample >= valid_count) begin
+      mismatch($sformatf("%s came before its last sample x(%0d) was taken", result, sample));
+      return -1;
+    end
+    for (int k = 1; valid_cycle[sample] + 2 * k < driven; k++)
+      if (sample + k >= valid_count || valid_cycle[sample + k] != valid_cycle[sample] + 2 * k) return -1;
+    return driven - valid_cycle[sample];
+  endfunction
+
+  function automatic void check_vid_latency(input int n);
+    int latency;
+    latency = unfrozen_latency(n, $sformatf("vid[%0d]", n));
+    if (latency < 0) return;
+    vid_latency_checked++;
+    if (latency > vid_latency_max) vid_latency_max = latency;
     if (latency > LATENCY_LIMIT)
       mismatch($sformatf("vid[%0d] came %0d core cycles after its last sample, more than %0d",
                      n, latency, LATENCY_LIMIT));
+  endfunction
+
+  // te[index] belongs to the edge whose last sample is n = te_sample[index]
+  function automatic void check_te_latency(input int index);
+    int n;
+    int latency;
+    n = te_sample[index];
+    latency = unfrozen_latency(n, $sformatf("te[%0d] of the edge ending at sample %0d", index, n));
+    if (latency < 0) return;
+    te_latency_checked++;
+    if (latency > te_latency_max) te_latency_max = latency;
+    if (latency > LATENCY_LIMIT)
+      mismatch($sformatf("te[%0d] of the edge ending at sample %0d came %0d core cycles after x(%0d), more than %0d",
+                     index, n, latency, 2 * n + 1, LATENCY_LIMIT));
   endfunction
 
   task automatic restart_checks(input check_mode_t mode);
@@ -395,8 +440,10 @@ module castlegar_dfe_tb;
     track_phase = 0;
     track_period = 0;
     period_start_line.delete();
-    latency_max = 0;
-    latency_checked = 0;
+    vid_latency_max = 0;
+    vid_latency_checked = 0;
+    te_latency_max = 0;
+    te_latency_checked = 0;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -924,9 +971,12 @@ module castlegar_dfe_tb;
       fail($sformatf("%s: %0d te_valid strobes, the model has %0d timing errors", name, te_index, te_total));
     $display("%s: compared %0d outputs and %0d timing errors", name,
              vid_total < vid_index ? vid_total : vid_index, te_total < te_index ? te_total : te_index);
-    if (latency_checked > 0)
-      $display("%s: latency at most %0d core cycles over %0d outputs without a freeze", name,
-               latency_max, latency_checked);
+    if (vid_latency_checked > 0)
+      $display("%s: vid latency at most %0d core cycles over %0d outputs without a freeze", name,
+               vid_latency_max, vid_latency_checked);
+    if (te_latency_checked > 0)
+      $display("%s: te latency at most %0d core cycles over %0d timing errors without a freeze", name,
+               te_latency_max, te_latency_checked);
   endtask
 
   task automatic run_case(input string name);
@@ -968,6 +1018,13 @@ module castlegar_dfe_tb;
                      vid_strobes, cycles, uneven_strobes));
     $display("FIGURE output_msps %.3f", msps);
     $display("FIGURE cycles %0d", last_vid_cycle - stream_start);
+
+    // latency at the full rate
+    if (vid_latency_checked == 0 || te_latency_checked == 0)
+      fail($sformatf("workload: %0d outputs and %0d timing errors came without a freeze, so a latency went unmeasured",
+                     vid_latency_checked, te_latency_checked));
+    $display("FIGURE vid_latency_cycles %0d", vid_latency_max);
+    $display("FIGURE te_latency_cycles %0d", te_latency_max);
   endtask
 
   // ---------------------------------------------------------------------------
