@@ -116,6 +116,12 @@ and 0.065 at fast with the flow's parasitics (0.153 at slow with sign-off's),
 and the routed floorplan check finds signals on Metal1 to Metal5 only,
 nothing over the notch and no decap cell.
 
+``make signoff`` in a fresh clone at 46794ea rebuilt everything from
+synthesis, ran the three own checks (all pass) and the sign-off, which gave
+the same figures as run 2, ``PASS  record  17 of 17`` among them, and
+``SIGNOFF PASS`` in 29 minutes 37 seconds. The feed points it rewrote equal
+the committed ones.
+
 Each own check was seen to fail on a damaged input. A netlist copy in which
 one register of chain 3 took its scan input from two registers back gave::
 
