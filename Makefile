@@ -25,7 +25,7 @@ TYPICAL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25
 
 export LAYOUT NETLIST SDC FLOW_HOME PDK_ROOT
 
-.PHONY: all synth floorplan place route gds views picture ci check checks check-routed check-clocks check-scan \
+.PHONY: all model model-study synth floorplan place route gds views picture ci check checks check-routed check-clocks check-scan \
     early equivalence source power-sources signoff clean FORCE
 all: views
 
@@ -176,17 +176,25 @@ signoff: views power-sources
 	test $$failed -eq 0
 
 early: $(LAYOUT)/8_detail.odb
-	signoff run signoff/castlegar_dfe.toml --early $(LAYOUT)/8_detail.def
+	signoff run signoff/castlegar_dfe.toml --early $(LAYOUT)/8_detail.def --out build/signoff/early
 
 source:
-	signoff run signoff/castlegar_dfe.toml --only lock,design,bench
+	signoff run signoff/castlegar_dfe.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/source
+
+# Reference model: its self-check, and the committed vectors against a fresh generation
+model:
+	python3 model/castlegar_model.py
+	python3 model/generate_cases.py --check
+
+model-study:
+	python3 model/phase_ramp.py
 
 # Feed points of the IR-drop check from the routed straps
 power-sources: $(LAYOUT)/final.def
 	python3 flow/power_sources.py $(LAYOUT)/final.def --config signoff/castlegar_dfe.toml
 
 # Continuous integration: every step runs, and the last line counts them
-CI_STEPS := source place equivalence early check
+CI_STEPS := model source place equivalence early check
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
