@@ -377,13 +377,14 @@ the east edge of the die, at the height of the L's centroid. The AHB-Lite and
 scan pins take the south edge between the two SRAM pairs.
 
 Data flows from the notch's inner corner towards the east edge, so that band
-holds no SRAM. The feedforward filter sits east of the sample pins, and the
-combiner, the feedback filter and the error unit sit at the centre of the L,
-with the output stage against the east edge. The four SRAMs stand in two
-mirrored pairs along the south edge with their pins facing north into their
-windows' logic. Windows 0 and 1 take the west pair and windows 2 and 3 the
-east pair. The register file and the crossings sit between the pairs, next
-to their pins.
+holds no SRAM. The four SRAMs stand in two mirrored pairs along the south edge
+with their pins facing north into their windows' logic. Windows 0 and 1 take
+the west pair and windows 2 and 3 the east pair. The pins and the SRAMs are
+placed by script, and the standard cells are left to the placer, with no
+regions. It gathers the logic in the middle of the L, between the sample pins,
+the SRAM pairs and the video pins, as the layout picture in the README shows.
+Port buffers and the port registers are drawn to their pins by the same
+placement.
 
 The outline is derived from the measured synthesis at 54% utilization over
 the L's core, not over its bounding box. The area that the cells will take is
