@@ -298,8 +298,9 @@ are driven from local copies. The ``in_valid`` port register and the phase
 register are replicated together, one copy of each for the input and
 feedforward region, the centre (combiner, feedback filter, error unit) and the
 two echo pairs. The copies take the same inputs, so they stay equal. The
-copies of ``in_valid`` sit at the pins, so that their clock arrival stays
-within the port-register window.
+clock arrival at every register on a port path must stay within the
+port-register window of the sign-off (300 ps of the mean arrival), which the
+clock tree meets with a spread of 72 ps (sign-off run 2).
 
 The scaled errors and the adapt enable are registered once in the error unit
 and broadcast to all 64 updaters (72 at 8 echo taps), which use them on the next boundary. A
@@ -383,8 +384,6 @@ the west pair and windows 2 and 3 the east pair. The pins and the SRAMs are
 placed by script, and the standard cells are left to the placer, with no
 regions. It gathers the logic in the middle of the L, between the sample pins,
 the SRAM pairs and the video pins, as the layout picture in the README shows.
-Port buffers and the port registers are drawn to their pins by the same
-placement.
 
 The outline is derived from the measured synthesis at 54% utilization over
 the L's core, not over its bounding box. The area that the cells will take is
