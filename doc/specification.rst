@@ -402,7 +402,9 @@ With the core inset of 10.08 um in x and 11.34 um in y on every edge, the
 notch's edges too, the L's core area is (W - 20.16)(H - 22.68) - 2WH/15. The
 aspect of the plan (H = 0.831 W) and the site and row grid then give a die of
 1707.84 x 1436.4 um with a notch of 569.28 x 574.56 um, and an L core of
-2,058,822 um2. The outline is fixed at RTL freeze from these figures.
+2,058,822 um2. The RTL was frozen at commit 0813a4e, and this outline is
+fixed with it. After the freeze an RTL change needs a reason from a report, a
+review or a failing test.
 
 The grid has Metal1 rails, Metal5 straps over the SRAMs that cross their
 Metal4 supply pins, and TopMetal1 straps that are the block's VDD and VSS
