@@ -35,12 +35,12 @@ specification and the run that covers it. Runs are testbench runs
      - Ten echo taps need ten products a period against eight slots.
      - serious
      - ceil(ECHO_TAPS/4) multipliers per window.
-     - trial synthesis at 6, 8 and 10 taps (runs/), ``workload``
+     - trial synthesis at 6, 8 and 10 taps (``runs/trial_synthesis.rst``), ``workload`` (30.001 Msps at 6 taps)
    * - R5
      - The feedforward filter and the line-lock loop both remove one timing offset, and the split wanders.
      - serious
      - Fixed main tap, and a centring term in the timing error.
-     - model study ``phase_ramp``, ``centring``
+     - model study ``phase_ramp`` (``model/README.rst``), ``centring``
    * - R6
      - 48 products a period against 24 slots in the paper's form.
      - minor
@@ -70,27 +70,27 @@ specification and the run that covers it. Runs are testbench runs
      - The cell budget is about a fifth short on this kit.
      - serious
      - Budget re-costed, ECHO_TAPS set at the first synthesis.
-     - first synthesis (runs/)
+     - first synthesis (``runs/trial_synthesis.rst``): ECHO_TAPS set to 6
    * - R12
      - The farthest sink is 1.64 mm from the clock pin.
      - minor
      - A trunk from the pin to a root buffer near the centroid.
-     - clock-tree run (skew and insertion delay)
+     - clock-tree runs (``runs/clock_tree.rst``), skew 0.153 ns in sign-off run 2
    * - R13
      - The SRAM's fast view is at -55 C, not -40 C.
      - minor
      - The -55 C view stands in for the fast corner.
-     - fast-corner hold in sign-off
+     - fast-corner hold in sign-off run 2 (+0.116 ns)
    * - R14
      - The L's area arithmetic does not close, and die or core is unstated.
      - minor
      - The die is derived from the core plus its inset.
-     - floorplan check (utilization over the L)
+     - floorplan check (``make check``), ``runs/first_placement.rst``
    * - R15
      - One phase register still drives the whole die.
      - minor
      - The phase register is replicated with ``in_valid``.
-     - placed timing of the freeze paths
+     - placed and signed-off timing (``runs/first_signoff.rst``), port-register skew 0.072 ns
    * - S1
      - Ready is already high when ``hresetn`` ends, so the fabric never sends, or it sends defaults over a running core.
      - serious
