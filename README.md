@@ -16,8 +16,10 @@ macro, `castlegar_dfe`, on IHP SG13G2 at 120 MHz.
 ## Targets and results
 
 Figures come from sign-off run 2 (`runs/first_signoff.rst`) on the routed
-layout of RTL commit 0813a4e, unless the row names another run. The RTL has
-not changed since that commit.
+layout of RTL commit 0813a4e, unless the row names another run. `make
+signoff` from a fresh clone at commit 46794ea rebuilt the layout to the same
+figures and passed again (run 3 in `runs/runs.csv`). The RTL has not changed
+since 0813a4e.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -27,16 +29,16 @@ not changed since that commit.
 | clock skew | within 0.6 ns | 0.153 ns core_clk (0.150 own check at slow) | sign-off run 2, `make check-clocks` |
 | port budgets | in 3.3, te 3.3, vid 4.2, AHB 9 ns | met, port-register skew 0.072 ns | sign-off run 2 |
 | throughput | 30 Msps | 30.001 Msps (`FIGURE output_msps`) | bench run `workload` |
-| latency to `vid_data` / `te_data` | at most 12 cycles | 5 / 9 cycles | bench run `workload` |
+| latency to `vid_data` / `te_data` | at most 12 cycles | 5 / 9 cycles (`FIGURE vid_latency_cycles`, `te_latency_cycles`) | every bench run, commit 944a6ff |
 | static IR drop | within 2% per rail | 0.035% (feeds at the assumed TopMetal2 crossings) | sign-off run 2 |
 | DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna faults | sign-off run 2 |
 | layers | Metal1 to TopMetal1 | signals on Metal2 to Metal5, supply to TopMetal1 | sign-off run 2, `make check-routed` |
-| starting utilization | 54% over the L | 54% at the outline, 49.7% placed over the L | `runs/first_placement.rst`, own check |
+| starting utilization | 54% over the L | outline sized for 54% (53.2% after rounding up to the site and row grid), 49.7% placed over the L | `runs/first_placement.rst`, `make check` |
 | size | about 32,000 placed cells planned | 45,890 synthesized, 52,531 placed | sign-off run 2 |
 | full scan | 9 chains, scan shift at 25 MHz | 9 chains shift a pattern through | `make check-scan` |
 | power (workload, typical) | none | 33.9 mW | sign-off run 2 |
 | coverage | 90% lines and branches | 100% lines, 100% branches | sign-off coverage at commit 5c1974c |
-| mutants | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | sign-off mutants at commit 5c1974c |
+| mutants | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 (one set aside by rule, one proved equivalent and redrawn) | sign-off mutants at commit 5c1974c, again in CI |
 
 The planned size of 32,000 cells does not hold on this kit. ECHO_TAPS is set
 to 6, the tap count that comes nearest it (45,589 cells at 6, 47,445 at 8 and
@@ -50,13 +52,23 @@ The RTL is frozen at commit 0813a4e, with the outline derived from it (die
 inset 10.08 um in x and 11.34 um in y). After the freeze an RTL change needs a
 reason from a report, a review or a failing test.
 
-Sign-off run 2 gave `SIGNOFF PASS` on the routed layout, and the project's own
-checks (scan shift through all chains, clock skew and insertion delay at every
+Closed: the specification, the reference model and its vectors, the full-size
+RTL with its testbench, the layout to GDS with its ECO stage and hand-off
+views, and the sign-off. Sign-off run 2 gave `SIGNOFF PASS` on the routed
+layout, and the project's own checks (scan shift through all chains, clock skew and insertion delay at every
 corner, floorplan, pins and layers) passed on it. The four-state check that
 no control output is unknown after reset passed on the RTL and on the
-synthesized netlist. The
-open points are listed in `signoff/pending` (none at present) and in the run
-records in `runs/`.
+synthesized netlist. No sign-off item is open. `signoff/pending` holds one row of our own: the
+locked `cells` limit is twice the specification's planned size, which makes
+the size check looser than the specification (the design meets both).
+
+Open, and not judged by any check: the placer gathers the logic in the middle
+of the L with no regions, the router's own checker reports 26 markers where
+the notch-edge pins touch the notch (sign-off's routing check finds none), and
+metal density and the stricter antenna deck were not run. The feedforward
+phase-ramp study (`model/README.rst`) shows the line-lock loop overshooting
+by about half a sample with the centring term on; the loop is outside the
+block.
 
 ## Using it
 
