@@ -38,7 +38,7 @@ since 0813a4e.
 | full scan | 9 chains, scan shift at 25 MHz | 9 chains shift a pattern through | `make check-scan` |
 | power (workload, typical) | none | 33.9 mW | sign-off run 2 |
 | coverage | 90% lines and branches | 100% lines, 100% branches | sign-off coverage at commit 5c1974c |
-| mutants | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 (one set aside by rule, one proved equivalent and redrawn) | sign-off mutants at commit 5c1974c, again in CI |
+| mutants | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20, after 17 drawn mutants were set aside by the rule on RAM idle pins, unused reads and scan mode and redrawn | CI run at commit ae14458 |
 
 The planned size of 32,000 cells does not hold on this kit. ECHO_TAPS is set
 to 6, the tap count that comes nearest it (45,589 cells at 6, 47,445 at 8 and
