@@ -87,7 +87,7 @@ feedback product of tap 1 with d(m-1)              b_1(m)
 feedback products of taps 2 to 16 with d(m-2)      b_k(m)
 echo products of r_w(m)                            e_w,k(m)
 SRAM read of r_w(m+1)                              delay D_w of period m
-y(m-1), count(m-1), region(m-1), d(m-1), e(m-1)    configuration of period m
+y(m-1), count, region, d, e and adapt of m-1       configuration of period m
 line end at sample m-1, lock decision              thresholds of period m
 scaled error v(m-2)                                steps of period m, mode(m-2)
 timing error for an edge whose last sample is m-2  c_7(m), c_9(m), shift of period m

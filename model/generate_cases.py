@@ -420,8 +420,8 @@ def simulate(case):
     advance_to(total_periods)
     check_landed()
 
-    # ADAPT_ENABLE may change only where it cannot matter which period's copy
-    # gates a sample, because the specification leaves that open
+    # ADAPT_ENABLE may change only away from training samples, so that no
+    # vector rests on the period whose copy gates a sample
     enabled = Config.from_registers(REGISTER_DEFAULTS).adapt_enable
     for period, config in model.config_history:
         if config.adapt_enable != enabled and any(
