@@ -13,6 +13,8 @@ macro, `castlegar_dfe`, on IHP SG13G2 at 120 MHz.
 
 ![Routed block: the notch at the top left, the four SRAMs on the south edge](doc/castlegar_dfe_layout.png)
 
+The picture is generated from the routed layout by `make picture` (`flow/picture.tcl`).
+
 ## Targets and results
 
 Figures come from sign-off run 2 (`runs/first_signoff.rst`) on the routed
@@ -78,6 +80,7 @@ block.
 | `make bench` | every testbench run in Verilator |
 | `make signoff` | rebuilds every result from a clean checkout, runs the project's own checks and the whole sign-off |
 | `make views` | the hand-off views: GDS, LEF, Liberty at slow and fast, netlist, SPEF and SDC |
+| `make picture` | the layout picture above, from the routed layout |
 | `python3 model/generate_cases.py --check` | regenerates the test vectors from the reference model and compares |
 | `make model-study` | the phase-ramp study of the line-lock loop (design review finding R5) |
 
