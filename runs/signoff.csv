@@ -1,6 +1,8 @@
 name,figure,value
 castlegar_dfe,bench_cycles,49392
 castlegar_dfe,bench_output_msps,30.001
+castlegar_dfe,bench_te_latency_cycles,9
+castlegar_dfe,bench_vid_latency_cycles,5
 castlegar_dfe,cell_area_um2,841225
 castlegar_dfe,core_area_um2,2.38591e+06
 castlegar_dfe,die_area_um2,2.45314e+06
