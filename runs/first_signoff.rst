@@ -140,3 +140,24 @@ counted the SRAM pins, reported ``MISS core_clk at slow: skew 0.391 ns over
 Not checked: metal density (sign-off leaves it out for a block), the
 stricter antenna deck of the closing notes, and timing with the chip's real
 drivers on the ports.
+
+Runs 4 and 5 (final head, RTL still at 0813a4e)
+------------------------------------------------
+
+The testbench since measures the latency of the timing error as well, and
+prints ``vid_latency_cycles`` and ``te_latency_cycles``. ``make signoff`` on
+the working tree's layout at 15fc008 passed every check but the record, which
+had no row for the two new figures:
+
+::
+
+    FAIL  record       16 of 17 items passed
+            fail listed: 2 figures are not in runs/signoff.csv (--record writes them): bench_te_latency_cycles, bench_vid_latency_cycles
+
+``signoff run --only bench --record`` added the two rows (5 and 9 cycles),
+and ``make signoff`` at 65eb0d7 then gave ``SIGNOFF PASS``, 30 checks passed
+and 4 not applicable, in 29 minutes. The own checks passed again: the
+routed floorplan check (49.7% placed over the L, signals on Metal1 to
+Metal5), the clock check (core_clk skew 0.150 / 0.099 / 0.065 ns at slow,
+typical and fast) and the scan shift through all nine chains. Every other
+figure equals run 2's.

@@ -10,3 +10,5 @@ cts3,b2c2fa3,6,clock tree (scan_mode untimed),,,0.342,0.000,0.100,,,clock_tree.r
 signoff1,b2c2fa3,6,sign-off (FAIL: port buffers and reset crossing),50357,828317,0.604,0.000,0.113,0,0,first_signoff.rst
 signoff2,0813a4e,6,sign-off (PASS),52531,841225,0.485,0.000,0.116,0,0,first_signoff.rst
 signoff3,0813a4e,6,make signoff from a fresh clone at 46794ea (PASS),52531,841225,0.485,0.000,0.116,0,0,first_signoff.rst
+signoff4,0813a4e,6,make signoff at 15fc008 (FAIL: record lacked the latency figures),52531,841225,0.485,0.000,0.116,0,0,first_signoff.rst
+signoff5,0813a4e,6,make signoff at 65eb0d7 (PASS),52531,841225,0.485,0.000,0.116,0,0,first_signoff.rst
