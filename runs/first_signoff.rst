@@ -85,29 +85,27 @@ Run 2 (RTL at 0813a4e, die 1707.84 x 1436.4 um)
 
 ``SIGNOFF PASS``: 29 checks passed, 5 not applicable.
 
-=========================================  ============  ============
-figure                                     run 1         run 2
-=========================================  ============  ============
-synthesized cells                          44,927        45,890
-placed cells                               50,357        52,531
-cell area (um2)                            828,317       841,225
-utilization over the L (own check)         50.2%         49.7%
-setup slack, func slow / typ / fast (ns)   0.604 / 3.34  0.485 / 3.36
-                                           / 3.55        / 3.58
-hold slack, func slow / typ / fast (ns)    0.401 / 0.222 0.404 / 0.228
-                                           / 0.113       / 0.116
-setup slack, shift slow (ns)               1.278         1.945
-core_clk skew, worst corner (ns)           0.143         0.153
-core_clk mean latency, slow / fast (ns)    1.535 / 0.656 1.474 / 0.632
-port register skew (ns)                    0.076         0.072
-clock slew, typical (ps)                   64            55
-global route overflow (real capacity)      0             0
-router markers / sign-off routing markers  26 / 0        26 / 0
-DRC markers, antenna violations            0, 0          0, 0
-IR drop (worst rail)                       0.043%        0.035%
-power (workload)                           34.16 mW      33.88 mW
-wire length                                2.50 m        2.54 m
-=========================================  ============  ============
+=========================================  =====================  =====================
+figure                                     run 1                  run 2
+=========================================  =====================  =====================
+synthesized cells                          44,927                 45,890
+placed cells                               50,357                 52,531
+cell area (um2)                            828,317                841,225
+utilization over the L (own check)         50.2%                  49.7%
+setup slack, func slow / typ / fast (ns)   0.604 / 3.34 / 3.55    0.485 / 3.36 / 3.58
+hold slack, func slow / typ / fast (ns)    0.401 / 0.222 / 0.113  0.404 / 0.228 / 0.116
+setup slack, shift slow (ns)               1.278                  1.945
+core_clk skew, worst corner (ns)           0.143                  0.153
+core_clk mean latency, slow / fast (ns)    1.535 / 0.656          1.474 / 0.632
+port register skew (ns)                    0.076                  0.072
+clock slew, typical (ps)                   64                     55
+global route overflow (real capacity)      0                      0
+router markers / sign-off routing markers  26 / 0                 26 / 0
+DRC markers, antenna violations            0, 0                   0, 0
+IR drop (worst rail)                       0.043%                 0.035%
+power (workload)                           34.16 mW               33.88 mW
+wire length                                2.50 m                 2.54 m
+=========================================  =====================  =====================
 
 The own checks on run 2's layout all pass: every one of the nine chains
 shifts its pattern through (692 or 693 registers on core_clk, 578 on hclk),
