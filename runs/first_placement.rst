@@ -69,16 +69,16 @@ Placed timing is at the slow corner, with ideal clocks, 5% derates and
 0.25 ns of setup uncertainty on core_clk, on placement estimates of the
 wires:
 
-===========================================================  ========
-worst core_clk path                                          slack ns
-===========================================================  ========
-u_sample_input.phase[1] to u_feedforward multiplier product  +0.601
-u_sample_input.phase[4] to u_feedback multiplier product     +0.603
-u_sample_input.phase[11] to echo window 0 multiplier product +0.619
-u_combiner.data to u_feedback.loop_sum (tap 1 loop)          +0.658
-echo window SRAM A_DOUT to its capture register              +0.709
-u_error_unit.step_fb to u_fb_bank updaters                   +0.776
-===========================================================  ========
+=============================================================  ========
+worst core_clk path                                            slack ns
+=============================================================  ========
+u_sample_input.phase[1] to u_feedforward multiplier product    +0.601
+u_sample_input.phase[4] to u_feedback multiplier product       +0.603
+u_sample_input.phase[11] to echo window 0 multiplier product   +0.619
+u_combiner.data to u_feedback.loop_sum (tap 1 loop)            +0.658
+echo window SRAM A_DOUT to its capture register                +0.709
+u_error_unit.step_fb to u_fb_bank updaters                     +0.776
+=============================================================  ========
 
 WNS is +0.601 ns and TNS 0 (hclk +3.1 ns). Hold reads -0.44 ns at ideal
 clocks, which the tree and hold repair are to settle. The longest paths all

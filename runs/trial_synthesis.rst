@@ -28,7 +28,7 @@ feedback coefficient bank               3,941   384        55,653
 configuration transfer                  2,739   728        52,130
 AHB registers                           2,768   399        41,553
 error unit                              2,278   279        32,838
-echo windows (each, four in all)        about 2,100  310   about 32,300
+echo windows (each, four in all)        2,100   310        32,300
 combiner                                1,240   231        21,398
 status transfer                         666     202        13,965
 lock detector                           735     85         10,165
@@ -39,9 +39,11 @@ top, coefficient port, resets           511     72         7,356
 
 The count at 8 taps is 48% above the 32,000 cells of the requirements and 16%
 above the plan's 41,000 less its 2,300 tree buffers. Even 6 taps stays far
-from 32,000 and saves only 5% of the area, so the tap count stays at the
-planned 8 and the planned size is the one to correct, to about 50,000 placed
-cells (the first placement below has 50,594). The configuration transfer is
+from 32,000 and saves only 5% of the area. The sizing rule sets the tap
+count to the value that comes nearest the planned size, so ECHO_TAPS became 6
+(commit 632cd58). The planned size is still far off at 6 taps and is the one
+to correct, to about 46,000 synthesized or 53,000 placed cells (sign-off run 2
+has 45,890 and 52,531). The configuration transfer is
 larger than planned because its receive register and active set hold the
 whole 351-bit configuration twice.
 
