@@ -20,8 +20,8 @@ The picture is generated from the routed layout by `make picture` (`flow/picture
 Figures come from sign-off run 2 (`runs/first_signoff.rst`) on the routed
 layout of RTL commit 0813a4e, unless the row names another run. `make
 signoff` from a fresh clone at commit 46794ea rebuilt the layout to the same
-figures and passed again (run 3 in `runs/runs.csv`). The RTL has not changed
-since 0813a4e.
+figures and passed again (run 3), and `make signoff` at commit 65eb0d7 passed
+with the same figures (run 5). The RTL has not changed since 0813a4e.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -54,13 +54,15 @@ The RTL is frozen at commit 0813a4e, with the outline derived from it (die
 inset 10.08 um in x and 11.34 um in y). After the freeze an RTL change needs a
 reason from a report, a review or a failing test.
 
-Closed: the specification, the reference model and its vectors, the full-size
-RTL with its testbench, the layout to GDS with its ECO stage and hand-off
-views, and the sign-off. Sign-off run 2 gave `SIGNOFF PASS` on the routed
-layout, and the project's own checks (scan shift through all chains, clock skew and insertion delay at every
-corner, floorplan, pins and layers) passed on it. The four-state check that
-no control output is unknown after reset passed on the RTL and on the
-synthesized netlist. No sign-off item is open. `signoff/pending` holds one row of our own: the
+Closed: the specification, the reference model and its vectors, the
+full-size RTL with its testbench, the layout to GDS with its ECO stage and
+hand-off views, and the sign-off. Sign-off runs 2, 3 and 5 gave `SIGNOFF
+PASS` on the routed layout, and the project's own checks (scan shift through
+all chains, clock skew and insertion delay at every corner, floorplan, pins
+and layers) passed with them. The four-state check that no control output is
+unknown after reset passed on the RTL and on the synthesized netlist.
+
+No sign-off item is open. `signoff/pending` holds one row of our own: the
 locked `cells` limit is twice the specification's planned size, which makes
 the size check looser than the specification (the design meets both).
 
@@ -76,7 +78,7 @@ block.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: sign-off of the sources (lock, design, bench, coverage, mutants), the flow through detailed placement, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout and the floorplan check |
+| `make ci` | the test command, which `.ci/run` calls: the reference model's self-check and vector comparison, sign-off of the sources (lock, design, bench, coverage, mutants), the flow through detailed placement, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout and the floorplan check |
 | `make bench` | every testbench run in Verilator |
 | `make signoff` | rebuilds every result from a clean checkout, runs the project's own checks and the whole sign-off |
 | `make views` | the hand-off views: GDS, LEF, Liberty at slow and fast, netlist, SPEF and SDC |
