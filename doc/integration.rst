@@ -91,8 +91,9 @@ core_clk     1.42 ns     0.88 ns    0.58 ns
 hclk         0.79 ns     0.49 ns    0.31 ns
 ===========  ==========  =========  ==========
 
-The skew at the registers is at most 0.28 ns (core_clk, slow corner). The
-port budgets of *Castlegar-DFE specification* count from this mean arrival.
+The skew at the registers is at most 0.15 ns (core_clk, slow corner,
+sign-off run 2), and the SRAM clock pins are reached about 0.2 ns before the
+registers' mean. The port budgets count from this mean arrival.
 
 ``make views`` writes the hand-off views to ``build/flow/views/``:
 
