@@ -2,8 +2,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size is about 32,000 placed cells; this is a ceiling at twice that
-cells = 64000
+# planned size in synthesized cells at ECHO_TAPS = 6, corrected from the
+# trial synthesis (about 53,000 placed); sign-off allows 1.5 times it
+cells = 46000
 
 [limits]
 ir_drop_pct = 2.0
@@ -83,3 +84,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_output_msps"
 min = 30.0
+
+# frozen outline: the L's bounding box, 1592.64 x 1341.9 um, from 54%
+# starting utilization over the L core
+[[goal]]
+figure = "die_area_um2"
+max = 2137200
