@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Die and core of the L from the synthesized area."""
+"""Die and core of the frozen L, and its starting utilization from the netlist."""
 
 import argparse
 import json
@@ -52,28 +52,31 @@ def main():
 
     logic = figures['total']['area']
     scan = scan_growth(figures['masters'], areas)
-    placed = (logic + scan) * (1 + settings['growth'])
     macros = figures['total'].get('macro_area', 0.0)
-    needed = (placed + macros) / settings['utilization']
+    starting = logic + scan + macros
+    needed = starting / settings['utilization']
 
-    # Smallest width on the grid whose L holds the needed area, with every
-    # corner of die and core on the site and row grid. The floorplan moves a
-    # die corner that is not on a grid of two sites, so the notch, a third
-    # of the width, takes whole pairs of sites.
+    # The derivation that fixed the outline at the freeze: the smallest width
+    # on the grid whose L holds the needed area, with every corner of die and
+    # core on the site and row grid. The floorplan moves a die corner that is
+    # not on a grid of two sites, so the notch, a third of the width, takes
+    # whole pairs of sites. It is printed beside the pinned outline.
     step_x = 6 * settings['site_width']
     step_y = 5 * settings['row_height']
-    width = step_x * math.ceil(math.sqrt(needed / settings['aspect']) / step_x)
+    derived_width = step_x * math.ceil(math.sqrt(needed / settings['aspect']) / step_x)
     while True:
-        height = step_y * math.ceil(settings['aspect'] * width / step_y)
-        if core_area(width, height, settings) >= needed:
+        derived_height = step_y * math.ceil(settings['aspect'] * derived_width / step_y)
+        if core_area(derived_width, derived_height, settings) >= needed:
             break
-        width += step_x
+        derived_width += step_x
+
+    width, height = settings['die_width'], settings['die_height']
     notch_x = width / 3
     notch_y = height * 3 / 5
     margin_x, margin_y = settings['margin_x'], settings['margin_y']
 
     die = [(0, 0), (width, 0), (width, height), (notch_x, height), (notch_x, notch_y), (0, notch_y)]
-    core = [(margin_x, margin_y), (width - margin_x, margin_y), (width - margin_x, height - margin_y),
+    core_polygon = [(margin_x, margin_y), (width - margin_x, margin_y), (width - margin_x, height - margin_y),
             (notch_x + margin_x, height - margin_y), (notch_x + margin_x, notch_y - margin_y),
             (margin_x, notch_y - margin_y)]
     round_points = lambda points: [(round(x, 3), round(y, 3)) for x, y in points]
@@ -83,19 +86,22 @@ def main():
     notch = notch_x * (height - notch_y)
     centroid = ((whole * width / 2 - notch * notch_x / 2) / (whole - notch),
                 (whole * height / 2 - notch * (notch_y + height) / 2) / (whole - notch))
+    core = core_area(width, height, settings)
     outline = {
         'logic_area_um2': round(logic, 1),
         'scan_area_um2': round(scan, 1),
-        'growth': settings['growth'],
-        'placed_area_um2': round(placed, 1),
         'macro_area_um2': round(macros, 1),
+        'starting_area_um2': round(starting, 1),
         'utilization': settings['utilization'],
         'needed_core_um2': round(needed, 1),
+        'derived_width_um': round(derived_width, 3),
+        'derived_height_um': round(derived_height, 3),
         'width_um': round(width, 3),
         'height_um': round(height, 3),
-        'core_area_um2': round(core_area(width, height, settings), 1),
+        'core_area_um2': round(core, 1),
+        'starting_utilization': round(starting / core, 4),
         'die': round_points(die),
-        'core': round_points(core),
+        'core': round_points(core_polygon),
         'notch': round_points([(0, notch_y), (notch_x, height)]),
         'centroid': round_points([centroid])[0],
     }
@@ -105,11 +111,12 @@ def main():
     with open(args.tcl, 'w') as out:
         out.write(f'set die_width {width:g}\nset die_height {height:g}\n')
         out.write(f'set notch {{{flat(outline["notch"])}}}\n')
-        out.write(f'set die_polygon {{{flat(die)}}}\nset core_polygon {{{flat(core)}}}\n')
+        out.write(f'set die_polygon {{{flat(die)}}}\nset core_polygon {{{flat(core_polygon)}}}\n')
         out.write(f'set centroid {{{flat([centroid])}}}\n')
-    print(f'logic {logic:.0f} um2, scan {scan:.0f}, after growth {placed:.0f}, SRAMs {macros:.0f}')
-    print(f'L core needed {needed:.0f} um2 at {settings["utilization"]:.0%}; '
-          f'die {width:g} x {height:g} um, L core {outline["core_area_um2"]:.0f} um2')
+    print(f'logic {logic:.0f} um2, scan {scan:.0f}, SRAMs {macros:.0f}; '
+          f'L core needed {needed:.0f} um2 at {settings["utilization"]:.0%}')
+    print(f'derived die {derived_width:g} x {derived_height:g} um; pinned die {width:g} x {height:g} um, '
+          f'L core {core:.0f} um2, starting utilization {starting / core:.1%}')
 
 
 if __name__ == '__main__':

@@ -14,10 +14,14 @@ set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $sram_views/lib/${sram_master}_fast_1p32V_m55C.lib]
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
-# Floorplan
+# Floorplan. The outline was fixed at the RTL freeze from the synthesized
+# cells, their scan twins and the SRAMs at 54% starting utilization over the
+# L's core (the specification's Floorplan section). It is pinned here and no
+# longer follows the netlist.
 set utilization 0.54
-set growth 0.175
 set aspect 0.831
+set die_width 1592.64
+set die_height 1341.9
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
@@ -58,7 +62,11 @@ set feed_pitch 150.0
 # Placement
 set wire_values $platform/setRC.tcl
 set signal_layers Metal2-Metal5
-set place_density 0.62
+# At the frozen outline the cells after the scan swap fill 49.6% of the rows
+# left beside the SRAMs, and the tree and repair add about five points. A
+# target of 0.58 spreads them over the whole L with room for that growth;
+# 0.62 packed them into the middle of the L.
+set place_density 0.58
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dl*}
 
 # Clock trees
@@ -67,8 +75,9 @@ set clock_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_max_skew 0.3
 
-# Repair
-set setup_margin 0.05
+# Repair. In the routed ECO, hold repair spends setup slack down to this
+# margin: at 0.05 it took the worst path from 0.30 to 0.07 ns.
+set setup_margin 0.25
 set hold_margin 0.1
 
 # Global route

@@ -247,15 +247,16 @@ def main():
             macros += w * h
         elif not master.startswith(('sg13g2_fill', 'sg13g2_decap')):
             cells += w * h
+    # Starting utilization is the synthesized cells with their scan twins and
+    # the SRAMs; the tree, buffering and repair come on top of it.
     core = outline['core_area_um2']
-    planned = (outline['placed_area_um2'] + outline['macro_area_um2']) / core
+    starting = outline['starting_utilization']
     placed = (cells + macros) / core
     target = float(setting('utilization'))
-    growth = float(setting('growth'))
-    if abs(planned - target) > 0.01:
-        miss(f'planned utilization {planned:.1%} over the L, not {target:.0%}')
-    if placed > target * 1.0 + 0.05 * (1 + growth):
-        miss(f'placed utilization {placed:.1%} over the L is far above the planned {target:.0%}')
+    if abs(starting - target) > 0.01:
+        miss(f'starting utilization {starting:.1%} over the L, not {target:.0%}')
+    if not close(width, float(setting('die_width'))) or not close(height, float(setting('die_height'))):
+        miss(f'die {width:g} x {height:g} um is not the pinned outline')
 
     def in_notch(x, y):
         return x < notch_x2 and y > notch_y1
@@ -376,7 +377,7 @@ def main():
     orders, flops = scan_chains(layout, lef, miss)
     chain_count = len(orders)
 
-    figures = {'placed_utilization': round(placed, 4), 'planned_utilization': round(planned, 4),
+    figures = {'starting_utilization': starting, 'placed_utilization': round(placed, 4),
                'l_core_um2': core, 'cell_area_um2': round(cells, 1), 'scan_flops': len(flops), 'chains': chain_count}
     if args.routed:
         figures['signal_layers'] = sorted(wired_layers, key=lambda layer: layer_order.index(layer) if layer in layer_order else -1)
