@@ -106,9 +106,10 @@ $(LAYOUT)/final.gds: $(STAMPS)/gds.sha256
 gds: $(LAYOUT)/final.gds
 
 # Views for the chip: GDS, L-shaped LEF, Liberty at each corner (a session
-# each), netlist, parasitics and constraints
+# each), netlist, parasitics and the constraints of each mode
 VIEWS := $(BUILD)/views
-$(eval $(call stamp,views,$(FINAL) $(LAYOUT)/final.gds flow/views.tcl flow/abstract.py $(FLOW_CONSTRAINTS) constraints/func.sdc $(SETTINGS)))
+$(eval $(call stamp,views,$(FINAL) $(LAYOUT)/final.gds $(LAYOUT)/pins.txt flow/views.tcl flow/abstract.py flow/pin_table.py \
+    $(FLOW_CONSTRAINTS) $(MODE_CONSTRAINTS) $(SETTINGS)))
 $(VIEWS)/castlegar_dfe.lef: $(STAMPS)/views.sha256
 	@mkdir -p $(VIEWS)
 	for corner in slow fast; do \
@@ -116,15 +117,34 @@ $(VIEWS)/castlegar_dfe.lef: $(STAMPS)/views.sha256
 	        || { tail -30 $(VIEWS)/$$corner.log; exit 1; }; \
 	    cp $(LAYOUT)/final_$$corner.spef $(VIEWS)/castlegar_dfe_$$corner.spef; \
 	done
+	VIEW_CORNER=slow VIEWS=$(VIEWS) SDC=constraints/shift.sdc $(LAYOUT_TOOL) flow/views.tcl > $(VIEWS)/shift.log 2>&1 \
+	    || { tail -30 $(VIEWS)/shift.log; exit 1; }
 	cp $(LAYOUT)/final.gds $(VIEWS)/castlegar_dfe.gds
 	cp $(LAYOUT)/final.v $(VIEWS)/castlegar_dfe.v
-	python3 flow/abstract.py $(VIEWS)/abstract.lef --outline $(LAYOUT)/outline.json --out $@
+	python3 flow/abstract.py $(VIEWS)/abstract.lef --outline $(LAYOUT)/outline.json --pins $(LAYOUT)/pins.txt \
+	    --def $(LAYOUT)/final.def $(addprefix --lef ,$(KIT_LEFS)) --out $@
 
 views: $(VIEWS)/castlegar_dfe.lef
+
+# Pin order on the notch's edges, for the integration notes
+.PHONY: pin-table
+pin-table: $(LAYOUT)/pins.txt
+	python3 flow/pin_table.py $< --outline $(LAYOUT)/outline.json --settings flow/settings.tcl --out doc/afe_pins.rst
 
 # Picture of the routed block, committed under doc/
 picture: $(LAYOUT)/final.def
 	PICTURE=doc/castlegar_dfe_layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(LAYOUT)/picture.log 2>&1 || (tail -20 $(LAYOUT)/picture.log; false)
+
+# Placement coloured by unit for the run records, with each unit's spread
+STAGE ?= 8_detail
+UNITS_DIR ?= $(BUILD)/units
+.PHONY: unit-picture
+unit-picture: PICTURE ?= runs/castlegar_dfe_units.png
+unit-picture: $(LAYOUT)/$(STAGE).def
+	@mkdir -p $(UNITS_DIR) $(dir $(PICTURE))
+	DEF=$< PICTURE=$(PICTURE) UNIT_TABLE=$(UNITS_DIR)/$(STAGE)_units.txt QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init flow/unit_picture.tcl > $(UNITS_DIR)/$(STAGE)_units.log 2>&1 \
+	    || (tail -20 $(UNITS_DIR)/$(STAGE)_units.log; false)
 
 # Checks of the placed layout
 

@@ -1,11 +1,13 @@
-# Views of the block for the chip, at one corner (VIEW_CORNER): each corner
-# has a session of its own, since with several loaded every view would get
-# the slow corner's clock-to-output.
+# Views of the block for the chip, at one corner (VIEW_CORNER) and in one
+# mode, named by its constraints file (SDC): each corner has a session of its
+# own, since with several loaded every view would get the slow corner's
+# clock-to-output.
 
 source [file join [file dirname [info script]] common.tcl]
 
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEWS)
+set mode [file rootname [file tail $::env(SDC)]]
 open_stage final $corner
 
 # The chip's own drivers time the ports, so the views are written without
@@ -16,9 +18,14 @@ read_constraints
 read_spef [file join $::env(LAYOUT) final_$corner.spef]
 report_checks -path_delay min_max -format end -digits 3
 
-write_timing_model -library_name castlegar_dfe_$corner -cell_name castlegar_dfe [file join $views castlegar_dfe_$corner.lib]
+# Timing models of the functional mode
+if {$mode eq "func"} {
+    write_timing_model -library_name castlegar_dfe_$corner -cell_name castlegar_dfe [file join $views castlegar_dfe_$corner.lib]
+}
 
 if {$corner eq "slow"} {
-    write_sdc -digits 4 [file join $views castlegar_dfe.sdc]
+    write_sdc -digits 4 [file join $views castlegar_dfe_$mode.sdc]
+}
+if {$mode eq "func" && $corner eq "slow"} {
     write_abstract_lef -bloat_factor 10 [file join $views abstract.lef]
 }
