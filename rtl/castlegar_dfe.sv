@@ -56,13 +56,9 @@ module castlegar_dfe
     .reset_n_out(fabric_reset_n)
   );
 
-  // The clock gates are also open while the core reset port is low, so that
-  // a two-state simulator, which sees no reset edge when the reset is low from
-  // time zero, still resets the registers behind them. The port rises two
-  // edges before the synchronized reset, so no gate is open at the release.
-  // The path from the port to the gates is asynchronous.
+  // clock gates open for shift
   logic gate_open;
-  assign gate_open = scan_en | ~core_rst_n;
+  assign gate_open = scan_en;
 
   // fabric side and crossings
   config_t fabric_config;

@@ -45,15 +45,7 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "AHB-Lite: the slave answers IDLE and BUSY alike and serves NONSEQ and SEQ alike, so only htrans[1] tells a transfer"
 
-# Resets. The core reset port also opens every clock gate while it is low,
-# so that registers behind the gates see the reset; that path comes first.
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-to = ["*gate_cell"]
-modes = ["func"]
-reason = "the port only opens the latch-based clock gates while it is low; each gate takes its enable while the clock is low, and the port rises two core_clk edges before the synchronized reset, so any pulse that the release cuts reaches registers still held in reset"
-
+# Resets
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "hresetn"]

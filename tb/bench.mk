@@ -24,7 +24,7 @@ KIT_SRAM := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist
 BENCH_CELLS := $(BENCH_DIR)/cells/sg13g2_stdcell_functional.v
 BENCH_BINARY := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
-.PHONY: bench bench-build $(addprefix bench-,$(BENCH_RUNS))
+.PHONY: bench bench-build bench-latency-bad $(addprefix bench-,$(BENCH_RUNS))
 
 bench-build: $(BENCH_BINARY)
 
@@ -68,3 +68,36 @@ bench: $(BENCH_BINARY)
 	done; \
 	echo "$$failed of $(words $(BENCH_RUNS)) runs failed"; \
 	test $$failed -eq 0
+
+# The latency check on a copy of one case whose timing errors are each put one
+# sample later. It passes only if that run fails on the timing-error latency.
+LATENCY_BAD_CASE ?= workload
+LATENCY_BAD_DIR := $(BENCH_DIR)/shifted
+
+bench-latency-bad: $(BENCH_BINARY)
+	rm -rf $(LATENCY_BAD_DIR)
+	mkdir -p $(LATENCY_BAD_DIR)
+	cp -r tests/cases/$(LATENCY_BAD_CASE) $(LATENCY_BAD_DIR)/
+	@original=tests/cases/$(LATENCY_BAD_CASE)/te_sample.hex; \
+	shifted=$(LATENCY_BAD_DIR)/$(LATENCY_BAD_CASE)/te_sample.hex; \
+	words=0; \
+	while read -r word rest; do \
+		case "$$word" in \
+			//*) echo "$$word $$rest" ;; \
+			*[!0-9a-fA-F]*|"") echo "bench-latency-bad: unparsed line '$$word $$rest' in $$original" >&2; exit 1 ;; \
+			*) printf '%08x\n' $$((0x$$word + 1)); words=$$((words + 1)) ;; \
+		esac; \
+	done < $$original > $$shifted; \
+	if [ $$words -eq 0 ] || cmp -s $$original $$shifted; then \
+		echo "bench-latency-bad: the shift no longer applies to $$original"; exit 1; fi; \
+	echo "bench-latency-bad: $$words sample indices shifted by one"
+	@$(BENCH_BINARY) +test=$(LATENCY_BAD_CASE) +cases=$(LATENCY_BAD_DIR) +period_ns=$(BENCH_PERIOD_NS) \
+		> $(LATENCY_BAD_DIR)/$(LATENCY_BAD_CASE).log 2>&1 || true; \
+	if grep -q "core cycles after x(.*), not the specified" $(LATENCY_BAD_DIR)/$(LATENCY_BAD_CASE).log \
+		&& grep -v '^- ' $(LATENCY_BAD_DIR)/$(LATENCY_BAD_CASE).log | tail -n 1 | grep -q "^BENCH FAIL"; then \
+		echo "bench-latency-bad: the shifted timing errors were caught"; \
+		grep -m 1 "not the specified" $(LATENCY_BAD_DIR)/$(LATENCY_BAD_CASE).log; \
+	else \
+		echo "bench-latency-bad: the shifted timing errors went unseen, see $(LATENCY_BAD_DIR)/$(LATENCY_BAD_CASE).log"; \
+		exit 1; \
+	fi

@@ -36,7 +36,10 @@ module castlegar_dfe_tb;
   localparam int BUS_TIMEOUT = 5000;
   localparam int PAUSE_CYCLES = 8;
   localparam int LATENCY_LIMIT = 12;
+  localparam int VID_LATENCY = 5;
+  localparam int TE_LATENCY = 9;
   localparam int PRELOAD_WAIT_LIMIT = 256;
+  localparam int RESET_SYNC_EDGES = 2;
 
   // clocks
   real core_period_ns = 8.333;
@@ -56,8 +59,8 @@ module castlegar_dfe_tb;
   end
 
   // ports
-  logic core_rst_n = 1'b0;
-  logic hresetn = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic hresetn = 1'b1;
   logic [9:0] in_sample = '0;
   logic in_valid = 1'b0;
   wire [9:0] vid_data;
@@ -199,9 +202,11 @@ module castlegar_dfe_tb;
   int vid_total;
   int te_total;
 
+  string case_root = "tests/cases";
+
   task automatic load_case(input string name);
     string folder;
-    folder = {"tests/cases/", name, "/"};
+    folder = {case_root, "/", name, "/"};
     foreach (counts[i]) counts[i] = 'x;
     $readmemh({folder, "counts.hex"}, counts);
     if ($isunknown(counts[0]) || counts[0] == 0 || counts[0] > MAX_LINES) begin
@@ -327,7 +332,8 @@ module castlegar_dfe_tb;
       // outputs in reset and between strobes
       if (core_rst_n === 1'b0 && core_rst_last === 1'b0) begin
         if (vid_valid !== 1'b0 || te_valid !== 1'b0 || vid_data !== '0 || te_data !== '0)
-          mismatch("core outputs not cleared during core_rst_n");
+          mismatch($sformatf("core outputs not cleared during core_rst_n: vid_valid %b vid_data %h te_valid %b te_data %h",
+                         vid_valid, vid_data, te_valid, te_data));
       end
       else if (core_rst_n === 1'b1 && core_rst_last === 1'b1) begin
         if (vid_valid !== 1'b1 && vid_data !== vid_data_last) mismatch("vid_data changed without vid_valid");
@@ -410,6 +416,9 @@ module castlegar_dfe_tb;
     if (latency < 0) return;
     vid_latency_checked++;
     if (latency > vid_latency_max) vid_latency_max = latency;
+    if (latency != VID_LATENCY)
+      mismatch($sformatf("vid[%0d] came %0d core cycles after its last sample, not the specified %0d",
+                     n, latency, VID_LATENCY));
     if (latency > LATENCY_LIMIT)
       mismatch($sformatf("vid[%0d] came %0d core cycles after its last sample, more than %0d",
                      n, latency, LATENCY_LIMIT));
@@ -424,6 +433,9 @@ module castlegar_dfe_tb;
     if (latency < 0) return;
     te_latency_checked++;
     if (latency > te_latency_max) te_latency_max = latency;
+    if (latency != TE_LATENCY)
+      mismatch($sformatf("te[%0d] of the edge ending at sample %0d came %0d core cycles after x(%0d), not the specified %0d",
+                     index, n, latency, 2 * n + 1, TE_LATENCY));
     if (latency > LATENCY_LIMIT)
       mismatch($sformatf("te[%0d] of the edge ending at sample %0d came %0d core cycles after x(%0d), more than %0d",
                      index, n, latency, 2 * n + 1, LATENCY_LIMIT));
@@ -782,9 +794,27 @@ module castlegar_dfe_tb;
   // ---------------------------------------------------------------------------
   // Resets
 
+  // edges of each reset's own clock since its port last rose
+  int core_released_edges = 0;
+  int fabric_released_edges = 0;
+
+  always @(posedge core_clk) core_released_edges <= core_rst_n === 1'b1 ? core_released_edges + 1 : 0;
+  always @(posedge hclk) fabric_released_edges <= hresetn === 1'b1 ? fabric_released_edges + 1 : 0;
+
+  // A simulator resets the registers behind a closed clock gate only on a
+  // falling edge of the synchronized reset, so every assertion must come after
+  // the synchronizer has released. An earlier one fails the run.
+  function automatic void check_reset_edge(input string name, input int released_edges);
+    if (released_edges < RESET_SYNC_EDGES)
+      fail($sformatf("%s asserted %0d edges of its clock after it rose, before the synchronizer released",
+                     name, released_edges));
+  endfunction
+
   // The fabric registers load their defaults after hresetn, and the core's set
   // is the fabric's again once the core has been reset and served.
   task automatic assert_resets(input logic core, input logic fabric);
+    if (core) check_reset_edge("core_rst_n", core_released_edges);
+    if (fabric) check_reset_edge("hresetn", fabric_released_edges);
     if (core) begin
       core_rst_n = 1'b0;
       main_tap_now = {8'h0, ONE};
@@ -1833,6 +1863,11 @@ module castlegar_dfe_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_root));
+
+    // both resets high until their synchronizers release
+    wait (core_released_edges >= RESET_SYNC_EDGES && fabric_released_edges >= RESET_SYNC_EDGES);
+    wait_hclk();
     case (test_name)
       "workload": begin
         $display("COVERS workload: sustained traffic at the full input rate, bit-exact, throughput, latency, R4, R6");
