@@ -69,7 +69,8 @@ xcheck-netlist: $(SIM_NETLIST) $(BENCH_FILES)
 	test $$failed -eq 0
 
 # The same check on a copy of the RTL whose vid_data register has lost its
-# reset. It passes only if the registers run fails on the unknown output.
+# reset. It passes only if the registers run fails on that output, unknown or
+# not cleared.
 xcheck-bad: $(BENCH_RTL) $(BENCH_FILES)
 	rm -rf $(SIM_BAD_DIR)
 	mkdir -p $(SIM_BAD_DIR)/rtl
@@ -80,10 +81,10 @@ xcheck-bad: $(BENCH_RTL) $(BENCH_FILES)
 	$(call sim_file_list,$(addprefix $(SIM_BAD_DIR)/,$(BENCH_RTL)),$(SIM_BAD_DIR)/files.f)
 	@poppy sim -f $(SIM_BAD_DIR)/files.f --top $(BENCH_TOP) --seed $(SIM_SEED) +test=registers \
 		+period_ns=$(BENCH_PERIOD_NS) > $(SIM_BAD_DIR)/registers.log 2>&1 || true; \
-	if grep -q "unknown core output" $(SIM_BAD_DIR)/registers.log \
+	if grep -q "unknown core output\|core outputs not cleared" $(SIM_BAD_DIR)/registers.log \
 		&& ! grep -v '^- ' $(SIM_BAD_DIR)/registers.log | tail -n 1 | grep -qx "BENCH PASS"; then \
 		echo "xcheck-bad: the unreset vid_data register was caught"; \
-		grep -m 1 "unknown core output" $(SIM_BAD_DIR)/registers.log; \
+		grep -m 1 "unknown core output\|core outputs not cleared" $(SIM_BAD_DIR)/registers.log; \
 	else \
 		echo "xcheck-bad: the unreset vid_data register went unseen"; exit 1; \
 	fi
