@@ -382,29 +382,60 @@ holds no SRAM. The four SRAMs stand in two mirrored pairs along the south edge
 with their pins facing north into their windows' logic. Windows 0 and 1 take
 the west pair and windows 2 and 3 the east pair. The pins and the SRAMs are
 placed by script, and the standard cells are left to the placer, with no
-regions. It gathers the logic in the middle of the L, between the sample pins,
-the SRAM pairs and the video pins, as the layout picture in the README shows.
+regions. Its target density follows the measured utilization, so the logic
+covers the whole L. The placer keeps each filter beside its coefficient bank
+and the echo windows round their shared bank between the SRAM pairs. A region
+that held the feedback loop and the combiner east of the centroid pushed the
+outer echo windows away from their SRAMs and cost more than it gained, so it
+was not kept (run record of the frozen outline).
 
-The outline is derived from the measured synthesis at 54% utilization over
-the L's core, not over its bounding box. The area that the cells will take is
-the synthesized area, plus what the scan twins add to each flip-flop, plus
-17.5% for the clock trees, buffering and repair. For the present build:
+The plan counted on about 32,000 placed cells. On this kit, which has no full
+adder and limits every net to a fanout of 8, the frozen RTL synthesizes to
+45,890 cells at ECHO_TAPS 6, the tap count nearest to the plan, so the planned
+size is corrected to 46,000 synthesized cells, or about 53,000 placed.
+
+The outline was fixed at the RTL freeze from that synthesis at 54% starting
+utilization over the L's core, not over its bounding box. Starting
+utilization counts the synthesized cells, what the scan twins add to each
+flip-flop, and the SRAMs. The clock trees, buffering and repair come on top of
+it later and are not part of it:
 
 =========================================  =============
 synthesized cells (45,890 cells)           688,342 um2
 scan twins (6,119 flip-flops)              89,464 um2
-after 17.5% growth                         913,923 um2
 four SRAMs                                 181,237 um2
-L core needed at 54%                       2,028,074 um2
+starting area                              959,043 um2
+L core needed at 54%                       1,776,006 um2
 =========================================  =============
 
 With the core inset of 10.08 um in x and 11.34 um in y on every edge, the
 notch's edges too, the L's core area is (W - 20.16)(H - 22.68) - 2WH/15. The
-aspect of the plan (H = 0.831 W) and the site and row grid then give a die of
-1707.84 x 1436.4 um with a notch of 569.28 x 574.56 um, and an L core of
-2,058,822 um2. The RTL was frozen at commit 0813a4e, and this outline is
-fixed with it. After the freeze an RTL change needs a reason from a report, a
-review or a failing test.
+aspect of the plan (H = 0.831 W), with W on a grid of six sites (2.88 um) and
+H on a grid of five rows (18.9 um), then gives the smallest outline that
+holds the needed area:
+
+=========================  ==========================================
+die bounding box W x H     1592.64 x 1341.9 um (2,137,164 um2)
+notch                      x 0 to 530.88 um, y 805.14 to 1341.9 um
+L core                     1,789,492 um2
+starting utilization       53.6% at the freeze
+=========================  ==========================================
+
+These figures are pinned in the flow's settings, so that the outline no
+longer follows the netlist. The floorplan check reports the starting and the
+placed utilization over the L and fails when the starting figure is more than
+one point away from 54%.
+
+The RTL was frozen at commit 0813a4e, and the outline is fixed with it. After
+the freeze an RTL change needs a reason from a report, a review or a failing
+test. One change has been made since: the clock gates' test enable became
+``scan_en`` alone (commit aba4577). Before it, the raw core reset port also
+opened every gate while it was low, only so that a two-state simulation, in
+which a reset held low from time zero has no falling edge, reset the registers
+behind closed gates. Every such register has an asynchronous reset, so the
+path served no function in hardware, and it was an unverified crossing of the
+reset port. The testbenches now drive each reset high and then low at their
+start. The outline stayed pinned through this change.
 
 The grid has Metal1 rails, Metal5 straps over the SRAMs that cross their
 Metal4 supply pins, and TopMetal1 straps that are the block's VDD and VSS
