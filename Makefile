@@ -187,6 +187,36 @@ checks:
 	done; \
 	test $$failed -eq 0
 
+# Density and the stricter antenna rules on the final GDS
+KIT_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+DENSITY := $(BUILD)/density
+ANTENNA := $(BUILD)/antenna
+
+.PHONY: density antenna-strict
+
+density: $(LAYOUT)/final.gds
+	@mkdir -p $(DENSITY)
+	python3 scripts/metal_density.py $(LAYOUT)/final.gds --top castlegar_dfe --outline $(LAYOUT)/outline.json \
+	    --pdk-root $(PDK_ROOT) --chip-layer TopMetal2 --json $(DENSITY)/density.json --text $(DENSITY)/density.txt
+
+# The kit's deck takes a net for protected once any layer joins it to a
+# diode. The copy counts each layer below that join as unprotected, so a
+# driver reached only on a higher metal no longer hides an antenna. A ratio
+# up to 220 against the limit of 200 may stand (sign-off notes, closing
+# traps, ihp-sg13g2). KLayout takes a relative report path from the GDS's
+# folder and still exits 0 when it cannot write there, so the report gets an
+# absolute path and the old one is removed first.
+antenna-strict: $(LAYOUT)/final.gds
+	@mkdir -p $(ANTENNA)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $(KIT_DECKS)/antenna.drc > $(ANTENNA)/strict.drc
+	rm -f $(ANTENNA)/antenna.lyrdb
+	klayout -b -r $(ANTENNA)/strict.drc -rd input=$(LAYOUT)/final.gds -rd topcell=castlegar_dfe \
+	    -rd report=$(abspath $(ANTENNA))/antenna.lyrdb -rd threads=$(THREADS) > $(ANTENNA)/antenna.log 2>&1 \
+	    || (tail -20 $(ANTENNA)/antenna.log; false)
+	python3 scripts/antenna_report.py $(ANTENNA)/antenna.lyrdb --deck $(ANTENNA)/strict.drc --top castlegar_dfe \
+	    --stand Ant.b=220 --json $(ANTENNA)/antenna.json
+
 # The whole sign-off: every result rebuilt as needed, the project's own
 # checks, then the sign-off command on the routed layout
 signoff: views power-sources
