@@ -95,43 +95,36 @@ VDD = [
     ["TopMetal1", 67.88, 375],
     ["TopMetal1", 67.88, 525],
     ["TopMetal1", 67.88, 675],
-    ["TopMetal1", 67.88, 825],
     ["TopMetal1", 143.48, 75],
     ["TopMetal1", 143.48, 225],
     ["TopMetal1", 143.48, 375],
     ["TopMetal1", 143.48, 525],
     ["TopMetal1", 143.48, 675],
-    ["TopMetal1", 143.48, 825],
     ["TopMetal1", 219.08, 75],
     ["TopMetal1", 219.08, 225],
     ["TopMetal1", 219.08, 375],
     ["TopMetal1", 219.08, 525],
     ["TopMetal1", 219.08, 675],
-    ["TopMetal1", 219.08, 825],
     ["TopMetal1", 294.68, 75],
     ["TopMetal1", 294.68, 225],
     ["TopMetal1", 294.68, 375],
     ["TopMetal1", 294.68, 525],
     ["TopMetal1", 294.68, 675],
-    ["TopMetal1", 294.68, 825],
     ["TopMetal1", 370.28, 75],
     ["TopMetal1", 370.28, 225],
     ["TopMetal1", 370.28, 375],
     ["TopMetal1", 370.28, 525],
     ["TopMetal1", 370.28, 675],
-    ["TopMetal1", 370.28, 825],
     ["TopMetal1", 445.88, 75],
     ["TopMetal1", 445.88, 225],
     ["TopMetal1", 445.88, 375],
     ["TopMetal1", 445.88, 525],
     ["TopMetal1", 445.88, 675],
-    ["TopMetal1", 445.88, 825],
     ["TopMetal1", 521.48, 75],
     ["TopMetal1", 521.48, 225],
     ["TopMetal1", 521.48, 375],
     ["TopMetal1", 521.48, 525],
     ["TopMetal1", 521.48, 675],
-    ["TopMetal1", 521.48, 825],
     ["TopMetal1", 597.08, 75],
     ["TopMetal1", 597.08, 225],
     ["TopMetal1", 597.08, 375],
@@ -141,7 +134,6 @@ VDD = [
     ["TopMetal1", 597.08, 975],
     ["TopMetal1", 597.08, 1125],
     ["TopMetal1", 597.08, 1275],
-    ["TopMetal1", 597.08, 1425],
     ["TopMetal1", 672.68, 75],
     ["TopMetal1", 672.68, 225],
     ["TopMetal1", 672.68, 375],
@@ -151,7 +143,6 @@ VDD = [
     ["TopMetal1", 672.68, 975],
     ["TopMetal1", 672.68, 1125],
     ["TopMetal1", 672.68, 1275],
-    ["TopMetal1", 672.68, 1425],
     ["TopMetal1", 748.28, 75],
     ["TopMetal1", 748.28, 225],
     ["TopMetal1", 748.28, 375],
@@ -161,7 +152,6 @@ VDD = [
     ["TopMetal1", 748.28, 975],
     ["TopMetal1", 748.28, 1125],
     ["TopMetal1", 748.28, 1275],
-    ["TopMetal1", 748.28, 1425],
     ["TopMetal1", 823.88, 75],
     ["TopMetal1", 823.88, 225],
     ["TopMetal1", 823.88, 375],
@@ -171,7 +161,6 @@ VDD = [
     ["TopMetal1", 823.88, 975],
     ["TopMetal1", 823.88, 1125],
     ["TopMetal1", 823.88, 1275],
-    ["TopMetal1", 823.88, 1425],
     ["TopMetal1", 899.48, 75],
     ["TopMetal1", 899.48, 225],
     ["TopMetal1", 899.48, 375],
@@ -181,7 +170,6 @@ VDD = [
     ["TopMetal1", 899.48, 975],
     ["TopMetal1", 899.48, 1125],
     ["TopMetal1", 899.48, 1275],
-    ["TopMetal1", 899.48, 1425],
     ["TopMetal1", 975.08, 75],
     ["TopMetal1", 975.08, 225],
     ["TopMetal1", 975.08, 375],
@@ -191,7 +179,6 @@ VDD = [
     ["TopMetal1", 975.08, 975],
     ["TopMetal1", 975.08, 1125],
     ["TopMetal1", 975.08, 1275],
-    ["TopMetal1", 975.08, 1425],
     ["TopMetal1", 1050.68, 75],
     ["TopMetal1", 1050.68, 225],
     ["TopMetal1", 1050.68, 375],
@@ -201,7 +188,6 @@ VDD = [
     ["TopMetal1", 1050.68, 975],
     ["TopMetal1", 1050.68, 1125],
     ["TopMetal1", 1050.68, 1275],
-    ["TopMetal1", 1050.68, 1425],
     ["TopMetal1", 1126.28, 75],
     ["TopMetal1", 1126.28, 225],
     ["TopMetal1", 1126.28, 375],
@@ -211,7 +197,6 @@ VDD = [
     ["TopMetal1", 1126.28, 975],
     ["TopMetal1", 1126.28, 1125],
     ["TopMetal1", 1126.28, 1275],
-    ["TopMetal1", 1126.28, 1425],
     ["TopMetal1", 1201.88, 75],
     ["TopMetal1", 1201.88, 225],
     ["TopMetal1", 1201.88, 375],
@@ -221,7 +206,6 @@ VDD = [
     ["TopMetal1", 1201.88, 975],
     ["TopMetal1", 1201.88, 1125],
     ["TopMetal1", 1201.88, 1275],
-    ["TopMetal1", 1201.88, 1425],
     ["TopMetal1", 1277.48, 75],
     ["TopMetal1", 1277.48, 225],
     ["TopMetal1", 1277.48, 375],
@@ -231,7 +215,6 @@ VDD = [
     ["TopMetal1", 1277.48, 975],
     ["TopMetal1", 1277.48, 1125],
     ["TopMetal1", 1277.48, 1275],
-    ["TopMetal1", 1277.48, 1425],
     ["TopMetal1", 1353.08, 75],
     ["TopMetal1", 1353.08, 225],
     ["TopMetal1", 1353.08, 375],
@@ -241,7 +224,6 @@ VDD = [
     ["TopMetal1", 1353.08, 975],
     ["TopMetal1", 1353.08, 1125],
     ["TopMetal1", 1353.08, 1275],
-    ["TopMetal1", 1353.08, 1425],
     ["TopMetal1", 1428.68, 75],
     ["TopMetal1", 1428.68, 225],
     ["TopMetal1", 1428.68, 375],
@@ -251,7 +233,6 @@ VDD = [
     ["TopMetal1", 1428.68, 975],
     ["TopMetal1", 1428.68, 1125],
     ["TopMetal1", 1428.68, 1275],
-    ["TopMetal1", 1428.68, 1425],
     ["TopMetal1", 1504.28, 75],
     ["TopMetal1", 1504.28, 225],
     ["TopMetal1", 1504.28, 375],
@@ -261,7 +242,6 @@ VDD = [
     ["TopMetal1", 1504.28, 975],
     ["TopMetal1", 1504.28, 1125],
     ["TopMetal1", 1504.28, 1275],
-    ["TopMetal1", 1504.28, 1425],
     ["TopMetal1", 1579.88, 75],
     ["TopMetal1", 1579.88, 225],
     ["TopMetal1", 1579.88, 375],
@@ -271,17 +251,6 @@ VDD = [
     ["TopMetal1", 1579.88, 975],
     ["TopMetal1", 1579.88, 1125],
     ["TopMetal1", 1579.88, 1275],
-    ["TopMetal1", 1579.88, 1425],
-    ["TopMetal1", 1655.48, 75],
-    ["TopMetal1", 1655.48, 225],
-    ["TopMetal1", 1655.48, 375],
-    ["TopMetal1", 1655.48, 525],
-    ["TopMetal1", 1655.48, 675],
-    ["TopMetal1", 1655.48, 825],
-    ["TopMetal1", 1655.48, 975],
-    ["TopMetal1", 1655.48, 1125],
-    ["TopMetal1", 1655.48, 1275],
-    ["TopMetal1", 1655.48, 1425],
 ]
 VSS = [
     ["TopMetal1", 30.08, 85],
@@ -289,49 +258,45 @@ VSS = [
     ["TopMetal1", 30.08, 385],
     ["TopMetal1", 30.08, 535],
     ["TopMetal1", 30.08, 685],
-    ["TopMetal1", 30.08, 835],
     ["TopMetal1", 105.68, 85],
     ["TopMetal1", 105.68, 235],
     ["TopMetal1", 105.68, 385],
     ["TopMetal1", 105.68, 535],
     ["TopMetal1", 105.68, 685],
-    ["TopMetal1", 105.68, 835],
     ["TopMetal1", 181.28, 85],
     ["TopMetal1", 181.28, 235],
     ["TopMetal1", 181.28, 385],
     ["TopMetal1", 181.28, 535],
     ["TopMetal1", 181.28, 685],
-    ["TopMetal1", 181.28, 835],
     ["TopMetal1", 256.88, 85],
     ["TopMetal1", 256.88, 235],
     ["TopMetal1", 256.88, 385],
     ["TopMetal1", 256.88, 535],
     ["TopMetal1", 256.88, 685],
-    ["TopMetal1", 256.88, 835],
     ["TopMetal1", 332.48, 85],
     ["TopMetal1", 332.48, 235],
     ["TopMetal1", 332.48, 385],
     ["TopMetal1", 332.48, 535],
     ["TopMetal1", 332.48, 685],
-    ["TopMetal1", 332.48, 835],
     ["TopMetal1", 408.08, 85],
     ["TopMetal1", 408.08, 235],
     ["TopMetal1", 408.08, 385],
     ["TopMetal1", 408.08, 535],
     ["TopMetal1", 408.08, 685],
-    ["TopMetal1", 408.08, 835],
     ["TopMetal1", 483.68, 85],
     ["TopMetal1", 483.68, 235],
     ["TopMetal1", 483.68, 385],
     ["TopMetal1", 483.68, 535],
     ["TopMetal1", 483.68, 685],
-    ["TopMetal1", 483.68, 835],
     ["TopMetal1", 559.28, 85],
     ["TopMetal1", 559.28, 235],
     ["TopMetal1", 559.28, 385],
     ["TopMetal1", 559.28, 535],
     ["TopMetal1", 559.28, 685],
     ["TopMetal1", 559.28, 835],
+    ["TopMetal1", 559.28, 985],
+    ["TopMetal1", 559.28, 1135],
+    ["TopMetal1", 559.28, 1285],
     ["TopMetal1", 634.88, 85],
     ["TopMetal1", 634.88, 235],
     ["TopMetal1", 634.88, 385],
@@ -449,23 +414,5 @@ VSS = [
     ["TopMetal1", 1542.08, 985],
     ["TopMetal1", 1542.08, 1135],
     ["TopMetal1", 1542.08, 1285],
-    ["TopMetal1", 1617.68, 85],
-    ["TopMetal1", 1617.68, 235],
-    ["TopMetal1", 1617.68, 385],
-    ["TopMetal1", 1617.68, 535],
-    ["TopMetal1", 1617.68, 685],
-    ["TopMetal1", 1617.68, 835],
-    ["TopMetal1", 1617.68, 985],
-    ["TopMetal1", 1617.68, 1135],
-    ["TopMetal1", 1617.68, 1285],
-    ["TopMetal1", 1693.28, 85],
-    ["TopMetal1", 1693.28, 235],
-    ["TopMetal1", 1693.28, 385],
-    ["TopMetal1", 1693.28, 535],
-    ["TopMetal1", 1693.28, 685],
-    ["TopMetal1", 1693.28, 835],
-    ["TopMetal1", 1693.28, 985],
-    ["TopMetal1", 1693.28, 1135],
-    ["TopMetal1", 1693.28, 1285],
 ]
 # end of feed points
