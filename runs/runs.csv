@@ -12,3 +12,7 @@ signoff2,0813a4e,6,sign-off (PASS),52531,841225,0.485,0.000,0.116,0,0,first_sign
 signoff3,0813a4e,6,make signoff from a fresh clone at 46794ea (PASS),52531,841225,0.485,0.000,0.116,0,0,first_signoff.rst
 signoff4,0813a4e,6,make signoff at 15fc008 (FAIL: record lacked the latency figures),52531,841225,0.485,0.000,0.116,0,0,first_signoff.rst
 signoff5,0813a4e,6,make signoff at 65eb0d7 (PASS),52531,841225,0.485,0.000,0.116,0,0,first_signoff.rst
+trial_a,aba4577,6,ECO on the frozen outline (sign-off slack only),53527,841005,0.190,0.000,0.124,0,,frozen_outline.rst
+trial_b,aba4577,6,ECO with a feedback-loop region (sign-off slack only; FAIL),52663,845552,-0.035,,0.074,0,,frozen_outline.rst
+trial_c,aba4577,6,ECO with repair margin 0.25 (sign-off slack only),53484,846959,0.380,0.000,0.129,0,,frozen_outline.rst
+signoff6,aba4577,6,sign-off of trial c at c27b63f with --record (PASS),53484,846958,0.380,0.000,0.129,0,0,frozen_outline.rst
