@@ -2,7 +2,8 @@ Castlegar-DFE design review
 ===========================
 
 The plan was reviewed against the requirements before design work, by working
-concrete cases through it. A second reading of the plan added cases S1 to S5.
+concrete cases through it. A second reading of the plan added cases S1 to S5,
+and a review of the signed-off block added T1 to T4.
 Each row gives the failing case, its severity, the fix that is now in the
 specification and the run that covers it. Runs are testbench runs
 (``+test=NAME``) unless they name a flow stage or a model study.
@@ -35,12 +36,12 @@ specification and the run that covers it. Runs are testbench runs
      - Ten echo taps need ten products a period against eight slots.
      - serious
      - ceil(ECHO_TAPS/4) multipliers per window.
-     - trial synthesis at 6, 8 and 10 taps (``runs/trial_synthesis.rst``), ``workload`` (30.001 Msps at 6 taps)
+     - run record *Trial synthesis at 6, 8 and 10 echo taps*, ``workload`` (30.001 Msps at 6 taps)
    * - R5
      - The feedforward filter and the line-lock loop both remove one timing offset, and the split wanders.
      - serious
      - Fixed main tap, and a centring term in the timing error.
-     - model study ``phase_ramp`` (``model/README.rst``), ``centring``
+     - model study ``phase_ramp`` (*Reference model and test vectors*), ``centring``
    * - R6
      - 48 products a period against 24 slots in the paper's form.
      - minor
@@ -70,27 +71,27 @@ specification and the run that covers it. Runs are testbench runs
      - The cell budget is about a fifth short on this kit.
      - serious
      - Budget re-costed, ECHO_TAPS set at the first synthesis.
-     - first synthesis (``runs/trial_synthesis.rst``): ECHO_TAPS set to 6
+     - first synthesis (*Trial synthesis at 6, 8 and 10 echo taps*): ECHO_TAPS set to 6
    * - R12
      - The farthest sink is 1.64 mm from the clock pin.
      - minor
      - A trunk from the pin to a root buffer near the centroid.
-     - clock-tree runs (``runs/clock_tree.rst``), skew 0.153 ns in sign-off run 2
+     - run record *Clock trees of the placed block*, skew 0.144 ns in sign-off run 6
    * - R13
      - The SRAM's fast view is at -55 C, not -40 C.
      - minor
      - The -55 C view stands in for the fast corner.
-     - fast-corner hold in sign-off run 2 (+0.116 ns)
+     - fast-corner hold in sign-off run 6 (+0.129 ns, at an SRAM address)
    * - R14
      - The L's area arithmetic does not close, and die or core is unstated.
      - minor
      - The die is derived from the core plus its inset.
-     - floorplan check (``make check``), ``runs/first_placement.rst``
+     - floorplan check (``make check``), run record *Closure inside the frozen outline*
    * - R15
      - One phase register still drives the whole die.
      - minor
      - The phase register is replicated with ``in_valid``.
-     - placed and signed-off timing (``runs/first_signoff.rst``), port-register skew 0.072 ns
+     - placed and signed-off timing, port-register skew 0.037 ns in sign-off run 6
    * - S1
      - Ready is already high when ``hresetn`` ends, so the fabric never sends, or it sends defaults over a running core.
      - serious
@@ -116,3 +117,23 @@ specification and the run that covers it. Runs are testbench runs
      - serious
      - It lands at once only while the engine waits in phase 0, else on the next boundary, with ERROR after 256 core cycles.
      - ``registers``
+   * - T1
+     - The outline had a growth allowance of 17.5% on top of the starting netlist, which filled only 46.6% of the L's core at the start and 49.7% routed.
+     - major
+     - The outline is derived at 54% starting utilization with no growth term and pinned in the flow's settings. The floorplan check fails when the starting figure is off 54% by more than a point.
+     - floorplan check, sign-off run 6 (53.5% starting, 57.5% placed)
+   * - T2
+     - A placement density of 0.62 at 49.7% utilization packed the logic into the middle of the L, and nothing looked at where the units sit.
+     - minor
+     - The density follows the measured utilization, and a picture by unit is read against the data flow. A region is added only where a path or the congestion map asks for one.
+     - run record *Closure inside the frozen outline* (trials a to c)
+   * - T3
+     - The core reset port opened every clock gate, a path that served only two-state simulation and stood as an unverified crossing.
+     - minor
+     - The gates' test enable is ``scan_en`` alone, and every bench run raises each reset before asserting it.
+     - every bench run, crossings in sign-off run 6
+   * - T4
+     - A timing-error reference shifted one sample later still measured within the limit of 12 cycles.
+     - minor
+     - The bench checks both latencies against their exact figures, 5 and 9 cycles.
+     - ``make bench-latency-bad``
