@@ -121,6 +121,8 @@ $(VIEWS)/castlegar_dfe.lef: $(STAMPS)/views.sha256
 	    || { tail -30 $(VIEWS)/shift.log; exit 1; }
 	cp $(LAYOUT)/final.gds $(VIEWS)/castlegar_dfe.gds
 	cp $(LAYOUT)/final.v $(VIEWS)/castlegar_dfe.v
+	python3 flow/pin_table.py $(LAYOUT)/pins.txt --outline $(LAYOUT)/outline.json --settings flow/settings.tcl \
+	    --out $(VIEWS)/afe_pins.rst
 	python3 flow/abstract.py $(VIEWS)/abstract.lef --outline $(LAYOUT)/outline.json --pins $(LAYOUT)/pins.txt \
 	    --def $(LAYOUT)/final.def $(addprefix --lef ,$(KIT_LEFS)) --out $@
 

@@ -83,6 +83,11 @@ from = [
 ]
 reason = "held data: it stands still from the request until the acknowledge, and the other side loads it only on its synchronized request"
 
+# The AFE-side pin order in the integration notes, generated from the pin plan
+[[rebuilt]]
+committed = "doc/afe_pins.rst"
+built = "build/flow/views/afe_pins.rst"
+
 # Power from the testbench's sustained run
 [power]
 workload = "test=workload"
