@@ -202,11 +202,12 @@ Timing views
 ------------
 
 ``make views`` writes the hand-off views to ``build/flow/views/`` from the
-routed layout. Each view comes from one run of the flow at one commit, which
-are filled in below once the views of the frozen outline have been built.
+routed layout. The views of release 1.0 were built by the release run, a
+``make signoff`` on a clean checkout of commit 531a181 (run record
+*Release 1.0*).
 
-.. |views-run| replace:: **(run: to be filled)**
-.. |views-commit| replace:: **(commit: to be filled)**
+.. |views-run| replace:: release run
+.. |views-commit| replace:: 531a181
 
 ===============================  ================================================  ============  ===============
 file                             contents                                          run           commit
@@ -220,6 +221,7 @@ file                             contents                                       
 ``castlegar_dfe_fast.spef``      parasitics, capacitance at 0.88 of nominal        |views-run|   |views-commit|
 ``castlegar_dfe_func.sdc``       functional constraints as the models were timed   |views-run|   |views-commit|
 ``castlegar_dfe_shift.sdc``      scan shift constraints as the block was timed     |views-run|   |views-commit|
+``afe_pins.rst``                 AFE-side pin order, equal to the tables above     |views-run|   |views-commit|
 ===============================  ================================================  ============  ===============
 
 The timing models are of the functional mode, with ``scan_mode`` and
