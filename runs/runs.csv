@@ -16,3 +16,4 @@ trial_a,aba4577,6,ECO on the frozen outline (sign-off slack only),53527,841005,0
 trial_b,aba4577,6,ECO with a feedback-loop region (sign-off slack only; FAIL),52663,845552,-0.035,,0.074,0,,frozen_outline.rst
 trial_c,aba4577,6,ECO with repair margin 0.25 (sign-off slack only),53484,846959,0.380,0.000,0.129,0,,frozen_outline.rst
 signoff6,aba4577,6,sign-off of trial c at c27b63f with --record (PASS),53484,846958,0.380,0.000,0.129,0,0,frozen_outline.rst
+release1_0,aba4577,6,make signoff and --release on a clean checkout of 531a181 (PASS),53484,846958,0.380,0.000,0.129,0,0,release_1_0.rst

@@ -13,66 +13,80 @@ macro, `castlegar_dfe`, on IHP SG13G2 at 120 MHz.
 
 ![Routed block: the notch at the top left, the four SRAMs on the south edge](doc/castlegar_dfe_layout.png)
 
-The picture is generated from the routed layout by `make picture` (`flow/picture.tcl`).
+The picture is generated from the routed layout by `make picture`.
+
+**Release 1.0 is commit 531a181.** Later commits change documents only.
 
 ## Targets and results
 
-Figures come from sign-off run 2 (`runs/first_signoff.rst`) on the routed
-layout of RTL commit 0813a4e, unless the row names another run. `make
-signoff` from a fresh clone at commit 46794ea rebuilt the layout to the same
-figures and passed again (run 3), and `make signoff` at commit 65eb0d7 passed
-with the same figures (run 5). The RTL has not changed since 0813a4e.
+Every figure comes from the release run: `make signoff` on a clean checkout
+of commit 531a181, which rebuilt the layout from synthesis to GDS and
+gave `SIGNOFF PASS` (run record *Release 1.0*). Sign-off run 6 on the same
+inputs gave the same figures (run record *Closure inside the frozen outline*).
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, setup at slow 1.08 V 125 C | 120 MHz, 0.25 ns uncertainty, 5% OCV | +0.485 ns slack (func), +1.945 ns (shift) | sign-off run 2 |
-| hold at fast 1.32 V -40 C | 0.05 ns uncertainty | +0.116 ns slack (func and shift) | sign-off run 2 |
-| fabric clock | 50 MHz, 0.6 ns setup uncertainty | met within the slack above | sign-off run 2 |
-| clock skew | within 0.6 ns | 0.153 ns core_clk (0.150 own check at slow) | sign-off run 2, `make check-clocks` |
-| port budgets | in 3.3, te 3.3, vid 4.2, AHB 9 ns | met, port-register skew 0.072 ns | sign-off run 2 |
-| throughput | 30 Msps | 30.001 Msps (`FIGURE output_msps`) | bench run `workload` |
-| latency to `vid_data` / `te_data` | at most 12 cycles | 5 / 9 cycles (`FIGURE vid_latency_cycles`, `te_latency_cycles`) | every bench run, commit 944a6ff |
-| static IR drop | within 2% per rail | 0.035% (feeds at the assumed TopMetal2 crossings) | sign-off run 2 |
-| DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna faults | sign-off run 2 |
-| layers | Metal1 to TopMetal1 | signals on Metal2 to Metal5, supply to TopMetal1 | sign-off run 2, `make check-routed` |
-| starting utilization | 54% over the L | outline sized for 54% (53.2% after rounding up to the site and row grid), 49.7% placed over the L | `runs/first_placement.rst`, `make check` |
-| size | about 32,000 placed cells planned | 45,890 synthesized, 52,531 placed | sign-off run 2 |
-| full scan | 9 chains, scan shift at 25 MHz | 9 chains shift a pattern through | `make check-scan` |
-| power (workload, typical) | none | 33.9 mW | sign-off run 2 |
-| coverage | 90% lines and branches | 100% lines, 100% branches | sign-off coverage at commit 5c1974c |
-| mutants | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20, after 17 drawn mutants were set aside by the rule on RAM idle pins, unused reads and scan mode and redrawn | CI run at commit ae14458 |
+| target | specification | measured |
+|---|---|---|
+| core clock, setup at slow 1.08 V 125 C | 120 MHz, 0.25 ns uncertainty, 5% OCV | +0.380 ns slack (func), +1.211 ns (shift) |
+| hold at fast 1.32 V -40 C | 0.05 ns uncertainty | +0.129 ns slack (func and shift) |
+| fabric clock | 50 MHz, 0.6 ns setup uncertainty | met within the slack above |
+| clock skew | within 0.6 ns | 0.144 ns core_clk (0.160 ns by `make check-clocks`) |
+| port budgets | in 3.3, te 3.3, vid 4.2, AHB 9 ns | met, port-register skew 0.037 ns |
+| throughput | 30 Msps | 30.001 Msps (bench run `workload`) |
+| latency to `vid_data` / `te_data` | at most 12 cycles, exactly 5 / 9 by the specification | 5 / 9 cycles, checked exactly in every bench run |
+| static IR drop | within 2% per rail | 0.034% (feeds at the assumed TopMetal2 crossings) |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna faults; stricter antenna deck 0 markers |
+| layers | Metal1 to TopMetal1 | signals on Metal2 to Metal5, supply to TopMetal1 |
+| outline | L, notch W/3 x 2H/5 at the northwest, frozen | 1592.64 x 1341.9 um (2,137,164 um2), notch 530.88 x 536.76 um |
+| starting utilization | 54% over the L | 53.5% at the start, 57.5% placed (`make check`) |
+| size | planned 46,000 synthesized, about 53,000 placed | 45,745 synthesized, 53,484 placed |
+| full scan | 9 chains, scan shift at 25 MHz | 9 chains shift a pattern through (`make check-scan`) |
+| power (workload, typical) | none | 34.0 mW |
+| coverage | 90% lines and branches | 100% lines, 100% branches |
+| mutants | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 (17 draws set aside by the rule on RAM idle pins, unused reads and scan mode, and redrawn) |
+| metal density | the kit's rules | not met without fill: see Status |
 
-The planned size of 32,000 cells does not hold on this kit. ECHO_TAPS is set
-to 6, the tap count that comes nearest it (45,589 cells at 6, 47,445 at 8 and
-52,736 at 10 in the trial synthesis, `runs/trial_synthesis.rst`), and the
-design was neither padded nor cut.
+The plan counted on about 32,000 placed cells. ECHO_TAPS is 6, the tap
+count that comes nearest it (run record *Trial synthesis at 6, 8 and 10 echo
+taps*), and the planned size was corrected to the measured 46,000
+synthesized cells. The design was neither padded nor cut.
 
 ## Status
 
-The RTL is frozen at commit 0813a4e, with the outline derived from it (die
-1707.84 x 1436.4 um, notch 569.28 x 574.56 um at the northwest corner, core
-inset 10.08 um in x and 11.34 um in y). After the freeze an RTL change needs a
-reason from a report, a review or a failing test.
+The RTL was frozen at commit 0813a4e with the outline. One change followed,
+with its reason in the specification's Floorplan section: the clock gates'
+test enable is `scan_en` alone (commit aba4577). The outline is pinned in
+`flow/settings.tcl`.
 
 Closed: the specification, the reference model and its vectors, the
-full-size RTL with its testbench, the layout to GDS with its ECO stage and
-hand-off views, and the sign-off. Sign-off runs 2, 3 and 5 gave `SIGNOFF
-PASS` on the routed layout, and the project's own checks (scan shift through
-all chains, clock skew and insertion delay at every corner, floorplan, pins
-and layers) passed with them. The four-state check that no control output is
-unknown after reset passed on the RTL and on the synthesized netlist.
+full-size RTL with its testbench, the layout to GDS inside the frozen outline
+with its ECO stage, the hand-off views and the sign-off. `make signoff` gives
+`SIGNOFF PASS` at every check, and the project's own checks pass with it:
+floorplan and pins, clock skew and insertion delay at every corner, and scan
+shift through all chains. The four-state run, in which no control output is
+unknown after reset, passes on the RTL and the synthesized netlist.
+`signoff run --release` on the same build gave `SIGNOFF PASS` (31 checks). No item is pending.
 
-No sign-off item is open. `signoff/pending` holds one row of our own: the
-locked `cells` limit is twice the specification's planned size, which makes
-the size check looser than the specification (the design meets both).
+Open:
 
-Open, and not judged by any check: the placer gathers the logic in the middle
-of the L with no regions, the router's own checker reports 26 markers where
-the notch-edge pins touch the notch (sign-off's routing check finds none), and
-metal density and the stricter antenna deck were not run. The feedforward
-phase-ramp study (`model/README.rst`) shows the line-lock loop overshooting
-by about half a sample with the centring term on; the loop is outside the
-block.
+- Metal density. The block is delivered without fill. Activ, Metal1 to
+  Metal5 and TopMetal1 are under the kit's minimum density, Metal2 to Metal5
+  at 7 to 16% in every window against 25%, so the chip's fill must cover
+  the block. A trial fill reached 20 to 26%, and the coupling that fill adds
+  was not timed (integration notes, Metal density).
+- The rtl check rests 389 of 18,783 compare points, the echo multipliers'
+  products, on 20,000 random cycles rather than a proof.
+- The router's own checker reports 26 markers where the notch-edge pins
+  touch the notch. Sign-off's routing check and DRC find none.
+- The echo windows sit round their shared coefficient bank, not at their
+  SRAMs, and the fabric registers sit in the west arm, not between the SRAM
+  pairs. No path or congestion asks for a region, and a region for the
+  feedback loop made timing worse (run record *Closure inside the frozen
+  outline*).
+- The phase-ramp study of the reference model shows the line-lock loop
+  overshooting by about half a sample with the centring term on. The loop is
+  outside the block.
+- A master that breaks AMBA by presenting a transfer while `hresetn` is low
+  sees two wait states, then OKAY with no effect.
 
 ## Using it
 
@@ -80,10 +94,11 @@ block.
 |---|---|
 | `make ci` | the test command, which `.ci/run` calls: the reference model's self-check and vector comparison, sign-off of the sources (lock, design, bench, coverage, mutants), the flow through detailed placement, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout and the floorplan check |
 | `make bench` | every testbench run in Verilator |
+| `make bench-latency-bad` | the bench on a timing-error reference shifted by one sample, which must fail |
 | `make signoff` | rebuilds every result from a clean checkout, runs the project's own checks and the whole sign-off |
-| `make views` | the hand-off views: GDS, LEF, Liberty at slow and fast, netlist, SPEF and SDC |
-| `make picture` | the layout picture above, from the routed layout |
-| `python3 model/generate_cases.py --check` | regenerates the test vectors from the reference model and compares |
+| `make views` | the hand-off views: GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC of both modes and the AFE-side pin order |
+| `make density`, `make antenna-strict` | metal density against the kit's rules, and the stricter antenna deck, on the final GDS |
+| `make picture`, `make unit-picture` | the layout picture above, and the placement coloured by unit |
 | `make model-study` | the phase-ramp study of the line-lock loop (design review finding R5) |
 
 The project needs the installed `signoff` command, which is its sign-off,
@@ -93,8 +108,8 @@ the step that each runs are listed in [tools/README.rst](tools/README.rst).
 
 ## Documents
 
-- `doc/specification.rst`: the specification, with its floorplan and clocking
-- `doc/interface.rst`: ports and registers
-- `doc/design_review.rst`: the review of the plan and the runs that cover it
-- `doc/integration.rst`: outline, pins, supply and timing views for chip integration
-- `runs/`: the table of runs and a record of each run that decided something
+- [Castlegar-DFE specification](doc/specification.rst), with its floorplan and clocking
+- [Castlegar-DFE interface](doc/interface.rst): ports and registers
+- [Castlegar-DFE design review](doc/design_review.rst): the review of the plan and the runs that cover it
+- [Castlegar-DFE chip integration](doc/integration.rst): outline, pins, supply, clocks, resets, test, timing views and density
+- [runs](runs/): the table of runs and a record of each run that decided something
