@@ -11,6 +11,16 @@ set_dont_use $dont_use_cells
 # A buffer at every port that switches, so that no port meets the logic
 # directly. The clock ports get their trees instead.
 buffer_ports
+
+# Repair can move a load of a port's buffer onto the port's own net, which
+# leaves that port meeting logic. The nets between the ports and their
+# buffers are held from here on.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$bterm getName] ni {core_clk hclk}} {
+        $net setDoNotTouch 1
+    }
+}
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup

@@ -12,7 +12,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch \
     -offset $top_strap_offset -spacing [expr {$top_strap_pitch / 2 - $top_strap_width}]
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 
 # SRAMs: their supply pins run upright on Metal4, so Metal5 straps cross them
 define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE \

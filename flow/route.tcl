@@ -18,9 +18,21 @@ read_constraints
 source $wire_values
 set_routing_layers -signal $signal_layers
 
-# Plain fill only: the kit's decap cells break rule M1.b. Placed before the
-# router runs, the fill stays clean.
-filler_placement $fill_cells
+# Decap in the rows' free space, plain fill in the gaps too short for it.
+# Placed before the router runs, the decap keeps rule M1.b clean, which it
+# breaks when added to routed rows.
+filler_placement $decap_fill_cells
+
+# Room for the ECO: one decap_8 in $eco_reserve, spread along the rows, is
+# held back as plain fill, which the ECO's buffers take first. The ECO fills
+# what they leave with decap again.
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_decap_8" && [incr count] % $eco_reserve == 0} {
+        odb::dbInst_destroy $inst
+    }
+}
+filler_placement $plain_fill_cells
 supply_connections
 
 lassign [split $signal_layers -] bottom top

@@ -51,7 +51,12 @@ set pair_gap 40.0
 
 # Grid
 set rail_width 0.44
-set top_strap_width 5.0
+# TopMetal1 straps wide enough for the layer's 25% density minimum over the
+# L: 42 straps of 1143.5 um on average need 9.64 um, so 10.5 um gives 27%.
+set top_strap_width 10.5
+# The vias from the rails up to a strap keep the 12 columns of a 5 um strap,
+# so the wider straps block no more of Metal2 to Metal5 than before.
+set rail_via_columns 12
 set top_strap_pitch 75.6
 set top_strap_offset 20.0
 set macro_strap_width 2.0
@@ -87,7 +92,13 @@ set antenna_margin 30
 
 # Detailed route
 set route_entry_slack -0.1
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Decap first, then plain fill in the gaps that are too short for it
+set decap_fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+# One decap_8 in this many is held back for the ECO's buffers, and its place
+# filled with the narrow plain fill. Repair refills behind itself with the
+# filler masters that it finds, and fails where two have one width.
+set eco_reserve 20
+set plain_fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO and extraction: sign-off scales the extracted capacitance by these
 # factors at the slow and the fast corner
