@@ -35,6 +35,9 @@ foreach inst $trunk {
 clock_tree_synthesis -buf_list $clock_cells -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
 report_cts
 
+# Spare flops, now leaves of the trees, are held like the other spares
+set_dont_touch [get_cells spare_*_flop_*]
+
 # Port budgets follow the tree: the constraints are read again, so that
 # at_mean_arrival gives each port its reference pins.
 set ::clock_tree_built 1

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage 6_place
+open_stage 6_spares
 read_constraints
 source $wire_values
 set_routing_layers -signal $signal_layers

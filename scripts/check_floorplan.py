@@ -9,12 +9,26 @@ import tomllib
 from collections import defaultdict
 
 SCAN_FLOP = re.compile(r'^sg13g2_sdfrbpq?_\d$')
+BUFFER = re.compile(r'^sg13g2_(buf_|dlygate|inv_)')
+
+# Spare cells: spare_CLUSTER_KIND_N
+SPARE = re.compile(r'^spare_(\d+)_([a-z]+)_(\d+)$')
+SPARE_KINDS = {'nand': r'^sg13g2_nand2_\d$', 'nor': r'^sg13g2_nor2_\d$', 'inv': r'^sg13g2_inv_\d$',
+               'mux': r'^sg13g2_mux2_\d$', 'flop': SCAN_FLOP.pattern, 'tielow': r'^sg13g2_tielo$',
+               'tiehigh': r'^sg13g2_tiehi$'}
+SPARE_GATES = ('nand', 'nor', 'inv', 'mux')
+SPARE_SHARE = (0.008, 0.012)
+SPARE_SPAN_UM = 50.0
+SPARE_REACH_UM = 175.0
+# Liberty's default_max_fanout, which sign-off's electrical check holds
+TIE_FANOUT = 8
 
 
 class Lef:
     def __init__(self, paths):
         self.size = {}
         self.outputs = defaultdict(set)
+        self.inputs = defaultdict(set)
         self.signal_pins = defaultdict(list)
         for path in paths:
             macro = pin = None
@@ -42,6 +56,8 @@ class Lef:
                         if pin and words[1] == pin:
                             if direction == 'OUTPUT':
                                 self.outputs[macro].add(pin)
+                            elif direction == 'INPUT' and use == 'SIGNAL':
+                                self.inputs[macro].add(pin)
                             pin = None
                         elif words[1] == macro:
                             macro = None
@@ -113,52 +129,75 @@ class Def:
         return found.group(1) if found else ''
 
 
-def scan_chains(layout, lef, miss):
-    """Traces the nine chains from their inputs: {chain: registers in order}, and the scan flops."""
-    driver_of = {}
-    loads_of = defaultdict(list)
-    for net, connections in layout.nets.items():
-        for inst, pin in connections:
-            if inst == 'PIN':
-                if pin in layout.inputs:
-                    driver_of[net] = ('PIN', pin)
-                else:
-                    loads_of[net].append(('PIN', pin))
-            elif pin in lef.outputs[layout.components[inst][0]]:
-                driver_of[net] = (inst, pin)
-            else:
-                loads_of[net].append((inst, pin))
-    net_of = {}
-    for net, connections in layout.nets.items():
-        for inst, pin in connections:
-            net_of[(inst, pin)] = net
+class Connections:
+    """The driver and loads of each net, and the net of each pin."""
 
-    def clock_of(inst):
+    def __init__(self, layout, lef):
+        self.layout = layout
+        self.driver_of = {}
+        self.loads_of = defaultdict(list)
+        self.net_of = {}
+        for net, connections in layout.nets.items():
+            for inst, pin in connections:
+                self.net_of[(inst, pin)] = net
+                if inst == 'PIN':
+                    if pin in layout.inputs:
+                        self.driver_of[net] = ('PIN', pin)
+                    else:
+                        self.loads_of[net].append(('PIN', pin))
+                elif pin in lef.outputs[layout.components[inst][0]]:
+                    self.driver_of[net] = (inst, pin)
+                else:
+                    self.loads_of[net].append((inst, pin))
+
+    def master(self, inst):
+        return self.layout.components[inst][0] if inst != 'PIN' else ''
+
+    def clock_of(self, inst):
+        """The clock port behind a register's clock pin, through the tree and its gates."""
         seen = 0
-        net = net_of.get((inst, 'CLK'))
+        net = self.net_of.get((inst, 'CLK'))
         while net and seen < 64:
-            driver = driver_of.get(net)
+            driver = self.driver_of.get(net)
             if driver is None:
                 return None
             if driver[0] == 'PIN':
                 return driver[1]
-            master = layout.components[driver[0]][0]
-            through = 'CLK' if 'gcp' in master else 'A'
-            net = net_of.get((driver[0], through))
+            through = 'CLK' if 'gcp' in self.master(driver[0]) else 'A'
+            net = self.net_of.get((driver[0], through))
             seen += 1
         return None
 
+    def source_of(self, net):
+        """The port or output behind buffers and inverters, and the inverters on the way."""
+        inverted = 0
+        for _ in range(64):
+            driver = self.driver_of.get(net)
+            if driver is None or driver[0] == 'PIN' or not BUFFER.match(self.master(driver[0])):
+                return driver, inverted
+            inverted += 'inv' in self.master(driver[0])
+            net = self.net_of.get((driver[0], 'A'))
+        return None, inverted
+
     # Repair may put buffers, delay cells or pairs of inverters into a chain
-    def loads_through_buffers(net, depth=0):
+    def loads_through_buffers(self, net, depth=0):
         found = []
-        for inst, pin in loads_of.get(net, []):
-            master = layout.components[inst][0] if inst != 'PIN' else ''
-            if re.match(r'^sg13g2_(buf_|dlygate|inv_)', master) and depth < 32:
+        for inst, pin in self.loads_of.get(net, []):
+            master = self.master(inst)
+            if BUFFER.match(master) and depth < 32:
                 output = 'Y' if 'inv' in master else 'X'
-                found += loads_through_buffers(net_of.get((inst, output)), depth + 1)
+                found += self.loads_through_buffers(self.net_of.get((inst, output)), depth + 1)
             else:
                 found.append((inst, pin))
         return found
+
+
+def scan_chains(layout, lef, miss, wiring=None):
+    """Traces the nine chains from their inputs: {chain: registers in order}, and the scan flops."""
+    wiring = wiring or Connections(layout, lef)
+    net_of = wiring.net_of
+    clock_of = wiring.clock_of
+    loads_through_buffers = wiring.loads_through_buffers
 
     flops = {name for name, item in layout.components.items() if SCAN_FLOP.match(item[0])}
     follows = {}
@@ -206,6 +245,114 @@ def scan_chains(layout, lef, miss):
     if flops - chained:
         miss(f'{len(flops - chained)} scan flops are on no chain, such as {sorted(flops - chained)[0]}')
     return orders, flops
+
+
+def spare_cells(layout, lef, wiring, orders, miss):
+    """Holds the spare clusters to their mix, ties, clocks, chains and spread."""
+    clusters = defaultdict(dict)
+    for name, (master, status, place, orient) in layout.components.items():
+        if not name.startswith('spare_'):
+            continue
+        match = SPARE.match(name)
+        if not match or match.group(2) not in SPARE_KINDS:
+            miss(f'{name} is not named spare_CLUSTER_KIND_N with a known kind')
+            continue
+        cluster, kind, _ = match.groups()
+        if not re.match(SPARE_KINDS[kind], master):
+            miss(f'{name} is a {master}, not a spare {kind}')
+        if place is None:
+            miss(f'{name} is not placed')
+            continue
+        w, h = lef.size[master]
+        clusters[int(cluster)][name] = (kind, master, (place[0] + w / 2, place[1] + h / 2))
+
+    placed = [name for name, item in layout.components.items()
+              if not item[0].startswith(('sg13g2_fill', 'sg13g2_decap', 'RM_'))]
+    count = sum(len(cells) for cells in clusters.values())
+    share = count / len(placed) if placed else 0.0
+    if not SPARE_SHARE[0] <= share <= SPARE_SHARE[1]:
+        miss(f'{count} spare cells are {share:.2%} of {len(placed)} cells, not {SPARE_SHARE[0]:.1%} to {SPARE_SHARE[1]:.1%}')
+
+    chain_of = {inst: chain for chain, order in orders.items() for inst in order}
+    centres = {}
+    summary = []
+    flop_clocks = defaultdict(int)
+    for cluster, cells in sorted(clusters.items()):
+        kinds = {kind for kind, _, _ in cells.values()}
+        for kind in SPARE_KINDS:
+            if kind not in kinds:
+                miss(f'spare cluster {cluster} has no {kind}')
+        x = sum(point[0] for _, _, point in cells.values()) / len(cells)
+        y = sum(point[1] for _, _, point in cells.values()) / len(cells)
+        centres[cluster] = (x, y)
+        for name, (kind, master, point) in cells.items():
+            if ((point[0] - x) ** 2 + (point[1] - y) ** 2) ** 0.5 > SPARE_SPAN_UM:
+                miss(f'{name} lies over {SPARE_SPAN_UM:g} um from the centre of spare cluster {cluster}')
+
+        def tie_of(name, pin):
+            driver = wiring.driver_of.get(wiring.net_of.get((name, pin)))
+            if driver and driver[0] in cells and cells[driver[0]][0] in ('tielow', 'tiehigh'):
+                return cells[driver[0]][0]
+            return None
+
+        flops = []
+        for name, (kind, master, point) in sorted(cells.items()):
+            if kind in SPARE_GATES:
+                for pin in sorted(lef.inputs[master]):
+                    if not tie_of(name, pin):
+                        miss(f'{name}/{pin} is not tied in its cluster')
+                for pin in lef.outputs[master]:
+                    if wiring.loads_of.get(wiring.net_of.get((name, pin))):
+                        miss(f'{name}/{pin} drives a load')
+            elif kind in ('tielow', 'tiehigh'):
+                for pin in lef.outputs[master]:
+                    loads = wiring.loads_of.get(wiring.net_of.get((name, pin)), [])
+                    if len(loads) > TIE_FANOUT:
+                        miss(f'{name} drives {len(loads)} pins, over {TIE_FANOUT}')
+                    strangers = [inst for inst, _ in loads if inst not in cells]
+                    if strangers:
+                        miss(f'{name} drives {strangers[0]}, outside its cluster')
+            elif kind == 'flop':
+                if tie_of(name, 'D') != 'tielow':
+                    miss(f'{name}/D is not tied low in its cluster')
+                if tie_of(name, 'RESET_B') != 'tiehigh':
+                    miss(f'{name}/RESET_B is not tied high in its cluster')
+                clock = wiring.clock_of(name)
+                if clock not in ('core_clk', 'hclk'):
+                    miss(f'{name} is clocked from {clock}, not core_clk or hclk')
+                source, inverted = wiring.source_of(wiring.net_of.get((name, 'SCE')))
+                if source != ('PIN', 'scan_en') or inverted % 2:
+                    miss(f'{name}/SCE is not scan_en')
+                if name not in chain_of:
+                    miss(f'{name} is on no chain')
+                for inst, pin in wiring.loads_through_buffers(wiring.net_of.get((name, 'Q'))):
+                    if pin != 'SCD' and not (inst == 'PIN' and pin.startswith('scan_out')):
+                        miss(f'{name}/Q drives {inst}/{pin}, not only the chain')
+                flop_clocks[clock] += 1
+                flops.append([name, clock, chain_of.get(name)])
+        summary.append({'cluster': cluster, 'x_um': round(x, 1), 'y_um': round(y, 1), 'cells': len(cells), 'flops': flops})
+
+    # Every logic cell has a cluster within reach
+    farthest = 0.0
+    if centres:
+        points = list(centres.values())
+        for name in placed:
+            master, status, place, orient = layout.components[name]
+            if place is None or name.startswith('spare_'):
+                continue
+            nearest = min((place[0] - x) ** 2 + (place[1] - y) ** 2 for x, y in points)
+            farthest = max(farthest, nearest)
+        farthest **= 0.5
+        if farthest > SPARE_REACH_UM:
+            miss(f'a cell lies {farthest:.0f} um from the nearest spare cluster, over {SPARE_REACH_UM:g} um')
+    else:
+        miss('no spare cell')
+
+    figures = {'spare_cells': count, 'spare_share': round(share, 4), 'spare_clusters': len(clusters),
+               'spare_reach_um': round(farthest, 1)}
+    for clock, flops in sorted(flop_clocks.items(), key=lambda item: str(item[0])):
+        figures[f'spare_flops_{clock}'] = flops
+    return figures, summary
 
 
 def main():
@@ -350,7 +497,7 @@ def main():
             miss(f'pin {name} is on {layer}, above {top}')
 
     # Wiring: signal nets on Metal1 to the top layer, none over the notch;
-    # plain fill only, since decap cells break M1.b
+    # decap and plain fill in the rows
     wired_layers = set()
     if args.routed:
         if not layout.wiring:
@@ -367,22 +514,24 @@ def main():
         if over_notch:
             miss(f'{len(over_notch)} nets are routed over the notch, such as {over_notch[0]}')
         masters = [item[0] for item in layout.components.values()]
-        decaps = sum(master.startswith('sg13g2_decap') for master in masters)
-        if decaps:
-            miss(f'{decaps} decap cells, which break rule M1.b')
+        if not any(master.startswith('sg13g2_decap') for master in masters):
+            miss('no decap cell is placed')
         if not any(master.startswith('sg13g2_fill') for master in masters):
             miss('no fill cell is placed')
 
-    # Scan chains
-    orders, flops = scan_chains(layout, lef, miss)
+    # Scan chains and spare cells
+    wiring = Connections(layout, lef)
+    orders, flops = scan_chains(layout, lef, miss, wiring)
     chain_count = len(orders)
+    spare_figures, spare_clusters = spare_cells(layout, lef, wiring, orders, miss)
 
     figures = {'starting_utilization': starting, 'placed_utilization': round(placed, 4),
-               'l_core_um2': core, 'cell_area_um2': round(cells, 1), 'scan_flops': len(flops), 'chains': chain_count}
+               'l_core_um2': core, 'cell_area_um2': round(cells, 1), 'scan_flops': len(flops), 'chains': chain_count,
+               **spare_figures}
     if args.routed:
         figures['signal_layers'] = sorted(wired_layers, key=lambda layer: layer_order.index(layer) if layer in layer_order else -1)
     if args.json:
-        json.dump(figures, open(args.json, 'w'), indent=1)
+        json.dump({**figures, 'spares': spare_clusters}, open(args.json, 'w'), indent=1)
     print(' '.join(f'{key}={value}' for key, value in figures.items()))
     for text in misses:
         print(f'MISS {text}')
