@@ -2,6 +2,7 @@
 """Streams the routed DEF to GDS with the kit's cell and SRAM layouts merged in."""
 
 import argparse
+import json
 import re
 import sys
 
@@ -9,6 +10,16 @@ import klayout.db as db
 
 # The SRAM's GDS holds these bit-cell frames without shapes
 MAY_BE_EMPTY = re.compile(r'^RM_IHPSG13_1P_BITKIT_16x2_')
+
+# The L goes on prBoundary, so that the kit's density deck measures the block
+# and not its bounding box, whose notch is the AFE's.
+BOUNDARY = (189, 0)
+
+# Metal1 to TopMetal1 no-fill marking over the L: the block carries its own
+# fill, and a chip fill on top of it would add metal that the block was
+# never timed with. Activ and GatPoly stay unmarked, since the kit allows
+# GatPoly no-fill only up to 400 x 400 um and neither couples to the wiring.
+NO_FILL = [(8, 23), (10, 23), (30, 23), (50, 23), (67, 23), (126, 23)]
 
 
 def main():
@@ -18,8 +29,12 @@ def main():
     parser.add_argument('--map', required=True, help='the kit\'s layer map for LEF and DEF')
     parser.add_argument('--lef', action='append', required=True)
     parser.add_argument('--gds', action='append', required=True, help='cell layouts to merge')
+    parser.add_argument('--outline', required=True, help='JSON whose "die" lists the L\'s corners in um')
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
+
+    with open(args.outline) as handle:
+        corners = json.load(handle)['die']
 
     # LEF paths are given whole, so that no via or cell is looked for beside the DEF
     options = db.LoadLayoutOptions()
@@ -60,6 +75,9 @@ def main():
     final = db.Layout()
     final.dbu = layout.dbu
     final.create_cell(args.top).copy_tree(top)
+    outline = db.Polygon([db.Point(round(x / final.dbu), round(y / final.dbu)) for x, y in corners])
+    for layer, datatype in [BOUNDARY] + NO_FILL:
+        final.top_cell().shapes(final.layer(layer, datatype)).insert(outline)
     save = db.SaveLayoutOptions()
     save.format = 'GDS2'
     save.write_context_info = False
