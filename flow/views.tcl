@@ -11,17 +11,22 @@ set mode [file rootname [file tail $::env(SDC)]]
 open_stage final $corner
 
 # The chip's own drivers time the ports, so the views are written without
-# the driving cell of the constraints.
+# the driving cell of the constraints. The shift constraints leave the test
+# inputs free in a view, so that the chip gets their arcs.
 set ::clock_tree_built 1
 set ::timing_view 1
 read_constraints
 read_spef [file join $::env(LAYOUT) final_$corner.spef]
 report_checks -path_delay min_max -format end -digits 3
 
-# Timing models of the functional mode
+# Timing model of the mode at this corner. The functional models keep the
+# names that the chip has read since release 1.0.
 if {$mode eq "func"} {
-    write_timing_model -library_name castlegar_dfe_$corner -cell_name castlegar_dfe [file join $views castlegar_dfe_$corner.lib]
+    set library castlegar_dfe_$corner
+} else {
+    set library castlegar_dfe_${mode}_$corner
 }
+write_timing_model -library_name $library -cell_name castlegar_dfe [file join $views $library.lib]
 
 if {$corner eq "slow"} {
     write_sdc -digits 4 [file join $views castlegar_dfe_$mode.sdc]
