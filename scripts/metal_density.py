@@ -224,10 +224,11 @@ def main():
         measured[name] = shapes
         outside[name] = (shapes - boundary).area()
 
-    # Windows are taken on their part inside the outline. The chip fills the
+    # Windows are judged on their part inside the outline. The chip fills the
     # notch and the surroundings to its own bounds, and a window there is
     # the area-weighted mean of both parts, so it meets any bound that each
-    # part meets.
+    # part meets. A window that only the notch fails is listed below its rule
+    # with both figures, since the kit's deck counts the notch as empty.
     windows = {}
     window_results = {}
     for size_key, factor in steps.items():
@@ -252,11 +253,20 @@ def main():
             key_name = (name, size_key)
             if key_name not in window_results:
                 inside = shapes & boundary
-                window_results[key_name] = [(box, area, inside.area(box) / area) for box, area in windows[size_key]]
-            ratios = [ratio for _, _, ratio in window_results[key_name]]
+                window_results[key_name] = [(box, area, inside.area(box) / area, inside.area(box) / box.area())
+                                            for box, area in windows[size_key]]
+            ratios = [ratio for _, _, ratio, _ in window_results[key_name]]
             entry.update(scope=f'{values[size_key]:g} um window, step {values[size_key] * steps[size_key]:g} um',
                          windows=len(ratios), min_percent=round(min(ratios) * 100, 3),
                          max_percent=round(max(ratios) * 100, 3), failing=sum(breaks(ratio) for ratio in ratios))
+
+            # The deck decides on the whole window, counting the notch as
+            # empty, and reports the part inside the outline
+            notch = [(box, ratio, whole) for box, area, ratio, whole in window_results[key_name]
+                     if area < box.area() and breaks(whole)]
+            entry['notch_windows'] = [{'box_um': [round(value * to_um, 3) for value in (box.left, box.bottom, box.right, box.top)],
+                                       'inside_percent': round(ratio * 100, 3), 'whole_percent': round(whole * 100, 3)}
+                                      for box, ratio, whole in notch]
         entry['passed'] = not (judged and entry['failing'])
         results.append(entry)
 
@@ -304,6 +314,10 @@ def main():
         result = 'pass' if not entry['failing'] else ('FAIL' if entry['judged'] else 'chip')
         lines.append(f'{entry["rule"]:<10} {entry["layer"]:<10} {entry["scope"]:<28} {bound:>12} {figure:>22} '
                      f'{failing:>8}  {result}')
+        for window in entry.get('notch_windows', []):
+            x1, y1, x2, y2 = window['box_um']
+            lines.append(f'{"":<10} window ({x1:g}, {y1:g}) .. ({x2:g}, {y2:g}) at the notch: '
+                         f'{window["inside_percent"]:.2f}% inside the L, {window["whole_percent"]:.2f}% of the whole window')
     if spilled:
         lines += ['', 'Outside the boundary: ' + ', '.join(f'{name} {area * to_um2:.1f} um2' for name, area in spilled.items())]
     lines += ['', f'{len(results)} rules, {len(failed)} broken' + (f': {" ".join(failed)}' if failed else '')]
@@ -325,8 +339,9 @@ def main():
                        'rules': results, 'failed': failed,
                        'windows': {f'{name} {size_key}': [
                            {'box_um': [round(value * to_um, 3) for value in (box.left, box.bottom, box.right, box.top)],
-                            'inside_um2': round(area * to_um2, 1), 'density_percent': round(ratio * 100, 3)}
-                           for box, area, ratio in found] for (name, size_key), found in window_results.items()}},
+                            'inside_um2': round(area * to_um2, 1), 'density_percent': round(ratio * 100, 3),
+                            'whole_percent': round(whole * 100, 3)}
+                           for box, area, ratio, whole in found] for (name, size_key), found in window_results.items()}},
                       out, indent=1)
             out.write('\n')
     return 1 if failed else 0
