@@ -26,6 +26,7 @@ TYPICAL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25
 export LAYOUT NETLIST SDC FLOW_HOME PDK_ROOT
 
 .PHONY: all model model-study synth floorplan place route gds views picture ci check checks check-routed check-clocks check-scan \
+    fill-timing decap \
     early equivalence source power-sources signoff clean FORCE
 all: views
 
@@ -77,48 +78,54 @@ $(eval $(call stage,3_pins,pins,$(LAYOUT)/2_scan.odb $(LAYOUT)/pins.txt))
 $(eval $(call stage,4_macros,macros,$(LAYOUT)/3_pins.odb $(LAYOUT)/pins.txt))
 $(eval $(call stage,5_grid,grid,$(LAYOUT)/4_macros.odb))
 $(eval $(call stage,6_place,place,$(LAYOUT)/5_grid.odb $(FLOW_CONSTRAINTS)))
-$(eval $(call stage,7_stitch,stitch,$(LAYOUT)/6_place.odb $(FLOW_CONSTRAINTS)))
+$(eval $(call stage,6_spares,spares,$(LAYOUT)/6_place.odb $(FLOW_CONSTRAINTS)))
+$(eval $(call stage,7_stitch,stitch,$(LAYOUT)/6_spares.odb $(FLOW_CONSTRAINTS)))
 $(eval $(call stage,8_detail,detail,$(LAYOUT)/7_stitch.odb $(FLOW_CONSTRAINTS)))
 
 $(eval $(call stage,9_cts,cts,$(LAYOUT)/8_detail.odb $(LAYOUT)/outline.json $(FLOW_CONSTRAINTS)))
 $(eval $(call stage,10_groute,groute,$(LAYOUT)/9_cts.odb $(FLOW_CONSTRAINTS)))
 $(eval $(call stage,11_route,route,$(LAYOUT)/10_groute.odb $(FLOW_CONSTRAINTS)))
 $(eval $(call stage,12_eco,eco,$(LAYOUT)/11_route.odb $(FLOW_CONSTRAINTS)))
+$(eval $(call stage,13_fill,fill,$(LAYOUT)/12_eco.odb $(LAYOUT)/12_eco.def $(FLOW_CONSTRAINTS) flow/fill.py flow/fill_rules.toml))
 
 floorplan: $(LAYOUT)/5_grid.odb
 place: $(LAYOUT)/8_detail.odb
-route: $(LAYOUT)/12_eco.odb
+route: $(LAYOUT)/13_fill.odb
 
-# The ECO stage writes the final database, DEF, netlist and parasitics
+# The fill stage writes the final database, DEF, netlist and parasitics
 FINAL := $(LAYOUT)/final.def $(LAYOUT)/final.v $(LAYOUT)/final_slow.spef $(LAYOUT)/final_fast.spef
-$(FINAL): $(LAYOUT)/12_eco.odb
+$(FINAL): $(LAYOUT)/13_fill.odb
 
 # GDS: the DEF with the kit's cell and SRAM layouts
 KIT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SRAM_LEF)
 TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 KIT_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x16_c2_bm_bist.gds
-$(eval $(call stamp,gds,$(LAYOUT)/final.def flow/gds.py))
+$(eval $(call stamp,gds,$(LAYOUT)/final.def $(LAYOUT)/outline.json flow/gds.py))
 $(LAYOUT)/final.gds: $(STAMPS)/gds.sha256
-	python3 flow/gds.py $(LAYOUT)/final.def --top castlegar_dfe --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	python3 flow/gds.py $(LAYOUT)/final.def --top castlegar_dfe --outline $(LAYOUT)/outline.json \
+	    --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 	    $(addprefix --lef ,$(TECH_LEF) $(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) --out $@
 
 gds: $(LAYOUT)/final.gds
 
-# Views for the chip: GDS, L-shaped LEF, Liberty at each corner (a session
-# each), netlist, parasitics and the constraints of each mode
+# Views for the chip: GDS, L-shaped LEF, Liberty of each mode at each corner
+# (a session each), netlist, parasitics and the constraints of each mode
 VIEWS := $(BUILD)/views
+VIEW_LIBERTY := $(addprefix $(VIEWS)/castlegar_dfe_,slow.lib fast.lib shift_slow.lib shift_fast.lib)
 $(eval $(call stamp,views,$(FINAL) $(LAYOUT)/final.gds $(LAYOUT)/pins.txt flow/views.tcl flow/abstract.py flow/pin_table.py \
-    $(FLOW_CONSTRAINTS) $(MODE_CONSTRAINTS) $(SETTINGS)))
+    scripts/view_arcs.py $(FLOW_CONSTRAINTS) $(MODE_CONSTRAINTS) $(SETTINGS)))
 $(VIEWS)/castlegar_dfe.lef: $(STAMPS)/views.sha256
 	@mkdir -p $(VIEWS)
 	for corner in slow fast; do \
-	    VIEW_CORNER=$$corner VIEWS=$(VIEWS) SDC=constraints/func.sdc $(LAYOUT_TOOL) flow/views.tcl > $(VIEWS)/$$corner.log 2>&1 \
-	        || { tail -30 $(VIEWS)/$$corner.log; exit 1; }; \
+	    for mode in func shift; do \
+	        VIEW_CORNER=$$corner VIEWS=$(VIEWS) SDC=constraints/$$mode.sdc $(LAYOUT_TOOL) flow/views.tcl \
+	            > $(VIEWS)/$${mode}_$$corner.log 2>&1 || { tail -30 $(VIEWS)/$${mode}_$$corner.log; exit 1; }; \
+	    done; \
 	    cp $(LAYOUT)/final_$$corner.spef $(VIEWS)/castlegar_dfe_$$corner.spef; \
 	done
-	VIEW_CORNER=slow VIEWS=$(VIEWS) SDC=constraints/shift.sdc $(LAYOUT_TOOL) flow/views.tcl > $(VIEWS)/shift.log 2>&1 \
-	    || { tail -30 $(VIEWS)/shift.log; exit 1; }
+	python3 scripts/view_arcs.py $(VIEW_LIBERTY) --netlist $(LAYOUT)/final.v > $(VIEWS)/view_arcs.txt \
+	    || { cat $(VIEWS)/view_arcs.txt; exit 1; }
 	cp $(LAYOUT)/final.gds $(VIEWS)/castlegar_dfe.gds
 	cp $(LAYOUT)/final.v $(VIEWS)/castlegar_dfe.v
 	python3 flow/pin_table.py $(LAYOUT)/pins.txt --outline $(LAYOUT)/outline.json --settings flow/settings.tcl \
@@ -181,7 +188,17 @@ check-scan: $(FINAL)
 	    --models $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	    --models $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v --work $(BUILD)/scan
 
-CHECKS := check-routed check-clocks check-scan
+# Timing with the database's fill taken as grounded metal, on our own
+# extraction, against the repair margins
+fill-timing: $(LAYOUT)/final.def
+	python3 scripts/fill_timing.py $< --work $(BUILD)/fill_timing --json $(BUILD)/fill_timing/fill_timing.json --jobs $(THREADS)
+
+# Decap of the routed and the final layout, which may not hold less
+decap: $(LAYOUT)/final.def
+	python3 scripts/decap_capacitance.py routed=$(LAYOUT)/11_route.def final=$(LAYOUT)/final.def --not-below routed \
+	    --work $(BUILD)/decap --json $(BUILD)/decap/decap.json
+
+CHECKS := check-routed check-clocks check-scan fill-timing decap
 checks:
 	@failed=0; \
 	for step in $(CHECKS); do \
