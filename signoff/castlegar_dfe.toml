@@ -34,6 +34,10 @@ output_ns = [0.0, 2.0]
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
+# The kit's density rules, over the L that the GDS carries on prBoundary
+[decks]
+density = true
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
