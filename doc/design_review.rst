@@ -3,7 +3,8 @@ Castlegar-DFE design review
 
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. A second reading of the plan added cases S1 to S5,
-and a review of the signed-off block added T1 to T4.
+a review of the signed-off block added T1 to T4, and a review of the plan for
+release 1.1 (base layers and fill for tape-out) added D1 to D6.
 Each row gives the failing case, its severity, the fix that is now in the
 specification and the run that covers it. Runs are testbench runs
 (``+test=NAME``) unless they name a flow stage or a model study.
@@ -137,3 +138,33 @@ specification and the run that covers it. Runs are testbench runs
      - minor
      - The bench checks both latencies against their exact figures, 5 and 9 cycles.
      - ``make bench-latency-bad``
+   * - D1
+     - The deck's 800 um windows count the notch as empty. The top-left window is 44.5% notch, so the L's part needs about 45% of each layer, and Metal1 with decap in every free site reaches about 42% there.
+     - major
+     - The deck's windows count. A window at the notch that can't reach the rule is listed with its figure over the whole window and over the L's part, and the integration notes say what the AFE must bring.
+     - sign-off's DRC with density on, ``make density`` (Activ 22.1/39.8%, Metal1 22.4/40.4%, Metal3 24.6/44.4% in that window, listed in ``signoff/pending``)
+   * - D2
+     - The ECO removes every unlocked spacer cell, decap included, and puts back only plain fill, so Activ and Metal1 fall back to 34.0% and 27.3%.
+     - major
+     - The ECO leaves fillers to the repair, which moves them itself, then turns its plain fill back into decap before its detailed route. The route stage holds one decap in twenty back as narrow fill for the ECO's buffers.
+     - ``make decap`` (the final layout may not hold less decap than the routed one: 1799 against 1728 pF), density deck on the final GDS
+   * - D3
+     - The chip's fill puts 1 um squares 0.42 um from any metal, so gaps that the block's fill leaves get fill that the block's timing never saw.
+     - major
+     - The GDS marks the L with the kit's no-fill layers for Metal1 to TopMetal1.
+     - ``flow/gds.py``, integration notes (Metal density)
+   * - D4
+     - The deck takes a 189/0 boundary over the seal ring's, through the hierarchy, so four L's on 189/0 inside a chip become its density area.
+     - minor
+     - The block's GDS carries the L on 189/0, so the deck measures the block. The integration notes tell the chip to draw its own die boundary on 189/0 or to delete the block's.
+     - integration notes (Metal density)
+   * - D5
+     - If the extraction ignores the database's fill, sign-off can pass while fill adds 20 to 40% to a long wire's capacitance.
+     - major
+     - Measured first: sign-off's extraction gives the same SPEF with and without the fill. Our own extraction with the fill as grounded metal times both modes at both corners against the repair margins, and a 'tool:' row in ``signoff/pending`` says so.
+     - ``make fill-timing`` (setup 0.466 to 0.425 ns at slow, hold 0.112 ns at fast), run record *Release 1.1*
+   * - D6
+     - A dont_touch spare flop on the clock stops the tree builder, and no timing view carries ``scan_en``'s arcs.
+     - minor
+     - Spare flops are held only after the clock tree. The shift views leave ``scan_en`` and ``scan_mode`` free and time them.
+     - clock tree stage (54 spare flops as leaves), ``make views`` (every port but ``htrans[0]`` has arcs)

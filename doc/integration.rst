@@ -64,8 +64,8 @@ the fabric reaches them without crossing itself.
 Supply
 ------
 
-VDD and VSS are the block's TopMetal1 straps, 5 um wide and running north to
-south over the L. Each net has a strap every 75.6 um, and the two nets
+VDD and VSS are the block's TopMetal1 straps, 10.5 um wide and running north
+to south over the L. Each net has a strap every 75.6 um, and the two nets
 alternate 37.8 um apart:
 
 =====  ==============================  ======
@@ -82,8 +82,15 @@ We assume that the chip's TopMetal2 straps cross the block from west to east
 as a VDD and VSS pair every 150 um, with VDD at y = 75 + 150k um and VSS
 10 um above it, and that each crossing of a strap of the same net is joined
 by TopVia2. The block's IR drop was signed off with the supply fed at exactly
-these crossings, against 2% per rail. The worst rail dropped 0.034%
-(0.40 mV, sign-off run 6).
+these crossings, against 2% per rail. The worst rail dropped 0.096%
+(1.16 mV on VDD, beside a clock buffer at (1180, 1065) um) in sign-off of
+release 1.1's layout, against 0.034% in release 1.0.
+
+The rows carry decap cells in every site that logic, spare cells and the
+ECO's buffers leave free: 45,702 sg13g2_decap_8 and 9,927 sg13g2_decap_4.
+From the kit's models at 1.2 V and 25 C they hold 35.5 fF and 17.9 fF each,
+so the block adds 1.80 nF between VDD and VSS (``make decap``). The SRAMs'
+own capacitance comes on top.
 
 The 2% is the whole drop allowed from the chip's supply to the cells. A chip
 grid with another pitch or other positions, or one that joins fewer
@@ -105,16 +112,16 @@ is the mean arrival at the registers:
 ===========  ==========  =========  ==========
 clock        slow        typical    fast
 ===========  ==========  =========  ==========
-core_clk     1.38 ns     0.86 ns    0.56 ns
-hclk         0.89 ns     0.55 ns    0.36 ns
+core_clk     1.42 ns     0.88 ns    0.58 ns
+hclk         0.73 ns     0.46 ns    0.31 ns
 ===========  ==========  =========  ==========
 
-The skew at the registers is at most 0.16 ns (core_clk, slow corner, by
-``make check-clocks``; sign-off reads 0.14 ns), and the SRAM clock pins are
-reached 0.31 to 0.33 ns before the registers' mean at the slow corner. The
-clock reaches the registers on port paths with a spread of 37 ps. The port
-budgets count from the mean arrival. These figures come from the layout of
-sign-off run 6.
+The skew at the registers is at most 0.15 ns (core_clk, slow corner, by
+``make check-clocks``; sign-off reads the same), and the SRAM clock pins are
+reached 0.33 to 0.35 ns before the registers' mean at the slow corner. The
+clock reaches the registers on port paths with a spread of 71 ps. The port
+budgets count from the mean arrival. These figures come from release 1.1's
+layout; the clock trees include the spare flops.
 
 Resets
 ------
@@ -163,18 +170,19 @@ clock, so no chain needs a lockup latch:
 =====  ==========  =========  ================================
 chain  clock       registers  ports
 =====  ==========  =========  ================================
-0      core_clk    692        ``scan_in[0]``, ``scan_out[0]``
-1      core_clk    693        ``scan_in[1]``, ``scan_out[1]``
-2      core_clk    692        ``scan_in[2]``, ``scan_out[2]``
-3      core_clk    693        ``scan_in[3]``, ``scan_out[3]``
-4      core_clk    693        ``scan_in[4]``, ``scan_out[4]``
-5      core_clk    692        ``scan_in[5]``, ``scan_out[5]``
-6      core_clk    693        ``scan_in[6]``, ``scan_out[6]``
-7      core_clk    693        ``scan_in[7]``, ``scan_out[7]``
-8      hclk        578        ``scan_in[8]``, ``scan_out[8]``
+0      core_clk    698        ``scan_in[0]``, ``scan_out[0]``
+1      core_clk    699        ``scan_in[1]``, ``scan_out[1]``
+2      core_clk    698        ``scan_in[2]``, ``scan_out[2]``
+3      core_clk    699        ``scan_in[3]``, ``scan_out[3]``
+4      core_clk    699        ``scan_in[4]``, ``scan_out[4]``
+5      core_clk    698        ``scan_in[5]``, ``scan_out[5]``
+6      core_clk    699        ``scan_in[6]``, ``scan_out[6]``
+7      core_clk    699        ``scan_in[7]``, ``scan_out[7]``
+8      hclk        584        ``scan_in[8]``, ``scan_out[8]``
 =====  ==========  =========  ================================
 
-The chains shift at 25 MHz, with ``core_clk`` and ``hclk`` pulsed together
+The counts include the 54 spare flops, which are stitched with their
+neighbours. The chains shift at 25 MHz, with ``core_clk`` and ``hclk`` pulsed together
 and 10 ns of each 40 ns period left to the tester on every port.
 ``make check-scan`` shifts a pattern through every chain of the routed
 netlist. The test pins must hold these levels:
@@ -198,36 +206,114 @@ unknown in capture and the path from each SRAM's outputs to the registers at
 its pins is not tested. The logic that only drives the SRAMs' address, data
 and enable pins is not observed either.
 
+Spare cells
+-----------
+
+The block carries 534 spare cells for metal-only fixes, 1.0% of its placed
+cells, in 48 clusters spread over the L. The clusters stand on a grid of 9
+columns and 7 rows over the core, about 175 by 189 um apart, and a grid point
+is used only where rows reach 25 um all round it. So no cluster lies in the
+notch, in an SRAM keep-out or at the core's edge, and every logic cell lies
+within 143 um of a cluster. Each cluster contains:
+
+======================  =====  =============================================
+cell                    count  connection
+======================  =====  =============================================
+``sg13g2_nand2_1``      2      inputs tied low, output open
+``sg13g2_nor2_1``       2      inputs tied low, output open
+``sg13g2_inv_1``        2      input tied low, output open
+``sg13g2_mux2_1``       1      A0, A1 and S tied low, output open
+``sg13g2_sdfrbpq_1``    1      on core_clk, D low, RESET_B high, in a chain
+``sg13g2_tielo``        2      seven or eight inputs each
+``sg13g2_tiehi``        1      RESET_B of the cluster's flops
+======================  =====  =============================================
+
+Where the AHB registers are at least a quarter of the registers around a
+grid point, the cluster has a second flop on ``hclk``, on chain 8. This
+applies to clusters 1, 2, 6, 7, 8 and 11 in the west arm. The cells are
+named ``spare_<cluster>_<kind>_<n>`` and their tie nets
+``spare_<cluster>_low_<n>`` and ``spare_<cluster>_high_0``. Clusters are
+numbered west to east, and south to north within a column:
+
+============  ========  =====================  =================
+column x      clusters  rows y                 core_clk flops on
+============  ========  =====================  =================
+97 um         0 .. 2    291, 480, 669 um       chain 0
+272 um        3 .. 5    291, 480, 669 um       chain 0
+447 um        6 .. 8    291, 480, 669 um       chain 1
+622 um        9 .. 15   102, then 291 .. 1236  chain 1 (9), 2
+796 um        16 .. 22  102, then 291 .. 1236  chain 3
+971 um        23 .. 29  102, then 291 .. 1236  chain 4
+1146 um       30 .. 35  291 .. 1236 um         chain 5
+1320 um       36 .. 41  291 .. 1236 um         chain 6
+1495 um       42 .. 47  291 .. 1236 um         chain 7
+============  ========  =====================  =================
+
+The gates, the tie cells and their nets are held with ``set_dont_touch``
+from placement on, and the flops from the clock tree on, because the tree
+builder stops at a held flop on its clock. No repair step has sized, moved
+or removed them.
+
+A fix with a spare gate opens the tie net at the inputs it needs and wires
+them and the output to the logic, on metal only. A spare flop needs no
+clock wiring, because its clock pin is already a leaf of the ``core_clk``
+or ``hclk`` tree, balanced with the other registers. The fix moves D from
+the tie to the new data, and RESET_B to the domain's synchronized reset if
+the register must reset. SCE stays on ``scan_en``, and SCD and Q stay in the
+chain, so the chain keeps its length and order and the new register is
+scan-tested with the rest. A register with an enable takes the cluster's
+MUX2 as its hold mux. Until a fix uses them, the spare flops feed only scan
+data inputs, so with ``scan_en`` low they are outside the equivalence
+checks.
+
 Timing views
 ------------
 
 ``make views`` writes the hand-off views to ``build/flow/views/`` from the
-routed layout. The views of release 1.0 were built by the release run, a
-``make signoff`` on a clean checkout of commit 531a181 (run record
-*Release 1.0*).
+routed layout. The views of release 1.1 are built by its release run, a
+``make signoff`` on a clean checkout of the commit that the README names
+(run record *Release 1.1*).
 
-.. |views-run| replace:: release run
-.. |views-commit| replace:: 531a181
+====================================  ==========  ===============================================
+file                                  mode        contents
+====================================  ==========  ===============================================
+``castlegar_dfe.gds``                             layout with its fill, the kit's cells and SRAMs
+                                                  merged, the L on prBoundary and the metal
+                                                  no-fill layers over it
+``castlegar_dfe.lef``                             L-shaped abstract with antenna figures on pins
+``castlegar_dfe_slow.lib``            functional  timing model at 1.08 V, 125 C
+``castlegar_dfe_fast.lib``            functional  timing model at 1.32 V, -40 C
+``castlegar_dfe_shift_slow.lib``      scan shift  timing model at 1.08 V, 125 C
+``castlegar_dfe_shift_fast.lib``      scan shift  timing model at 1.32 V, -40 C
+``castlegar_dfe.v``                               routed netlist, spare cells included
+``castlegar_dfe_slow.spef``                       parasitics, capacitance at 1.12 of nominal
+``castlegar_dfe_fast.spef``                       parasitics, capacitance at 0.88 of nominal
+``castlegar_dfe_func.sdc``            functional  constraints as the models were timed
+``castlegar_dfe_shift.sdc``           scan shift  constraints as the models were timed
+``afe_pins.rst``                                  AFE-side pin order, equal to the tables above
+====================================  ==========  ===============================================
 
-===============================  ================================================  ============  ===============
-file                             contents                                          run           commit
-===============================  ================================================  ============  ===============
-``castlegar_dfe.gds``            layout, with the kit's cells and SRAMs merged     |views-run|   |views-commit|
-``castlegar_dfe.lef``            L-shaped abstract with antenna figures on pins    |views-run|   |views-commit|
-``castlegar_dfe_slow.lib``       functional timing model at 1.08 V, 125 C          |views-run|   |views-commit|
-``castlegar_dfe_fast.lib``       functional timing model at 1.32 V, -40 C          |views-run|   |views-commit|
-``castlegar_dfe.v``              routed netlist                                    |views-run|   |views-commit|
-``castlegar_dfe_slow.spef``      parasitics, capacitance at 1.12 of nominal        |views-run|   |views-commit|
-``castlegar_dfe_fast.spef``      parasitics, capacitance at 0.88 of nominal        |views-run|   |views-commit|
-``castlegar_dfe_func.sdc``       functional constraints as the models were timed   |views-run|   |views-commit|
-``castlegar_dfe_shift.sdc``      scan shift constraints as the block was timed     |views-run|   |views-commit|
-``afe_pins.rst``                 AFE-side pin order, equal to the tables above     |views-run|   |views-commit|
-===============================  ================================================  ============  ===============
+The functional models hold ``scan_mode`` and ``scan_en`` low and time every
+other port with ``core_clk`` at 8.333 ns and ``hclk`` at 20 ns. The chip times
+operation with them and must hold both test inputs low there. For scan test
+it reads the shift models instead. They time every port at 25 MHz on both
+clocks, with ``scan_en`` and ``scan_mode`` left free and timed on the tester's
+10 ns, so the chip can check that its scan enable meets setup and hold at
+every chain and clock gate of the block, against both clocks (``scan_en``
+needs 0.75 ns of setup to ``core_clk`` and 1.38 ns to ``hclk`` at the slow
+corner). Since ``scan_en`` is free in them, the shift models also hold for
+capture at 25 MHz. ``htrans[0]`` reaches no gate, so no model has an arc for
+it, and ``make views`` fails when any other port has no arc in any model.
 
-The timing models are of the functional mode, with ``scan_mode`` and
-``scan_en`` held low, ``core_clk`` at 8.333 ns and ``hclk`` at 20 ns. Each
-was written in a session with its corner alone, because with several corners
-loaded the fast model would get the slow corner's clock-to-output. They were
+The shift models keep two arcs that the shift constraints set false, since a
+timing model drops exceptions with ``-to``: the path from ``hresetn`` to
+``hreadyout`` and ``hresp``, which the tester holds still while it shifts,
+and, with ``scan_mode`` free, the late clock-to-output of those two ports
+takes the functional path (3.37 ns instead of 2.53 ns at slow). The chip may
+set the first false as well. Each model was written in a session with its
+corner alone, because with several corners loaded the fast model would get
+the slow corner's clock-to-output, and ``make views`` holds every fast
+clock-to-output under 0.6 of the slow one (0.37 to 0.41 measured). They were
 written from constraints without a driving cell on the inputs, so the chip's
 own drivers time the ports. The models carry the insertion delay of each
 clock as its clock tree path.
@@ -250,15 +336,9 @@ AHB-Lite inputs and outputs         hclk      9.0              10
 ``scan_in[8]``, ``scan_out[8]``     hclk      5.0              10
 ==================================  ========  ===============  ==========
 
-The chip must still time the following:
-
-- Its own paths to and from the block's pins, with the models at both
-  corners, and its clock trees against the models' insertion delay.
-- Scan shift, which has no model. The chip's paths to the block's pins in
-  shift must fit in the tester's 10 ns at 25 MHz.
-
-The models take ``scan_mode`` and ``scan_en`` as constant, so the chip must
-hold both low in operation.
+The chip must still time its own paths to and from the block's pins, with
+the models of each mode at both corners, and its clock trees against the
+models' insertion delay.
 
 The kit gives the SRAM a fast view at 1.32 V and -55 C only, and it stands
 in for -40 C wherever the block was timed at the fast corner. The fast
@@ -269,43 +349,78 @@ needed at the address and data inputs) rests on it.
 Metal density
 -------------
 
-The block is delivered without fill. ``make density`` measures every layer
-that the kit's density rules bound on the block's GDS, over the L, with the
-rules' 800 um windows at 400 um steps taken on their part inside the L. On
-the GDS of sign-off run 6:
+The block meets the kit's density rules on its own GDS, apart from one
+window at the notch and TopMetal2. Decap in the rows brings Activ, GatPoly
+and Metal1, the TopMetal1 straps are wide enough for their layer, and
+Metal2 to Metal5 carry fill shapes that the flow puts into the database after
+the ECO, before extraction. ``make density`` measures every layer that the
+kit's density rules bound, over the L and in the rules' 800 um windows at
+400 um steps:
 
 =========  ===========  ====================  ========================
-layer      global       windows               kit's minimum
+layer      global       windows in the L      kit's minimum
 =========  ===========  ====================  ========================
-Activ      34.0%        33.5 .. 36.1%         35% global, 25% window
-GatPoly    22.3%                              15% global
-Metal1     27.3%        25.9 .. 28.1%         35% global, 25% window
-Metal2     10.6%        7.2 .. 12.0%          35% global, 25% window
-Metal3     14.2%        10.9 .. 15.8%         35% global, 25% window
-Metal4     11.7%        7.0 .. 13.8%          35% global, 25% window
-Metal5     9.3%         7.3 .. 11.2%          35% global, 25% window
-TopMetal1  13.0%                              25% global
+Activ      38.9%        38.2 .. 41.6%         35% global, 25% window
+GatPoly    23.8%                              15% global
+Metal1     39.3%        38.8 .. 41.4%         35% global, 25% window
+Metal2     42.7%        39.7 .. 46.1%         35% global, 25% window
+Metal3     41.8%        37.4 .. 44.4%         35% global, 25% window
+Metal4     47.6%        40.3 .. 51.9%         35% global, 25% window
+Metal5     53.8%        44.3 .. 56.7%         35% global, 25% window
+TopMetal1  27.2%                              25% global
 TopMetal2  0%                                 the chip's layer
 =========  ===========  ====================  ========================
 
-No layer is above its maximum, and no plate is wide enough to need slits.
-Activ, Metal1 to Metal5 and TopMetal1 are under their minimums, so the
-chip's fill must add shapes over the block, on the merged GDS, until every
-window that covers the block meets the kit's density rules. Metal2 to Metal5
-need 10 to 18 points in every window.
+No layer is above its maximum (60% global and 75% in a window for the metals,
+55% and 65% for Activ, 70% for TopMetal1), and no plate is wide enough to
+need slits.
 
-We did not fill in the flow, for three reasons. The kit's fill script fills
-only inside a seal ring, which is the chip's. Sign-off extracts the block
-from its database, so fill in the GDS alone would not be timed. And a trial
-on the GDS of the previous outline, with either the kit's fill script or the
-router's density fill, left Metal2 to Metal5 at 20 to 26% globally and their
-lowest windows at 13 to 20%, so fill in the block would not close the rules
-by itself. The chip's
-fill will add coupling to the block's wires that the block's timing did not
-see. The block's setup margin is 0.38 ns at the slow corner (sign-off run 6),
-and this effect has not been measured.
+The GDS carries the L as one polygon on prBoundary (189/0), so the kit's deck
+measures the global density over the L and not over the bounding box. Its
+windows are judged whole, though, with the notch counted as empty. The window
+from (0, 541.9) to (800, 1341.9) um is 44.5% notch, so its part inside the L
+would need 45% of each layer. Three layers miss there:
+
+=======  =========================  ================  =================
+layer    window whole (deck)        part in the L     the AFE must add
+=======  =========================  ================  =================
+Activ    22.1%                      39.8%             6.6% of its part
+Metal1   22.4%                      40.4%             5.9% of its part
+Metal3   24.6%                      44.4%             0.9% of its part
+=======  =========================  ================  =================
+
+The AFE's part of that window is 284,955 um2 of the notch. Any AFE layout
+brings far more than this on Activ and Metal1, and the chip's density run,
+which sees the AFE in the notch, judges the window as a whole.
+
+The chip must do one thing with the block's boundary. The kit's deck takes
+prBoundary over the seal ring's boundary wherever it finds one, also inside
+cells, so four L's on 189/0 would become the chip's density area. The chip
+either draws its own prBoundary over the whole die, which then holds the L's
+and is the area the deck measures, or deletes 189/0 from the
+``castlegar_dfe`` cell when it merges the GDS.
+
+The block's fill is 307,434 shapes of 1 to 5 um on Metal2 to Metal5, 0.42 um
+apart (MFil.a1, MFil.a2 and MFil.b). They keep 0.42 um from supply and
+ordinary signal wires (MFil.c), and 1 um from clock nets and from the nets
+that had less than 0.7 ns of setup slack before fill, with no fill above or
+below those nets. None lies in the notch or within 1 um of the outline, and
+on Metal1 to Metal4 none lies over an SRAM. The GDS marks the L with the
+kit's no-fill layers for Metal1 to TopMetal1 (8/23, 10/23, 30/23, 50/23,
+67/23 and 126/23), so the chip's fill adds no metal over the block that its
+timing has not seen. Activ and GatPoly are left unmarked, because the kit
+allows GatPoly no-fill only up to 400 x 400 um and neither couples to the
+block's wiring. The chip's fill may add those two layers in the block's
+free areas, which are few since the rows are full.
+
+Sign-off's extraction leaves the database's fill out, so its slack is that of
+the block without fill. ``make fill-timing`` extracts the final layout again
+with every fill shape as grounded metal and times both modes at both corners.
+The functional setup slack at the slow corner goes from 0.466 to 0.425 ns
+and the hold slack at the fast corner stays at 0.112 ns, both above the
+flow's repair margins of 0.25 and 0.1 ns.
 
 ``make antenna-strict`` runs a stricter copy of the kit's antenna deck, made
 at run time, in which a net counts as protected by a diode only on the layers
-below the one that joins it. On the GDS of sign-off run 6 it found no marker
-on any of its 31 rules.
+below the one that joins it. On the GDS of release 1.0 it found no marker on
+any of its 31 rules. It was not run on release 1.1's GDS.

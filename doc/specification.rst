@@ -443,6 +443,23 @@ pins. Nothing of ours is on TopMetal2, which belongs to the chip's grid. IR
 drop is judged with feeds only where the chip's TopMetal2 straps cross our
 TopMetal1 pins, at a VDD and VSS pair every 150 um, against 2% per rail.
 
+Release 1.1 made the base layers and the fill of the block ready for
+tape-out on the same RTL and outline. The TopMetal1 straps are 10.5 um wide,
+since 42 straps of 1,143.5 um on average need 9.64 um to cover 25% of the L.
+The vias from the rails to a strap keep the 12 columns of a 5 um strap, so
+the wider straps take no more routing tracks. Every free site of the rows
+holds decap, placed before detailed routing, where the kit's rule M1.b stays
+clean, and plain fill only where a gap is shorter than four sites. One decap
+in twenty is held back as plain fill until the ECO, whose buffers take what
+they need of it, and the rest becomes decap again before the ECO's last
+route. Metal2 to Metal5 get fill shapes in the database after the ECO, at
+0.42 um from supply and ordinary signal wires and 1 um from clock nets and
+from nets within 0.7 ns of setup slack. The distance follows from the timing:
+fill at 0.42 um from every net cost about 0.22 ns of setup on the longest
+paths, and sparing the late nets keeps the slack with fill above the repair
+margin. Spare cells stand in 48 clusters over the L (integration notes, Spare
+cells).
+
 Clock tree
 ----------
 

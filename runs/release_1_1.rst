@@ -1,0 +1,185 @@
+Release 1.1
+===========
+
+Release 1.1 re-lays release 1.0's RTL in the same frozen outline, with decap
+and spare cells in the base layers, Metal2 to Metal5 fill in the database,
+TopMetal1 straps wide enough for their density, and timing views of scan
+shift. Sign-off now runs the kit's density deck on the block's GDS. The
+figures below come from the sign-off of the integrated layout at commit
+c50ba99 (``signoff run signoff/castlegar_dfe.toml --record`` on the build
+that ``make views power-sources`` and ``make checks`` had just made), unless
+a row names another run. The release run, ``make signoff`` on a clean
+checkout, is reported at the end.
+
+Verdict
+-------
+
+::
+
+    SIGNOFF OPEN castlegar_dfe (not signed off): 29 passed; open: drc;
+        not applicable: frozen, levels, faults, record
+    OPEN  drc  3 of 7 items passed, 1804 s
+        fail rule/AFil.g2: 1 of '5.6. AFil.g2: Min. Activ coverage ratio for any
+             800.0 x 800.0 µm2 chip area [%]: 25.00.' at (400.00, 941.90)
+        fail rule/M1Fil.h: 1 of '5.18. M1Fil.h: ...' at (400.00, 941.90)
+        fail rule/M3Fil.h: 1 of '5.18. M3Fil.h: ...' at (400.00, 941.90)
+        fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+
+Every other check passed: the bench, coverage and mutants, equivalence with
+the synthesized netlist and the RTL, crossings, structure, placement,
+macros, grid, routing, antennas, power, IR, LVS, slack in both modes at
+every corner, clocks, electrical limits and the constraints. The DRC ran
+862 of the kit's rules, the extra ones included, and the density deck, and
+found nothing but the four density markers, which stand in
+``signoff/pending``. The run took 30 min 10 s at 10 cores, of which the DRC
+took 30 min.
+
+The project's own checks passed on the same build (``make checks``):
+floorplan and scan, clock skew at three corners, scan shift through all nine
+chains, timing with the fill as grounded metal, and decap.
+
+Before and after
+----------------
+
+==============================  =======================  ===============================
+figure                          release 1.0              release 1.1
+==============================  =======================  ===============================
+Activ, global / worst window    34.0% / 33.5%            38.9% / 38.2%
+GatPoly, global                 22.3%                    23.8%
+Metal1, global / worst window   27.3% / 25.9%            39.3% / 38.8%
+Metal2, global / worst window   10.6% / 7.2%             42.7% / 39.7%
+Metal3, global / worst window   14.2% / 10.9%            41.8% / 37.4%
+Metal4, global / worst window   11.7% / 7.0%             47.6% / 40.3%
+Metal5, global / worst window   9.3% / 7.3%              53.8% / 44.3%
+TopMetal1, global               13.0%                    27.2%
+decap cells, routed / final     0 / 0                    53,564 / 55,629
+decap capacitance, final        0                        1.80 nF between VDD and VSS
+spare cells                     0                        534 in 48 clusters (1.0%)
+fill shapes                     0                        307,434
+setup slack, slow (func)        +0.380 ns                +0.466 ns
+setup slack, slow (shift)       +1.211 ns                +1.538 ns
+hold slack, fast                +0.129 ns                +0.112 ns
+setup / hold with fill          not measured             +0.425 / +0.112 ns (own check)
+core_clk skew                   0.144 ns                 0.146 ns
+port-register skew              0.037 ns                 0.071 ns
+IR drop, worst rail             0.034%                   0.096% (1.16 mV)
+power, workload at typical      34.0 mW                  34.7 mW
+placed cells                    53,484                   52,202
+DRC                             0 markers, density off   4 density markers, 862 rules
+sign-off run time               25 min (make signoff)    30 min (sign-off alone)
+==============================  =======================  ===============================
+
+Density figures are ``make density``'s, over the L and over each window's
+part inside the L. Release 1.0's are from the same script on its GDS.
+Sign-off counts placed cells without fill, decap or spacer cells, and the
+ECO of this layout needed fewer buffers than release 1.0's (377 hold
+buffers against 688), so the count fell although 534 spare cells came in.
+
+Decap and the ECO
+-----------------
+
+The route stage fills every free site with sg13g2_decap_8 and _4 before the
+router runs. The first ECO kept the decap by setting it FIRM before repair:
+its one round was undone on DPL-0033 (2,118 overlaps) and hold stayed at
++0.079 ns at the fast corner. Holding back one decap_8 in twenty as
+sg13g2_fill_8 failed the same way. The repair refills behind itself with the
+filler masters that it finds, and two masters of one width broke it. Held
+back as sg13g2_fill_2 and _1 instead, and with the ECO leaving the fillers to
+the repair, the round was kept (740 hold buffers, hold +0.136 ns), and the
+plain fill then went back to decap before the last route. ``make decap``
+holds the final layout to at least the routed one's decap:
+
+::
+
+    routed: 9837 sg13g2_decap_4, 43727 sg13g2_decap_8, 1727.5 pF
+    final: 9927 sg13g2_decap_4, 45702 sg13g2_decap_8, 1799.2 pF
+
+Each cell's capacitance is an AC analysis of its transistors in ngspice with
+the kit's typical models at 1.2 V and 25 C: 17.9 fF for decap_4 and 35.5 fF
+for decap_8. Sign-off's DRC found no M1.b marker with the decap in.
+
+Fill and its timing
+-------------------
+
+Fill at 0.42 um from every net, clocks included, took the flow's setup slack
+from +0.377 to +0.156 ns. The fill stage therefore keeps 1 um from clock nets
+and from the 3,961 nets with less than 0.7 ns of setup slack before fill, and
+nothing over or under them. The measurement asked for by the plan came
+first:
+
+=====================  ===========================  ===========================
+net                    sign-off's extraction (fF)   the router's extraction (fF)
+=====================  ===========================  ===========================
+net1857                229.7 without, 229.7 with     228.5 without, 254.5 with
+net8780                210.1, 210.1                  210.2, 232.2
+net9794 (spared)       156.0, 156.0                  156.0, 161.3
+core_clk_root10624     235.6, 235.6                  236.5, 239.4
+all nets, total        375,313, 375,313              393,661, 427,106
+=====================  ===========================  ===========================
+
+Sign-off's extraction gives the same SPEF with and without the 305,711 fill
+shapes of that trial build, so its slack leaves the fill out. That is listed
+in ``signoff/pending`` as a 'tool:' row, and ``make fill-timing`` stands in:
+it extracts the final layout in OpenROAD with the fill as grounded metal and
+without it, and times both modes at both corners. Without fill it reproduces
+sign-off's slack exactly (+0.466 and +0.112 ns).
+
+::
+
+    mode   corner check    no fill      fill   change  margin  result
+    func   slow   setup      0.466     0.425   -0.041   0.250  pass
+    func   fast   hold       0.112     0.112   -0.000   0.100  pass
+    shift  slow   setup      1.538     1.057   -0.481   0.250  pass
+    shift  fast   hold       0.112     0.112   -0.000   0.100  pass
+    8 of 8 within the repair margins
+
+The check failed as it should with a setup margin of 0.45 ns put above the
+shift slack, and stopped on a layout without fill.
+
+The window at the notch
+-----------------------
+
+The kit's deck judges its 800 um windows whole, with the notch counted as
+empty. The GDS carries the L on prBoundary, which sets the global figures
+and the part that the report prints, but the decision still falls on the
+whole window. The window from (0, 541.9) to (800, 1341.9) um is 44.5% notch:
+
+=======  ============  =============  ================================
+layer    whole window  part in the L  what was tried
+=======  ============  =============  ================================
+Activ    22.1%         39.8%          decap in every free site
+Metal1   22.4%         40.4%          decap in every free site
+Metal3   24.6%         44.4%          fill at 0.42 um from spared nets
+=======  ============  =============  ================================
+
+Metal2, Metal4 and Metal5 pass there (25.5%, 28.8% and 30.3% of the whole
+window in the fill trial). Putting the fill at the least distance from the
+spared nets on Metal3 in that window moved it from 44.39 to 44.43% and was
+dropped. The rows in that part of the L are full, so neither Activ nor
+Metal1 can gain there. The three rows and TopMetal2 stand in
+``signoff/pending``, and the integration notes say what the AFE must bring.
+
+Views
+-----
+
+``make views`` writes Liberty for scan shift at slow and fast beside the
+functional models. In the shift views ``scan_en`` and ``scan_mode`` are free
+and timed on the tester's budget, so every port but ``htrans[0]``, which
+reaches no gate, has arcs in some view. The fast views' clock-to-output is
+0.37 to 0.41 of the slow views'.
+
+Not run, or still open
+----------------------
+
+- The window at the notch on Activ, Metal1 and Metal3, and TopMetal2, as
+  above.
+- Sign-off's timing leaves the fill out; the own check stands in.
+- The equivalence of the placed netlist with the RTL takes about 40 minutes
+  on 8 threads, against 13 seconds for release 1.0's netlist: the checker's
+  guided search runs out on the fabric configuration register and falls back
+  to a plain search. CI is well over its aim of 20 minutes.
+- The IR drop rose from 0.034 to 0.096%, with its worst node beside a clock
+  buffer. The cause was not looked into, since the limit is 2%.
+- ``make antenna-strict`` and ``signoff run --release`` were not run on this
+  layout. With open items a release run fails by its own rule.
+- The rtl check rests 390 of 18,783 compare points on random cycles.

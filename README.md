@@ -15,35 +15,42 @@ macro, `castlegar_dfe`, on IHP SG13G2 at 120 MHz.
 
 The picture is generated from the routed layout by `make picture`.
 
-**Release 1.0 is commit 531a181.** Later commits change documents only.
+**Release 1.1 is commit c50ba99.** It re-lays release 1.0's RTL in the same
+outline with decap and spare cells in the base layers, metal fill that meets
+the kit's density rules inside the block, and timing views of scan shift.
+Later commits change documents only. Release 1.0 is commit 531a181, and a
+checkout of it still builds release 1.0.
+
+Release 1.1 is not signed off: sign-off gives `SIGNOFF OPEN`, with only the
+listed density misses in one window at the notch and on TopMetal2 (Status).
 
 ## Targets and results
 
-Every figure comes from the release run: `make signoff` on a clean checkout
-of commit 531a181, which rebuilt the layout from synthesis to GDS and
-gave `SIGNOFF PASS` (run record *Release 1.0*). Sign-off run 6 on the same
-inputs gave the same figures (run record *Closure inside the frozen outline*).
+The figures come from the sign-off of release 1.1's layout at commit c50ba99
+(run record *Release 1.1*), unless a row names another run. `make signoff`
+on a clean checkout of c50ba99 rebuilt the layout from synthesis to GDS and
+checked it again (run record *Release 1.1*, release run).
 
 | target | specification | measured |
 |---|---|---|
-| core clock, setup at slow 1.08 V 125 C | 120 MHz, 0.25 ns uncertainty, 5% OCV | +0.380 ns slack (func), +1.211 ns (shift) |
-| hold at fast 1.32 V -40 C | 0.05 ns uncertainty | +0.129 ns slack (func and shift) |
+| core clock, setup at slow 1.08 V 125 C | 120 MHz, 0.25 ns uncertainty, 5% OCV | +0.466 ns slack (func), +1.538 ns (shift); with the fill as grounded metal +0.425 and +1.057 ns (`make fill-timing`) |
+| hold at fast 1.32 V -40 C | 0.05 ns uncertainty | +0.112 ns slack (func and shift), the same with fill |
 | fabric clock | 50 MHz, 0.6 ns setup uncertainty | met within the slack above |
-| clock skew | within 0.6 ns | 0.144 ns core_clk (0.160 ns by `make check-clocks`) |
-| port budgets | in 3.3, te 3.3, vid 4.2, AHB 9 ns | met, port-register skew 0.037 ns |
+| clock skew | within 0.6 ns | 0.146 ns core_clk (0.147 ns by `make check-clocks`) |
+| port budgets | in 3.3, te 3.3, vid 4.2, AHB 9 ns | met, port-register skew 0.071 ns |
 | throughput | 30 Msps | 30.001 Msps (bench run `workload`) |
 | latency to `vid_data` / `te_data` | at most 12 cycles, exactly 5 / 9 by the specification | 5 / 9 cycles, checked exactly in every bench run |
-| static IR drop | within 2% per rail | 0.034% (feeds at the assumed TopMetal2 crossings) |
-| DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna faults; stricter antenna deck 0 markers |
+| static IR drop | within 2% per rail | 0.096% (feeds at the assumed TopMetal2 crossings) |
+| DRC, LVS, antennas | clean | LVS clean, 0 antenna faults; DRC 0 markers on 862 rules, 4 on density (listed) |
+| metal density | the kit's density rules | met over the L on every layer, Metal2 to Metal5 at 42 to 54% with fill; the window at the notch misses on Activ, Metal1 and Metal3, and TopMetal2 is the chip's (listed) |
 | layers | Metal1 to TopMetal1 | signals on Metal2 to Metal5, supply to TopMetal1 |
 | outline | L, notch W/3 x 2H/5 at the northwest, frozen | 1592.64 x 1341.9 um (2,137,164 um2), notch 530.88 x 536.76 um |
-| starting utilization | 54% over the L | 53.5% at the start, 57.5% placed (`make check`) |
-| size | planned 46,000 synthesized, about 53,000 placed | 45,745 synthesized, 53,484 placed |
+| starting utilization | 54% over the L | 53.5% at the start (`make check`), 57.4% routed (`make check-routed`) |
+| size | planned 46,000 synthesized, about 53,000 placed | 45,745 synthesized, 52,202 placed, 534 spare cells among them |
 | full scan | 9 chains, scan shift at 25 MHz | 9 chains shift a pattern through (`make check-scan`) |
-| power (workload, typical) | none | 34.0 mW |
+| power (workload, typical) | none | 34.7 mW |
 | coverage | 90% lines and branches | 100% lines, 100% branches |
 | mutants | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 (17 draws set aside by the rule on RAM idle pins, unused reads and scan mode, and redrawn) |
-| metal density | the kit's rules | not met without fill: see Status |
 
 The plan counted on about 32,000 placed cells. ECHO_TAPS is 6, the tap
 count that comes nearest it (run record *Trial synthesis at 6, 8 and 10 echo
@@ -54,34 +61,47 @@ synthesized cells. The design was neither padded nor cut.
 
 The RTL was frozen at commit 0813a4e with the outline. One change followed,
 with its reason in the specification's Floorplan section: the clock gates'
-test enable is `scan_en` alone (commit aba4577). The outline is pinned in
-`flow/settings.tcl`.
+test enable is `scan_en` alone (commit aba4577). Release 1.1 changed no RTL.
+The outline is pinned in `flow/settings.tcl`.
 
 Closed: the specification, the reference model and its vectors, the
 full-size RTL with its testbench, the layout to GDS inside the frozen outline
-with its ECO stage, the hand-off views and the sign-off. `make signoff` gives
-`SIGNOFF PASS` at every check, and the project's own checks pass with it:
-floorplan and pins, clock skew and insertion delay at every corner, and scan
-shift through all chains. The four-state run, in which no control output is
+with its ECO stage, decap, spare cells and metal fill in the layout, the
+hand-off views of both modes and the sign-off of everything but density.
+Every sign-off check but DRC passes, and DRC finds only the four density
+markers below. The project's own checks pass with it: floorplan, pins, spare
+cells and chains, clock skew and insertion delay at every corner, scan shift
+through all chains, timing with the fill as grounded metal, and decap that
+the ECO did not lose. The four-state run, in which no control output is
 unknown after reset, passes on the RTL and the synthesized netlist.
-`signoff run --release` on the same build gave `SIGNOFF PASS` (31 checks). No item is pending.
 
-Open:
+Open, each with its row in `signoff/pending`:
 
-- Metal density. The block is delivered without fill. Activ, Metal1 to
-  Metal5 and TopMetal1 are under the kit's minimum density, Metal2 to Metal5
-  at 7 to 16% in every window against 25%, so the chip's fill must cover
-  the block. A trial fill reached 20 to 26%, and the coupling that fill adds
-  was not timed (integration notes, Metal density).
-- The rtl check rests 389 of 18,783 compare points, the echo multipliers'
-  products, on 20,000 random cycles rather than a proof.
-- The router's own checker reports 26 markers where the notch-edge pins
-  touch the notch. Sign-off's routing check and DRC find none.
+- The 800 um window at the notch, from (0, 541.9) to (800, 1341.9) um, is
+  44.5% notch, which the kit's deck counts as empty. Activ (22.1% of the
+  whole window, 39.8% of its part in the L), Metal1 (22.4%, 40.4%) and
+  Metal3 (24.6%, 44.4%) miss 25% there. The AFE must bring 6.6%, 5.9% and
+  0.9% in its part of the window (integration notes, Metal density).
+- TopMetal2 reads 0% against 25%: the layer belongs to the chip's grid.
+- Sign-off's extraction leaves the database's fill out, so its slack is that
+  of the block without fill (a 'tool:' row). `make fill-timing` times the fill
+  as grounded metal in its place and finds every mode and corner within the
+  repair margins.
+
+Also open or not run:
+
+- The equivalence of the placed netlist, which CI runs, takes about 40
+  minutes, so CI is well over its aim of 20 minutes (tools/README.rst).
+- The rtl check rests 390 of 18,783 compare points on random cycles.
+- The router's own checker reports 26 markers at the notch-edge pins, which
+  sign-off does not find.
+- The IR drop rose from 0.034% to 0.096% with the new layout; the cause was
+  not looked into.
+- `make antenna-strict` and `signoff run --release` were not run on release
+  1.1. A release run fails with open items by its own rule.
 - The echo windows sit round their shared coefficient bank, not at their
   SRAMs, and the fabric registers sit in the west arm, not between the SRAM
-  pairs. No path or congestion asks for a region, and a region for the
-  feedback loop made timing worse (run record *Closure inside the frozen
-  outline*).
+  pairs. No path or congestion asks for a region.
 - The phase-ramp study of the reference model shows the line-lock loop
   overshooting by about half a sample with the centring term on. The loop is
   outside the block.
@@ -96,14 +116,15 @@ Open:
 | `make bench` | every testbench run in Verilator |
 | `make bench-latency-bad` | the bench on a timing-error reference shifted by one sample, which must fail |
 | `make signoff` | rebuilds every result from a clean checkout, runs the project's own checks and the whole sign-off |
-| `make views` | the hand-off views: GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC of both modes and the AFE-side pin order |
+| `make views` | the hand-off views: GDS, LEF, Liberty of both modes at slow and fast, netlist, SPEF, SDC of both modes and the AFE-side pin order |
 | `make density`, `make antenna-strict` | metal density against the kit's rules, and the stricter antenna deck, on the final GDS |
+| `make fill-timing`, `make decap` | timing with the fill as grounded metal, and the decap of the final against the routed layout |
 | `make picture`, `make unit-picture` | the layout picture above, and the placement coloured by unit |
 | `make model-study` | the phase-ramp study of the line-lock loop (design review finding R5) |
 
 The project needs the installed `signoff` command, which is its sign-off,
 the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts' IHP platform in
-`$FLOW_HOME`, Verilator, Yosys, KLayout and Python 3. The design tools and
+`$FLOW_HOME`, Verilator, Yosys, KLayout, OpenROAD, ngspice and Python 3.11. The design tools and
 the step that each runs are listed in [tools/README.rst](tools/README.rst).
 
 ## Documents
