@@ -79,15 +79,26 @@ Decap and the ECO
 -----------------
 
 The route stage fills every free site with sg13g2_decap_8 and _4 before the
-router runs. The first ECO kept the decap by setting it FIRM before repair:
-its one round was undone on DPL-0033 (2,118 overlaps) and hold stayed at
-+0.079 ns at the fast corner. Holding back one decap_8 in twenty as
-sg13g2_fill_8 failed the same way. The repair refills behind itself with the
-filler masters that it finds, and two masters of one width broke it. Held
-back as sg13g2_fill_2 and _1 instead, and with the ECO leaving the fillers to
-the repair, the round was kept (740 hold buffers, hold +0.136 ns), and the
-plain fill then went back to decap before the last route. ``make decap``
-holds the final layout to at least the routed one's decap:
+router runs. These ECOs were tried on that layout:
+
+=====  ================================================  =====================================
+trial  ECO                                               result
+=====  ================================================  =====================================
+d0     plain fill removed before repair, decap kept      round undone (DPL-0002: a 2-site gap
+                                                         that no filler left in the design fits)
+A, B   every filler left to the repair, or all removed   kept, but 480 and 424 fewer decap
+       and refilled afterwards                           cells than the routed layout
+d1     decap FIRM, one decap_8 in twenty held back as    round undone (DPL-0033, 2,118
+       sg13g2_fill_8                                     overlaps), hold +0.079 ns
+d2     as d1 without FIRM                                the same
+d3     held back as sg13g2_fill_2 and _1, fillers left   kept, 740 hold buffers, hold
+       to the repair                                     +0.135 ns, more decap than routed
+=====  ================================================  =====================================
+
+The repair refills behind itself with the filler masters that it finds, and
+two masters of one width broke it. With d3 the ECO turns its plain fill back
+into decap before the last route. ``make decap`` holds the final layout to at
+least the routed one's decap:
 
 ::
 

@@ -17,8 +17,9 @@ trial_b,aba4577,6,ECO with a feedback-loop region (sign-off slack only; FAIL),52
 trial_c,aba4577,6,ECO with repair margin 0.25 (sign-off slack only),53484,846959,0.380,0.000,0.129,0,,frozen_outline.rst
 signoff6,aba4577,6,sign-off of trial c at c27b63f with --record (PASS),53484,846958,0.380,0.000,0.129,0,0,frozen_outline.rst
 release1_0,aba4577,6,make signoff and --release on a clean checkout of 531a181 (PASS),53484,846958,0.380,0.000,0.129,0,0,release_1_0.rst
-eco_d1,aba4577,6,ECO with the decap held FIRM (FAIL: repair round undone on overlaps),,,,,0.079,,,release_1_1.rst
-eco_d2,aba4577,6,ECO with one decap_8 in twenty held back as fill_8 (FAIL: repair round undone on overlaps),,,,,0.079,,,release_1_1.rst
+eco_d0,aba4577,6,ECO with plain fill removed before repair (FAIL: repair round undone on DPL-0002),,,,,0.079,,,release_1_1.rst
+eco_d1,aba4577,6,ECO with the decap FIRM and one decap_8 in twenty held back as fill_8 (FAIL: round undone on overlaps),,,,,0.079,,,release_1_1.rst
+eco_d2,aba4577,6,ECO with one decap_8 in twenty held back as fill_8 (FAIL: round undone on overlaps),,,,,0.079,,,release_1_1.rst
 eco_d3,aba4577,6,ECO with the room held back as fill_2 and fill_1,,,0.414,0.000,0.135,,,release_1_1.rst
 fill_notch,aba4577,6,fill at 0.42 um from spared nets in the notch window (dropped: Metal3 44.39 to 44.43%),,,,,,,,release_1_1.rst
 signoff7,aba4577,6,sign-off of release 1.1's layout at c50ba99 with --record (OPEN: density at the notch and TopMetal2),52202,846307,0.466,0.000,0.112,0,4,release_1_1.rst
