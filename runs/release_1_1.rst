@@ -166,9 +166,10 @@ Metal3   24.6%         44.4%          fill at 0.42 um from spared nets
 Metal2, Metal4 and Metal5 pass there (25.5%, 28.8% and 30.3% of the whole
 window in the fill trial). Putting the fill at the least distance from the
 spared nets on Metal3 in that window moved it from 44.39 to 44.43% and was
-dropped. The rows in that part of the L are full of logic and decap. Metal1
-fill in every free stretch of 1 um or more there, 0.42 um from other Metal1,
-would cover 16,281 um2 and take the L's part to 44.9% at most, against the
+dropped. The rows in that part of the L are full of logic and decap. A
+one-off KLayout measurement on the final GDS, not kept in the project, bounds
+what fill could add there. Metal1 fill in every free stretch of 1 um or more,
+0.42 um from other Metal1, would cover 16,281 um2 and take the L's part to 44.9% at most, against the
 45.1% needed, so none was added. The core's margin in that part of the L is
 17,022 um2, less than the 18,615 um2 of Activ missing, so Activ fill cannot
 close it either. The three rows and TopMetal2 stand in
