@@ -9,7 +9,7 @@ figures below come from the sign-off of the integrated layout at commit
 c50ba99 (``signoff run signoff/castlegar_dfe.toml --record`` on the build
 that ``make views power-sources`` and ``make checks`` had just made), unless
 a row names another run. The release run, ``make signoff`` on a clean
-checkout, is reported at the end.
+checkout of c50ba99, gave the same verdict and the same figures.
 
 Verdict
 -------
@@ -183,6 +183,33 @@ functional models. In the shift views ``scan_en`` and ``scan_mode`` are free
 and timed on the tester's budget, so every port but ``htrans[0]``, which
 reaches no gate, has arcs in some view. The fast views' clock-to-output is
 0.37 to 0.41 of the slow views'.
+
+Release run
+-----------
+
+A clean checkout of c50ba99, with the kit and tools of the machine, an empty
+home folder and nothing else, ran ``make signoff`` in 42 min 46 s: synthesis,
+the layout to GDS with its ECO and fill stages, the views, the project's own
+checks and the whole sign-off. Its final DEF was byte for byte that of the
+record run, and its figures equalled the committed ``runs/signoff.csv``:
+
+::
+
+    PASS check-routed
+    PASS check-clocks
+    PASS check-scan
+    PASS fill-timing
+    PASS decap
+    ...
+    OPEN  drc          3 of 7 items passed, 2062 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN castlegar_dfe (not signed off): 30 passed; open: drc;
+        not applicable: frozen, levels, faults
+
+The continuous integration (``.ci/run``, ``make ci``) passed on a clean
+checkout of fbbc3b0, the last commit before c50ba99 that it reads, in
+67 min 22 s while the release run shared the machine. The equivalence of
+the placed netlist took 3,876 s of it.
 
 Not run, or still open
 ----------------------

@@ -28,8 +28,9 @@ listed density misses in one window at the notch and on TopMetal2 (Status).
 
 The figures come from the sign-off of release 1.1's layout at commit c50ba99
 (run record *Release 1.1*), unless a row names another run. `make signoff`
-on a clean checkout of c50ba99 rebuilt the layout from synthesis to GDS and
-checked it again (run record *Release 1.1*, release run).
+on a clean checkout of c50ba99 rebuilt the layout from synthesis to GDS,
+byte for byte the same, and gave the same verdict and figures with its own
+checks passing (release run, 43 minutes).
 
 | target | specification | measured |
 |---|---|---|
@@ -90,8 +91,9 @@ Open, each with its row in `signoff/pending`:
 
 Also open or not run:
 
-- The equivalence of the placed netlist, which CI runs, takes about 40
-  minutes, so CI is well over its aim of 20 minutes (tools/README.rst).
+- The equivalence of the placed netlist, which CI runs, takes 40 to 65
+  minutes, so CI (67 minutes on a shared machine) is well over its aim of
+  20 minutes (tools/README.rst).
 - The rtl check rests 390 of 18,783 compare points on random cycles.
 - The router's own checker reports 26 markers at the notch-edge pins, which
   sign-off does not find.
