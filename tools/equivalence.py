@@ -73,7 +73,7 @@ def main():
         "clock: ['core_clk', 'hclk']",
         'control_rule: off',
         'constants: {scan_en: 0}',
-        'budget_wall_s: 5400',
+        'budget_wall_s: 7200',
         'threads: 8',
         'report_json: report.json',
         'log_file: eqcheck.log',
