@@ -18,7 +18,8 @@ The picture is generated from the routed layout by `make picture`.
 **Release 1.1 is commit c50ba99.** It re-lays release 1.0's RTL in the same
 outline with decap and spare cells in the base layers, metal fill that meets
 the kit's density rules inside the block, and timing views of scan shift.
-Later commits change documents only. Release 1.0 is commit 531a181, and a
+Later commits change documents and the equivalence job's time budget only.
+Release 1.0 is commit 531a181, and a
 checkout of it still builds release 1.0.
 
 Release 1.1 is not signed off: sign-off gives `SIGNOFF OPEN`, with only the
