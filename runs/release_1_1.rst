@@ -211,6 +211,49 @@ checkout of fbbc3b0, the last commit before c50ba99 that it reads, in
 67 min 22 s while the release run shared the machine. The equivalence of
 the placed netlist took 3,876 s of it.
 
+Checks after the release
+------------------------
+
+These ran on the build of the release run's commit, with no change to the
+layout.
+
+Sign-off's extraction was tried again with the fill. ``signoff run --only
+parasitics`` on the final DEF (307,434 fill shapes) and on the ECO stage's
+DEF, which is the same layout without fill, gave SPEF files that differ only
+in their date lines, at all three corners. The 'tool:' row stands, and
+``make fill-timing`` still stands in for it.
+
+``make antenna-strict`` ran the stricter antenna deck on the final GDS in
+14 min 42 s:
+
+::
+
+    31 rules, 0 markers, 0 failing on 0 gates (may stand: Ant.b up to 220)
+
+``signoff run --release`` took 21 min 49 s. Every check but DRC passed, and
+DRC failed on exactly the four listed density markers, which a release run
+does not accept as open. Its DRC leaves out the kit's extra rules at this
+size, which ``make signoff`` runs:
+
+::
+
+    FAIL  drc          3 of 7 items passed, 1302 s
+    SIGNOFF FAIL castlegar_dfe (not signed off): 30 passed; failed: drc;
+        not applicable: frozen, levels, faults
+
+The IR drop was looked into. VSS's worst node is 0.41 mV, as in release
+1.0. Of VDD's 131,935 cell nodes, 99% read under 0.26 mV and 234 over
+0.45 mV. The worst are one stretch of one Metal1 rail (y = 1065.96 um,
+x = 1133 to 1186 um), which reads 1.07 to 1.16 mV against 0.20 to 0.29 mV
+one micron outside it. The rail is one continuous
+wire from x = 541 to 1585 um there, with a full via stack at each strap
+(x = 1126.3 and 1201.9 um), and the cells on that stretch draw about 44 uA
+in all, which would drop about 0.1 mV along it. We found no cause in the
+layout for the step, so the figure stands as sign-off's solver gives it. Two
+smaller steps of the same kind show on other rails (0.93 mV at x = 41 um,
+y = 461 um, and 0.70 mV at x = 1435 um, y = 476 um). The limit is 2%
+(24 mV).
+
 Not run, or still open
 ----------------------
 
@@ -221,8 +264,8 @@ Not run, or still open
   on 8 threads, against 13 seconds for release 1.0's netlist: the checker's
   guided search runs out on the fabric configuration register and falls back
   to a plain search. CI is well over its aim of 20 minutes.
-- The IR drop rose from 0.034 to 0.096%, with its worst node beside a clock
-  buffer. The cause was not looked into, since the limit is 2%.
-- ``make antenna-strict`` and ``signoff run --release`` were not run on this
-  layout. With open items a release run fails by its own rule.
+- The IR drop rose from 0.034 to 0.096%. Its worst node is a step on one
+  Metal1 rail that the layout does not explain (above). The limit is 2%.
+- ``signoff run --release`` fails on the four density markers, which it
+  does not accept as open.
 - The rtl check rests 390 of 18,783 compare points on random cycles.

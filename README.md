@@ -18,7 +18,7 @@ The picture is generated from the routed layout by `make picture`.
 **Release 1.1 is commit c50ba99.** It re-lays release 1.0's RTL in the same
 outline with decap and spare cells in the base layers, metal fill that meets
 the kit's density rules inside the block, and timing views of scan shift.
-Later commits change documents and the equivalence job's time budget only.
+Later commits change documents, the pending list's wording and the equivalence job only.
 Release 1.0 is commit 531a181, and a
 checkout of it still builds release 1.0.
 
@@ -86,7 +86,8 @@ Open, each with its row in `signoff/pending`:
   0.9% in its part of the window (integration notes, Metal density).
 - TopMetal2 reads 0% against 25%: the layer belongs to the chip's grid.
 - Sign-off's extraction leaves the database's fill out, so its slack is that
-  of the block without fill (a 'tool:' row). `make fill-timing` times the fill
+  of the block without fill (a 'tool:' row, tried again with sign-off 1.6d
+  with the same result). `make fill-timing` times the fill
   as grounded metal in its place and finds every mode and corner within the
   repair margins.
 
@@ -98,10 +99,13 @@ Also open or not run:
 - The rtl check rests 390 of 18,783 compare points on random cycles.
 - The router's own checker reports 26 markers at the notch-edge pins, which
   sign-off does not find.
-- The IR drop rose from 0.034% to 0.096% with the new layout; the cause was
-  not looked into.
-- `make antenna-strict` and `signoff run --release` were not run on release
-  1.1. A release run fails with open items by its own rule.
+- The IR drop rose from 0.034% to 0.096% with the new layout. Its worst
+  nodes are a 53 um stretch of one Metal1 rail that reads 0.9 mV below the
+  rail either side of it, which the layout does not explain (run record
+  *Release 1.1*, Checks after the release).
+- `signoff run --release` fails on the four density markers, which it does
+  not accept as open. Every other check passes in it. The stricter antenna
+  deck (`make antenna-strict`) finds 0 markers.
 - The echo windows sit round their shared coefficient bank, not at their
   SRAMs, and the fabric registers sit in the west arm, not between the SRAM
   pairs. No path or congestion asks for a region.
