@@ -8,7 +8,7 @@ SYNTHESIS = gatesyn tools/synth.tcl
 # Place and route: runs one Tcl stage of flow/
 LAYOUT_TOOL = laypnr -threads $(THREADS) -exit
 
-# Equivalence of a netlist with the RTL: NETLIST WORK_DIR ECHO_TAPS FILE..
+# Equivalence of the placed netlist with the RTL: NETLIST SYNTH_NETLIST WORK_DIR ECHO_TAPS STAGES FILE..
 EQUIVALENCE = python3 tools/equivalence.py
 
 
