@@ -158,7 +158,7 @@ unit-picture: $(LAYOUT)/$(STAGE).def
 # Checks of the placed layout
 
 equivalence: $(LAYOUT)/8_detail.odb
-	$(EQUIVALENCE) $(LAYOUT)/8_detail.v $(BUILD)/equivalence $(ECHO_TAPS) $(SYNTH)/stages $(RTL)
+	$(EQUIVALENCE) $(LAYOUT)/8_detail.v $(NETLIST) $(BUILD)/equivalence $(ECHO_TAPS) $(SYNTH)/stages $(RTL)
 
 check: $(LAYOUT)/8_detail.odb
 	python3 scripts/check_floorplan.py $(LAYOUT)/8_detail.def --outline $(LAYOUT)/outline.json \
