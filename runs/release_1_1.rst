@@ -254,16 +254,57 @@ smaller steps of the same kind show on other rails (0.93 mV at x = 41 um,
 y = 461 um, and 0.70 mV at x = 1435 um, y = 476 um). The limit is 2%
 (24 mV).
 
+Equivalence in two steps
+------------------------
+
+The equivalence of the placed netlist with the RTL, which CI runs, took
+2,515 to 3,876 s on this layout against 13 s on release 1.0's. The checker's
+guided search lost its match between the sized netlist and the placed one on
+384 compare points (the 351 bits of the fabric configuration register,
+``hrdata`` and ``hreadyout_held``) and fell back to a plain search. The cause
+is the setup repair of detailed placement, which swaps the inputs of gates
+whose inputs are alike. Here it swapped those of the AND4 that forms the bus
+registers' write select (``u_ahb_registers._2769_``).
+
+=============================================================  ================  ==========
+placed netlist, one-step job                                   points left open  wall time
+=============================================================  ================  ==========
+release 1.0                                                    0                 13 s
+release 1.1                                                    384               3,469 s
+release 1.1 without its spare cells                            384               stopped at 400 s
+release 1.1, logic ahead of every bus register from 1.0        0                 9 s
+release 1.1, the 27 swapped gates put back as synthesized      5                 810 s
+release 1.0, with only the AND4's inputs swapped as in 1.1     384               1,788 s
+=============================================================  ================  ==========
+
+The job now proves the RTL against the synthesized netlist, with the
+synthesis stages as hints, and then the synthesized netlist against the
+placed one with every register paired by name. Every power-up of the placed
+netlist then acts as the same power-up of the synthesized one, which the
+first step relates to a power-up of the RTL, so the two steps claim what the
+one-step job claimed. The unused spare cells have no partner and are taken
+out of the placed copy first (534 of 534, 54 of them flops), and the chains
+are joined around the spare flops. Both steps hold ``scan_en`` low. The job
+took 9.8 s on this layout (``make equivalence``) and 10 to 13 s on release
+1.0's and on an earlier layout of release 1.1.
+
+A copy of the placed netlist with one NAND2 of the bus registers made a NOR2
+failed the second step. Copies with the hold input of a configuration bit
+taken from its neighbour, two clock gates' enables swapped, a spare NAND2 or
+a spare flop wired into the logic, or a flop's scan enable taken from
+``hsel`` failed too, and the same NOR2 in the synthesized netlist failed the
+first step. A layout whose repair merges, clones or renames registers would
+fail the second step, and would need the one-step job.
+
+CI (``.ci/run``) passed on a clean checkout of 801615b with an empty home
+folder in 2 min 31 s, against 61 to 78 minutes with the one-step job.
+
 Not run, or still open
 ----------------------
 
 - The window at the notch on Activ, Metal1 and Metal3, and TopMetal2, as
   above.
 - Sign-off's timing leaves the fill out; the own check stands in.
-- The equivalence of the placed netlist with the RTL takes about 40 minutes
-  on 8 threads, against 13 seconds for release 1.0's netlist: the checker's
-  guided search runs out on the fabric configuration register and falls back
-  to a plain search. CI is well over its aim of 20 minutes.
 - The IR drop rose from 0.034 to 0.096%. Its worst node is a step on one
   Metal1 rail that the layout does not explain (above). The limit is 2%.
 - ``signoff run --release`` fails on the four density markers, which it

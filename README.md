@@ -75,7 +75,11 @@ markers below. The project's own checks pass with it: floorplan, pins, spare
 cells and chains, clock skew and insertion delay at every corner, scan shift
 through all chains, timing with the fill as grounded metal, and decap that
 the ECO did not lose. The four-state run, in which no control output is
-unknown after reset, passes on the RTL and the synthesized netlist.
+unknown after reset, passes on the RTL and the synthesized netlist. The
+equivalence of the placed netlist with the RTL, which CI runs, now goes
+through the synthesized netlist in two steps and takes about 10 seconds in
+place of 40 to 65 minutes, so CI passed in 2 min 31 s on a clean checkout of
+801615b (run record *Release 1.1*, Equivalence in two steps).
 
 Open, each with its row in `signoff/pending`:
 
@@ -93,9 +97,6 @@ Open, each with its row in `signoff/pending`:
 
 Also open or not run:
 
-- The equivalence of the placed netlist, which CI runs, takes 40 to 65
-  minutes, so CI (67 minutes on a shared machine) is well over its aim of
-  20 minutes (tools/README.rst).
 - The rtl check rests 390 of 18,783 compare points on random cycles.
 - The router's own checker reports 26 markers at the notch-edge pins, which
   sign-off does not find.
