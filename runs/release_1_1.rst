@@ -299,6 +299,17 @@ fail the second step, and would need the one-step job.
 CI (``.ci/run``) passed on a clean checkout of 801615b with an empty home
 folder in 2 min 31 s, against 61 to 78 minutes with the one-step job.
 
+``make signoff`` on a clean checkout of 471a27f, the head after these
+changes, took 32 min 24 s. It rebuilt the same final DEF, byte for byte, its
+own checks passed, and sign-off gave the same figures and verdict, with the
+lock check not applicable in that checkout:
+
+::
+
+    OPEN  drc          3 of 7 items passed, 1615 s
+    SIGNOFF OPEN castlegar_dfe (not signed off): 29 passed; open: drc;
+        not applicable: lock, frozen, levels, faults
+
 Not run, or still open
 ----------------------
 

@@ -31,7 +31,8 @@ The figures come from the sign-off of release 1.1's layout at commit c50ba99
 (run record *Release 1.1*), unless a row names another run. `make signoff`
 on a clean checkout of c50ba99 rebuilt the layout from synthesis to GDS,
 byte for byte the same, and gave the same verdict and figures with its own
-checks passing (release run, 43 minutes).
+checks passing (release run, 43 minutes). So did a clean checkout of
+471a27f (32 minutes).
 
 | target | specification | measured |
 |---|---|---|
