@@ -236,6 +236,10 @@ def main():
     for kind in (*KINDS, 'sram'):
         if distance[kind] < kit['space_to_metal']:
             sys.exit(f'{args.rules}: fill.distance.{kind} {distance[kind]} is under MFil.c')
+    for local in fill.get('local', []):
+        for kind, value in local.get('distance', {}).items():
+            if kind not in distance or value < kit['space_to_metal']:
+                sys.exit(f'{args.rules}: fill.local distance {kind} {value} is unknown or under MFil.c')
     if fill['space'] < kit['min_space'] or not kit['min_width'] <= fill['size'] <= kit['max_width']:
         sys.exit(f'{args.rules}: fill.space or fill.size breaks MFil.b, MFil.a1 or MFil.a2')
     spared = set()
@@ -278,16 +282,28 @@ def main():
     pitch = um(fill['size']) + um(fill['space'])
     grids = [cut_lines(area.bbox(), um(fill['size']), um(fill['space']), offset) for offset in (0, pitch // 2)]
 
+    def keep_out(name, distance, over):
+        kept = db.Region()
+        for kind, shapes in metal(layout, top, stack[name][0], routed[name]).items():
+            kept += shapes.sized(um(distance[kind]))
+        for other in near(name):
+            for kind, space in over.items():
+                kept += routed[other][kind].sized(um(space))
+        if name in fill['sram_layers']:
+            kept += macros.sized(um(distance['sram']))
+        return kept
+
     with open(args.out, 'w') as out:
         for name in fill['layers']:
-            kept = db.Region()
-            for kind, shapes in metal(layout, top, stack[name][0], routed[name]).items():
-                kept += shapes.sized(um(distance[kind]))
-            for other in near(name):
-                for kind, space in over.items():
-                    kept += routed[other][kind].sized(um(space))
-            if name in fill['sram_layers']:
-                kept += macros.sized(um(distance['sram']))
+            kept = keep_out(name, distance, over)
+
+            # Boxes with distances of their own
+            for local in fill.get('local', []):
+                if name not in local['layers']:
+                    continue
+                box = db.Region(db.Box(*(um(value) for value in local['box'])))
+                inside = keep_out(name, {**distance, **local.get('distance', {})}, local.get('over', {}))
+                kept = (kept - box) + (inside & box)
             boxes = spaced(fill_boxes(area - kept, grids, um(kit['min_width']), um(fill['space'])), um(fill['space']))
             for box in boxes:
                 out.write(f'{name} {box.left * dbu:.3f} {box.bottom * dbu:.3f} {box.right * dbu:.3f} {box.top * dbu:.3f}\n')
