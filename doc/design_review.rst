@@ -142,7 +142,7 @@ specification and the run that covers it. Runs are testbench runs
      - The deck's 800 um windows count the notch as empty. The top-left window is 44.5% notch, so the L's part needs about 45% of each layer, and Metal1 with decap in every free site reaches about 42% there.
      - major
      - The deck's windows count. A window at the notch that can't reach the rule is listed with its figure over the whole window and over the L's part, and the integration notes say what the AFE must bring.
-     - sign-off's DRC with density on, ``make density`` (Activ 22.1/39.8%, Metal1 22.4/40.4%, Metal3 24.6/44.4% in that window, listed in ``signoff/pending``)
+     - sign-off's DRC with density on, ``make density`` (Activ 22.1/39.8% and Metal1 22.4/40.4% in that window, listed in ``signoff/pending``; Metal3 25.7/46.4% with fill at the kit's distance from clock wires there)
    * - D2
      - The ECO removes every unlocked spacer cell, decap included, and puts back only plain fill, so Activ and Metal1 fall back to 34.0% and 27.3%.
      - major

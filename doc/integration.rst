@@ -349,8 +349,8 @@ needed at the address and data inputs) rests on it.
 Metal density
 -------------
 
-The block meets the kit's density rules on its own GDS, apart from one
-window at the notch and TopMetal2. Decap in the rows brings Activ, GatPoly
+The block meets the kit's density rules on its own GDS, apart from Activ and
+Metal1 in one window at the notch, and TopMetal2. Decap in the rows brings Activ, GatPoly
 and Metal1, the TopMetal1 straps are wide enough for their layer, and
 Metal2 to Metal5 carry fill shapes that the flow puts into the database after
 the ECO, before extraction. ``make density`` measures every layer that the
@@ -364,7 +364,7 @@ Activ      38.9%        38.2 .. 41.6%         35% global, 25% window
 GatPoly    23.8%                              15% global
 Metal1     39.3%        38.8 .. 41.4%         35% global, 25% window
 Metal2     42.7%        39.7 .. 46.1%         35% global, 25% window
-Metal3     41.8%        37.4 .. 44.4%         35% global, 25% window
+Metal3     42.2%        38.2 .. 46.4%         35% global, 25% window
 Metal4     47.6%        40.3 .. 51.9%         35% global, 25% window
 Metal5     53.8%        44.3 .. 56.7%         35% global, 25% window
 TopMetal1  27.2%                              25% global
@@ -379,14 +379,13 @@ The GDS carries the L as one polygon on prBoundary (189/0), so the kit's deck
 measures the global density over the L and not over the bounding box. Its
 windows are judged whole, though, with the notch counted as empty. The window
 from (0, 541.9) to (800, 1341.9) um is 44.5% notch, so its part inside the L
-would need 45% of each layer. Three layers miss there:
+would need 45% of each layer. Two layers miss there:
 
 =======  =========================  ================  =================
 layer    window whole (deck)        part in the L     the AFE must add
 =======  =========================  ================  =================
 Activ    22.1%                      39.8%             6.6% of its part
 Metal1   22.4%                      40.4%             5.9% of its part
-Metal3   24.6%                      44.4%             0.9% of its part
 =======  =========================  ================  =================
 
 The AFE's part of that window is 284,955 um2 of the notch. Any AFE layout
@@ -400,11 +399,13 @@ either draws its own prBoundary over the whole die, which then holds the L's
 and is the area the deck measures, or deletes 189/0 from the
 ``castlegar_dfe`` cell when it merges the GDS.
 
-The block's fill is 307,434 shapes of 1 to 5 um on Metal2 to Metal5, 0.42 um
+The block's fill is 307,271 shapes of 1 to 5 um on Metal2 to Metal5, 0.42 um
 apart (MFil.a1, MFil.a2 and MFil.b). They keep 0.42 um from supply and
 ordinary signal wires (MFil.c), and 1 um from clock nets and from the nets
 that had less than 0.7 ns of setup slack before fill, with no fill above or
-below those nets. None lies in the notch or within 1 um of the outline, and
+below those nets. In the window at the notch, Metal3 fill keeps only the
+0.42 um from clock wires and may lie above and below them, since Metal3
+would miss 25% there otherwise. None lies in the notch or within 1 um of the outline, and
 on Metal1 to Metal4 none lies over an SRAM. The GDS marks the L with the
 kit's no-fill layers for Metal1 to TopMetal1 (8/23, 10/23, 30/23, 50/23,
 67/23 and 126/23), so the chip's fill adds no metal over the block that its

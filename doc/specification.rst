@@ -457,7 +457,9 @@ route. Metal2 to Metal5 get fill shapes in the database after the ECO, at
 from nets within 0.7 ns of setup slack. The distance follows from the timing:
 fill at 0.42 um from every net cost about 0.22 ns of setup on the longest
 paths, and sparing the late nets keeps the slack with fill above the repair
-margin. Spare cells stand in 48 clusters over the L (integration notes, Spare
+margin. In the density deck's window at the notch, which counts the notch as
+empty, Metal3 fill keeps only 0.42 um from clock wires, because the leaf nets
+of both trees would otherwise leave the layer under 25% there. Spare cells stand in 48 clusters over the L (integration notes, Spare
 cells).
 
 Clock tree

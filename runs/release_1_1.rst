@@ -9,10 +9,15 @@ figures below come from the sign-off of the integrated layout at commit
 c50ba99 (``signoff run signoff/castlegar_dfe.toml --record`` on the build
 that ``make views power-sources`` and ``make checks`` had just made), unless
 a row names another run. The release run, ``make signoff`` on a clean
-checkout of c50ba99, gave the same verdict and the same figures.
+checkout of c50ba99, gave the same verdict and the same figures. Release 1.1
+is commit 9680181, which changed only the Metal3 fill in the density window
+at the notch (The window at the notch). Its release run closed that window
+on Metal3 and gave the same figures otherwise (Release run).
 
 Verdict
 -------
+
+At c50ba99:
 
 ::
 
@@ -30,8 +35,8 @@ the synthesized netlist and the RTL, crossings, structure, placement,
 macros, grid, routing, antennas, power, IR, LVS, slack in both modes at
 every corner, clocks, electrical limits and the constraints. The DRC ran
 862 of the kit's rules, the extra ones included, and the density deck, and
-found nothing but the four density markers, which stand in
-``signoff/pending``. The run took 30 min 10 s at 10 cores, of which the DRC
+found nothing but the four density markers, which stood in
+``signoff/pending``. At 9680181 the Metal3 marker is gone. The run took 30 min 10 s at 10 cores, of which the DRC
 took 30 min.
 
 The project's own checks passed on the same build (``make checks``):
@@ -48,14 +53,14 @@ Activ, global / worst window    34.0% / 33.5%            38.9% / 38.2%
 GatPoly, global                 22.3%                    23.8%
 Metal1, global / worst window   27.3% / 25.9%            39.3% / 38.8%
 Metal2, global / worst window   10.6% / 7.2%             42.7% / 39.7%
-Metal3, global / worst window   14.2% / 10.9%            41.8% / 37.4%
+Metal3, global / worst window   14.2% / 10.9%            42.2% / 38.2%
 Metal4, global / worst window   11.7% / 7.0%             47.6% / 40.3%
 Metal5, global / worst window   9.3% / 7.3%              53.8% / 44.3%
 TopMetal1, global               13.0%                    27.2%
 decap cells, routed / final     0 / 0                    53,564 / 55,629
 decap capacitance, final        0                        1.80 nF between VDD and VSS
 spare cells                     0                        534 in 48 clusters (1.0%)
-fill shapes                     0                        307,434
+fill shapes                     0                        307,271
 setup slack, slow (func)        +0.380 ns                +0.466 ns
 setup slack, slow (shift)       +1.211 ns                +1.538 ns
 hold slack, fast                +0.129 ns                +0.112 ns
@@ -65,7 +70,7 @@ port-register skew              0.037 ns                 0.071 ns
 IR drop, worst rail             0.034%                   0.096% (1.16 mV)
 power, workload at typical      34.0 mW                  34.7 mW
 placed cells                    53,484                   52,202
-DRC                             0 markers, density off   4 density markers, 862 rules
+DRC                             0 markers, density off   3 density markers, 862 rules
 sign-off run time               25 min (make signoff)    30 min (sign-off alone)
 ==============================  =======================  ===============================
 
@@ -140,7 +145,7 @@ sign-off's slack exactly (+0.466 and +0.112 ns).
     mode   corner check    no fill      fill   change  margin  result
     func   slow   setup      0.466     0.425   -0.041   0.250  pass
     func   fast   hold       0.112     0.112   -0.000   0.100  pass
-    shift  slow   setup      1.538     1.057   -0.481   0.250  pass
+    shift  slow   setup      1.538     1.054   -0.484   0.250  pass
     shift  fast   hold       0.112     0.112   -0.000   0.100  pass
     8 of 8 within the repair margins
 
@@ -155,25 +160,49 @@ empty. The GDS carries the L on prBoundary, which sets the global figures
 and the part that the report prints, but the decision still falls on the
 whole window. The window from (0, 541.9) to (800, 1341.9) um is 44.5% notch:
 
-=======  ============  =============  ================================
+=======  ============  =============  =========================================
 layer    whole window  part in the L  what was tried
-=======  ============  =============  ================================
+=======  ============  =============  =========================================
 Activ    22.1%         39.8%          decap in every free site
 Metal1   22.4%         40.4%          decap in every free site
-Metal3   24.6%         44.4%          fill at 0.42 um from spared nets
-=======  ============  =============  ================================
+Metal3   25.7%         46.4%          fill at 0.42 um from clock wires (passes)
+=======  ============  =============  =========================================
 
 Metal2, Metal4 and Metal5 pass there (25.5%, 28.8% and 30.3% of the whole
-window in the fill trial). Putting the fill at the least distance from the
-spared nets on Metal3 in that window moved it from 44.39 to 44.43% and was
-dropped. The rows in that part of the L are full of logic and decap. A
-one-off KLayout measurement on the final GDS, not kept in the project, bounds
-what fill could add there. Metal1 fill in every free stretch of 1 um or more,
-0.42 um from other Metal1, would cover 16,281 um2 and take the L's part to 44.9% at most, against the
-45.1% needed, so none was added. The core's margin in that part of the L is
-17,022 um2, less than the 18,615 um2 of Activ missing, so Activ fill cannot
-close it either. The three rows and TopMetal2 stand in
-``signoff/pending``, and the integration notes say what the AFE must bring.
+window in the fill trial). The rows in that part of the L are full of logic
+and decap. A one-off KLayout measurement on the final GDS, not kept in the
+project, bounds what fill could add there. Metal1 fill in every free stretch
+of 1 um or more, 0.42 um from other Metal1, would cover 16,281 um2 and take
+the L's part to 44.9% at most, against the 45.1% needed, so none was added.
+The core's margin in that part of the L is 17,022 um2, less than the
+18,615 um2 of Activ missing, so Activ fill cannot close it either. Those two
+rows and TopMetal2 stand in ``signoff/pending``, and the integration notes
+say what the AFE must bring.
+
+Metal3 missed at first (24.6% of the whole window, 44.4% of the L's part in
+the run at c50ba99). Putting the fill at the least distance from the spared
+nets there moved it only from 44.39 to 44.43%. A probe of the fill program
+on the ECO's layout, limited to that window, then showed what held the fill
+back:
+
+==========================================================  ==============
+distances in the window                                     whole window
+==========================================================  ==============
+as elsewhere (1 um from clock and spared nets, none across)  24.63%
+spared nets at 0.42 um, fill across them allowed            24.71%
+clock nets at 0.42 um, fill across them allowed             25.73%
+every net at 0.42 um, fill across every net                 25.82%
+==========================================================  ==============
+
+The clock nets hold it back: 6,490 um of clock wire runs on Metal3 in the
+window, on 274 nets, most of them leaf nets of the ``hclk`` and
+``core_clk`` trees. The fill stage now keeps only
+the kit's 0.42 um from clock wires in that window, on Metal3 alone, and lets
+the fill cross them on Metal2 and Metal4. Metal3 there went to 25.7% of the
+whole window and 46.4% of the L's part, and the layer to 42.2% globally.
+``make fill-timing`` moved by at most 3 ps against the earlier fill, and
+sign-off's DRC, LVS, routing and antenna checks on the new GDS passed with
+only the three other density markers.
 
 Views
 -----
@@ -211,11 +240,32 @@ checkout of fbbc3b0, the last commit before c50ba99 that it reads, in
 67 min 22 s while the release run shared the machine. The equivalence of
 the placed netlist took 3,876 s of it.
 
-Checks after the release
-------------------------
+The release run of 9680181, on a clean checkout in the same way, took
+31 min 49 s. Its ECO database was byte for byte that of c50ba99, and only
+the fill stage and what follows it changed. The figures that sign-off
+measures equal those above, since its extraction leaves the fill out:
 
-These ran on the build of the release run's commit, with no change to the
-layout.
+::
+
+    PASS check-routed
+    PASS check-clocks
+    PASS check-scan
+    PASS fill-timing
+    PASS decap
+    ...
+    OPEN  drc          3 of 6 items passed, 1584 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN castlegar_dfe (not signed off): 29 passed; open: drc;
+        not applicable: lock, frozen, levels, faults
+
+The lock check had no locked files to compare in that checkout. It passed in
+the runs made in the project's own folder.
+
+Checks after the first release run
+----------------------------------
+
+These ran on the build of c50ba99, apart from the stricter antenna deck,
+which ran on both layouts.
 
 Sign-off's extraction was tried again with the fill. ``signoff run --only
 parasitics`` on the final DEF (307,434 fill shapes) and on the ECO stage's
@@ -223,8 +273,9 @@ DEF, which is the same layout without fill, gave SPEF files that differ only
 in their date lines, at all three corners. The 'tool:' row stands, and
 ``make fill-timing`` still stands in for it.
 
-``make antenna-strict`` ran the stricter antenna deck on the final GDS in
-14 min 42 s:
+``make antenna-strict`` ran the stricter antenna deck on the final GDS of
+c50ba99 in 14 min 42 s, and on that of 9680181 after its release run, with
+the same result:
 
 ::
 
@@ -313,11 +364,13 @@ lock check not applicable in that checkout:
 Not run, or still open
 ----------------------
 
-- The window at the notch on Activ, Metal1 and Metal3, and TopMetal2, as
-  above.
+- The window at the notch on Activ and Metal1, and TopMetal2, as above.
 - Sign-off's timing leaves the fill out; the own check stands in.
 - The IR drop rose from 0.034 to 0.096%. Its worst node is a step on one
   Metal1 rail that the layout does not explain (above). The limit is 2%.
-- ``signoff run --release`` fails on the four density markers, which it
-  does not accept as open.
+- ``signoff run --release`` failed at c50ba99 on the density markers,
+  which it does not accept as open, and was not run again at 9680181.
+- The Metal3 fill in the window at the notch lies closer to clock wires than
+  elsewhere. Its effect on skew was measured only through the slack of
+  ``make fill-timing``, not as a skew figure with fill.
 - The rtl check rests 390 of 18,783 compare points on random cycles.

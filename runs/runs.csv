@@ -24,3 +24,5 @@ eco_d3,aba4577,6,ECO with the room held back as fill_2 and fill_1,,,0.414,0.000,
 fill_notch,aba4577,6,fill at 0.42 um from spared nets in the notch window (dropped: Metal3 44.39 to 44.43%),,,,,,,,release_1_1.rst
 signoff7,aba4577,6,sign-off of release 1.1's layout at c50ba99 with --record (OPEN: density at the notch and TopMetal2),52202,846307,0.466,0.000,0.112,0,4,release_1_1.rst
 release1_1,aba4577,6,make signoff on a clean checkout of c50ba99 (OPEN: density at the notch and TopMetal2),52202,846307,0.466,0.000,0.112,0,4,release_1_1.rst
+fill_m3_clock,aba4577,6,Metal3 fill at 0.42 um from clock wires in the notch window (kept: Metal3 there 24.6 to 25.7%),,,,,,,,release_1_1.rst
+release1_1b,aba4577,6,make signoff on a clean checkout of 9680181 (OPEN: Activ and Metal1 at the notch and TopMetal2),52202,846307,0.466,0.000,0.112,0,3,release_1_1.rst

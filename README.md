@@ -15,28 +15,30 @@ macro, `castlegar_dfe`, on IHP SG13G2 at 120 MHz.
 
 The picture is generated from the routed layout by `make picture`.
 
-**Release 1.1 is commit c50ba99.** It re-lays release 1.0's RTL in the same
+**Release 1.1 is commit 9680181.** It re-lays release 1.0's RTL in the same
 outline with decap and spare cells in the base layers, metal fill that meets
 the kit's density rules inside the block, and timing views of scan shift.
-Later commits change documents, the pending list's wording and the equivalence job only.
+Later commits change documents and comments only. A first release run at
+c50ba99 still left Metal3 short in the density window at the notch, and
+9680181 changed only the fill there.
 Release 1.0 is commit 531a181, and a
 checkout of it still builds release 1.0.
 
 Release 1.1 is not signed off: sign-off gives `SIGNOFF OPEN`, with only the
-listed density misses in one window at the notch and on TopMetal2 (Status).
+listed density misses of Activ and Metal1 in one window at the notch and of
+TopMetal2 (Status).
 
 ## Targets and results
 
-The figures come from the sign-off of release 1.1's layout at commit c50ba99
-(run record *Release 1.1*), unless a row names another run. `make signoff`
-on a clean checkout of c50ba99 rebuilt the layout from synthesis to GDS,
-byte for byte the same, and gave the same verdict and figures with its own
-checks passing (release run, 43 minutes). So did a clean checkout of
-471a27f (32 minutes).
+The figures come from `make signoff` on a clean checkout of commit 9680181
+(release run, 32 minutes, run record *Release 1.1*), unless a row names
+another run. It rebuilt the layout from synthesis to GDS, and its own checks
+passed. The figures that sign-off measures equal those of the earlier runs at
+c50ba99 and 471a27f, since its extraction leaves the fill out.
 
 | target | specification | measured |
 |---|---|---|
-| core clock, setup at slow 1.08 V 125 C | 120 MHz, 0.25 ns uncertainty, 5% OCV | +0.466 ns slack (func), +1.538 ns (shift); with the fill as grounded metal +0.425 and +1.057 ns (`make fill-timing`) |
+| core clock, setup at slow 1.08 V 125 C | 120 MHz, 0.25 ns uncertainty, 5% OCV | +0.466 ns slack (func), +1.538 ns (shift); with the fill as grounded metal +0.425 and +1.054 ns (`make fill-timing`) |
 | hold at fast 1.32 V -40 C | 0.05 ns uncertainty | +0.112 ns slack (func and shift), the same with fill |
 | fabric clock | 50 MHz, 0.6 ns setup uncertainty | met within the slack above |
 | clock skew | within 0.6 ns | 0.146 ns core_clk (0.147 ns by `make check-clocks`) |
@@ -44,8 +46,8 @@ checks passing (release run, 43 minutes). So did a clean checkout of
 | throughput | 30 Msps | 30.001 Msps (bench run `workload`) |
 | latency to `vid_data` / `te_data` | at most 12 cycles, exactly 5 / 9 by the specification | 5 / 9 cycles, checked exactly in every bench run |
 | static IR drop | within 2% per rail | 0.096% (feeds at the assumed TopMetal2 crossings) |
-| DRC, LVS, antennas | clean | LVS clean, 0 antenna faults; DRC 0 markers on 862 rules, 4 on density (listed) |
-| metal density | the kit's density rules | met over the L on every layer, Metal2 to Metal5 at 42 to 54% with fill; the window at the notch misses on Activ, Metal1 and Metal3, and TopMetal2 is the chip's (listed) |
+| DRC, LVS, antennas | clean | LVS clean, 0 antenna faults; DRC 0 markers on 862 rules, 3 on density (listed) |
+| metal density | the kit's density rules | met over the L on every layer, Metal2 to Metal5 at 42 to 54% with fill; the window at the notch misses on Activ and Metal1, and TopMetal2 is the chip's (listed) |
 | layers | Metal1 to TopMetal1 | signals on Metal2 to Metal5, supply to TopMetal1 |
 | outline | L, notch W/3 x 2H/5 at the northwest, frozen | 1592.64 x 1341.9 um (2,137,164 um2), notch 530.88 x 536.76 um |
 | starting utilization | 54% over the L | 53.5% at the start (`make check`), 57.4% routed (`make check-routed`) |
@@ -71,7 +73,7 @@ Closed: the specification, the reference model and its vectors, the
 full-size RTL with its testbench, the layout to GDS inside the frozen outline
 with its ECO stage, decap, spare cells and metal fill in the layout, the
 hand-off views of both modes and the sign-off of everything but density.
-Every sign-off check but DRC passes, and DRC finds only the four density
+Every sign-off check but DRC passes, and DRC finds only the three density
 markers below. The project's own checks pass with it: floorplan, pins, spare
 cells and chains, clock skew and insertion delay at every corner, scan shift
 through all chains, timing with the fill as grounded metal, and decap that
@@ -86,9 +88,10 @@ Open, each with its row in `signoff/pending`:
 
 - The 800 um window at the notch, from (0, 541.9) to (800, 1341.9) um, is
   44.5% notch, which the kit's deck counts as empty. Activ (22.1% of the
-  whole window, 39.8% of its part in the L), Metal1 (22.4%, 40.4%) and
-  Metal3 (24.6%, 44.4%) miss 25% there. The AFE must bring 6.6%, 5.9% and
-  0.9% in its part of the window (integration notes, Metal density).
+  whole window, 39.8% of its part in the L) and Metal1 (22.4%, 40.4%) miss
+  25% there. The AFE must bring 6.6% and 5.9% in its part of the window
+  (integration notes, Metal density). Metal3 passes there at 25.7%, with its
+  fill at the kit's least distance from the clock wires in that window.
 - TopMetal2 reads 0% against 25%: the layer belongs to the chip's grid.
 - Sign-off's extraction leaves the database's fill out, so its slack is that
   of the block without fill (a 'tool:' row, tried again with sign-off 1.6d
@@ -105,9 +108,10 @@ Also open or not run:
   nodes are a 53 um stretch of one Metal1 rail that reads 0.9 mV below the
   rail either side of it, which the layout does not explain (run record
   *Release 1.1*, Checks after the release).
-- `signoff run --release` fails on the four density markers, which it does
-  not accept as open. Every other check passes in it. The stricter antenna
-  deck (`make antenna-strict`) finds 0 markers.
+- `signoff run --release` failed at c50ba99 on the density markers, which it
+  does not accept as open, and every other check passed in it. It was not
+  run again at 9680181. The stricter antenna deck (`make antenna-strict`)
+  finds 0 markers.
 - The echo windows sit round their shared coefficient bank, not at their
   SRAMs, and the fabric registers sit in the west arm, not between the SRAM
   pairs. No path or congestion asks for a region.
