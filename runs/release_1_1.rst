@@ -202,7 +202,9 @@ the fill cross them on Metal2 and Metal4. Metal3 there went to 25.7% of the
 whole window and 46.4% of the L's part, and the layer to 42.2% globally.
 ``make fill-timing`` moved by at most 3 ps against the earlier fill, and
 sign-off's DRC, LVS, routing and antenna checks on the new GDS passed with
-only the three other density markers.
+only the three other density markers. The fill program checks the window's
+distances against MFil.c as it does the others, and stopped on a rules file
+with 0.3 um, and on one with an unknown kind of net.
 
 Views
 -----
