@@ -247,9 +247,16 @@ def scan_chains(layout, lef, miss, wiring=None):
     return orders, flops
 
 
-def spare_cells(layout, lef, wiring, orders, miss):
-    """Holds the spare clusters to their mix, ties, clocks, chains and spread."""
+def spare_cells(layout, lef, wiring, orders, miss, used=frozenset()):
+    """Holds the spare clusters to their mix, ties, clocks, chains and spread.
+
+    A spare that an ECO has used is judged by its new connections: it drives
+    logic, every input is connected, and a flop keeps its clock, scan enable
+    and place in its chain. Every other spare must still be tied and unloaded.
+    """
     clusters = defaultdict(dict)
+    for name in sorted(used - set(layout.components)):
+        miss(f'used spare {name} is not in the layout')
     for name, (master, status, place, orient) in layout.components.items():
         if not name.startswith('spare_'):
             continue
@@ -297,6 +304,29 @@ def spare_cells(layout, lef, wiring, orders, miss):
 
         flops = []
         for name, (kind, master, point) in sorted(cells.items()):
+            if name in used:
+                for pin in sorted(lef.inputs[master]):
+                    if wiring.net_of.get((name, pin)) is None:
+                        miss(f'used spare {name}/{pin} is not connected')
+                output = 'Q' if kind == 'flop' else sorted(lef.outputs[master])[0]
+                logic = [(inst, pin) for inst, pin in wiring.loads_through_buffers(wiring.net_of.get((name, output)))
+                         if pin != 'SCD' and not (inst == 'PIN' and pin.startswith('scan_out'))]
+                if not logic:
+                    miss(f'used spare {name}/{output} drives no logic')
+                if kind == 'flop':
+                    if tie_of(name, 'D'):
+                        miss(f'used spare {name}/D is still tied')
+                    clock = wiring.clock_of(name)
+                    if clock not in ('core_clk', 'hclk'):
+                        miss(f'used spare {name} is clocked from {clock}, not core_clk or hclk')
+                    source, inverted = wiring.source_of(wiring.net_of.get((name, 'SCE')))
+                    if source != ('PIN', 'scan_en') or inverted % 2:
+                        miss(f'used spare {name}/SCE is not scan_en')
+                    if name not in chain_of:
+                        miss(f'used spare {name} is on no chain')
+                    flop_clocks[clock] += 1
+                    flops.append([name, clock, chain_of.get(name)])
+                continue
             if kind in SPARE_GATES:
                 for pin in sorted(lef.inputs[master]):
                     if not tie_of(name, pin):
@@ -364,6 +394,7 @@ def main():
     parser.add_argument('--lef', action='append', required=True)
     parser.add_argument('--routed', action='store_true', help='also hold the wiring and fill to the targets')
     parser.add_argument('--json', help='write the figures here')
+    parser.add_argument('--used-spares', help='spare cells that an ECO has used, one a line (first word)')
     args = parser.parse_args()
 
     misses = []
@@ -523,7 +554,14 @@ def main():
     wiring = Connections(layout, lef)
     orders, flops = scan_chains(layout, lef, miss, wiring)
     chain_count = len(orders)
-    spare_figures, spare_clusters = spare_cells(layout, lef, wiring, orders, miss)
+    used = frozenset()
+    if args.used_spares:
+        used = frozenset(line.split()[0] for line in open(args.used_spares) if line.strip())
+        if not used:
+            miss(f'{args.used_spares} lists no spare cell')
+    spare_figures, spare_clusters = spare_cells(layout, lef, wiring, orders, miss, used)
+    if args.used_spares:
+        spare_figures['spare_cells_used'] = len(used)
 
     figures = {'starting_utilization': starting, 'placed_utilization': round(placed, 4),
                'l_core_um2': core, 'cell_area_um2': round(cells, 1), 'scan_flops': len(flops), 'chains': chain_count,
