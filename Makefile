@@ -110,28 +110,33 @@ $(LAYOUT)/final.gds: $(STAMPS)/gds.sha256
 gds: $(LAYOUT)/final.gds
 
 # Views for the chip: GDS, L-shaped LEF, Liberty of each mode at each corner
-# (a session each), netlist, parasitics and the constraints of each mode
-VIEWS := $(BUILD)/views
-VIEW_LIBERTY := $(addprefix $(VIEWS)/castlegar_dfe_,slow.lib fast.lib shift_slow.lib shift_fast.lib)
-$(eval $(call stamp,views,$(FINAL) $(LAYOUT)/final.gds $(LAYOUT)/pins.txt flow/views.tcl flow/abstract.py flow/pin_table.py \
+# (a session each), netlist, parasitics and the constraints of each mode.
+# views_of STAMP, LAYOUT, VIEWS
+define views_of
+$$(eval $$(call stamp,$(1),$(2)/final.def $(2)/final.v $(2)/final_slow.spef $(2)/final_fast.spef $(2)/final.gds \
+    $(LAYOUT)/pins.txt flow/views.tcl flow/abstract.py flow/pin_table.py \
     scripts/view_arcs.py $(FLOW_CONSTRAINTS) $(MODE_CONSTRAINTS) $(SETTINGS)))
-$(VIEWS)/castlegar_dfe.lef: $(STAMPS)/views.sha256
-	@mkdir -p $(VIEWS)
+$(3)/castlegar_dfe.lef: $(STAMPS)/$(1).sha256
+	@mkdir -p $(3)
 	for corner in slow fast; do \
 	    for mode in func shift; do \
-	        VIEW_CORNER=$$corner VIEWS=$(VIEWS) SDC=constraints/$$mode.sdc $(LAYOUT_TOOL) flow/views.tcl \
-	            > $(VIEWS)/$${mode}_$$corner.log 2>&1 || { tail -30 $(VIEWS)/$${mode}_$$corner.log; exit 1; }; \
+	        LAYOUT=$(2) VIEW_CORNER=$$$$corner VIEWS=$(3) SDC=constraints/$$$$mode.sdc $(LAYOUT_TOOL) flow/views.tcl \
+	            > $(3)/$$$${mode}_$$$$corner.log 2>&1 || { tail -30 $(3)/$$$${mode}_$$$$corner.log; exit 1; }; \
 	    done; \
-	    cp $(LAYOUT)/final_$$corner.spef $(VIEWS)/castlegar_dfe_$$corner.spef; \
+	    cp $(2)/final_$$$$corner.spef $(3)/castlegar_dfe_$$$$corner.spef; \
 	done
-	python3 scripts/view_arcs.py $(VIEW_LIBERTY) --netlist $(LAYOUT)/final.v > $(VIEWS)/view_arcs.txt \
-	    || { cat $(VIEWS)/view_arcs.txt; exit 1; }
-	cp $(LAYOUT)/final.gds $(VIEWS)/castlegar_dfe.gds
-	cp $(LAYOUT)/final.v $(VIEWS)/castlegar_dfe.v
+	python3 scripts/view_arcs.py $(addprefix $(3)/castlegar_dfe_,slow.lib fast.lib shift_slow.lib shift_fast.lib) \
+	    --netlist $(2)/final.v > $(3)/view_arcs.txt || { cat $(3)/view_arcs.txt; exit 1; }
+	cp $(2)/final.gds $(3)/castlegar_dfe.gds
+	cp $(2)/final.v $(3)/castlegar_dfe.v
 	python3 flow/pin_table.py $(LAYOUT)/pins.txt --outline $(LAYOUT)/outline.json --settings flow/settings.tcl \
-	    --out $(VIEWS)/afe_pins.rst
-	python3 flow/abstract.py $(VIEWS)/abstract.lef --outline $(LAYOUT)/outline.json --pins $(LAYOUT)/pins.txt \
-	    --def $(LAYOUT)/final.def $(addprefix --lef ,$(KIT_LEFS)) --out $@
+	    --out $(3)/afe_pins.rst
+	python3 flow/abstract.py $(3)/abstract.lef --outline $(LAYOUT)/outline.json --pins $(LAYOUT)/pins.txt \
+	    --def $(2)/final.def $(addprefix --lef ,$(KIT_LEFS)) --out $$@
+endef
+
+VIEWS := $(BUILD)/views
+$(eval $(call views_of,views,$(LAYOUT),$(VIEWS)))
 
 views: $(VIEWS)/castlegar_dfe.lef
 
