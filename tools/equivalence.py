@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Proves the placed netlist equal to the RTL with eqcheck, through the synthesized netlist.
 
-    equivalence.py NETLIST SYNTH_NETLIST WORK_DIR ECHO_TAPS STAGES FILE..
+    equivalence.py [--pairs FILE] NETLIST SYNTH_NETLIST WORK_DIR ECHO_TAPS STAGES FILE..
 
 The RTL is proved against the synthesized netlist with the synthesis stages as
 hints, and the synthesized netlist against the placed one with registers
@@ -12,7 +12,10 @@ for about an hour.
 gatesyn writes the reference from the RTL without scan_out, which the RTL
 ties low and the layout drives from the chains. Both netlists are copied with
 scan_out made an inner wire, and scan_en is held low, so the chains are out
-of the comparison. eqcheck refuses paths through symbolic links and inputs in
+of the comparison. After a metal-only ECO, --pairs names the register of the
+synthesized netlist that each used spare flop has become (spare and register
+on a line), and the flop takes that register's name for the paired step.
+eqcheck refuses paths through symbolic links and inputs in
 its working folder, so each step runs in a real folder with its inputs one
 level below.
 """
@@ -163,6 +166,35 @@ def without_spares(text, source):
     return ''.join(pieces)
 
 
+def plain(name):
+    return name[1:] if name.startswith('\\') else name
+
+
+def with_pairs(layout_text, synth_text, pairs_file):
+    """Renames each used spare flop to the synthesized register it became."""
+    registers = [plain(m.group(2)) for m in INSTANCE.finditer(synth_text) if re.match(r'sg13g2_s?df', m.group(1))]
+    layout_names = {plain(m.group(2)) for m in INSTANCE.finditer(layout_text)}
+    pairs = [line.split() for line in open(pairs_file) if line.strip()]
+    if not pairs:
+        sys.exit(f'{pairs_file}: no pair')
+    for pair in pairs:
+        if len(pair) != 2:
+            sys.exit(f'{pairs_file}: unparsed line {" ".join(pair)}')
+        spare, register = pair
+        found = [name for name in registers if name == register or name.startswith(register + '$')]
+        if len(found) != 1:
+            sys.exit(f'{pairs_file}: register {register} matches {len(found)} flops of the synthesized netlist')
+        if spare not in layout_names:
+            sys.exit(f'{pairs_file}: {spare} is not a cell of the layout')
+        layout_text, count = re.subn(r'^(\s*sg13g2_\w+\s+)' + re.escape(spare) + r'(\s*\()',
+                                     lambda m: m.group(1) + '\\' + found[0] + ' ' + m.group(2).lstrip(),
+                                     layout_text, flags=re.M)
+        if count != 1:
+            sys.exit(f'{pairs_file}: {spare} found {count} times in the layout netlist')
+        print(f'{spare} takes the name of {found[0]}')
+    return layout_text
+
+
 def run_job(folder, lines):
     open(os.path.join(folder, 'job.yaml'), 'w').write('\n'.join(lines) + '\n')
     result = subprocess.run(['eqcheck', '--config', 'job.yaml'], cwd=folder)
@@ -242,13 +274,20 @@ def layout_step(folder, synth_text, layout_text):
 
 
 def main():
-    netlist, synth_netlist, work, echo_taps, stages = sys.argv[1:6]
-    sources = [os.path.realpath(path) for path in sys.argv[6:]]
+    arguments = sys.argv[1:]
+    pairs = None
+    if arguments[:1] == ['--pairs']:
+        pairs = arguments[1]
+        arguments = arguments[2:]
+    netlist, synth_netlist, work, echo_taps, stages = arguments[:5]
+    sources = [os.path.realpath(path) for path in arguments[5:]]
     work = os.path.realpath(work)
     shutil.rmtree(work, ignore_errors=True)
 
     synth_text = without_scan_out(open(synth_netlist).read(), synth_netlist)
     layout_text = without_spares(without_scan_out(open(netlist).read(), netlist), netlist)
+    if pairs:
+        layout_text = with_pairs(layout_text, synth_text, pairs)
 
     code = synthesis_step(os.path.join(work, 'synthesis'), synth_text, echo_taps, stages, sources)
     print(f'equivalence, RTL against the synthesized netlist: exit {code}')
