@@ -159,7 +159,7 @@ $(REV01_SYNTH_NETLIST): $(STAMPS)/rev01_synth.sha256
 	$(SYNTHESIS_ECO) $(REV01_SYNTH) $(ECHO_TAPS) $(SDC) $(SYNTH)/registers.tsv $(REV01_RTL) > $(REV01_SYNTH)/synth.log 2>&1 \
 	    || (tail -30 $(REV01_SYNTH)/synth.log; false)
 
-.PHONY: rev01-synth rev01-layout rev01-gds rev01-views rev01-early rev01-source-signoff
+.PHONY: rev01-synth rev01-layout rev01-gds rev01-views rev01-power-sources rev01-early rev01-source-signoff
 rev01-synth: $(REV01_SYNTH_NETLIST)
 
 # Edit on a copy of the final database, then the route of the changed nets
@@ -199,9 +199,9 @@ rev01-views: $(REV01_VIEWS)/castlegar_dfe.lef
 # The project's checks of the ECO layout. The routed-layout check judges the
 # used spares by their new connections, and must fail on a list that leaves
 # one of them out.
-REV01_CHECKS := rev01-compare rev01-check-routed rev01-check-routed-bad rev01-check-clocks rev01-check-scan \
-    rev01-fill-timing rev01-decap rev01-equivalence rev01-xcheck rev01-xcheck-netlist
-.PHONY: rev01-checks $(REV01_CHECKS)
+REV01_OWN_CHECKS := rev01-compare rev01-check-routed rev01-check-routed-bad rev01-check-clocks rev01-check-scan \
+    rev01-fill-timing rev01-decap rev01-equivalence rev01-model rev01-faults rev01-xcheck rev01-xcheck-netlist
+.PHONY: rev01-checks $(REV01_OWN_CHECKS)
 
 rev01-compare: $(REV01_LAYOUT)/final.odb
 	python3 flow/eco_compare.py $(LAYOUT)/final.def $(REV01_LAYOUT)/final.def --nets $(REV01_LAYOUT)/eco_nets.txt \
@@ -251,10 +251,14 @@ rev01-equivalence: $(REV01_LAYOUT)/final.v $(REV01_SYNTH_NETLIST)
 
 rev01-checks:
 	@failed=0; \
-	for step in $(REV01_CHECKS); do \
+	for step in $(REV01_OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$step; then echo "PASS $$step"; else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
 	done; \
 	test $$failed -eq 0
+
+# Feed points of the IR-drop check: the same straps as release 1.1's
+rev01-power-sources: $(REV01_LAYOUT)/final.def
+	python3 flow/power_sources.py $(REV01_LAYOUT)/final.def --config signoff/castlegar_dfe_rev01.toml
 
 rev01-early: $(REV01_SYNTH_NETLIST)
 	signoff run signoff/castlegar_dfe_rev01.toml --early $(REV01_SYNTH_NETLIST) --out build/signoff/rev01_early
@@ -363,12 +367,14 @@ antenna-strict: $(LAYOUT)/final.gds
 	python3 scripts/antenna_report.py $(ANTENNA)/antenna.lyrdb --deck $(ANTENNA)/strict.drc --top castlegar_dfe \
 	    --stand Ant.b=220 --json $(ANTENNA)/antenna.json
 
-# The whole sign-off: every result rebuilt as needed, the project's own
-# checks, then the sign-off command on the routed layout
-signoff: views power-sources
+# The whole sign-off of both levels: every result rebuilt as needed, the
+# project's own checks, then the sign-off command on each routed layout
+signoff: views power-sources rev01-views rev01-power-sources
 	@failed=0; \
 	$(MAKE) --no-print-directory checks || failed=1; \
+	$(MAKE) --no-print-directory rev01-checks || failed=1; \
 	signoff run signoff/castlegar_dfe.toml -j $(THREADS) || failed=1; \
+	signoff run signoff/castlegar_dfe_rev01.toml -j $(THREADS) || failed=1; \
 	test $$failed -eq 0
 
 early: $(LAYOUT)/8_detail.odb
@@ -390,7 +396,7 @@ power-sources: $(LAYOUT)/final.def
 	python3 flow/power_sources.py $(LAYOUT)/final.def --config signoff/castlegar_dfe.toml
 
 # Continuous integration: every step runs, and the last line counts them
-CI_STEPS := model source place equivalence early check
+CI_STEPS := model source place equivalence early check rev01-model rev01-faults rev01-source-signoff rev01-early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
