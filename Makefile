@@ -271,9 +271,10 @@ rev01-source-signoff: $(REV01_DESIGN)
 pin-table: $(LAYOUT)/pins.txt
 	python3 flow/pin_table.py $< --outline $(LAYOUT)/outline.json --settings flow/settings.tcl --out doc/afe_pins.rst
 
-# Picture of the routed block, committed under doc/
-picture: $(LAYOUT)/final.def
-	PICTURE=doc/castlegar_dfe_layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(LAYOUT)/picture.log 2>&1 || (tail -20 $(LAYOUT)/picture.log; false)
+# Picture of the released layout, revision 01, committed under doc/
+picture: $(REV01_LAYOUT)/final.def
+	LAYOUT=$(REV01_LAYOUT) PICTURE=doc/castlegar_dfe_layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl \
+	    > $(REV01_LAYOUT)/picture.log 2>&1 || (tail -20 $(REV01_LAYOUT)/picture.log; false)
 
 # Placement coloured by unit for the run records, with each unit's spread
 STAGE ?= 8_detail
