@@ -3,8 +3,9 @@ Castlegar-DFE design review
 
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. A second reading of the plan added cases S1 to S5,
-a review of the signed-off block added T1 to T4, and a review of the plan for
-release 1.1 (base layers and fill for tape-out) added D1 to D6.
+a review of the signed-off block added T1 to T4, a review of the plan for
+release 1.1 (base layers and fill for tape-out) added D1 to D6, and one of
+the plan for release 1.2 (the metal-only revision 01) added E1 to E6.
 Each row gives the failing case, its severity, the fix that is now in the
 specification and the run that covers it. Runs are testbench runs
 (``+test=NAME``) unless they name a flow stage or a model study.
@@ -168,3 +169,33 @@ specification and the run that covers it. Runs are testbench runs
      - minor
      - Spare flops are held only after the clock tree. The shift views leave ``scan_en`` and ``scan_mode`` free and time them.
      - clock tree stage (54 spare flops as leaves), ``make views`` (every port but ``htrans[0]`` has arcs)
+   * - E1
+     - The register run requires ``ID[31:8]`` = 0xCA5D00 in three places and the model's self-check expects 0xCA5D0000 plus the tap count, so the patched bench fails at once.
+     - major
+     - The patch changes those expectations, and the one vector word of the ``echo_delays`` case that reads ``ID``, to carry the revision. Release 1.1's bench and vectors stay as they are.
+     - ``make rev01-model``, sign-off's bench on ``castlegar_dfe_rev01`` (RTL and the ECO netlist), ``make rev01-faults`` (the ``lock_lost`` run fails on release 1.1's RTL, which reads 0xCA5D0006)
+   * - E2
+     - The status hold register has no reset, so a spare flop with its reset pin on the core reset would clear a bit that the resynthesized RTL keeps, and the proofs fail.
+     - major
+     - The flop that becomes bit 98 of the hold register keeps its cluster's tie-high. Only the copy of the state, ``lock_lost`` and the fabric copy take their domain's reset after the scan-mode bypass.
+     - sign-off's equiv and rtl on ``castlegar_dfe_rev01``, ``make rev01-equivalence``
+   * - E3
+     - A member placed in ``status_t`` ahead of existing ones in the packed order moves their bit indices, so ``held_status[97]`` pairs with another register in the two netlists.
+     - minor
+     - ``lock_lost`` is the first member, bit 98, and every older member keeps its index. The revision is synthesized with release 1.1's register record, so an unread register that a plain run would drop stays too.
+     - ``make rev01-equivalence`` (registers paired by name; a swapped pairing fails)
+   * - E4
+     - The routed-layout check wants every spare flop's D on a tie and every spare gate unloaded, so it fails on any used spare.
+     - minor
+     - The ECO writes the spares that it used, and the check judges those by their new connections and the rest as spares.
+     - ``make rev01-check-routed``, and ``make rev01-check-routed-bad``, which must fail on a list missing one used spare
+   * - E5
+     - A Via3 dropped onto an existing Metal4 wire changes the Via3 mask without changing Metal4.
+     - minor
+     - ``[frozen] layers`` holds Via3 to TopMetal1, and the ECO's route keeps Via3 blocked round the changed nets, with holes only at the Via3s that are there.
+     - sign-off's frozen check on ``castlegar_dfe_rev01``, ``make rev01-compare``
+   * - E6
+     - CI ran only the patched bench, not the new level's lock, design, bench and early checks.
+     - minor
+     - CI applies the patch, synthesizes the copy, and runs ``--only lock,design,bench`` and ``--early`` on the level's configuration.
+     - ``.ci/run`` on a clean checkout

@@ -266,13 +266,49 @@ MUX2 as its hold mux. Until a fix uses them, the spare flops feed only scan
 data inputs, so with ``scan_en`` low they are outside the equivalence
 checks.
 
+Releases
+--------
+
+The chip can take any of three releases, all in the same outline with the
+same pins, pin order, supply straps and clock trees:
+
+=======  ============  ==========================================================
+release  ``ID``        contents
+=======  ============  ==========================================================
+1.0      0xCA5D0006    the signed-off block, with no fill, decap or spare cells
+1.1      0xCA5D0006    the same RTL with decap, 534 spare cells and metal fill in
+                       the block, and timing views of scan shift
+1.2      0xCA5D0106    revision 01 of release 1.1's layout: ``STATUS.LOCK_LOST``
+                       and the revision in ``ID``, on 18 spare cells
+=======  ============  ==========================================================
+
+Release 1.2 changes only Metal1 to Metal3, Via1 and Via2 of release 1.1, so
+a chip that has release 1.1's base layers takes it as a metal mask change.
+Its cells, the fill on Metal4 and above, the LEF's pins and the clock trees
+are those of release 1.1, and its Metal2 and Metal3 fill lacks only the
+shapes along the new wires. Of the spares, 516 remain, and the routed-layout
+check names the 18 that revision 01 took. The spare flops became these
+registers:
+
+===================  ==========================================  ========  =====
+spare flop           register                                    clock     chain
+===================  ==========================================  ========  =====
+``spare_8_flop_0``   ``decision_mode_seen``                      core_clk  1
+``spare_19_flop_0``  ``lock_lost``                               core_clk  3
+``spare_12_flop_0``  ``u_status_transfer.held_status[98]``       core_clk  2
+``spare_8_flop_1``   ``u_status_transfer.fabric_status[98]``     hclk      8
+===================  ==========================================  ========  =====
+
+They keep their places in their chains, so every chain keeps its length.
+
 Timing views
 ------------
 
-``make views`` writes the hand-off views to ``build/flow/views/`` from the
-routed layout. The views of release 1.1 are built by its release run, a
-``make signoff`` on a clean checkout of the commit that the README names
-(run record *Release 1.1*).
+``make views`` writes release 1.1's hand-off views to ``build/flow/views/``
+from its routed layout, and ``make rev01-views`` writes release 1.2's to
+``build/rev01/views/`` from the ECO's layout. Both are built by the release
+run, a ``make signoff`` on a clean checkout of the commit that the README
+names (run record *Release 1.2*).
 
 ====================================  ==========  ===============================================
 file                                  mode        contents

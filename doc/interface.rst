@@ -77,7 +77,7 @@ Registers
 =========  ===================  ======  ===========  ==========================================
 address    name                 access  reset        contents
 =========  ===================  ======  ===========  ==========================================
-0x000      ``ID``               RO      0xCA5D00TT   TT = ECHO_TAPS
+0x000      ``ID``               RO      0xCA5DRRTT   RR = REVISION, TT = ECHO_TAPS
 0x004      ``CONTROL``          RW      0x00000000   see below
 0x008      ``STEP_BLIND``       RW      0x000B0B0B   [4:0] feedforward, [12:8] feedback, [20:16] echo
 0x00C      ``STEP_DD``          RW      0x000D0D0D   as ``STEP_BLIND``, decision-directed mode
@@ -112,10 +112,14 @@ bits    name                function
 ======  ==================  =================================================
 0       ADAPT_ENABLE        coefficients adapt on training samples
 1       LOCK_ENABLE         the lock detector may enter decision-directed mode
-2       CLEAR_OVERRUN       a set that lands with this bit clears ``STATUS.OVERRUN``
+2       CLEAR_OVERRUN       a set that lands with this bit clears ``STATUS.OVERRUN`` and ``LOCK_LOST``
 6:4     SLICER_SHIFT        g: the slicer grid is 2^g codes
 12:8    CENTRING_SHIFT      shift of the centring term, 0 turns it off
 ======  ==================  =================================================
+
+``REVISION`` counts the metal revisions of the layout. It reads 0x00 in
+releases 1.0 and 1.1 and 0x01 in release 1.2 (revision 01), so ``ID`` reads
+0xCA5D0106 in release 1.2 at ECHO_TAPS 6.
 
 Template defaults, as signed values: 0, -20, -60, -120, -190, -250, -290,
 -305. Fields of the register set that hold signed values (levels, threshold,
@@ -133,11 +137,16 @@ bit    name              meaning
 3      NEEDED            the core has no configuration since its reset
 4      LOCKED            the lock detector is in decision-directed mode
 5      OVERRUN           a sample was dropped (sticky)
+6      LOCK_LOST         the lock detector left decision-directed mode (sticky, release 1.2)
 =====  ================  ==========================================================
 
-Bits 4 and 5 and the ``LINE_ERROR``, ``CONFIG_LANDED`` and ``COEF_LANDED``
+Bits 4 to 6 and the ``LINE_ERROR``, ``CONFIG_LANDED`` and ``COEF_LANDED``
 registers are copies from the core, renewed by the status handshake every few
-hundred nanoseconds.
+hundred nanoseconds. ``LOCK_LOST`` is set in the cycle after the lock
+detector goes from decision-directed to blind mode, whatever the cause, a
+cleared ``LOCK_ENABLE`` included. A configuration set that lands with
+``CLEAR_OVERRUN`` clears it together with ``OVERRUN``, and ``core_rst_n``
+clears it. Releases 1.0 and 1.1 read bit 6 as zero.
 
 Coefficient indices ``i``:
 
@@ -185,6 +194,8 @@ Where requests meet
      - ``BUSY`` stays high until that set has been sent.
    * - A sample in the cycle after an accepted one
      - It is dropped, and ``OVERRUN`` is set.
+   * - A loss of lock in the cycle in which a set with ``CLEAR_OVERRUN`` lands
+     - ``LOCK_LOST`` stays set, and ``OVERRUN`` is cleared.
 
 Resets
 ------
@@ -199,7 +210,9 @@ behind it is in reset.
     accesses get ERROR while the core is not ready. When the core has seen
     every request low, ``CORE_READY`` rises, and because ``NEEDED`` is high the
     fabric sends its current set by itself. The engine ignores ``in_valid``
-    until that set has landed.
+    until that set has landed. ``LOCK_LOST`` clears, and bits 4 to 6 of
+    ``STATUS`` keep their last copies until the first renewal after the core
+    is ready again.
 
 ``hresetn`` alone
     The AHB slave and the handshakes reset. The configuration registers keep
@@ -207,7 +220,9 @@ behind it is in reset.
     the old request has drained, so the core never loads a half-reset set.
     The core keeps running on its own configuration and coefficients, and
     ``DIFFERS`` stays high until the next commit. A configuration write only
-    changes the fabric copy until software commits.
+    changes the fabric copy until software commits. The core keeps
+    ``OVERRUN`` and ``LOCK_LOST``, and the fabric's copies, cleared by the
+    reset, show them again after the next renewal.
 
 ``scan_mode`` high
     Resets come straight from their ports, and the clock gates are open while

@@ -258,6 +258,18 @@ chooses d(n), the flat-region reference of e(n) and the step set of v(n). The
 sum of the last line that held 32 training samples or more is visible in
 ``LINE_ERROR``.
 
+Software sees the state as ``STATUS.LOCKED``, a copy that the status
+handshake renews every few hundred nanoseconds, and it polls that register
+every few milliseconds. A drop out of decision-directed mode that re-locks
+within a few lines (a line is about 53 us) is therefore never seen, although
+the picture is disturbed while the filter retrains. From release 1.2
+(revision 01) on, ``STATUS.LOCK_LOST`` keeps such a drop, as ``OVERRUN``
+keeps a dropped sample. A copy of the state on the free-running ``core_clk``
+sets it in the cycle after the state goes from decision-directed to blind,
+for any cause, so no gate is added to the comparison in front of the state
+register. A set that lands with ``CLEAR_OVERRUN`` clears it, a loss in the
+cycle of that landing leaves it set, and core reset clears it.
+
 Changes from the fabric side
 ----------------------------
 
@@ -340,7 +352,8 @@ handshake         direction       held data
 configuration     fabric to core  the configuration registers themselves
 coefficient       fabric to core  index, write flag and preload value, and back
                                   the readback value and error flag
-status            core to fabric  lock state, overrun, line error, landed periods
+status            core to fabric  lock state, loss of lock, overrun, line error,
+                                  landed periods
 ================  ==============  ===============================================
 
 Every crossing is either a level through a two-stage synchronizer
@@ -459,8 +472,19 @@ fill at 0.42 um from every net cost about 0.22 ns of setup on the longest
 paths, and sparing the late nets keeps the slack with fill above the repair
 margin. In the density deck's window at the notch, which counts the notch as
 empty, Metal3 fill keeps only 0.42 um from clock wires, because the leaf nets
-of both trees would otherwise leave the layer under 25% there. Spare cells stand in 48 clusters over the L (integration notes, Spare
-cells).
+of both trees would otherwise leave the layer under 25% there. Spare cells
+stand in 48 clusters over the L (integration notes, Spare cells).
+
+Release 1.2 is revision 01, a metal-only change of release 1.1's layout that
+adds ``LOCK_LOST`` and the revision field of ``ID``. Its RTL change is a
+patch on a copy of the RTL, so release 1.1 still builds from the sources as
+they are. Four spare flops become the copy of the state, ``lock_lost``, bit
+98 of the status hold register and its fabric copy, and 14 spare gates make
+their logic and the two new read bits. The new member of the status word
+stands first, at bit 98, so that no register of release 1.1 changes its
+name. Only Metal1 to Metal3, Via1 and Via2 change, and every cell stays
+where it was. The run record *Release 1.2* gives the cells, wires and
+figures.
 
 Clock tree
 ----------
