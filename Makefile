@@ -159,7 +159,7 @@ $(REV01_SYNTH_NETLIST): $(STAMPS)/rev01_synth.sha256
 	$(SYNTHESIS_ECO) $(REV01_SYNTH) $(ECHO_TAPS) $(SDC) $(SYNTH)/registers.tsv $(REV01_RTL) > $(REV01_SYNTH)/synth.log 2>&1 \
 	    || (tail -30 $(REV01_SYNTH)/synth.log; false)
 
-.PHONY: rev01-synth rev01-layout rev01-gds rev01-views rev01-power-sources rev01-early rev01-source-signoff
+.PHONY: rev01-synth rev01-layout rev01-gds rev01-views rev01-density rev01-power-sources rev01-early rev01-source-signoff
 rev01-synth: $(REV01_SYNTH_NETLIST)
 
 # Edit on a copy of the final database, then the route of the changed nets
@@ -255,6 +255,11 @@ rev01-checks:
 	    if $(MAKE) --no-print-directory $$step; then echo "PASS $$step"; else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
 	done; \
 	test $$failed -eq 0
+
+rev01-density: $(REV01_LAYOUT)/final.gds
+	@mkdir -p $(REV01_DIR)/density
+	python3 scripts/metal_density.py $< --top castlegar_dfe --outline $(LAYOUT)/outline.json \
+	    --pdk-root $(PDK_ROOT) --chip-layer TopMetal2 --json $(REV01_DIR)/density/density.json --text $(REV01_DIR)/density/density.txt
 
 # Feed points of the IR-drop check: the same straps as release 1.1's
 rev01-power-sources: $(REV01_LAYOUT)/final.def

@@ -111,6 +111,13 @@ from = [
 ]
 reason = "held data: it stands still from the request until the acknowledge, and the other side loads it only on its synchronized request"
 
+# Bit 98 of the status hold register is a spare flop of the ECO, which keeps
+# its name (eco/rev01/edit.tcl writes the pairing)
+[[crossing]]
+scheme = "qualified"
+from = ["spare_12_flop_0"]
+reason = "held data: bit 98 of the status hold register (LOCK_LOST), loaded with the other bits on the core's start and copied by the fabric on its synchronized request"
+
 # The AFE-side pin order in the integration notes, generated from the pin plan
 [[rebuilt]]
 committed = "doc/afe_pins.rst"
