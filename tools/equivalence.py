@@ -177,6 +177,10 @@ def with_pairs(layout_text, synth_text, pairs_file):
     pairs = [line.split() for line in open(pairs_file) if line.strip()]
     if not pairs:
         sys.exit(f'{pairs_file}: no pair')
+    for column, what in ((0, 'spare'), (1, 'register')):
+        names = [pair[column] for pair in pairs if len(pair) == 2]
+        if len(set(names)) != len(names):
+            sys.exit(f'{pairs_file}: a {what} is named twice')
     for pair in pairs:
         if len(pair) != 2:
             sys.exit(f'{pairs_file}: unparsed line {" ".join(pair)}')
