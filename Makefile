@@ -200,7 +200,8 @@ rev01-views: $(REV01_VIEWS)/castlegar_dfe.lef
 # used spares by their new connections, and must fail on a list that leaves
 # one of them out.
 REV01_OWN_CHECKS := rev01-compare rev01-check-routed rev01-check-routed-bad rev01-check-clocks rev01-check-scan \
-    rev01-fill-timing rev01-decap rev01-equivalence rev01-model rev01-faults rev01-xcheck rev01-xcheck-netlist
+    rev01-fill-timing rev01-decap rev01-equivalence rev01-equivalence-bad rev01-model rev01-faults rev01-xcheck \
+    rev01-xcheck-netlist
 .PHONY: rev01-checks $(REV01_OWN_CHECKS)
 
 rev01-compare: $(REV01_LAYOUT)/final.odb
@@ -248,6 +249,21 @@ rev01-decap: $(REV01_LAYOUT)/final.def
 rev01-equivalence: $(REV01_LAYOUT)/final.v $(REV01_SYNTH_NETLIST)
 	$(EQUIVALENCE) --pairs $(REV01_LAYOUT)/register_pairs.txt $(REV01_LAYOUT)/final.v $(REV01_SYNTH_NETLIST) \
 	    $(REV01_DIR)/equivalence $(ECHO_TAPS) $(REV01_SYNTH)/stages $(REV01_RTL)
+
+# The same proof with the registers of the first two pairs swapped must fail
+# in its name-paired step
+rev01-equivalence-bad: $(REV01_LAYOUT)/final.v $(REV01_SYNTH_NETLIST)
+	awk 'NR == 1 { spare = $$1; register = $$2; next } NR == 2 { print spare, $$2; print $$1, register; next } { print }' \
+	    $(REV01_LAYOUT)/register_pairs.txt > $(REV01_DIR)/register_pairs_swapped.txt
+	@if $(EQUIVALENCE) --pairs $(REV01_DIR)/register_pairs_swapped.txt $(REV01_LAYOUT)/final.v $(REV01_SYNTH_NETLIST) \
+	    $(REV01_DIR)/equivalence_swapped $(ECHO_TAPS) $(REV01_SYNTH)/stages $(REV01_RTL) > $(REV01_DIR)/equivalence_swapped.log 2>&1; then \
+	    echo "rev01-equivalence-bad: a swapped pairing passed"; exit 1; \
+	elif grep -q "synthesized against the placed netlist: exit [1-9]" $(REV01_DIR)/equivalence_swapped.log; then \
+	    echo "rev01-equivalence-bad: a swapped pairing fails the name-paired step"; \
+	    grep "takes the name\|synthesized against the placed netlist" $(REV01_DIR)/equivalence_swapped.log; \
+	else \
+	    echo "rev01-equivalence-bad: the proof stopped before the name-paired step"; tail -5 $(REV01_DIR)/equivalence_swapped.log; exit 1; \
+	fi
 
 rev01-checks:
 	@failed=0; \
