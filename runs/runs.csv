@@ -26,3 +26,9 @@ signoff7,aba4577,6,sign-off of release 1.1's layout at c50ba99 with --record (OP
 release1_1,aba4577,6,make signoff on a clean checkout of c50ba99 (OPEN: density at the notch and TopMetal2),52202,846307,0.466,0.000,0.112,0,4,release_1_1.rst
 fill_m3_clock,aba4577,6,Metal3 fill at 0.42 um from clock wires in the notch window (kept: Metal3 there 24.6 to 25.7%),,,,,,,,release_1_1.rst
 release1_1b,aba4577,6,make signoff on a clean checkout of 9680181 (OPEN: Activ and Metal1 at the notch and TopMetal2),52202,846307,0.466,0.000,0.112,0,3,release_1_1.rst
+rev01_synth,3ba9536,6,synthesis of the patched RTL with synth.tcl alone (centring_difference[0] dropped; name-paired proof inconclusive),46045,,,,,,,release_1_2.rst
+rev01_equiv,3ba9536,6,ECO edit with the ID term ungated (name-paired proof: hrdata[8] differs),,,,,,,,release_1_2.rst
+rev01_route,3ba9536,6,ECO route with the read term of CONFIG_LANDED[6] at its first net (stopped: Metal4 and Metal5 shapes cut),,,,,,,,release_1_2.rst
+rev01_signoff1,3ba9536,6,sign-off of castlegar_dfe_rev01 (FAIL: unlisted crossing of the spare flop of held_status[98]; no record row; density as release 1.1),52202,846307,0.466,0.000,0.112,0,3,release_1_2.rst
+rev01_signoff2,3ba9536,6,sign-off of castlegar_dfe_rev01 with --record (OPEN: density at the notch and TopMetal2),52202,846307,0.466,0.000,0.112,0,3,release_1_2.rst
+release1_2,3ba9536,6,make signoff on a clean checkout of 04a0f88 (both levels OPEN: density at the notch and TopMetal2),52202,846307,0.466,0.000,0.112,0,3,release_1_2.rst
