@@ -20,7 +20,8 @@ layout, a metal-only change on 18 of its spare cells: a sticky loss-of-lock
 flag, `STATUS[6]` `LOCK_LOST`, and the metal revision in `ID[15:8]`, so that
 `ID` reads 0xCA5D0106. Only Metal1 to Metal3, Via1 and Via2 change. Its RTL
 change is a patch that make applies to a copy (`eco/rev01/`), and its
-sign-off level is `castlegar_dfe_rev01`. Release 1.1 is commit 9680181 and
+sign-off level is `castlegar_dfe_rev01`. Later commits change documents
+only. Release 1.1 is commit 9680181 and
 release 1.0 is commit 531a181. A checkout of either still builds it, and the
 current `rtl/` and flow still rebuild release 1.1's layout, from which the
 ECO starts.
