@@ -2,7 +2,6 @@
 
 include tools/flow.mk
 -include tb/bench.mk
-include eco/rev01/rev01.mk
 
 ECHO_TAPS ?= 6
 FLOW_HOME ?= /opt/orfs/flow
@@ -143,159 +142,15 @@ $(eval $(call views_of,views,$(LAYOUT),$(VIEWS)))
 
 views: $(VIEWS)/castlegar_dfe.lef
 
-# Revision 01: a metal-only ECO on release 1.1's final database. The patched
-# RTL is synthesized with the registers of release 1.1, spare cells take the
-# change, and only the changed nets are routed, on Metal1 to Metal3.
-REV01_SYNTH := $(REV01_DIR)/synth
-REV01_SYNTH_NETLIST := $(REV01_SYNTH)/castlegar_dfe.v
-REV01_LAYOUT := $(REV01_DIR)/layout
-REV01_VIEWS := $(REV01_DIR)/views
-REV01_FINAL := $(addprefix $(REV01_LAYOUT)/,final.def final.v final_slow.spef final_fast.spef)
-
-$(eval $(call stamp,rev01_synth,$(REV01_DESIGN) $(REV01_INPUTS) $(SYNTH)/registers.tsv tools/synth.tcl tools/synth_eco.tcl \
-    $(FLOW_CONSTRAINTS),ECHO_TAPS=$(ECHO_TAPS)))
-$(REV01_SYNTH_NETLIST): $(STAMPS)/rev01_synth.sha256
-	@mkdir -p $(REV01_SYNTH)
-	$(SYNTHESIS_ECO) $(REV01_SYNTH) $(ECHO_TAPS) $(SDC) $(SYNTH)/registers.tsv $(REV01_RTL) > $(REV01_SYNTH)/synth.log 2>&1 \
-	    || (tail -30 $(REV01_SYNTH)/synth.log; false)
-
-.PHONY: rev01-synth rev01-layout rev01-gds rev01-views rev01-density rev01-power-sources rev01-early rev01-source-signoff
-rev01-synth: $(REV01_SYNTH_NETLIST)
-
-# Edit on a copy of the final database, then the route of the changed nets
-# with every other net held, then the final database with the fill along the
-# new wires cleared
-$(eval $(call stamp,rev01_edit,$(LAYOUT)/final.odb $(LAYOUT)/fill_spared.txt eco/rev01/edit.tcl $(SETTINGS)))
-$(REV01_LAYOUT)/eco_edit.odb: $(STAMPS)/rev01_edit.sha256
-	@mkdir -p $(REV01_LAYOUT)
-	BASE_LAYOUT=$(LAYOUT) LAYOUT=$(REV01_LAYOUT) $(LAYOUT_TOOL) eco/rev01/edit.tcl > $(REV01_LAYOUT)/eco_edit.log 2>&1 \
-	    || (tail -30 $(REV01_LAYOUT)/eco_edit.log; false)
-
-$(eval $(call stamp,rev01_route,$(REV01_LAYOUT)/eco_edit.odb flow/eco_route.tcl flow/eco_fill.py flow/eco_def.py \
-    flow/fill_rules.toml $(SETTINGS)))
-$(REV01_LAYOUT)/eco_wires.def: $(STAMPS)/rev01_route.sha256
-	LAYOUT=$(REV01_LAYOUT) $(LAYOUT_TOOL) flow/eco_route.tcl > $(REV01_LAYOUT)/eco_route.log 2>&1 \
-	    || (tail -30 $(REV01_LAYOUT)/eco_route.log; false)
-
-$(eval $(call stamp,rev01_final,$(REV01_LAYOUT)/eco_wires.def flow/eco_final.tcl $(FLOW_CONSTRAINTS) $(SETTINGS)))
-$(REV01_LAYOUT)/final.odb: $(STAMPS)/rev01_final.sha256
-	LAYOUT=$(REV01_LAYOUT) $(LAYOUT_TOOL) flow/eco_final.tcl > $(REV01_LAYOUT)/eco_final.log 2>&1 \
-	    || (tail -30 $(REV01_LAYOUT)/eco_final.log; false)
-$(REV01_FINAL): $(REV01_LAYOUT)/final.odb
-
-rev01-layout: $(REV01_LAYOUT)/final.odb
-
-$(eval $(call stamp,rev01_gds,$(REV01_LAYOUT)/final.def $(LAYOUT)/outline.json flow/gds.py))
-$(REV01_LAYOUT)/final.gds: $(STAMPS)/rev01_gds.sha256
-	python3 flow/gds.py $(REV01_LAYOUT)/final.def --top castlegar_dfe --outline $(LAYOUT)/outline.json \
-	    --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
-	    $(addprefix --lef ,$(TECH_LEF) $(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) --out $@
-
-rev01-gds: $(REV01_LAYOUT)/final.gds
-
-$(eval $(call views_of,rev01_views,$(REV01_LAYOUT),$(REV01_VIEWS)))
-rev01-views: $(REV01_VIEWS)/castlegar_dfe.lef
-
-# The project's checks of the ECO layout. The routed-layout check judges the
-# used spares by their new connections, and must fail on a list that leaves
-# one of them out.
-REV01_OWN_CHECKS := rev01-compare rev01-check-routed rev01-check-routed-bad rev01-check-clocks rev01-check-scan \
-    rev01-fill-timing rev01-decap rev01-equivalence rev01-equivalence-bad rev01-model rev01-faults rev01-xcheck \
-    rev01-xcheck-netlist
-.PHONY: rev01-checks $(REV01_OWN_CHECKS)
-
-rev01-compare: $(REV01_LAYOUT)/final.odb
-	python3 flow/eco_compare.py $(LAYOUT)/final.def $(REV01_LAYOUT)/final.def --nets $(REV01_LAYOUT)/eco_nets.txt \
-	    --lef $(TECH_LEF) --rules flow/fill_rules.toml --wires $(REV01_LAYOUT)/eco_wires.def \
-	    --json $(REV01_LAYOUT)/eco_compare.json
-
-rev01-check-routed: $(REV01_LAYOUT)/final.def
-	python3 scripts/check_floorplan.py $(REV01_LAYOUT)/final.def --routed --outline $(LAYOUT)/outline.json \
-	    --settings flow/settings.tcl --limits signoff/castlegar_dfe.limits.toml --used-spares $(REV01_LAYOUT)/used_spares.txt \
-	    $(addprefix --lef ,$(KIT_LEFS)) --json $(REV01_LAYOUT)/routed_check.json
-
-rev01-check-routed-bad: $(REV01_LAYOUT)/final.def
-	head -n -1 $(REV01_LAYOUT)/used_spares.txt > $(REV01_LAYOUT)/used_spares_short.txt
-	@if python3 scripts/check_floorplan.py $(REV01_LAYOUT)/final.def --routed --outline $(LAYOUT)/outline.json \
-	    --settings flow/settings.tcl --limits signoff/castlegar_dfe.limits.toml \
-	    --used-spares $(REV01_LAYOUT)/used_spares_short.txt $(addprefix --lef ,$(KIT_LEFS)) \
-	    > $(REV01_LAYOUT)/routed_check_short.txt; then \
-	    echo "rev01-check-routed-bad: a list without $$(tail -n 1 $(REV01_LAYOUT)/used_spares.txt | cut -d' ' -f1) passed"; exit 1; \
-	else \
-	    echo "rev01-check-routed-bad: a list without one used spare fails:"; grep -m 3 MISS $(REV01_LAYOUT)/routed_check_short.txt; \
-	fi
-
-rev01-check-clocks: $(REV01_FINAL)
-	python3 scripts/check_clocks.py --netlist $(REV01_LAYOUT)/final.v --sdc constraints/func.sdc --work $(REV01_DIR)/clocks \
-	    --corner slow $(REV01_LAYOUT)/final_slow.spef $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib,$(SRAM_LIB)_slow_1p08V_125C.lib \
-	    --corner typ $(REV01_LAYOUT)/final.spef $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib,$(SRAM_LIB)_typ_1p20V_25C.lib \
-	    --corner fast $(REV01_LAYOUT)/final_fast.spef $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib,$(SRAM_LIB)_fast_1p32V_m55C.lib \
-	    --json $(REV01_DIR)/clocks/clocks.json
-
-rev01-check-scan: $(REV01_FINAL)
-	python3 scripts/scan_shift.py $(REV01_LAYOUT)/final.v --def $(REV01_LAYOUT)/final.def $(addprefix --lef ,$(KIT_LEFS)) \
-	    --cells $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v --models $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-	    --models $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	    --models $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v --work $(REV01_DIR)/scan
-
-rev01-fill-timing: $(REV01_LAYOUT)/final.def
-	python3 scripts/fill_timing.py $< --work $(REV01_DIR)/fill_timing --json $(REV01_DIR)/fill_timing/fill_timing.json --jobs $(THREADS)
-
-# The ECO may not lose decap: its final layout against release 1.1's
-rev01-decap: $(REV01_LAYOUT)/final.def
-	python3 scripts/decap_capacitance.py release_1_1=$(LAYOUT)/final.def rev01=$(REV01_LAYOUT)/final.def --not-below release_1_1 \
-	    --work $(REV01_DIR)/decap --json $(REV01_DIR)/decap/decap.json
-
-rev01-equivalence: $(REV01_LAYOUT)/final.v $(REV01_SYNTH_NETLIST)
-	$(EQUIVALENCE) --pairs $(REV01_LAYOUT)/register_pairs.txt $(REV01_LAYOUT)/final.v $(REV01_SYNTH_NETLIST) \
-	    $(REV01_DIR)/equivalence $(ECHO_TAPS) $(REV01_SYNTH)/stages $(REV01_RTL)
-
-# The same proof with the registers of the first two pairs swapped must fail
-# in its name-paired step
-rev01-equivalence-bad: $(REV01_LAYOUT)/final.v $(REV01_SYNTH_NETLIST)
-	awk 'NR == 1 { spare = $$1; register = $$2; next } NR == 2 { print spare, $$2; print $$1, register; next } { print }' \
-	    $(REV01_LAYOUT)/register_pairs.txt > $(REV01_DIR)/register_pairs_swapped.txt
-	@if $(EQUIVALENCE) --pairs $(REV01_DIR)/register_pairs_swapped.txt $(REV01_LAYOUT)/final.v $(REV01_SYNTH_NETLIST) \
-	    $(REV01_DIR)/equivalence_swapped $(ECHO_TAPS) $(REV01_SYNTH)/stages $(REV01_RTL) > $(REV01_DIR)/equivalence_swapped.log 2>&1; then \
-	    echo "rev01-equivalence-bad: a swapped pairing passed"; exit 1; \
-	elif grep -q "synthesized against the placed netlist: exit [1-9]" $(REV01_DIR)/equivalence_swapped.log; then \
-	    echo "rev01-equivalence-bad: a swapped pairing fails the name-paired step"; \
-	    grep "takes the name\|synthesized against the placed netlist" $(REV01_DIR)/equivalence_swapped.log; \
-	else \
-	    echo "rev01-equivalence-bad: the proof stopped before the name-paired step"; tail -5 $(REV01_DIR)/equivalence_swapped.log; exit 1; \
-	fi
-
-rev01-checks:
-	@failed=0; \
-	for step in $(REV01_OWN_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$step; then echo "PASS $$step"; else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
-	done; \
-	test $$failed -eq 0
-
-rev01-density: $(REV01_LAYOUT)/final.gds
-	@mkdir -p $(REV01_DIR)/density
-	python3 scripts/metal_density.py $< --top castlegar_dfe --outline $(LAYOUT)/outline.json \
-	    --pdk-root $(PDK_ROOT) --chip-layer TopMetal2 --json $(REV01_DIR)/density/density.json --text $(REV01_DIR)/density/density.txt
-
-# Feed points of the IR-drop check: the same straps as release 1.1's
-rev01-power-sources: $(REV01_LAYOUT)/final.def
-	python3 flow/power_sources.py $(REV01_LAYOUT)/final.def --config signoff/castlegar_dfe_rev01.toml
-
-rev01-early: $(REV01_SYNTH_NETLIST)
-	signoff run signoff/castlegar_dfe_rev01.toml --early $(REV01_SYNTH_NETLIST) --out build/signoff/rev01_early
-
-rev01-source-signoff: $(REV01_DESIGN)
-	signoff run signoff/castlegar_dfe_rev01.toml --only lock,design,bench -j $(THREADS) --out build/signoff/rev01_source
-
 # Pin order on the notch's edges, for the integration notes
 .PHONY: pin-table
 pin-table: $(LAYOUT)/pins.txt
 	python3 flow/pin_table.py $< --outline $(LAYOUT)/outline.json --settings flow/settings.tcl --out doc/afe_pins.rst
 
-# Picture of the released layout, revision 01, committed under doc/
-picture: $(REV01_LAYOUT)/final.def
-	LAYOUT=$(REV01_LAYOUT) PICTURE=doc/castlegar_dfe_layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl \
-	    > $(REV01_LAYOUT)/picture.log 2>&1 || (tail -20 $(REV01_LAYOUT)/picture.log; false)
+# Picture of the released layout, committed under doc/
+picture: $(LAYOUT)/final.def
+	PICTURE=doc/castlegar_dfe_layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl \
+	    > $(LAYOUT)/picture.log 2>&1 || (tail -20 $(LAYOUT)/picture.log; false)
 
 # Placement coloured by unit for the run records, with each unit's spread
 STAGE ?= 8_detail
@@ -389,14 +244,12 @@ antenna-strict: $(LAYOUT)/final.gds
 	python3 scripts/antenna_report.py $(ANTENNA)/antenna.lyrdb --deck $(ANTENNA)/strict.drc --top castlegar_dfe \
 	    --stand Ant.b=220 --json $(ANTENNA)/antenna.json
 
-# The whole sign-off of both levels: every result rebuilt as needed, the
-# project's own checks, then the sign-off command on each routed layout
-signoff: views power-sources rev01-views rev01-power-sources
+# The whole sign-off: every result rebuilt as needed, the project's own
+# checks, then the sign-off command on the routed layout
+signoff: views power-sources
 	@failed=0; \
 	$(MAKE) --no-print-directory checks || failed=1; \
-	$(MAKE) --no-print-directory rev01-checks || failed=1; \
 	signoff run signoff/castlegar_dfe.toml -j $(THREADS) || failed=1; \
-	signoff run signoff/castlegar_dfe_rev01.toml -j $(THREADS) || failed=1; \
 	test $$failed -eq 0
 
 early: $(LAYOUT)/8_detail.odb
@@ -418,7 +271,7 @@ power-sources: $(LAYOUT)/final.def
 	python3 flow/power_sources.py $(LAYOUT)/final.def --config signoff/castlegar_dfe.toml
 
 # Continuous integration: every step runs, and the last line counts them
-CI_STEPS := model source place equivalence early check rev01-model rev01-faults rev01-source-signoff rev01-early
+CI_STEPS := model source place equivalence early check
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

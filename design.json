@@ -68,7 +68,8 @@
       "+test=centring",
       "+test=registers",
       "+test=core_reset",
-      "+test=fabric_reset"
+      "+test=fabric_reset",
+      "+test=lock_lost"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,6 +7,7 @@ import sys
 
 # sizes
 ECHO_TAPS = 6
+REVISION = 0x01
 FF_TAPS = 24
 FF_MAIN_TAP = 8
 FB_TAPS = 16
@@ -216,7 +217,7 @@ class RegisterFile:
 
     def read(self, address):
         if address == ID:
-            return 0xCA5D0000 | self.echo_taps
+            return 0xCA5D0000 | REVISION << 8 | self.echo_taps
         return self.values[address]
 
     def config(self):
@@ -591,9 +592,10 @@ def self_check():
     expect('line', (cfg.line_length, cfg.sync_offset), (1600, 4))
     expect('steps', (cfg.step_blind, cfg.step_dd), (Steps(11, 11, 11), Steps(13, 13, 13)))
 
-    # ID and the echo bank follow the tap count
+    # ID and the echo bank follow the tap count, and ID carries the revision
+    expect('ID', RegisterFile().read(ID), 0xCA5D0106)
     for taps in (6, 8, 10):
-        expect(f'ID at {taps} taps', RegisterFile(taps).read(ID), 0xCA5D0000 | taps)
+        expect(f'ID at {taps} taps', RegisterFile(taps).read(ID), 0xCA5D0100 | taps)
         model = CastlegarModel(echo_taps=taps)
         last = coefficient_index('echo', taps - 1, WINDOWS - 1)
         model.preload(last, 0x123456)

@@ -18,7 +18,7 @@ from castlegar_model import (  # noqa: E402
     CONTROL, STEP_BLIND, STEP_DD, LOCK_ENTER, LOCK_EXIT, LINE, LEVELS,
     SYNC_THRESHOLD, TIP_REGION, PORCH_REGION, EDGES, ECHO_DELAY0,
     COMMIT, LINE_ERROR, CONFIG_LANDED, COEF_LANDED, COEF_BASE, ID,
-    ADAPT_ENABLE, LOCK_ENABLE, CLEAR_OVERRUN, FF_MAIN_TAP, LOCK_MIN_SAMPLES, ECHO_TAPS,
+    ADAPT_ENABLE, LOCK_ENABLE, CLEAR_OVERRUN, FF_MAIN_TAP, LOCK_MIN_SAMPLES, ECHO_TAPS, REVISION,
     coefficient_index, to_q22, signed,
 )
 
@@ -672,7 +672,7 @@ def echo_delays(echo_taps):
             index = coefficient_index('echo', tap, window)
             preloads[index] = value
             case.preload(index, value)
-    case.read(ID, 0xCA5D0000 | echo_taps)
+    case.read(ID, 0xCA5D0000 | REVISION << 8 | echo_taps)
     channel = Channel(VideoSource(280, seed=31), seed=31, echoes=((20, 0.12), (515, 0.1)))
     case.stream(channel.samples(2 * 400))
 

@@ -79,7 +79,8 @@ module ahb_registers
   localparam logic [6:0] WORD_CONFIG_LANDED = 7'd27;
   localparam logic [6:0] WORD_COEF_LANDED = 7'd28;
 
-  localparam logic [31:0] ID_VALUE = {16'hCA5D, 8'h00, 8'(ECHO_TAPS)};
+  localparam logic [7:0] REVISION = 8'h01;
+  localparam logic [31:0] ID_VALUE = {16'hCA5D, REVISION, 8'(ECHO_TAPS)};
 
   typedef enum logic [1:0] {
     PHASE_IDLE,
@@ -191,7 +192,7 @@ module ahb_registers
       WORD_ECHO_DELAY1: value[9:0] = set.echo_delay[1];
       WORD_ECHO_DELAY2: value[9:0] = set.echo_delay[2];
       WORD_ECHO_DELAY3: value[9:0] = set.echo_delay[3];
-      WORD_STATUS: value[5:0] = {status.overrun, status.locked, handshake_flags};
+      WORD_STATUS: value[6:0] = {status.lock_lost, status.overrun, status.locked, handshake_flags};
       WORD_LINE_ERROR: value = status.line_error;
       WORD_CONFIG_LANDED: value = status.config_landed;
       WORD_COEF_LANDED: value = status.coef_landed;

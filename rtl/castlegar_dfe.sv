@@ -518,7 +518,32 @@ module castlegar_dfe
     .coefficients(echo_coefficients)
   );
 
+  // Loss of lock, sticky like the overrun flag and cleared by the same term.
+  // The set compares the lock detector's register with its copy on the
+  // free-running clock, and never reads the comparison in front of it.
+  logic decision_mode_seen;
+  logic lock_lost;
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      decision_mode_seen <= 1'b0;
+    end else begin
+      decision_mode_seen <= decision_mode;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      lock_lost <= 1'b0;
+    end else if (decision_mode_seen & ~decision_mode) begin
+      lock_lost <= 1'b1;
+    end else if (core_config_landed & core_config.clear_overrun) begin
+      lock_lost <= 1'b0;
+    end
+  end
+
   // status to the fabric
+  assign core_status.lock_lost = lock_lost;
   assign core_status.locked = decision_mode;
   assign core_status.overrun = overrun;
   assign core_status.line_error = line_error;

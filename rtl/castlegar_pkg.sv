@@ -50,8 +50,10 @@ package castlegar_pkg;
     logic [ECHO_WINDOWS-1:0][9:0] echo_delay;
   } config_t;
 
-  // status sent from the core to the fabric
+  // Status sent from the core to the fabric. The loss-of-lock flag came with
+  // revision 01 and stands first, so the older members keep their bit indices.
   typedef struct packed {
+    logic lock_lost;
     logic locked;
     logic overrun;
     logic [31:0] line_error;

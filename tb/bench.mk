@@ -4,7 +4,7 @@ BENCH_DIR ?= build/bench
 BENCH_THREADS ?= 4
 BENCH_PERIOD_NS ?= 8.333
 BENCH_RUNS ?= workload valid_drops lock_switch echo_delays saturation preload_mid commit_mid centring \
-	registers core_reset fabric_reset
+	registers core_reset fabric_reset lock_lost
 BENCH_TOP := castlegar_dfe_tb
 BENCH_FILES := tb/ahb_lite_monitor.sv tb/castlegar_dfe_tb.sv
 
