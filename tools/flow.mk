@@ -5,8 +5,6 @@ THREADS := 8
 # Synthesis: OUT_DIR ECHO_TAPS SDC FILE..
 SYNTHESIS = gatesyn tools/synth.tcl
 
-# Synthesis of a revision with the registers of a released netlist: OUT_DIR ECHO_TAPS SDC RECORD FILE..
-SYNTHESIS_ECO = gatesyn tools/synth_eco.tcl
 
 # Place and route: runs one Tcl stage of flow/
 LAYOUT_TOOL = laypnr -threads $(THREADS) -exit
