@@ -25,7 +25,7 @@ TYPICAL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25
 
 export LAYOUT NETLIST SDC FLOW_HOME PDK_ROOT
 
-.PHONY: all model model-study synth floorplan place route gds views picture ci check checks check-routed check-clocks check-scan \
+.PHONY: all model model-study synth floorplan place route gds views picture ci check check-outline-bad checks check-routed check-clocks check-scan \
     fill-timing decap \
     early equivalence source power-sources signoff clean FORCE
 all: views
@@ -173,6 +173,19 @@ check: $(LAYOUT)/8_detail.odb
 	    --settings flow/settings.tcl --limits signoff/castlegar_dfe.limits.toml \
 	    $(addprefix --lef ,$(KIT_LEFS)) --json $(LAYOUT)/floorplan_check.json
 
+# The check must refuse an outline that is not the frozen one: here the die
+# is one site wider
+check-outline-bad: $(LAYOUT)/8_detail.odb
+	python3 -c 'import json, sys; o = json.load(open(sys.argv[1])); o["width_um"] += 0.48; o["die"][1][0] += 0.48; \
+	    o["die"][2][0] += 0.48; json.dump(o, open(sys.argv[2], "w"))' $(LAYOUT)/outline.json $(LAYOUT)/outline_wide.json
+	@if python3 scripts/check_floorplan.py $(LAYOUT)/8_detail.def --outline $(LAYOUT)/outline_wide.json \
+	    --settings flow/settings.tcl --limits signoff/castlegar_dfe.limits.toml \
+	    $(addprefix --lef ,$(KIT_LEFS)) > $(LAYOUT)/floorplan_check_wide.txt; then \
+	    echo "check-outline-bad: a die one site wider passed"; exit 1; \
+	else \
+	    echo "check-outline-bad: a die one site wider fails:"; grep MISS $(LAYOUT)/floorplan_check_wide.txt; \
+	fi
+
 # Checks of the routed layout that sign-off leaves to the project
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -271,7 +284,7 @@ power-sources: $(LAYOUT)/final.def
 	python3 flow/power_sources.py $(LAYOUT)/final.def --config signoff/castlegar_dfe.toml
 
 # Continuous integration: every step runs, and the last line counts them
-CI_STEPS := model source place equivalence early check
+CI_STEPS := model source place equivalence early check check-outline-bad
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -17,11 +17,16 @@ set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP
 # Floorplan. The outline was fixed at the RTL freeze from the synthesized
 # cells, their scan twins and the SRAMs at 54% starting utilization over the
 # L's core (the specification's Floorplan section). It is pinned here and no
-# longer follows the netlist.
+# longer follows the netlist. Release 2.0 drops the held data's multiplexers,
+# so its starting utilization falls below 54% inside the same outline, and
+# the check bounds it only from above.
 set utilization 0.54
+set utilization_ceiling 0.55
 set aspect 0.831
 set die_width 1592.64
 set die_height 1341.9
+set notch_width 530.88
+set notch_height 536.76
 set site CoreSite
 set site_width 0.48
 set row_height 3.78

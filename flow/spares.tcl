@@ -44,15 +44,13 @@ for {set column 0} {$column < $spare_columns} {incr column} {
 puts "spare clusters: [llength $points] of [expr {$spare_columns * $spare_rows}] grid points"
 if {![llength $points]} { error "no grid point lies on the rows" }
 
-# Registers near each point. A cluster gets a second flop on hclk where the
-# bus registers are at least a quarter of those within the radius, so that
-# a fix in the hclk domain needs no clock wiring and stays on chain 8.
-set neighbourhood [expr {60.0 * $dbu}]
-set hclk_share 0.25
-set hclk_registers {}
-foreach cell [all_registers -clock [get_clocks hclk] -cells -edge_triggered] {
-    dict set hclk_registers [$block findInst [get_full_name $cell]] 1
-}
+# Clusters with a second flop on hclk. Release 1.1 chose them where bus
+# registers were at least a quarter of the registers within 60 um, so that a
+# fix in the hclk domain needs no clock wiring and stays on chain 8. They are
+# pinned to that choice, so the spare set stays the same when the logic
+# around it moves.
+set hclk_clusters {1 2 6 7 8 11}
+
 set scan_flops {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $scan_masters} continue
@@ -78,18 +76,6 @@ proc enable_net {x y} {
     }
     if {$best eq ""} { error "no scan_en net near ($x, $y) has room for a spare flop" }
     return $best
-}
-
-proc hclk_cluster {x y} {
-    set all 0
-    set bus 0
-    foreach item $::scan_flops {
-        lassign $item inst fx fy
-        if {hypot($fx - $x, $fy - $y) > $::neighbourhood} continue
-        incr all
-        if {[dict exists $::hclk_registers $inst]} { incr bus }
-    }
-    expr {$all > 0 && $bus >= $::hclk_share * $all}
 }
 
 proc add_cell {master name x y} {
@@ -132,7 +118,7 @@ foreach point $points {
     }
 
     set clocks {core_clk}
-    if {[hclk_cluster $x $y]} { lappend clocks hclk }
+    if {$cluster in $hclk_clusters} { lappend clocks hclk }
     set next_x $x
     set n 0
     foreach clock $clocks {

@@ -416,6 +416,10 @@ def main():
         miss(f'die is not the planned L: {layout.die}')
     if not close(notch_x2, width / 3) or abs(notch_y2 - notch_y1 - 2 * height / 5) > 3.78:
         miss(f'notch {notch_x2:g} x {notch_y2 - notch_y1:g} um is not W/3 x 2H/5 of {width:g} x {height:g}')
+    if not close(notch_x2 - notch_x1, float(setting('notch_width'))) \
+            or not close(notch_y2 - notch_y1, float(setting('notch_height'))):
+        miss(f'notch {notch_x2 - notch_x1:g} x {notch_y2 - notch_y1:g} um is not the frozen '
+             f'{setting("notch_width")} x {setting("notch_height")} um')
 
     # Utilization over the L
     cells = macros = 0.0
@@ -430,9 +434,9 @@ def main():
     core = outline['core_area_um2']
     starting = outline['starting_utilization']
     placed = (cells + macros) / core
-    target = float(setting('utilization'))
-    if abs(starting - target) > 0.01:
-        miss(f'starting utilization {starting:.1%} over the L, not {target:.0%}')
+    ceiling = float(setting('utilization_ceiling'))
+    if starting > ceiling:
+        miss(f'starting utilization {starting:.1%} over the L, above {ceiling:.0%}')
     if not close(width, float(setting('die_width'))) or not close(height, float(setting('die_height'))):
         miss(f'die {width:g} x {height:g} um is not the pinned outline')
 
