@@ -257,12 +257,26 @@ antenna-strict: $(LAYOUT)/final.gds
 	python3 scripts/antenna_report.py $(ANTENNA)/antenna.lyrdb --deck $(ANTENNA)/strict.drc --top castlegar_dfe \
 	    --stand Ant.b=220 --json $(ANTENNA)/antenna.json
 
+# Power by class and by unit from sign-off's instance table, with the
+# registers behind clock gates
+SIGNOFF_RUN ?= build/signoff/castlegar_dfe
+POWER := $(BUILD)/power
+POWER_UNITS := u_config_transfer,u_ahb_registers,u_status_transfer,u_coefficient_access,u_coefficient_port
+.PHONY: power-breakdown
+power-breakdown: $(LAYOUT)/final.v
+	@mkdir -p $(POWER)
+	python3 scripts/power_breakdown.py $(SIGNOFF_RUN)/power/instances.tsv --netlist $(LAYOUT)/final.v \
+	    --json $(POWER)/breakdown.json --units-of $(POWER_UNITS) > $(POWER)/breakdown.txt
+	cat $(POWER)/breakdown.txt
+
 # The whole sign-off: every result rebuilt as needed, the project's own
-# checks, then the sign-off command on the routed layout
+# checks, then the sign-off command on the routed layout and the power
+# breakdown of its table
 signoff: views power-sources
 	@failed=0; \
 	$(MAKE) --no-print-directory checks || failed=1; \
 	signoff run signoff/castlegar_dfe.toml -j $(THREADS) || failed=1; \
+	$(MAKE) --no-print-directory power-breakdown || failed=1; \
 	test $$failed -eq 0
 
 early: $(LAYOUT)/8_detail.odb

@@ -96,6 +96,12 @@ built = "build/flow/views/afe_pins.rst"
 [power]
 workload = "test=workload"
 
+# Release 2.0 recovers power in the same outline, with the same pins and
+# insertion delay, from 34.65 mW in release 1.2
+[[goal]]
+figure = "power_mw"
+max = 28.0
+
 # feed points, written by flow/power_sources.py
 [power.sources]
 VDD = [
