@@ -13,6 +13,7 @@ module ahb_registers
 ) (
   input  logic hclk,
   input  logic fabric_reset_n,
+  input  logic test_enable,
 
   // AHB-Lite slave
   input  logic hsel,
@@ -233,9 +234,11 @@ module ahb_registers
   logic register_write;
   logic loaded_next;
   logic hreadyout_next;
-  logic [31:0] hrdata_next;
   logic [3:0] handshake_flags;
-  config_t fabric_config_next;
+  logic write_hit;
+  logic read_load;
+  logic [31:0] read_value;
+  config_t written_config;
 
   assign completing = (phase != PHASE_IDLE) & hreadyout_held;
   assign register_write = fabric_reset_n & (phase == PHASE_REGISTER) & hreadyout_held & access_write;
@@ -294,12 +297,25 @@ module ahb_registers
     fabric_core_ready
   };
 
+  // A read right behind a write to the same register returns the new value,
+  // so the word that the bus writes in this cycle bypasses its register.
+  assign write_hit = register_write & (access_word == access_word_next);
+
   always_comb begin
-    hrdata_next = hrdata;
+    read_load = 1'b0;
+    read_value = '0;
     if ((phase_next == PHASE_REGISTER) & hreadyout_next & ~access_write_next) begin
-      hrdata_next = read_word(access_word_next, fabric_config_next, handshake_flags, fabric_status);
+      read_load = 1'b1;
+      if (defaults_load) begin
+        read_value = read_word(access_word_next, config_defaults, handshake_flags, fabric_status);
+      end else if (write_hit) begin
+        read_value = read_word(access_word_next, written_config, handshake_flags, fabric_status);
+      end else begin
+        read_value = read_word(access_word_next, fabric_config, handshake_flags, fabric_status);
+      end
     end else if ((phase_next == PHASE_COEF) & hreadyout_next) begin
-      hrdata_next = {{(32 - COEF_WIDTH){coef_response[COEF_WIDTH-1]}}, coef_response};
+      read_load = 1'b1;
+      read_value = {{(32 - COEF_WIDTH){coef_response[COEF_WIDTH-1]}}, coef_response};
     end
   end
 
@@ -344,11 +360,24 @@ module ahb_registers
 
     if (fabric_reset_n) begin
       coef_started <= (phase_next == PHASE_COEF) & ~accept & (coef_started | coef_start);
-      hrdata <= hrdata_next;
     end else begin
       coef_started <= 1'b0;
-      hrdata <= '0;
     end
+  end
+
+  // Read data, held. The bus reset clears it synchronously, so the gate opens
+  // for the reset as well as for a load.
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk(hclk),
+    .enable(read_load | ~fabric_reset_n),
+    .test_enable(test_enable),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    hrdata <= fabric_reset_n ? read_value : '0;
   end
 
   // The synchronized reset forces OKAY with hreadyout high as soon as it is
@@ -371,81 +400,134 @@ module ahb_registers
 
   // configuration set
 
+  // Each register as a bus write sets it
   always_comb begin
-    fabric_config_next = fabric_config;
-    if (defaults_load) begin
-      fabric_config_next = config_defaults;
-    end else if (register_write) begin
-      case (access_word)
-        WORD_CONTROL: begin
-          fabric_config_next.adapt_enable = hwdata[0];
-          fabric_config_next.lock_enable = hwdata[1];
-          fabric_config_next.clear_overrun = hwdata[2];
-          fabric_config_next.slicer_shift = hwdata[6:4];
-          fabric_config_next.centring_shift = hwdata[12:8];
-        end
-        WORD_STEP_BLIND: begin
-          fabric_config_next.step_blind_ff = hwdata[4:0];
-          fabric_config_next.step_blind_fb = hwdata[12:8];
-          fabric_config_next.step_blind_echo = hwdata[20:16];
-        end
-        WORD_STEP_DD: begin
-          fabric_config_next.step_dd_ff = hwdata[4:0];
-          fabric_config_next.step_dd_fb = hwdata[12:8];
-          fabric_config_next.step_dd_echo = hwdata[20:16];
-        end
-        WORD_LOCK_ENTER: fabric_config_next.lock_enter = hwdata;
-        WORD_LOCK_EXIT: fabric_config_next.lock_exit = hwdata;
-        WORD_LINE: begin
-          fabric_config_next.line_length = hwdata[11:0];
-          fabric_config_next.sync_offset = hwdata[27:16];
-        end
-        WORD_LEVELS: begin
-          fabric_config_next.tip_level = hwdata[9:0];
-          fabric_config_next.blank_level = hwdata[25:16];
-        end
-        WORD_SYNC_THRESHOLD: fabric_config_next.sync_threshold = hwdata[9:0];
-        WORD_TIP_REGION: begin
-          fabric_config_next.tip_start = hwdata[11:0];
-          fabric_config_next.tip_end = hwdata[27:16];
-        end
-        WORD_PORCH_REGION: begin
-          fabric_config_next.porch_start = hwdata[11:0];
-          fabric_config_next.porch_end = hwdata[27:16];
-        end
-        WORD_EDGES: begin
-          fabric_config_next.fall_start = hwdata[11:0];
-          fabric_config_next.rise_start = hwdata[27:16];
-        end
-        WORD_TEMPLATE01: begin
-          fabric_config_next.template_level[0] = hwdata[9:0];
-          fabric_config_next.template_level[1] = hwdata[25:16];
-        end
-        WORD_TEMPLATE23: begin
-          fabric_config_next.template_level[2] = hwdata[9:0];
-          fabric_config_next.template_level[3] = hwdata[25:16];
-        end
-        WORD_TEMPLATE45: begin
-          fabric_config_next.template_level[4] = hwdata[9:0];
-          fabric_config_next.template_level[5] = hwdata[25:16];
-        end
-        WORD_TEMPLATE67: begin
-          fabric_config_next.template_level[6] = hwdata[9:0];
-          fabric_config_next.template_level[7] = hwdata[25:16];
-        end
-        WORD_ECHO_DELAY0: fabric_config_next.echo_delay[0] = clamp_delay(hwdata);
-        WORD_ECHO_DELAY1: fabric_config_next.echo_delay[1] = clamp_delay(hwdata);
-        WORD_ECHO_DELAY2: fabric_config_next.echo_delay[2] = clamp_delay(hwdata);
-        WORD_ECHO_DELAY3: fabric_config_next.echo_delay[3] = clamp_delay(hwdata);
-        default: ;
-      endcase
+    written_config.adapt_enable = hwdata[0];
+    written_config.lock_enable = hwdata[1];
+    written_config.clear_overrun = hwdata[2];
+    written_config.slicer_shift = hwdata[6:4];
+    written_config.centring_shift = hwdata[12:8];
+    written_config.step_blind_ff = hwdata[4:0];
+    written_config.step_blind_fb = hwdata[12:8];
+    written_config.step_blind_echo = hwdata[20:16];
+    written_config.step_dd_ff = hwdata[4:0];
+    written_config.step_dd_fb = hwdata[12:8];
+    written_config.step_dd_echo = hwdata[20:16];
+    written_config.lock_enter = hwdata;
+    written_config.lock_exit = hwdata;
+    written_config.line_length = hwdata[11:0];
+    written_config.sync_offset = hwdata[27:16];
+    written_config.tip_level = hwdata[9:0];
+    written_config.blank_level = hwdata[25:16];
+    written_config.sync_threshold = hwdata[9:0];
+    written_config.tip_start = hwdata[11:0];
+    written_config.tip_end = hwdata[27:16];
+    written_config.porch_start = hwdata[11:0];
+    written_config.porch_end = hwdata[27:16];
+    written_config.fall_start = hwdata[11:0];
+    written_config.rise_start = hwdata[27:16];
+    for (int level = 0; level < TEMPLATE_LENGTH; level = level + 2) begin
+      written_config.template_level[level] = hwdata[9:0];
+      written_config.template_level[level + 1] = hwdata[25:16];
+    end
+    for (int window = 0; window < ECHO_WINDOWS; window++) begin
+      written_config.echo_delay[window] = clamp_delay(hwdata);
     end
   end
 
+  // The defaults or the bus value, into the registers that load
+  config_t load_config;
+
+  assign load_config = defaults_load ? config_defaults : written_config;
+
   // Held data of the configuration handshake: no reset, so that hresetn in the
   // middle of a transfer leaves the set that the core may be capturing intact.
-  always_ff @(posedge hclk) begin
-    fabric_config <= fabric_config_next;
+  // One clock gate for each bus register, opened by its write or by the
+  // defaults load.
+  localparam int CONFIG_WORDS = WORD_ECHO_DELAY3 - WORD_CONTROL + 1;
+
+  logic [CONFIG_WORDS-1:0] word_load;
+  logic [CONFIG_WORDS-1:0] word_clk;
+
+  for (genvar word = 0; word < CONFIG_WORDS; word++) begin : g_word
+    assign word_load[word] = defaults_load | (register_write & (access_word == WORD_CONTROL + 7'(word)));
+
+    clock_gate u_word_gate (
+      .clk(hclk),
+      .enable(word_load[word]),
+      .test_enable(test_enable),
+      .gated_clk(word_clk[word])
+    );
+  end
+
+  always_ff @(posedge word_clk[WORD_CONTROL - WORD_CONTROL]) begin
+    fabric_config.adapt_enable <= load_config.adapt_enable;
+    fabric_config.lock_enable <= load_config.lock_enable;
+    fabric_config.clear_overrun <= load_config.clear_overrun;
+    fabric_config.slicer_shift <= load_config.slicer_shift;
+    fabric_config.centring_shift <= load_config.centring_shift;
+  end
+
+  always_ff @(posedge word_clk[WORD_STEP_BLIND - WORD_CONTROL]) begin
+    fabric_config.step_blind_ff <= load_config.step_blind_ff;
+    fabric_config.step_blind_fb <= load_config.step_blind_fb;
+    fabric_config.step_blind_echo <= load_config.step_blind_echo;
+  end
+
+  always_ff @(posedge word_clk[WORD_STEP_DD - WORD_CONTROL]) begin
+    fabric_config.step_dd_ff <= load_config.step_dd_ff;
+    fabric_config.step_dd_fb <= load_config.step_dd_fb;
+    fabric_config.step_dd_echo <= load_config.step_dd_echo;
+  end
+
+  always_ff @(posedge word_clk[WORD_LOCK_ENTER - WORD_CONTROL]) begin
+    fabric_config.lock_enter <= load_config.lock_enter;
+  end
+
+  always_ff @(posedge word_clk[WORD_LOCK_EXIT - WORD_CONTROL]) begin
+    fabric_config.lock_exit <= load_config.lock_exit;
+  end
+
+  always_ff @(posedge word_clk[WORD_LINE - WORD_CONTROL]) begin
+    fabric_config.line_length <= load_config.line_length;
+    fabric_config.sync_offset <= load_config.sync_offset;
+  end
+
+  always_ff @(posedge word_clk[WORD_LEVELS - WORD_CONTROL]) begin
+    fabric_config.tip_level <= load_config.tip_level;
+    fabric_config.blank_level <= load_config.blank_level;
+  end
+
+  always_ff @(posedge word_clk[WORD_SYNC_THRESHOLD - WORD_CONTROL]) begin
+    fabric_config.sync_threshold <= load_config.sync_threshold;
+  end
+
+  always_ff @(posedge word_clk[WORD_TIP_REGION - WORD_CONTROL]) begin
+    fabric_config.tip_start <= load_config.tip_start;
+    fabric_config.tip_end <= load_config.tip_end;
+  end
+
+  always_ff @(posedge word_clk[WORD_PORCH_REGION - WORD_CONTROL]) begin
+    fabric_config.porch_start <= load_config.porch_start;
+    fabric_config.porch_end <= load_config.porch_end;
+  end
+
+  always_ff @(posedge word_clk[WORD_EDGES - WORD_CONTROL]) begin
+    fabric_config.fall_start <= load_config.fall_start;
+    fabric_config.rise_start <= load_config.rise_start;
+  end
+
+  for (genvar pair = 0; pair < TEMPLATE_LENGTH / 2; pair++) begin : g_template
+    always_ff @(posedge word_clk[WORD_TEMPLATE01 - WORD_CONTROL + pair]) begin
+      fabric_config.template_level[2 * pair] <= load_config.template_level[2 * pair];
+      fabric_config.template_level[2 * pair + 1] <= load_config.template_level[2 * pair + 1];
+    end
+  end
+
+  for (genvar window = 0; window < ECHO_WINDOWS; window++) begin : g_echo_delay
+    always_ff @(posedge word_clk[WORD_ECHO_DELAY0 - WORD_CONTROL + window]) begin
+      fabric_config.echo_delay[window] <= load_config.echo_delay[window];
+    end
   end
 
   // bus rules

@@ -11,6 +11,7 @@ module coefficient_access
   input  logic fabric_reset_n,
   input  logic core_clk,
   input  logic core_reset_n,
+  input  logic test_enable,
 
   // fabric side
   input  logic fabric_core_ready,
@@ -67,12 +68,19 @@ module coefficient_access
   assign abandon = (fabric_request & ~acknowledge_sync & ~fabric_core_ready)
                  | (coef_start & ~fabric_core_ready);
 
-  always_ff @(posedge hclk) begin
-    if (coef_start) begin
-      held_write <= coef_start_write;
-      held_index <= coef_start_index;
-      held_wdata <= coef_start_wdata;
-    end
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk(hclk),
+    .enable(coef_start),
+    .test_enable(test_enable),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    held_write <= coef_start_write;
+    held_index <= coef_start_index;
+    held_wdata <= coef_start_wdata;
   end
 
   always_ff @(posedge hclk or negedge fabric_reset_n) begin
@@ -80,8 +88,6 @@ module coefficient_access
       fabric_request <= 1'b0;
       coef_finish <= 1'b0;
       aborted <= 1'b0;
-      response_error <= 1'b0;
-      coef_response <= '0;
     end else begin
       if (coef_start) begin
         fabric_request <= fabric_core_ready;
@@ -97,10 +103,26 @@ module coefficient_access
         aborted <= 1'b1;
       end
 
-      if (answered) begin
-        response_error <= held_error;
-        coef_response <= held_rdata;
-      end
+    end
+  end
+
+  // response, held for the bus
+  logic response_clk;
+
+  clock_gate u_response_gate (
+    .clk(hclk),
+    .enable(answered),
+    .test_enable(test_enable),
+    .gated_clk(response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge fabric_reset_n) begin
+    if (!fabric_reset_n) begin
+      response_error <= 1'b0;
+      coef_response <= '0;
+    end else begin
+      response_error <= held_error;
+      coef_response <= held_rdata;
     end
   end
 
@@ -130,16 +152,32 @@ module coefficient_access
   // Its answer is thrown away, because the next request may already be up by
   // the time the datapath is done. The fabric holds its request low for ten
   // hclk cycles or more after hresetn, so the drop is always seen here.
-  always_ff @(posedge core_clk) begin
-    if (take) begin
-      coef_write <= held_write;
-      coef_index <= held_index;
-      coef_wdata <= held_wdata;
-    end
-    if (answer) begin
-      held_error <= coef_error;
-      held_rdata <= coef_rdata;
-    end
+  logic take_clk;
+  logic answer_clk;
+
+  clock_gate u_take_gate (
+    .clk(core_clk),
+    .enable(take),
+    .test_enable(test_enable),
+    .gated_clk(take_clk)
+  );
+
+  clock_gate u_answer_gate (
+    .clk(core_clk),
+    .enable(answer),
+    .test_enable(test_enable),
+    .gated_clk(answer_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
+    coef_write <= held_write;
+    coef_index <= held_index;
+    coef_wdata <= held_wdata;
+  end
+
+  always_ff @(posedge answer_clk) begin
+    held_error <= coef_error;
+    held_rdata <= coef_rdata;
   end
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin

@@ -14,6 +14,7 @@ module coefficient_port
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
   input  logic coef_request,
   input  logic coef_write,
   input  logic [6:0] coef_index,
@@ -87,22 +88,51 @@ module coefficient_port
       wait_count <= '0;
       coef_done <= 1'b0;
       coef_error <= 1'b0;
-      coef_rdata <= '0;
       landed <= 1'b0;
-      coef_landed <= '0;
     end else begin
       served <= finish | (served & coef_request);
       wait_count <= (preloading & ~land_point) ? wait_count + 1'b1 : 8'd0;
       coef_done <= finish;
       coef_error <= finish & (~index_valid | (coef_write & ~land_point));
-      if (active & ~coef_write & index_valid) begin
-        coef_rdata <= is_ff ? ff_read : is_fb ? fb_read : echo_read;
-      end
       landed <= lands;
-      // The period counter already shows the period the preload is in force for.
-      if (landed) begin
-        coef_landed <= period;
-      end
+    end
+  end
+
+  // readback and landing period, held data
+  logic reading;
+  logic read_clk;
+  logic landed_clk;
+
+  assign reading = active & ~coef_write & index_valid;
+
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable(reading),
+    .test_enable(test_enable),
+    .gated_clk(read_clk)
+  );
+
+  clock_gate u_landed_gate (
+    .clk(clk),
+    .enable(landed),
+    .test_enable(test_enable),
+    .gated_clk(landed_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_rdata <= '0;
+    end else begin
+      coef_rdata <= is_ff ? ff_read : is_fb ? fb_read : echo_read;
+    end
+  end
+
+  // The period counter already shows the period the preload is in force for.
+  always_ff @(posedge landed_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_landed <= '0;
+    end else begin
+      coef_landed <= period;
     end
   end
 

@@ -11,6 +11,7 @@ module config_transfer
   input  logic fabric_reset_n,
   input  logic core_clk,
   input  logic core_reset_n,
+  input  logic test_enable,
 
   // fabric side
   input  config_t fabric_config,
@@ -187,9 +188,34 @@ module config_transfer
   assign land = config_land_enable & received_pending;
 
   // receive register, held data
-  always_ff @(posedge core_clk) begin
-    if (capture) begin
-      received_config <= fabric_config;
+  logic received_clk;
+
+  clock_gate u_received_gate (
+    .clk(core_clk),
+    .enable(capture),
+    .test_enable(test_enable),
+    .gated_clk(received_clk)
+  );
+
+  always_ff @(posedge received_clk) begin
+    received_config <= fabric_config;
+  end
+
+  // active set
+  logic active_clk;
+
+  clock_gate u_active_gate (
+    .clk(core_clk),
+    .enable(land),
+    .test_enable(test_enable),
+    .gated_clk(active_clk)
+  );
+
+  always_ff @(posedge active_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      core_config <= DEFAULTS;
+    end else begin
+      core_config <= received_config;
     end
   end
 
@@ -197,15 +223,11 @@ module config_transfer
     if (!core_reset_n) begin
       config_acknowledge <= 1'b0;
       received_pending <= 1'b0;
-      core_config <= DEFAULTS;
       core_config_landed <= 1'b0;
       config_needed <= 1'b1;
     end else begin
       config_acknowledge <= core_ready & request_sync;
       received_pending <= capture | (received_pending & ~land);
-      if (land) begin
-        core_config <= received_config;
-      end
       core_config_landed <= land;
       if (land) begin
         config_needed <= 1'b0;

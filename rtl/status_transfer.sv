@@ -10,6 +10,7 @@ module status_transfer
   input  logic fabric_reset_n,
   input  logic core_clk,
   input  logic core_reset_n,
+  input  logic test_enable,
 
   // core side
   input  logic core_ready,
@@ -40,10 +41,17 @@ module status_transfer
   assign core_status_idle = ~status_request & ~acknowledge_sync;
 
   // hold register, held data
-  always_ff @(posedge core_clk) begin
-    if (start) begin
-      held_status <= core_status;
-    end
+  logic hold_clk;
+
+  clock_gate u_hold_gate (
+    .clk(core_clk),
+    .enable(start),
+    .test_enable(test_enable),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    held_status <= core_status;
   end
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
@@ -73,12 +81,26 @@ module status_transfer
   always_ff @(posedge hclk or negedge fabric_reset_n) begin
     if (!fabric_reset_n) begin
       status_acknowledge <= 1'b0;
-      fabric_status <= '0;
     end else begin
       status_acknowledge <= request_sync;
-      if (capture) begin
-        fabric_status <= held_status;
-      end
+    end
+  end
+
+  // fabric copy
+  logic copy_clk;
+
+  clock_gate u_copy_gate (
+    .clk(hclk),
+    .enable(capture),
+    .test_enable(test_enable),
+    .gated_clk(copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge fabric_reset_n) begin
+    if (!fabric_reset_n) begin
+      fabric_status <= '0;
+    end else begin
+      fabric_status <= held_status;
     end
   end
 
