@@ -3,9 +3,10 @@ design = "design.json"
 
 [vars]
 layout = "build/flow/layout/final"
+netlist = "build/flow/synth/castlegar_dfe"
 
 [files]
-synth = "build/flow/synth/castlegar_dfe.v"
+synth = "$netlist.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
