@@ -32,6 +32,13 @@ modes = ["func"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# The testbench again on an extra case: lock_switch with a blind echo step
+# of 16, so that bit 3 of the step reaches the outputs
+[[extra_bench]]
+top = "castlegar_dfe_tb"
+files = ["tb/ahb_lite_monitor.sv", "tb/castlegar_dfe_tb.sv"]
+plusargs = ["+test=lock_switch +cases=tests/cases/extra"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
