@@ -196,12 +196,18 @@ check-routed: $(LAYOUT)/final.def
 	    --settings flow/settings.tcl --limits signoff/castlegar_dfe.limits.toml \
 	    $(addprefix --lef ,$(KIT_LEFS)) --json $(LAYOUT)/routed_check.json
 
+# Mean clock arrival at the registers that the chip balances to: release
+# 1.2's, within 50 ps on core_clk and 100 ps on hclk at every corner
+CLOCK_MEANS := --mean core_clk:slow:1.4189 --mean core_clk:typ:0.8802 --mean core_clk:fast:0.5769 \
+    --mean hclk:slow:0.7321 --mean hclk:typ:0.4601 --mean hclk:fast:0.3097 \
+    --tolerance core_clk:0.05 --tolerance hclk:0.1
+
 check-clocks: $(FINAL)
 	python3 scripts/check_clocks.py --netlist $(LAYOUT)/final.v --sdc constraints/func.sdc --work $(BUILD)/clocks \
 	    --corner slow $(LAYOUT)/final_slow.spef $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib,$(SRAM_LIB)_slow_1p08V_125C.lib \
 	    --corner typ $(LAYOUT)/final.spef $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib,$(SRAM_LIB)_typ_1p20V_25C.lib \
 	    --corner fast $(LAYOUT)/final_fast.spef $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib,$(SRAM_LIB)_fast_1p32V_m55C.lib \
-	    --json $(BUILD)/clocks/clocks.json
+	    $(CLOCK_MEANS) --json $(BUILD)/clocks/clocks.json
 
 check-scan: $(FINAL)
 	python3 scripts/scan_shift.py $(LAYOUT)/final.v --def $(LAYOUT)/final.def $(addprefix --lef ,$(KIT_LEFS)) \

@@ -30,7 +30,28 @@ def arrivals(corner, libs, netlist, spef, sdc, log):
         if len(words) == 5 and words[0] in ('sink', 'macro', 'gate'):
             kind, clock, pin, early, late = words
             found[(kind, clock)][pin] = (float(early), float(late))
+        elif len(words) == 4 and words[0] == 'buffer':
+            kind, clock, cell, master = words
+            found[(kind, clock)][cell] = master
     return found
+
+
+def target(text):
+    """CLOCK:CORNER:NS as ((clock, corner), ns)."""
+    try:
+        clock, corner, value = text.split(':')
+        return (clock, corner), float(value)
+    except ValueError:
+        raise argparse.ArgumentTypeError(f'{text}: expected CLOCK:CORNER:NS')
+
+
+def tolerance(text):
+    """CLOCK:NS as (clock, ns)."""
+    try:
+        clock, value = text.split(':')
+        return clock, float(value)
+    except ValueError:
+        raise argparse.ArgumentTypeError(f'{text}: expected CLOCK:NS')
 
 
 def main():
@@ -40,12 +61,26 @@ def main():
     parser.add_argument('--corner', nargs=3, action='append', required=True, metavar=('NAME', 'SPEF', 'LIBS'),
                         help='corner name, its parasitics and its Liberty files separated by commas')
     parser.add_argument('--limit', type=float, default=0.6, help='largest skew, ns')
+    parser.add_argument('--mean', type=target, action='append', default=[], metavar='CLOCK:CORNER:NS',
+                        help='mean arrival that the registers of a clock must keep at a corner')
+    parser.add_argument('--tolerance', type=tolerance, action='append', default=[], metavar='CLOCK:NS',
+                        help='largest distance of that clock\'s mean from its targets')
     parser.add_argument('--work', required=True, help='folder for the timer logs')
     parser.add_argument('--json')
     args = parser.parse_args()
 
+    means = dict(args.mean)
+    tolerances = dict(args.tolerance)
+    for clock, corner in means:
+        if clock not in tolerances:
+            parser.error(f'--mean for {clock} needs a --tolerance for it')
+    corners = [name for name, spef, libs in args.corner]
+    for clock, corner in means:
+        if corner not in corners:
+            parser.error(f'--mean {clock}:{corner}: no --corner {corner}')
+
     os.makedirs(args.work, exist_ok=True)
-    misses, figures = [], {}
+    misses, figures, buffers = [], {}, {}
     print(f'{"clock":9} {"corner":6} {"registers":>9} {"mean ns":>8} {"max ns":>8} {"skew ns":>8} {"SRAM ns":>14}')
     for name, spef, libs in args.corner:
         found = arrivals(name, libs.split(','), args.netlist, spef, args.sdc, os.path.join(args.work, f'{name}.log'))
@@ -65,6 +100,32 @@ def main():
             if skew > args.limit:
                 worst = max(middle, key=middle.get)
                 misses.append(f'{clock} at {name}: skew {skew:.3f} ns over {args.limit} ns, latest {worst}')
+            if (clock, name) in means:
+                aim = means[(clock, name)]
+                figures[f'{clock}_{name}']['target_ns'] = aim
+                if abs(mean - aim) > tolerances[clock]:
+                    misses.append(f'{clock} at {name}: mean {mean:.4f} ns is {mean - aim:+.4f} ns from {aim} ns, '
+                                  f'outside {tolerances[clock]} ns')
+        for clock in {clock for kind, clock in found if kind == 'buffer'}:
+            buffers[clock] = found[('buffer', clock)]
+    for clock, corner in means:
+        if f'{clock}_{corner}' not in figures:
+            misses.append(f'{clock} at {corner}: no register arrival to hold against the mean of {means[(clock, corner)]} ns')
+
+    # Tree cells by size, from the netlist (the same at every corner)
+    if buffers:
+        print(f'\n{"clock":9} {"cell":16} {"count":>6}')
+        every = defaultdict(int)
+        for clock in sorted(buffers):
+            sizes = defaultdict(int)
+            for master in buffers[clock].values():
+                sizes[master] += 1
+                every[master] += 1
+            for master in sorted(sizes, key=lambda text: int(text.rsplit('_', 1)[1])):
+                print(f'{clock:9} {master:16} {sizes[master]:6d}')
+            print(f'{clock:9} {"total":16} {len(buffers[clock]):6d}')
+            figures[f'{clock}_buffers'] = dict(sizes)
+        print(f'{"all":9} {"total":16} {sum(every.values()):6d}')
     if args.json:
         json.dump(figures, open(args.json, 'w'), indent=1)
     for text in misses:

@@ -22,4 +22,27 @@ foreach clock [all_clocks] {
     }
 }
 
+# Buffers and inverters of each tree, followed from the clock's port
+# through clock gates
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set nets [get_nets [get_full_name [lindex [get_property $clock sources] 0]]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                set cell [$pin instance]
+                set master [get_property $cell ref_name]
+                if {[string match *lgcp* $master]} {
+                    lappend next {*}[get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "direction == output"]]
+                } elseif {[regexp {_(buf|inv)_[0-9]+$} $master]} {
+                    puts "buffer $name [get_full_name $cell] $master"
+                    lappend next {*}[get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "direction == output"]]
+                }
+            }
+        }
+        set nets $next
+    }
+}
+
 puts "arrivals done"
