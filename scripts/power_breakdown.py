@@ -23,7 +23,7 @@ LOGIC = re.compile(r'sg13g2_(a\d+o?i?|o\d+a?i?|n?and\d+b?|n?or\d+b?|xn?or2|mux[2
 
 # Instance names
 SPARE = re.compile(r'spare_\d+_')
-CLOCK_TREE = re.compile(r'(clkbuf|clkload|clkinv|delaybuf)_?\w*$|(core_clk|hclk)_(root|trunk)\d*$')
+CLOCK_TREE = re.compile(r'(clkbuf|clkload|clkinv|delaybuf)_?\w*$|(core_clk|hclk)_(root|trunk|branch|leaf|gated|balance)_?\d*$')
 REPAIR = re.compile(r'(rebuffer|fanout|hold|input|output|load_slew|max_cap|max_length|wire|split)\d+$')
 SYNTHESIZED = re.compile(r'[^.]+\..+|_\d+_$')
 
