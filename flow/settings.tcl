@@ -84,6 +84,33 @@ set clock_root_cell sg13g2_buf_16
 set clock_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_max_skew 0.3
+set clock_gate_cell sg13g2_slgcp_1
+# Sign-off allows a clock slew of 150 ps at the registers at typical.
+# Leaves aimed at 200 ps at the slow corner reach about 120 ps there.
+set clock_leaf_slew 0.2
+# Levels above the leaves from buf_16 down, and buf_4 leaves, which brought
+# core_clk's mean arrival from 66 to 26 ps above release 1.2's at slow
+# for 0.5 mW more than buf_2 leaves
+set clock_tree_options {-tree_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4}
+# Release 1.2's mean arrival at the registers at the slow corner, as this
+# stage estimates it: 38 ps (core_clk) and 21 ps (hclk) above the routed
+# figures that the chip balances to
+set clock_mean_targets {core_clk 1.457 hclk 0.753}
+set clock_trim_cells {core_clk {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4} hclk {sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_4}}
+set clock_trim_step 0.01
+# hclk's tree by hand: an inverting root and branches of at most eight
+# gates or leaves, and behind each gate an inverter and inverting leaves of
+# at most eight registers
+set fabric_root_inverter sg13g2_inv_16
+set fabric_branch_inverter sg13g2_inv_8
+set fabric_gated_inverter sg13g2_inv_4
+set fabric_leaf_inverter sg13g2_inv_4
+set fabric_gated_buffer sg13g2_buf_16
+set fabric_balance_buffer sg13g2_buf_2
+# The registers without a gate lie far apart (the spare flops among them),
+# so their leaves are paired by place under the buffer that stands in for a
+# gate
+set fabric_balance_group 2
 
 # Repair. In the routed ECO, hold repair spends setup slack down to this
 # margin: at 0.05 it took the worst path from 0.30 to 0.07 ns.
