@@ -230,7 +230,7 @@ set registers [lmap iterm [clock_loads $root_net] {
     set iterm
 }]
 set leaves [lmap group [pin_groups $registers $clock_cluster_size] {
-    invert_pins $group $fabric_leaf_inverter hclk_leaf_[incr count]
+    invert_pins $group $fabric_spread_inverter hclk_leaf_[incr count]
 }]
 set leaf_pins [lmap leaf $leaves { $leaf findITerm A }]
 foreach group [pin_groups $leaf_pins $fabric_balance_group] {

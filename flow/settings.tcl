@@ -108,8 +108,10 @@ set fabric_leaf_inverter sg13g2_inv_4
 set fabric_gated_buffer sg13g2_buf_16
 set fabric_balance_buffer sg13g2_buf_2
 # The registers without a gate lie far apart (the spare flops among them),
-# so their leaves are paired by place under the buffer that stands in for a
-# gate
+# so their leaves are stronger, against the 150 ps of clock slew that
+# sign-off allows (an inv_4 leaf gave 161 ps at typical), and are paired by
+# place under the buffer that stands in for a gate
+set fabric_spread_inverter sg13g2_inv_8
 set fabric_balance_group 2
 
 # Repair. In the routed ECO, hold repair spends setup slack down to this
