@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it. A second reading of the plan added cases S1 to S5,
 a review of the signed-off block added T1 to T4, a review of the plan for
 release 1.1 (base layers and fill for tape-out) added D1 to D6, and one of
-the plan for release 1.2 (the metal-only revision 01) added E1 to E6.
+the plan for release 1.2 (the metal-only revision 01) added E1 to E6, and
+one of the plan for release 2.0 (power recovery on new base layers) added
+P1 to P5.
 Each row gives the failing case, its severity, the fix that is now in the
 specification and the run that covers it. Runs are testbench runs
 (``+test=NAME``) unless they name a flow stage or a model study.
@@ -199,3 +201,28 @@ specification and the run that covers it. Runs are testbench runs
      - minor
      - CI applies the patch, synthesizes the copy, and runs ``--only lock,design,bench`` and ``--early`` on the level's configuration.
      - ``.ci/run`` on a clean checkout
+   * - P1
+     - Without the multiplexers of the held data the netlist starts near 52% of the frozen L, and the floorplan check refuses any starting figure more than a point from 54%.
+     - major
+     - The check holds the frozen outline and notch and bounds starting utilization from above at 55%. Run record *Release 2.0* gives release 2.0's figure, and nothing is added to fill the area.
+     - ``make check`` in CI on the gated netlist, and ``make check-outline-bad`` (a die one site wider fails)
+   * - P2
+     - About 500 hclk registers behind X1 gates gain a gate stage (0.15 to 0.30 ns at slow) and smaller leaves add more, so the mean arrival that the chip balances to moves by 0.2 ns or more while the block's own sign-off still passes.
+     - major
+     - A target on the mean arrival at every corner, within 50 ps of release 1.2's for ``core_clk`` and 100 ps for ``hclk``, trimmed at the held root and trunk.
+     - ``make check-clocks`` holding the figures (seen to fail once on a tree that misses them), and the clock tree paths of the timing models against release 1.2's in run record *Release 2.0*
+   * - P3
+     - Part of the list of static registers is control state. The AHB registers' 15 bus-state flops and the coefficient port's ``wait_count`` change on ordinary cycles or take their reset through hclk edges. Gated, a bus reset during a waiting write leaves ``hreadyout`` low, and a preload against a frozen engine never ends in ERROR.
+     - major
+     - Only held data is gated. Bus state, counters, pulses and handshake levels stay on the free-running clocks, and a gated register takes its reset asynchronously.
+     - ``fabric_reset``, ``core_reset``, ``preload_mid`` and ``registers`` on the RTL and both netlists (sign-off's bench and gate-level runs), four-state check
+   * - P4
+     - The lock now holds release 1.2's testbench, so sign-off of an older release fails its lock check.
+     - minor
+     - The README's release table says so, and each older release keeps its result in its run record.
+     - sign-off's lock check on a checkout of 04a0f88, quoted in run record *Release 2.0*
+   * - P5
+     - Larger clock clusters with fewer leaf buffers cannot save power here, because the kit's fanout limit of 8 holds on clock nets too.
+     - minor
+     - The tree saves its power with smaller leaves and upper levels and with the leaves behind closed gates, not with larger clusters.
+     - the tree table of run record *Release 2.0* (buffers by size and their power, before and after), sign-off's electrical check

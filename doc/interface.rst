@@ -117,9 +117,13 @@ bits    name                function
 12:8    CENTRING_SHIFT      shift of the centring term, 0 turns it off
 ======  ==================  =================================================
 
-``REVISION`` counts the metal revisions of the layout. It reads 0x00 in
-releases 1.0 and 1.1 and 0x01 in release 1.2 (revision 01), so ``ID`` reads
-0xCA5D0106 in release 1.2 at ECHO_TAPS 6.
+``REVISION`` names the programming model, that is the register map and the
+behaviour that software sees. It reads 0x00 in releases 1.0 and 1.1 and 0x01
+from release 1.2 (revision 01) on, so ``ID`` reads 0xCA5D0106 at ECHO_TAPS 6
+in releases 1.2 and 2.0. Release 2.0 is a new set of base layers with the
+programming model of release 1.2, so it keeps 0x01, and the chip's own
+identification tells the two mask sets apart. A later change that software
+can see takes the next value.
 
 Template defaults, as signed values: 0, -20, -60, -120, -190, -250, -290,
 -305. Fields of the register set that hold signed values (levels, threshold,
@@ -137,7 +141,7 @@ bit    name              meaning
 3      NEEDED            the core has no configuration since its reset
 4      LOCKED            the lock detector is in decision-directed mode
 5      OVERRUN           a sample was dropped (sticky)
-6      LOCK_LOST         the lock detector left decision-directed mode (sticky, release 1.2)
+6      LOCK_LOST         the lock detector left decision-directed mode (sticky, from release 1.2)
 =====  ================  ==========================================================
 
 Bits 4 to 6 and the ``LINE_ERROR``, ``CONFIG_LANDED`` and ``COEF_LANDED``

@@ -344,7 +344,7 @@ both, shift    40 ns     scan shift (mode ``shift``)
 
 ``core_clk`` and ``hclk`` are asynchronous. Three four-phase handshakes
 (request, acknowledge, both back to zero) cross between them, each with held
-data that has no reset:
+data that the other side captures:
 
 ================  ==============  ===============================================
 handshake         direction       held data
@@ -367,6 +367,129 @@ transfer is in flight, so it does not matter which reset ends first.
 Timing constraints bound every crossing path with a maximum delay of 8 ns,
 shorter than the fastest capturing period, and remove its hold check. There is
 no other exception in functional mode.
+
+Held data
+---------
+
+Release 2.0 must draw at most 28.0 mW at the typical corner in the
+testbench's ``workload`` run, against 34.65 mW for release 1.2, with the
+same function. Held data changes only when a handshake or a bus access
+loads it, so on a free-running clock, behind a multiplexer that feeds its
+output back, it would be clocked in every cycle for nothing.
+
+Held data therefore loads through a clock gate at its load term, and no
+multiplexer feeds it back. Each gate is a ``clock_gate`` (the kit's
+sg13g2_slgcp_1) with ``scan_en`` as its test enable, and between loads the
+registers behind it see no clock edge. There are 30 such gates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 10 6 20 16
+
+   * - unit
+     - registers
+     - clock
+     - gates
+     - enable
+     - reset
+   * - ``config_transfer``
+     - ``received_config``
+     - core_clk
+     - 1
+     - ``capture``
+     - none
+   * - ``config_transfer``
+     - ``core_config``
+     - core_clk
+     - 1
+     - ``land``
+     - the defaults, asynchronous by the core reset
+   * - ``ahb_registers``
+     - ``fabric_config``, one gate per bus register
+     - hclk
+     - 19
+     - the defaults load, or a write to that register
+     - none
+   * - ``ahb_registers``
+     - ``hrdata``
+     - hclk
+     - 1
+     - a read load, or the fabric reset
+     - cleared synchronously by the fabric reset
+   * - ``status_transfer``
+     - ``held_status``
+     - core_clk
+     - 1
+     - ``start``
+     - none
+   * - ``status_transfer``
+     - ``fabric_status``
+     - hclk
+     - 1
+     - ``capture``
+     - asynchronous, fabric reset
+   * - ``coefficient_access``
+     - ``held_write``, ``held_index``, ``held_wdata``
+     - hclk
+     - 1
+     - ``coef_start``
+     - none
+   * - ``coefficient_access``
+     - ``coef_write``, ``coef_index``, ``coef_wdata``
+     - core_clk
+     - 1
+     - ``take``
+     - none
+   * - ``coefficient_access``
+     - ``held_error``, ``held_rdata``
+     - core_clk
+     - 1
+     - ``answer``
+     - none
+   * - ``coefficient_access``
+     - ``response_error``, ``coef_response``
+     - hclk
+     - 1
+     - ``answered``
+     - asynchronous, fabric reset
+   * - ``coefficient_port``
+     - ``coef_rdata``
+     - core_clk
+     - 1
+     - a readback being served
+     - asynchronous, core reset
+   * - ``coefficient_port``
+     - ``coef_landed``
+     - core_clk
+     - 1
+     - ``landed``
+     - asynchronous, core reset
+
+A gated register that takes a reset value takes it asynchronously, because a
+synchronous reset needs a clock edge that a closed gate would withhold.
+``hrdata`` is the one exception. The fabric reset clears it synchronously, so
+its gate opens for the reset as well as for a read.
+
+A read right behind a write to the same register must return the written
+word, but the register takes that word only on the edge that also loads
+``hrdata``. In that case ``hrdata`` loads ``read_word`` of the written word
+directly, which bypasses the register, to avoid a multiplexer in front of
+every bit of it.
+
+Bus state, counters, pulses and handshake levels stay on the free-running
+clocks. They change on ordinary cycles or must see edges during a reset, so a
+gate would save little and could hold them when they have to move. For
+example, with the bus state of ``ahb_registers`` gated, a fabric reset during
+a waiting write would leave ``hreadyout`` low, and with the coefficient
+port's ``wait_count`` gated, a preload against a frozen engine would never
+end with ERROR (finding P3 of the design review).
+
+The crossings keep their schemes. A load on the receiving side still
+follows the synchronized level of its handshake, which is now the gate's
+enable instead of a multiplexer's select, so the held data is stable
+whenever the other side captures it. In scan shift ``scan_en`` opens every
+gate, so the gated registers shift like all the others, and the nine chains
+stay as they were (chains 0 to 7 on ``core_clk``, chain 8 on ``hclk``).
 
 Resets and test mode
 --------------------
@@ -436,19 +559,27 @@ starting utilization       53.6% at the freeze
 
 These figures are pinned in the flow's settings, so that the outline no
 longer follows the netlist. The floorplan check reports the starting and the
-placed utilization over the L and fails when the starting figure is more than
-one point away from 54%.
+placed utilization over the L. It fails when the die or the notch differs
+from the frozen outline, or when the starting figure is above 55%.
+
+Release 2.0 drops the multiplexers of the held data, so its netlist starts
+at 51.9% of the same L, against 53.5% for release 1.1. Nothing is added to
+fill the area, and the free sites take decap as in release 1.1.
 
 The RTL was frozen at commit 0813a4e, and the outline is fixed with it. After
 the freeze an RTL change needs a reason from a report, a review or a failing
-test. One change has been made since: the clock gates' test enable became
-``scan_en`` alone (commit aba4577). Before it, the raw core reset port also
-opened every gate while it was low, only so that a two-state simulation, in
-which a reset held low from time zero has no falling edge, reset the registers
-behind closed gates. Every such register has an asynchronous reset, so the
-path served no function in hardware, and it was an unverified crossing of the
-reset port. The testbenches now drive each reset high and then low at their
-start. The outline stayed pinned through this change.
+test. Three changes have been made since. The first made the clock gates'
+test enable ``scan_en`` alone (commit aba4577). Before it, the raw core reset
+port also opened every gate while it was low, only so that a two-state
+simulation, in which a reset held low from time zero has no falling edge,
+reset the registers behind closed gates. Every such register has an
+asynchronous reset, so the path served no function in hardware, and it was an
+unverified crossing of the reset port. The testbenches now drive each reset
+high and then low at their start. The second change is revision 01
+(``LOCK_LOST`` and ``REVISION``), which release 1.2 made on spare cells and
+release 2.0 carries in the RTL exactly as release 1.2's patch had it (commit
+88d3bb3). The third gates the held data for release 2.0's power goal (commit
+aaebf38, section Held data). The outline stayed pinned through all three.
 
 The grid has Metal1 rails, Metal5 straps over the SRAMs that cross their
 Metal4 supply pins, and TopMetal1 straps that are the block's VDD and VSS
@@ -476,15 +607,21 @@ of both trees would otherwise leave the layer under 25% there. Spare cells
 stand in 48 clusters over the L (integration notes, Spare cells).
 
 Release 1.2 is revision 01, a metal-only change of release 1.1's layout that
-adds ``LOCK_LOST`` and the revision field of ``ID``. Its RTL change is a
-patch on a copy of the RTL, so release 1.1 still builds from the sources as
-they are. Four spare flops become the copy of the state, ``lock_lost``, bit
-98 of the status hold register and its fabric copy, and 14 spare gates make
-their logic and the two new read bits. The new member of the status word
-stands first, at bit 98, so that no register of release 1.1 changes its
-name. Only Metal1 to Metal3, Via1 and Via2 change, and every cell stays
-where it was. The run record *Release 1.2* gives the cells, wires and
-figures.
+adds ``LOCK_LOST`` and the revision field of ``ID``. At its commit the RTL
+change was a patch on a copy of the RTL, so that release 1.1 still built
+from the sources as they were. Four spare flops became the copy of the
+state, ``lock_lost``, bit 98 of the status hold register and its fabric
+copy, and 14 spare gates made their logic and the two new read bits. The new
+member of the status word stands first, at bit 98, so that no register of
+release 1.1 changes its name. Only Metal1 to Metal3, Via1 and Via2 changed,
+and every cell stayed where it was. The run record *Release 1.2* gives the
+cells, wires and figures.
+
+Release 2.0 is a new set of base layers in the same outline, with the
+function, pins, pin order and clock insertion delay of release 1.2, so that
+it takes release 1.2's place in the chip. Its RTL carries revision 01 and
+the gated held data, its clock tree is planned for power, and all 534 spare
+cells are free again. The run record *Release 2.0* gives its figures.
 
 Clock tree
 ----------
@@ -492,10 +629,41 @@ Clock tree
 ``core_clk`` enters beside the samples on the notch's east edge, about
 0.5 mm from the L's centroid. A trunk with one repeater takes it to a root
 buffer at the centroid, from which the tree drives about 6,100 registers
-through the clock gates of the register banks. The tree builder balances the
-gated branches against the free ones, with clusters of at most eight sinks
-because the kit limits every net to a fanout of 8. Skew must stay within
-0.6 ns. ``hclk`` drives only the fabric registers near the south edge.
+through the clock gates of the register banks and of the held data.
+``hclk`` enters on the south edge and drives only the fabric registers.
+
+The tree is planned for power. A cluster holds at most eight sinks, because
+the kit limits every net to a fanout of 8, clock nets included. The clock
+gates are placed at the centre of their register groups, so that the branch
+behind a closed gate is short. For ``core_clk`` the tree builder aims at a
+slew of 0.2 ns at the registers, which gives small leaf buffers (sg13g2_buf_4
+where a cluster needs a buffer of its own), sizes the levels above them from
+sg13g2_buf_16 down to their wire, and balances the gated branches against
+the free ones. Skew must stay within 0.6 ns, and the builder aims at half
+of it.
+
+Nearly every ``hclk`` register sits behind one of its 23 clock gates, whose
+cell has a single drive strength. The builder put three levels of buffers
+in front of the gates and two behind them, and the mean arrival came out
+0.3 ns later than release 1.2's. The ``hclk`` tree is therefore built by
+the flow's own script. An inverting root at the pin drives one level of
+inverting branches, each serving at most eight gates. Behind each gate a
+small inverter drives inverting leaves of at most eight registers, so the
+gate drives a single small load. A gate with more registers than two levels
+of eight can serve (the status copy, 99 registers) is copied, with one copy
+beside each share. The registers without a gate take the same two
+inverters behind a small buffer that stands in for the gate, so that their
+arrival stays close to the rest. Every path from the pin to a register
+passes an even number of inverters, so every register is clocked on the
+rising edge of ``hclk``.
+
+The chip balances its own clocks against the block's insertion delay, the
+mean arrival at the registers, so a new tree must keep it. At every corner
+the mean arrival must stay within 50 ps of release 1.2's for ``core_clk``
+and within 100 ps for ``hclk``. Release 1.2's figures are given in
+*Castlegar-DFE chip integration*, section Clocks. Smaller leaves and the
+extra gate stage in front of the gated registers make the tree slower, so it
+is trimmed at its held root buffer and trunk, not at the leaves.
 
 Latency and throughput
 ----------------------
