@@ -82,14 +82,15 @@ We assume that the chip's TopMetal2 straps cross the block from west to east
 as a VDD and VSS pair every 150 um, with VDD at y = 75 + 150k um and VSS
 10 um above it, and that each crossing of a strap of the same net is joined
 by TopVia2. The block's IR drop was signed off with the supply fed at exactly
-these crossings, against 2% per rail. The worst rail dropped 0.096%
-(1.16 mV on VDD, beside a clock buffer at (1180, 1065) um) in sign-off of
-release 1.1's layout, against 0.034% in release 1.0.
+these crossings, against 2% per rail. The worst rail drops 0.066% in
+release 2.0 (0.79 mV). It dropped 0.096% in release 1.1 (1.16 mV on VDD,
+beside a clock buffer at (1180, 1065) um) and 0.034% in release 1.0.
 
 The rows carry decap cells in every site that logic, spare cells and the
-ECO's buffers leave free: 45,702 sg13g2_decap_8 and 9,927 sg13g2_decap_4.
-From the kit's models at 1.2 V and 25 C they hold 35.5 fF and 17.9 fF each,
-so the block adds 1.80 nF between VDD and VSS (``make decap``). The SRAMs'
+ECO's buffers leave free. In release 2.0 these are 47,737 sg13g2_decap_8
+and 9,392 sg13g2_decap_4. From the kit's models at 1.2 V and 25 C they
+hold 35.5 fF and 17.9 fF each, so the block adds 1.86 nF between VDD and
+VSS (``make decap``), against 1.80 nF in releases 1.1 and 1.2. The SRAMs'
 own capacitance comes on top.
 
 The 2% is the whole drop allowed from the chip's supply to the cells. A chip
@@ -107,21 +108,35 @@ near the L's centroid, from which the tree is balanced. ``hclk`` enters on
 the south edge with the AHB-Lite pins.
 
 The chip balances its own clocks against the block's insertion delay, which
-is the mean arrival at the registers:
+is the mean arrival at the registers. Release 2.0 keeps release 1.2's
+within 50 ps for ``core_clk`` and 100 ps for ``hclk`` at every corner, so a
+chip that was balanced for release 1.2 takes release 2.0 as it is:
 
-===========  ==========  =========  ==========
-clock        slow        typical    fast
-===========  ==========  =========  ==========
-core_clk     1.42 ns     0.88 ns    0.58 ns
-hclk         0.73 ns     0.46 ns    0.31 ns
-===========  ==========  =========  ==========
+===========  =======  ==========  ==========  ==========
+clock        release  slow        typical     fast
+===========  =======  ==========  ==========  ==========
+core_clk     1.2      1.42 ns     0.88 ns     0.58 ns
+core_clk     2.0      1.45 ns     0.90 ns     0.58 ns
+hclk         1.2      0.73 ns     0.46 ns     0.31 ns
+hclk         2.0      0.75 ns     0.47 ns     0.32 ns
+===========  =======  ==========  ==========  ==========
 
-The skew at the registers is at most 0.15 ns (core_clk, slow corner, by
-``make check-clocks``; sign-off reads the same), and the SRAM clock pins are
-reached 0.33 to 0.35 ns before the registers' mean at the slow corner. The
-clock reaches the registers on port paths with a spread of 71 ps. The port
-budgets count from the mean arrival. These figures come from release 1.1's
-layout; the clock trees include the spare flops.
+``make check-clocks`` holds these targets, and the timing models carry the
+same insertion delay as their clock tree paths. In release 2.0 the skew at
+the registers is at most 0.28 ns (core_clk, slow corner, by
+``make check-clocks``), and the SRAM clock pins are reached 0.34 to
+0.36 ns before the registers' mean at the slow corner. The clock reaches
+the registers on port paths with a spread of 173 ps. The port budgets
+count from the mean arrival. The clock trees include the spare flops.
+
+The tree of release 2.0 is planned for power. Its leaf buffers are small,
+a cluster still holds at most eight sinks, and the clock gates sit at their
+register groups. The ``hclk`` tree is built of inverters by the flow's own
+script, and its root at the pin is an sg13g2_inv_16, so the ``hclk`` pin
+now loads the chip's driver with 44.5 fF against release 1.2's 19.6 fF
+(``core_clk``: 61.7 fF against 57.3 fF). The held root and trunk cells were
+sized so that the insertion delay stays at release 1.2's. Section Releases
+compares its cells and power with release 1.2's.
 
 Resets
 ------
@@ -172,20 +187,22 @@ chain  clock       registers  ports
 =====  ==========  =========  ================================
 0      core_clk    698        ``scan_in[0]``, ``scan_out[0]``
 1      core_clk    699        ``scan_in[1]``, ``scan_out[1]``
-2      core_clk    698        ``scan_in[2]``, ``scan_out[2]``
+2      core_clk    699        ``scan_in[2]``, ``scan_out[2]``
 3      core_clk    699        ``scan_in[3]``, ``scan_out[3]``
 4      core_clk    699        ``scan_in[4]``, ``scan_out[4]``
-5      core_clk    698        ``scan_in[5]``, ``scan_out[5]``
+5      core_clk    699        ``scan_in[5]``, ``scan_out[5]``
 6      core_clk    699        ``scan_in[6]``, ``scan_out[6]``
 7      core_clk    699        ``scan_in[7]``, ``scan_out[7]``
-8      hclk        584        ``scan_in[8]``, ``scan_out[8]``
+8      hclk        585        ``scan_in[8]``, ``scan_out[8]``
 =====  ==========  =========  ================================
 
-The counts include the 54 spare flops, which are stitched with their
-neighbours. The chains shift at 25 MHz, with ``core_clk`` and ``hclk`` pulsed together
-and 10 ns of each 40 ns period left to the tester on every port.
-``make check-scan`` shifts a pattern through every chain of the routed
-netlist. The test pins must hold these levels:
+The counts are those of release 2.0, whose netlist carries the four
+registers of revision 01, and they include the 54 spare flops, which are
+stitched with their neighbours. The chains shift at 25 MHz, with
+``core_clk`` and ``hclk`` pulsed together and 10 ns of each 40 ns period
+left to the tester on every port. ``make check-scan`` shifts a pattern
+through every chain of the routed netlist. The test pins must hold these
+levels:
 
 ===========  =============  ===========  ===========================
 state        ``scan_mode``  ``scan_en``  ``core_rst_n``, ``hresetn``
@@ -209,12 +226,12 @@ and enable pins is not observed either.
 Spare cells
 -----------
 
-The block carries 534 spare cells for metal-only fixes, 1.0% of its placed
-cells, in 48 clusters spread over the L. The clusters stand on a grid of 9
-columns and 7 rows over the core, about 175 by 189 um apart, and a grid point
-is used only where rows reach 25 um all round it. So no cluster lies in the
-notch, in an SRAM keep-out or at the core's edge, and every logic cell lies
-within 143 um of a cluster. Each cluster contains:
+The block carries 534 spare cells for metal-only fixes, about 1% of its
+placed cells, in 48 clusters spread over the L. The clusters stand on a grid
+of 9 columns and 7 rows over the core, about 175 by 189 um apart, and a grid
+point is used only where rows reach 25 um all round it. So no cluster lies
+in the notch, in an SRAM keep-out or at the core's edge, and every logic
+cell lies within 143 um of a cluster. Each cluster contains:
 
 ======================  =====  =============================================
 cell                    count  connection
@@ -228,12 +245,14 @@ cell                    count  connection
 ``sg13g2_tiehi``        1      RESET_B of the cluster's flops
 ======================  =====  =============================================
 
-Where the AHB registers are at least a quarter of the registers around a
-grid point, the cluster has a second flop on ``hclk``, on chain 8. This
-applies to clusters 1, 2, 6, 7, 8 and 11 in the west arm. The cells are
-named ``spare_<cluster>_<kind>_<n>`` and their tie nets
-``spare_<cluster>_low_<n>`` and ``spare_<cluster>_high_0``. Clusters are
-numbered west to east, and south to north within a column:
+Clusters 1, 2, 6, 7, 8 and 11, in the west arm, have a second flop on
+``hclk``, on chain 8. Release 1.1 chose them where the AHB registers were at
+least a quarter of the registers within 60 um of the grid point. Later
+releases keep that choice, so that the spare set stays the same when the
+logic around it moves. The cells are named ``spare_<cluster>_<kind>_<n>``
+and their tie nets ``spare_<cluster>_low_<n>`` and
+``spare_<cluster>_high_0``. Clusters are numbered west to east, and south to
+north within a column:
 
 ============  ========  =====================  =================
 column x      clusters  rows y                 core_clk flops on
@@ -269,18 +288,23 @@ checks.
 Releases
 --------
 
-The chip can take any of three releases, all in the same outline with the
-same pins, pin order, supply straps and clock trees:
+The chip can take any of four releases, all in the same outline with the
+same pins, pin order and supply straps. Releases 1.0 to 1.2 share their
+clock trees, and release 2.0 has a new tree with the same insertion delay
+(section Clocks):
 
-=======  ============  ==========================================================
-release  ``ID``        contents
-=======  ============  ==========================================================
-1.0      0xCA5D0006    the signed-off block, with no fill, decap or spare cells
-1.1      0xCA5D0006    the same RTL with decap, 534 spare cells and metal fill in
-                       the block, and timing views of scan shift
-1.2      0xCA5D0106    revision 01 of release 1.1's layout: ``STATUS.LOCK_LOST``
-                       and the revision in ``ID``, on 18 spare cells
-=======  ============  ==========================================================
+=======  ========  ============  ==========================================================
+release  commit    ``ID``        contents
+=======  ========  ============  ==========================================================
+1.0      531a181   0xCA5D0006    the signed-off block, with no fill, decap or spare cells
+1.1      9680181   0xCA5D0006    the same RTL with decap, 534 spare cells and metal fill in
+                                 the block, and timing views of scan shift
+1.2      04a0f88   0xCA5D0106    revision 01 of release 1.1's layout: ``STATUS.LOCK_LOST``
+                                 and the revision in ``ID``, on 18 spare cells
+2.0      de36683   0xCA5D0106    new base layers for power, with revision 01 in the RTL,
+                                 held data behind clock gates, a clock tree planned for
+                                 power and all 534 spare cells free
+=======  ========  ============  ==========================================================
 
 Release 1.2 changes only Metal1 to Metal3, Via1 and Via2 of release 1.1, so
 a chip that has release 1.1's base layers takes it as a metal mask change.
@@ -300,15 +324,53 @@ spare flop           register                                    clock     chain
 ===================  ==========================================  ========  =====
 
 They keep their places in their chains, so every chain keeps its length.
+This mapping belongs to release 1.2 alone.
+
+Release 2.0 has the function, register map, outline, pins, pin order and
+insertion delay of release 1.2, so it takes release 1.2's place in the chip,
+with new masks on every layer. Software sees no difference, and ``ID``
+reads the same (*Castlegar-DFE interface*, section Registers). Revision 01
+is part of its RTL, so the four registers above are ordinary cells of its
+netlist, and all 534 spare cells are free again. The held data of the
+crossings and the bus registers loads through clock gates
+(*Castlegar-DFE specification*, section Held data), and the clock tree is
+planned for power. Its workload power at typical must be at most 28.0 mW:
+
+===============================  ===========  ===========
+figure                           release 1.2  release 2.0
+===============================  ===========  ===========
+workload power, typical          34.65 mW     26.50 mW
+clock tree cells                 1,154        1,333
+clock tree power                 7.40 mW      4.79 mW
+starting utilization             53.5%        51.9%
+free spare cells                 516          534
+===============================  ===========  ===========
+
+The starting utilization falls because the multiplexers of the held data are
+gone. Nothing is added to fill the area, and the free sites take decap.
+
+A metal fix of release 2.0 starts from its final database, which make
+rebuilds from the release's commit, with its 534 spare cells. Its scripts
+start from the metal-only stages of release 1.2 at commit 04a0f88, which
+map the spares by query, route only the changed nets with every other net
+held, clear the fill along the new wires, and sign off with a configuration
+that holds the frozen layers. Those stages and release 1.2's sign-off level
+stand at that commit only, and release 1.2 is rebuilt from it.
+
+Sign-off's lock now holds release 1.2's testbench, which release 2.0
+carries, so the lock check fails on a checkout of 04a0f88 or 9680181 (on
+``tb/castlegar_dfe_tb.sv`` and ``tests/cases/echo_delays/actions.hex``).
+Each older release keeps the result that its run record gives.
 
 Timing views
 ------------
 
-``make views`` writes release 1.1's hand-off views to ``build/flow/views/``
-from its routed layout, and ``make rev01-views`` writes release 1.2's to
-``build/rev01/views/`` from the ECO's layout. Both are built by the release
-run, a ``make signoff`` on a clean checkout of the commit that the README
-names (run record *Release 1.2*).
+``make views`` writes the hand-off views to ``build/flow/views/`` from the
+routed layout. Release 2.0's are built by its release run, a
+``make signoff`` on a clean checkout of the commit that the README names
+(run record *Release 2.0*). Release 1.2's come from ``make rev01-views`` on
+a checkout of 04a0f88, which writes them to ``build/rev01/views/`` from the
+ECO's layout (run record *Release 1.2*).
 
 ====================================  ==========  ===============================================
 file                                  mode        contents
@@ -330,29 +392,31 @@ file                                  mode        contents
 ====================================  ==========  ===============================================
 
 The functional models hold ``scan_mode`` and ``scan_en`` low and time every
-other port with ``core_clk`` at 8.333 ns and ``hclk`` at 20 ns. The chip times
-operation with them and must hold both test inputs low there. For scan test
-it reads the shift models instead. They time every port at 25 MHz on both
-clocks, with ``scan_en`` and ``scan_mode`` left free and timed on the tester's
-10 ns, so the chip can check that its scan enable meets setup and hold at
-every chain and clock gate of the block, against both clocks (``scan_en``
-needs 0.75 ns of setup to ``core_clk`` and 1.38 ns to ``hclk`` at the slow
-corner). Since ``scan_en`` is free in them, the shift models also hold for
-capture at 25 MHz. ``htrans[0]`` reaches no gate, so no model has an arc for
-it, and ``make views`` fails when any other port has no arc in any model.
+other port with ``core_clk`` at 8.333 ns and ``hclk`` at 20 ns. The chip
+times operation with them and must hold both test inputs low there. For scan
+test it reads the shift models instead. They time every port at 25 MHz on
+both clocks, with ``scan_en`` and ``scan_mode`` left free and timed on the
+tester's 10 ns, so the chip can check that its scan enable meets setup and
+hold at every chain and clock gate of the block, against both clocks
+(``scan_en`` needs 0.81 ns of setup to ``core_clk`` and 1.18 ns to
+``hclk`` at the slow corner, in the middle of the models' tables). Since ``scan_en`` is free in them, the shift
+models also hold for capture at 25 MHz. ``htrans[0]`` reaches no gate, so no
+model has an arc for it, and ``make views`` fails when any other port has no
+arc in any model.
 
 The shift models keep two arcs that the shift constraints set false, since a
 timing model drops exceptions with ``-to``: the path from ``hresetn`` to
 ``hreadyout`` and ``hresp``, which the tester holds still while it shifts,
 and, with ``scan_mode`` free, the late clock-to-output of those two ports
-takes the functional path (3.37 ns instead of 2.53 ns at slow). The chip may
-set the first false as well. Each model was written in a session with its
-corner alone, because with several corners loaded the fast model would get
-the slow corner's clock-to-output, and ``make views`` holds every fast
-clock-to-output under 0.6 of the slow one (0.37 to 0.41 measured). They were
-written from constraints without a driving cell on the inputs, so the chip's
-own drivers time the ports. The models carry the insertion delay of each
-clock as its clock tree path.
+takes the functional path (4.18 ns against the early arc's 2.97 ns at
+slow, in the middle of the tables). The
+chip may set the first false as well. Each model was written in a session
+with its corner alone, because with several corners loaded the fast model
+would get the slow corner's clock-to-output, and ``make views`` holds every
+fast clock-to-output under 0.6 of the slow one (0.37 to 0.41
+measured). They were written from constraints without a driving cell on the
+inputs, so the chip's own drivers time the ports. The models carry the
+insertion delay of each clock as its clock tree path.
 
 The two SDC files give each mode's constraints as the block was timed. Their
 port delays count from a register near the mean clock arrival at the slow
@@ -385,6 +449,9 @@ needed at the address and data inputs) rests on it.
 Metal density
 -------------
 
+The figures of this section were measured on release 2.0's GDS (``make
+density`` on the layout of commit de36683).
+
 The block meets the kit's density rules on its own GDS, apart from Activ and
 Metal1 in one window at the notch, and TopMetal2. Decap in the rows brings Activ, GatPoly
 and Metal1, the TopMetal1 straps are wide enough for their layer, and
@@ -396,13 +463,13 @@ kit's density rules bound, over the L and in the rules' 800 um windows at
 =========  ===========  ====================  ========================
 layer      global       windows in the L      kit's minimum
 =========  ===========  ====================  ========================
-Activ      38.9%        38.2 .. 41.6%         35% global, 25% window
-GatPoly    23.8%                              15% global
-Metal1     39.3%        38.8 .. 41.4%         35% global, 25% window
-Metal2     42.7%        39.7 .. 46.1%         35% global, 25% window
-Metal3     42.2%        38.2 .. 46.4%         35% global, 25% window
-Metal4     47.6%        40.3 .. 51.9%         35% global, 25% window
-Metal5     53.8%        44.3 .. 56.7%         35% global, 25% window
+Activ      38.8%        38.1 .. 41.5%         35% global, 25% window
+GatPoly    24.1%                              15% global
+Metal1     39.4%        38.8 .. 41.5%         35% global, 25% window
+Metal2     43.7%        39.3 .. 47.0%         35% global, 25% window
+Metal3     43.9%        39.7 .. 47.5%         35% global, 25% window
+Metal4     48.5%        42.1 .. 51.1%         35% global, 25% window
+Metal5     55.7%        48.9 .. 56.5%         35% global, 25% window
 TopMetal1  27.2%                              25% global
 TopMetal2  0%                                 the chip's layer
 =========  ===========  ====================  ========================
@@ -421,12 +488,12 @@ would need 45% of each layer. Two layers miss there:
 layer    window whole (deck)        part in the L     the AFE must add
 =======  =========================  ================  =================
 Activ    22.1%                      39.8%             6.6% of its part
-Metal1   22.4%                      40.4%             5.9% of its part
+Metal1   22.4%                      40.3%             6.0% of its part
 =======  =========================  ================  =================
 
-The AFE's part of that window is 284,955 um2 of the notch. Any AFE layout
-brings far more than this on Activ and Metal1, and the chip's density run,
-which sees the AFE in the notch, judges the window as a whole.
+The AFE's part of that window is 284,955 um2 of the notch. Any AFE
+layout brings far more than this on Activ and Metal1, and the chip's density
+run, which sees the AFE in the notch, judges the window as a whole.
 
 The chip must do one thing with the block's boundary. The kit's deck takes
 prBoundary over the seal ring's boundary wherever it finds one, also inside
@@ -460,4 +527,4 @@ flow's repair margins of 0.25 and 0.1 ns.
 ``make antenna-strict`` runs a stricter copy of the kit's antenna deck, made
 at run time, in which a net counts as protected by a diode only on the layers
 below the one that joins it. On the GDS of release 1.0 it found no marker on
-any of its 31 rules. It was not run on release 1.1's GDS.
+any of its 31 rules. It was not run on the GDS of a later release.

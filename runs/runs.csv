@@ -32,3 +32,15 @@ rev01_route,3ba9536,6,ECO route with the read term of CONFIG_LANDED[6] at its fi
 rev01_signoff1,3ba9536,6,sign-off of castlegar_dfe_rev01 (FAIL: unlisted crossing of the spare flop of held_status[98]; no record row; density as release 1.1),52202,846307,0.466,0.000,0.112,0,3,release_1_2.rst
 rev01_signoff2,3ba9536,6,sign-off of castlegar_dfe_rev01 with --record (OPEN: density at the notch and TopMetal2),52202,846307,0.466,0.000,0.112,0,3,release_1_2.rst
 release1_2,3ba9536,6,make signoff on a clean checkout of 04a0f88 (both levels OPEN: density at the notch and TopMetal2),52202,846307,0.466,0.000,0.112,0,3,release_1_2.rst
+r20_synth,aaebf38,6,synthesis of the gated RTL (141 clock gates; starting utilization 51.9%),42363,658214,,,,,,release_2_0.rst
+r20_place,aaebf38,6,detailed placement (quarter rule put hclk flops in 9 spare clusters: 537 cells; pinned to release 1.1's 6),,,0.729,0.000,-0.435,,,release_2_0.rst
+r20_cts_stock,aaebf38,6,tree stage with the stock tree (power estimate 28.04 mW against 35.55; hclk mean 1.063 ns at slow),,,0.275,0.000,0.100,,,release_2_0.rst
+r20_signoff1,aaebf38,6,sign-off with the stock tree (FAIL: M2Fil.h at the notch and record; 27.23 mW; mean arrival core_clk +60 ps and hclk +315 ps),50560,827446,0.353,0.000,0.114,0,4,release_2_0.rst
+r20_tree_stage,aaebf38,6,tree stage variants of the builder (leaf slew 0.15 to 0.20 ns; gates moved; held hclk root): tree 5.97 to 4.41 mW estimated; hclk 0.995 ns or later,,,0.279,0.000,0.090,,,release_2_0.rst
+r20_hclk_hand,aaebf38,6,tree stage with hclk by hand (buffers 1.061; gate copies 0.870; inverters 0.790 ns at slow),,,0.424,0.000,0.101,,,release_2_0.rst
+r20_route_b2,aaebf38,6,routed: hclk by hand with an inv_4 root and buf_2 leaves (25.93 mW; hclk +162 ps late),,,,,,0,,release_2_0.rst
+r20_route_f,aaebf38,6,routed: inv_16 root and buf_2 leaves (25.99 mW; core_clk +46 ps),,,0.581,0.000,0.137,0,,release_2_0.rst
+r20_route_g,aaebf38,6,routed: inv_16 root and buf_4 leaves (26.46 mW; core_clk +26 ps; hclk +18 ps),,,0.609,0.000,0.135,0,,release_2_0.rst
+r20_signoff2,2003a14,6,sign-off of the power-planned tree (stopped after FAIL: clock slew 161 ps at typical on 8 hclk pins),,,,,,0,,release_2_0.rst
+r20_signoff3,1912579,6,sign-off with --record (OPEN: density at the notch and TopMetal2; 26.50 mW),50705,827363,0.467,0.000,0.098,0,3,release_2_0.rst
+release2_0,aaebf38,6,make signoff on a clean checkout of de36683 (OPEN: density at the notch and TopMetal2; 26.50 mW),50705,827363,0.467,0.000,0.098,0,3,release_2_0.rst

@@ -15,51 +15,58 @@ macro, `castlegar_dfe`, on IHP SG13G2 at 120 MHz.
 
 The picture is generated from the routed layout by `make picture`.
 
-**Release 1.2 is commit 04a0f88.** It is revision 01 of release 1.1's
-layout, a metal-only change on 18 of its spare cells: a sticky loss-of-lock
-flag, `STATUS[6]` `LOCK_LOST`, and the metal revision in `ID[15:8]`, so that
-`ID` reads 0xCA5D0106. Only Metal1 to Metal3, Via1 and Via2 change. Its RTL
-change is a patch that make applies to a copy (`eco/rev01/`), and its
-sign-off level is `castlegar_dfe_rev01`. Later commits change documents
-only. Release 1.1 is commit 9680181 and
-release 1.0 is commit 531a181. A checkout of either still builds it, and the
-current `rtl/` and flow still rebuild release 1.1's layout, from which the
-ECO starts.
+**Release 2.0 is commit de36683.** It is a new set of base layers that
+takes release 1.2's place in the chip: the same function and register map,
+outline, pins, pin order and clock insertion delay, at 26.5 mW of workload
+power against release 1.2's 34.65 mW. Revision 01 (`STATUS[6]` `LOCK_LOST`,
+`ID` 0xCA5D0106) is now part of the RTL, the held data of the crossings and
+the AHB registers sits behind clock gates, and the clock tree is planned
+for power. Later commits change documents only.
 
-Release 1.2 is not signed off: sign-off gives `SIGNOFF OPEN` on both
-levels, with only the listed density misses of Activ and Metal1 in one
-window at the notch and of TopMetal2 (Status).
+Release 2.0 is not signed off: sign-off gives `SIGNOFF OPEN`, with only the
+listed density misses of Activ and Metal1 in one window at the notch and of
+TopMetal2 (Status).
+
+| release | commit | what it is | how it is rebuilt |
+|---|---|---|---|
+| 2.0 | de36683 | new base layers for power, drop-in for 1.2 | `make signoff` on its checkout |
+| 1.2 | 04a0f88 | revision 01 of 1.1's layout, metal-only, on 18 spare cells | `make signoff` on its checkout (both levels) |
+| 1.1 | 9680181 | 1.0's RTL with decap, spare cells, metal fill and shift views | `make signoff` on its checkout |
+| 1.0 | 531a181 | the first signed-off block | `make signoff` on its checkout |
+
+Each checkout rebuilds its release from its own files. The sign-off lock now
+holds release 1.2's testbench and vectors, so the sign-off of a checkout of
+1.2, 1.1 or 1.0 stops at the lock check, on `tb/castlegar_dfe_tb.sv` and
+`tests/cases/echo_delays/actions.hex`. Their signed results stand in their
+run records.
 
 ## Targets and results
 
 The figures come from `make signoff` on a clean checkout of commit
-04a0f88 (release run, 66 minutes, run record *Release 1.2*),
-which rebuilt release 1.1's layout from synthesis, applied the ECO, and ran
-sign-off and the project's own checks on both levels. They are those of
-release 1.2, unless a row names release 1.1. The ECO moved no figure that
-sign-off measures by more than 1 ps or 0.01 mW.
+de36683 (release run, 30 minutes, run record *Release 2.0*), which rebuilt
+the layout from synthesis and ran sign-off and the project's own checks.
 
 | target | specification | measured |
 |---|---|---|
-| core clock, setup at slow 1.08 V 125 C | 120 MHz, 0.25 ns uncertainty, 5% OCV | +0.466 ns slack (func), +1.537 ns (shift); with the fill as grounded metal +0.425 and +1.054 ns (`make rev01-fill-timing`) |
-| hold at fast 1.32 V -40 C | 0.05 ns uncertainty | +0.112 ns slack (func and shift), the same with fill |
+| core clock, setup at slow 1.08 V 125 C | 120 MHz, 0.25 ns uncertainty, 5% OCV | +0.467 ns slack (func), +1.571 ns (shift); with the fill as grounded metal +0.426 and +1.225 ns (`make fill-timing`) |
+| hold at fast 1.32 V -40 C | 0.05 ns uncertainty | +0.098 ns slack (func and shift; release 1.2: +0.112 ns), +0.105 ns with the fill |
 | fabric clock | 50 MHz, 0.6 ns setup uncertainty | met within the slack above |
-| clock skew | within 0.6 ns | 0.146 ns core_clk, 0.126 ns with fill (0.124 ns in the window at the notch) |
-| port budgets | in 3.3, te 3.3, vid 4.2, AHB 9 ns | met, port-register skew 0.071 ns |
+| clock skew | within 0.6 ns | 0.281 ns core_clk, 0.341 ns hclk (`make check-clocks`); 0.249 and 0.361 ns with fill |
+| mean clock arrival (drop-in) | release 1.2's, within 50 ps core_clk and 100 ps hclk | core_clk 1.447 / 0.898 / 0.582 ns, hclk 0.747 / 0.474 / 0.316 ns at slow / typical / fast (+28 ps at most) |
+| port budgets | in 3.3, te 3.3, vid 4.2, AHB 9 ns | met, port-register skew 0.173 ns |
 | throughput | 30 Msps | 30.001 Msps (bench run `workload`) |
 | latency to `vid_data` / `te_data` | at most 12 cycles, exactly 5 / 9 by the specification | 5 / 9 cycles, checked exactly in every bench run |
-| static IR drop | within 2% per rail | 0.096% (feeds at the assumed TopMetal2 crossings) |
-| DRC, LVS, antennas | clean | LVS clean, 0 antenna faults; DRC 0 markers on 862 rules, 3 on density (listed) |
-| metal density | the kit's density rules | met over the L on every layer, Metal2 to Metal5 at 42 to 54% with fill; the window at the notch misses on Activ and Metal1, and TopMetal2 is the chip's (listed) |
+| workload power, typical | at most 28.0 mW (goal of release 2.0) | 26.50 mW (release 1.2: 34.65 mW) |
+| static IR drop | within 2% per rail | 0.066% (feeds at the assumed TopMetal2 crossings) |
+| DRC, LVS, antennas | clean | LVS clean, 0 antenna faults; DRC 3 markers, all density (listed) |
+| metal density | the kit's density rules | met over the L on every layer; the window at the notch misses on Activ and Metal1, and TopMetal2 is the chip's (listed) |
 | layers | Metal1 to TopMetal1 | signals on Metal2 to Metal5, supply to TopMetal1 |
-| outline | L, notch W/3 x 2H/5 at the northwest, frozen | 1592.64 x 1341.9 um (2,137,164 um2), notch 530.88 x 536.76 um |
-| starting utilization | 54% over the L | 53.5% at the start (`make check`), 57.4% routed (`make check-routed`) |
-| size | planned 46,000 synthesized, about 53,000 placed | 46,068 synthesized (release 1.1: 45,745), 52,202 placed, 534 spare cells among them, 18 used by revision 01 |
-| metal-only ECO | no cell added, removed, moved or resized; Via3 and above unchanged | 0, 0, 0, 0 (sign-off's frozen check), 50 nets rerouted |
-| full scan | 9 chains, scan shift at 25 MHz | 9 chains shift a pattern through (`make rev01-check-scan`) |
-| power (workload, typical) | none | 34.7 mW |
-| coverage | 90% lines and branches | 100% lines, 100% branches |
-| mutants | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 |
+| outline | L, notch W/3 x 2H/5 at the northwest, frozen | 1592.64 x 1341.9 um (2,137,164 um2), notch 530.88 x 536.76 um, LEF pins identical to release 1.2's |
+| starting utilization | 54% over the L at the freeze, at most 55% in the same outline | 51.9% (`make check`) |
+| size | planned 46,000 synthesized, at most release 1.2's 46,068 | 42,363 synthesized, 50,705 placed, 534 spare cells among them |
+| full scan | 9 chains, scan shift at 25 MHz | 9 chains shift a pattern through (`make check-scan`) |
+| coverage | 90% lines and branches | 99.7% lines, 99.6% branches |
+| mutants | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 (with the extra bench case) |
 
 The plan counted on about 32,000 placed cells. ECHO_TAPS is 6, the tap
 count that comes nearest it (run record *Trial synthesis at 6, 8 and 10 echo
@@ -68,59 +75,57 @@ synthesized cells. The design was neither padded nor cut.
 
 ## Status
 
-The RTL was frozen at commit 0813a4e with the outline. One change followed,
-with its reason in the specification's Floorplan section: the clock gates'
-test enable is `scan_en` alone (commit aba4577). Release 1.1 changed no RTL.
-Release 1.2's RTL change is `eco/rev01/rev01.patch`, applied to a copy. The
+The RTL was frozen at commit 0813a4e with the outline. Three changes
+followed, each with its reason in the specification: the clock gates' test
+enable became `scan_en` alone (commit aba4577), revision 01 came into the
+RTL from release 1.2's patch (commit 88d3bb3), and the held data went
+behind clock gates for release 2.0's power goal (commit aaebf38). The
 outline is pinned in `flow/settings.tcl`.
 
 Closed: the specification, the reference model and its vectors, the
 full-size RTL with its testbench, the layout to GDS inside the frozen outline
 with its ECO stage, decap, spare cells and metal fill, the hand-off views of
-both modes, and revision 01 as a metal-only ECO with its own views. On both
-levels every sign-off check but DRC passes, and DRC finds only the three
-density markers below. The frozen check of `castlegar_dfe_rev01` passes
-with cells added, removed, moved and resized at 0. The project's own checks
-pass on both layouts: floorplan, pins, spare cells and chains (the 18 used
-spares judged by their new connections), clock skew and insertion delay at
-every corner, scan shift through all nine chains, timing and clock skew
-with the fill as grounded metal, decap, the four-state runs on the RTL and
-the final netlists, the held nets and frozen layers of the ECO, and its
-equivalence with the patched RTL with registers paired by name. A list
-missing one used spare, a swapped pairing and two broken copies of the flag
-are each seen to fail.
+both modes, and release 2.0's power goal. Every sign-off check but DRC
+passes, and DRC finds only the three density markers below. The project's
+own checks pass: floorplan, pins, spare cells and chains, clock skew and
+mean arrival at every corner, scan shift through all nine chains, timing and
+clock skew with the fill as grounded metal, decap, and the four-state runs on
+the RTL and the synthesized netlist. A die one site wider, a tree that
+misses the arrival targets and a broken power table are each seen to fail.
 
 Open, each with its row in `signoff/pending`:
 
 - The 800 um window at the notch, from (0, 541.9) to (800, 1341.9) um, is
-  44.5% notch, which the kit's deck counts as empty. Activ (22.1% of the
-  whole window, 39.8% of its part in the L) and Metal1 (22.4%, 40.4%) miss
-  25% there, in both releases. The AFE must bring 6.6% and 5.9% in its part
+  44.5% notch, which the kit's deck counts as empty. Activ (22.1% of the whole window, 39.8% of its part in the L) and
+  Metal1 (22.4%, 40.3%) miss 25% there. The AFE must bring the rest in its part
   of the window (integration notes, Metal density).
 - TopMetal2 reads 0% against 25%: the layer belongs to the chip's grid.
 - Sign-off's extraction leaves the database's fill out, so its slack is that
-  of the block without fill (a 'tool:' row). `make fill-timing` and
-  `make rev01-fill-timing` time the fill as grounded metal in its place and
-  find every mode and corner within the repair margins and the skew within
+  of the block without fill (a 'tool:' row, tried again on release 2.0).
+  `make fill-timing` times the fill as grounded metal in its place and finds
+  every mode and corner within the repair margins and the skew within
   0.6 ns.
 
 Also open or not run:
 
-- The `ID` check of the new bench run cannot fail on a broken flag, so it is
-  seen failing on release 1.1's RTL instead (run record *Release 1.2*).
-- The rtl check rests 389 of 18,795 compare points on random cycles.
+- The `hclk` tree is built by our own stage script; its skew at slow
+  (0.341 ns) is above the 0.3 ns that the tree builder aims at, within the
+  0.6 ns limit.
+- The `hclk` pin's input capacitance rose from 19.6 to 44.5 fF (the
+  inverting root of its tree), and `scan_out[8]` now ends on the register of
+  `hrdata[17]` (run record *Release 2.0*, Clock tree and insertion delay).
+- The mutation check's survivor on the blind echo step is caught only by an
+  extra bench case, which does not count at a release; the testbench is
+  locked.
+- The rtl check rests 390 of 18,792 compare points on random cycles (release
+  1.2: 389 of 18,795).
+- `signoff run --release` was not run, since it does not accept the listed
+  density markers. The stricter antenna deck (`make antenna-strict`) was last
+  run on release 1.1 and found 0 markers.
 - The router's own checker reports 26 markers at the notch-edge pins, which
   sign-off does not find.
-- The IR check's worst VDD node, 0.096%, sits behind 5 nm overlaps of cell
-  rail fingers that the check models as 34 and 38 ohm resistors in series
-  with an unbroken rail. We estimate 0.04% without them (run record
-  *Release 1.2*, IR drop). The check passes either way.
-- `signoff run --release` was not run on either level, since it does not
-  accept the listed density markers. The stricter antenna deck
-  (`make antenna-strict`) was last run on release 1.1 and found 0 markers.
-- The echo windows sit round their shared coefficient bank, not at their
-  SRAMs, and the fabric registers sit in the west arm, not between the SRAM
-  pairs. No path or congestion asks for a region.
+- Four clock gates of the echo windows clock no register (0.016 mW), as in
+  every release.
 - The phase-ramp study of the reference model shows the line-lock loop
   overshooting by about half a sample with the centring term on. The loop is
   outside the block.
@@ -131,17 +136,15 @@ Also open or not run:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: the reference model's self-check and vector comparison, sign-off of the sources (lock, design, bench, coverage, mutants), the flow through detailed placement, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout and the floorplan check; then for revision 01 the patched model, the broken copies of the flag, lock, design and bench on `castlegar_dfe_rev01`, and its early sign-off on the patched synthesis |
+| `make ci` | the test command, which `.ci/run` calls: the reference model's self-check and vector comparison, sign-off of the sources (lock, design, bench, coverage, mutants), the flow through detailed placement, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, the floorplan check, and the floorplan check refusing a die one site wider |
 | `make bench` | every testbench run in Verilator |
 | `make bench-latency-bad` | the bench on a timing-error reference shifted by one sample, which must fail |
-| `make signoff` | rebuilds every result of both levels from a clean checkout, runs the project's own checks and the whole sign-off of `castlegar_dfe` and `castlegar_dfe_rev01` |
-| `make rev01-layout`, `make rev01-views` | revision 01: the ECO on release 1.1's final database, and its hand-off views in `build/rev01/views` |
-| `make rev01-checks` | the project's own checks of the ECO layout, the patched model and bench copies, and the negative runs |
-| `make rev01-bench` | every testbench run of the patched copy in Verilator |
-| `make views` | release 1.1's hand-off views: GDS, LEF, Liberty of both modes at slow and fast, netlist, SPEF, SDC of both modes and the AFE-side pin order |
+| `make signoff` | rebuilds every result from a clean checkout, runs the project's own checks, the whole sign-off and the power breakdown |
+| `make power-breakdown` | power by class and by unit from sign-off's table, with the registers behind clock gates |
+| `make views` | hand-off views: GDS, LEF, Liberty of both modes at slow and fast, netlist, SPEF, SDC of both modes and the AFE-side pin order |
 | `make density`, `make antenna-strict` | metal density against the kit's rules, and the stricter antenna deck, on the final GDS |
 | `make fill-timing`, `make decap` | timing with the fill as grounded metal, and the decap of the final against the routed layout |
-| `make picture`, `make unit-picture` | the layout picture above (revision 01), and the placement coloured by unit |
+| `make picture`, `make unit-picture` | the layout picture above, and the placement coloured by unit |
 | `make model-study` | the phase-ramp study of the line-lock loop (design review finding R5) |
 
 The project needs the installed `signoff` command, which is its sign-off,
