@@ -662,8 +662,11 @@ mean arrival at the registers, so a new tree must keep it. At every corner
 the mean arrival must stay within 50 ps of release 1.2's for ``core_clk``
 and within 100 ps for ``hclk``. Release 1.2's figures are given in
 *Castlegar-DFE chip integration*, section Clocks. Smaller leaves and the
-extra gate stage in front of the gated registers make the tree slower, so it
-is trimmed at its held root buffer and trunk, not at the leaves.
+extra gate stage in front of the gated registers make the tree slower, so
+the delay is kept by the choice of the held root and trunk cells and of the
+cells of the ``hclk`` tree, not at the leaves. The tree stage times each
+tree after it is built and, where one comes out early, tries every smaller
+size of its held cells and keeps the one nearest the target.
 
 Latency and throughput
 ----------------------
