@@ -125,8 +125,14 @@ Synthesis fell from 45,749 cells (release 1.1's base, 46,068 with revision
 01) to 42,363, and starting utilization from 53.5% to 51.9%. The first
 sign-off of this netlist with the stock tree gave 27.23 mW: registers 17.27
 to 11.52 mW and the tree 7.40 to 5.58 mW, since the leaves behind closed
-gates no longer switch. It failed three other ways, each fixed before the
-next run:
+gates no longer switch. The 12 locked bench runs pass on the gated RTL and,
+in sign-off's gate-level runs, on the synthesized and final netlists (24 of
+24), the bus and core reset runs and ``preload_mid`` among them (review
+finding P3). The 12 four-state runs pass on the RTL and on its synthesized
+netlist (``make -f tools/sim.mk xcheck`` and ``xcheck-netlist``, run on the
+first build of this RTL). The crossing check passes with the gates in the
+load paths. The first sign-off failed three other ways, each fixed before
+the next run:
 
 - The window at the notch missed M2Fil.h (Metal2 44.2% of the L's part,
   24.52% of the whole window). With fewer cells and wires there, Metal2
@@ -202,17 +208,24 @@ for ``core_clk`` and 0.361 ns for ``hclk`` over the block at slow, within
 0.6 ns. The ``hclk`` skew grew because the registers without a gate are
 reached without the gate's delay.
 
-===============  ============================  ==============================
-tree cells       release 1.2                   release 2.0
-===============  ============================  ==============================
-core_clk         1,152 buffers: 63 buf_16,     1,215 buffers: 135 buf_16,
-                 598 buf_8, 382 buf_4,         22 buf_8, 1,016 buf_4,
-                 109 buf_2, and 2 trunk        42 buf_2 (trunk included)
-                 buf_16
-hclk             in the count above            118: 1 inv_16, 10 inv_8,
-                                               104 inv_4, 3 buf_2
-power            7.40 mW                       4.79 mW
-===============  ============================  ==============================
+Tree cells by size, with their power at typical from sign-off's table
+(release 1.2's trunk buffers are two of its buf_16, release 2.0's trunk
+and ``hclk`` cells are among its own):
+
+==============  =====================  =====================
+cell            release 1.2            release 2.0
+==============  =====================  =====================
+sg13g2_buf_16   65, 1.581 mW           135, 1.879 mW
+sg13g2_buf_8    598, 3.595 mW          22, 0.144 mW
+sg13g2_buf_4    382, 2.026 mW          1,016, 2.592 mW
+sg13g2_buf_2    109, 0.203 mW          45, 0.075 mW
+sg13g2_inv_16                          1, 0.016 mW
+sg13g2_inv_8                           10, 0.058 mW
+sg13g2_inv_4                           104, 0.024 mW
+total           1,154, 7.405 mW        1,333, 4.787 mW
+==============  =====================  =====================
+
+Of release 2.0's cells, 1,215 are on ``core_clk`` and 118 on ``hclk``.
 
 The timing views of both releases were compared with
 ``scripts/compare_views.py``. The LEF's pins, outline and size are
