@@ -205,7 +205,8 @@ hclk        fast    0.310 / 0.316        0.009 / 0.144        +6 ps
 
 With the fill as grounded metal (``make fill-timing``) the skew is 0.249 ns
 for ``core_clk`` and 0.361 ns for ``hclk`` over the block at slow, within
-0.6 ns. The ``hclk`` skew grew because the registers without a gate are
+0.6 ns (release 1.2: 0.126 ns for ``core_clk``). The fill moves no
+register's clock arrival by more than 74 ps. The ``hclk`` skew grew because the registers without a gate are
 reached without the gate's delay.
 
 Tree cells by size, with their power at typical from sign-off's table
