@@ -16,7 +16,7 @@ RTL ?= $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
 SDC := constraints/flow.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 # The sign-off modes' own files shape no layout
-MODE_CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
+MODE_CONSTRAINTS := constraints/func.sdc constraints/func150.sdc constraints/functional.sdc constraints/shift.sdc
 FLOW_CONSTRAINTS := $(filter-out $(MODE_CONSTRAINTS),$(CONSTRAINTS))
 SETTINGS := flow/settings.tcl flow/common.tcl
 SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef

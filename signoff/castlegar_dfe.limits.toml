@@ -16,7 +16,7 @@ top_supply_layer = "TopMetal1"
 [timing]
 max_delay_ns = 8.0
 
-# functional mode
+# functional mode at 120 MHz
 [[timing.clock]]
 name = ["core_clk"]
 modes = ["func"]
@@ -26,6 +26,19 @@ uncertainty_ns = [0.05, 0.25]
 [[timing.clock]]
 name = ["hclk"]
 modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.6]
+
+# functional mode of the 150 MHz speed grade
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func150"]
+period_ns = 6.667
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["hclk"]
+modes = ["func150"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.6]
 
@@ -45,25 +58,25 @@ uncertainty_ns = [0.05, 0.6]
 # samples and valid from the resampler
 [[timing.port]]
 name = ["in_*"]
-modes = ["func"]
+modes = ["func", "func150"]
 input_ns = [0.0, 3.3]
 
 # timing error to the line-lock loop
 [[timing.port]]
 name = ["te_*"]
-modes = ["func"]
+modes = ["func", "func150"]
 output_ns = [0.0, 3.3]
 
 # equalized video to the decoder
 [[timing.port]]
 name = ["vid_*"]
-modes = ["func"]
+modes = ["func", "func150"]
 output_ns = [0.0, 4.2]
 
 # AHB-Lite
 [[timing.port]]
 name = ["h*"]
-modes = ["func"]
+modes = ["func", "func150"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
 

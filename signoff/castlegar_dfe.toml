@@ -14,6 +14,11 @@ gds = "$layout.gds"
 name = "func"
 sdc = ["constraints/func.sdc"]
 
+# The 150 MHz speed grade of the same layout
+[[mode]]
+name = "func150"
+sdc = ["constraints/func150.sdc"]
+
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
@@ -22,13 +27,13 @@ sdc = ["constraints/shift.sdc"]
 # quarter of each clock's period, as the tester has in shift
 [[timing.port]]
 name = ["scan_in[8]", "scan_out[8]"]
-modes = ["func"]
+modes = ["func", "func150"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-modes = ["func"]
+modes = ["func", "func150"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
@@ -61,7 +66,7 @@ reason = "AHB-Lite: the slave answers IDLE and BUSY alike and serves NONSEQ and 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "hresetn"]
-modes = ["func"]
+modes = ["func", "func150"]
 reason = "asserted at once, released through a two-stage synchronizer in each domain"
 
 [[crossing]]
