@@ -186,6 +186,19 @@ check-outline-bad: $(LAYOUT)/8_detail.odb
 	    echo "check-outline-bad: a die one site wider fails:"; grep MISS $(LAYOUT)/floorplan_check_wide.txt; \
 	fi
 
+# Setup endpoints by path class at the slow corner, on a placed stage with
+# placement wires and ideal clocks, for the run records
+CLASS_STAGE ?= 8_detail
+CLASSES := $(BUILD)/classes
+.PHONY: path-classes
+path-classes: $(LAYOUT)/$(CLASS_STAGE).odb
+	@mkdir -p $(CLASSES)
+	CLASS_DEF=$(LAYOUT)/$(CLASS_STAGE).def CLASS_TREE=0 CLASS_SDC=$(SDC) CLASS_SLACK=100 \
+	    CLASS_PATHS=$(CLASSES)/$(CLASS_STAGE).tsv openroad -exit -no_init -threads $(THREADS) scripts/path_classes.tcl \
+	    > $(CLASSES)/$(CLASS_STAGE).log 2>&1 || (tail -20 $(CLASSES)/$(CLASS_STAGE).log; false)
+	python3 scripts/path_classes.py $(CLASSES)/$(CLASS_STAGE).tsv --margin 0.25 --examples 2 \
+	    --json $(CLASSES)/$(CLASS_STAGE).json | tee $(CLASSES)/$(CLASS_STAGE).txt
+
 # Checks of the routed layout that sign-off leaves to the project
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib

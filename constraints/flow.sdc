@@ -3,7 +3,7 @@
 source /opt/signoff/sdc.tcl
 set here [file dirname [info script]]
 
-set core_period 8.333
+set core_period 6.667
 set fabric_period 20.0
 source [file join $here clocks.sdc]
 
