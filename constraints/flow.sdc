@@ -21,12 +21,30 @@ set scan_fabric_budget 5.0
 source [file join $here scan_ports.sdc]
 
 # Scan enable and test mode are timed here rather than held, so that shift
-# paths get their hold repair in the same runs as the functional ones.
+# paths get their hold repair in the same runs as the functional ones. The
+# scan enable switches only in shift, where both clocks run at 40 ns and the
+# tester has a quarter of the period, and both functional modes hold it at 0.
+# Its setup is therefore timed over the shift period, six core_clk or two
+# hclk cycles, with the tester's budget, and its hold at the same edge.
+set shift_period 40.0
+set shift_budget 10.0
 set test_inputs [get_ports {scan_en scan_mode}]
-set_input_delay {*}[at_mean_arrival core_clk] -max $scan_core_budget $test_inputs
+set_input_delay {*}[at_mean_arrival core_clk] -max $shift_budget $test_inputs
 set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 $test_inputs
-set_input_delay {*}[at_mean_arrival hclk] -max $scan_fabric_budget -add_delay $test_inputs
+set_input_delay {*}[at_mean_arrival hclk] -max $shift_budget -add_delay $test_inputs
 set_input_delay {*}[at_mean_arrival hclk] -min 0.0 -add_delay $test_inputs
+
+# Each clock's registers take it against their own clock only, to avoid the
+# 8 ns bound between the clocks, which is shorter than the budget
+set_false_path -from [get_clocks core_clk] -through $test_inputs -to [get_clocks hclk]
+set_false_path -from [get_clocks hclk] -through $test_inputs -to [get_clocks core_clk]
+
+# Shift period in cycles of each clock
+foreach {clock period} [list core_clk $core_period hclk $fabric_period] {
+    set cycles [expr {int(round($shift_period / $period))}]
+    set_multicycle_path -setup $cycles -from [get_ports scan_en] -to [get_clocks $clock]
+    set_multicycle_path -hold [expr {$cycles - 1}] -from [get_ports scan_en] -to [get_clocks $clock]
+}
 
 # scan_mode holds one value in each mode, so no path from it needs timing
 set_false_path -from [get_ports scan_mode]

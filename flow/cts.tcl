@@ -323,7 +323,7 @@ report_clock_skew -digits 3
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_repair_margin
 detailed_placement
 check_placement
 

@@ -15,7 +15,7 @@ set_extraction_rules_file $extraction_rules
 # plain fill is taken out and the rows get decap again, where the held-back
 # fill and the repair left room, before the last route.
 set block [ord::get_db_block]
-repair_routed_timing -rounds $eco_rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+repair_routed_timing -rounds $eco_rounds -setup_margin $setup_margin -hold_margin $hold_repair_margin \
     -extract_args [list -ext_model_file $extraction_rules]
 foreach inst [$block getInsts] {
     if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }

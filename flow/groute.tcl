@@ -19,7 +19,7 @@ global_route -congestion_report_file [file join $::env(LAYOUT) 10_groute_congest
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_repair_margin
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 detailed_placement
 check_placement

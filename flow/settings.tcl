@@ -115,9 +115,12 @@ set fabric_spread_inverter sg13g2_inv_8
 set fabric_balance_group 2
 
 # Repair. In the routed ECO, hold repair spends setup slack down to this
-# margin: at 0.05 it took the worst path from 0.30 to 0.07 ns.
+# margin: at 0.05 it took the worst path from 0.30 to 0.07 ns. Hold is
+# repaired 20 ps past its 0.1 ns margin, since sign-off's extraction read
+# release 2.0's worst hold 2 ps under what the flow had left.
 set setup_margin 0.25
 set hold_margin 0.1
+set hold_repair_margin 0.12
 
 # Global route
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

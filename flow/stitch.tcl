@@ -60,7 +60,25 @@ proc serpentine {strings} {
     set half [expr {[llength $placed] / 2}]
     set up [lsort -integer -index 1 [lrange $placed 0 [expr {$half - 1}]]]
     set down [lsort -integer -decreasing -index 1 [lrange $placed $half end]]
-    concat {*}[lmap item [concat $up $down] { lindex $item 2 }]
+    lmap item [concat $up $down] { lindex $item 2 }
+}
+
+# A chain that ends on a register that also drives an output port gives the
+# scan output the same signal as that port, so the last string that drives
+# no port is moved to the end.
+proc drives_port {inst} {
+    set net [[$inst findITerm Q] getNet]
+    expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}
+}
+
+proc clear_end {strings} {
+    for {set index [expr {[llength $strings] - 1}]} {$index >= 0} {incr index -1} {
+        set string [lindex $strings $index]
+        if {![drives_port [lindex $string end]]} {
+            return [concat {*}[lreplace $strings $index $index] $string]
+        }
+    }
+    error "every string of the chain ends on a register that drives a port"
 }
 
 # Splits strings into so many groups of about equal registers, west to east
@@ -137,12 +155,12 @@ if {$chained != $scan_flops} { error "$scan_flops scan flops, but only $chained 
 
 set chain 0
 foreach group [strips [strings $registers(core_clk)] $core_chain_count] {
-    set order [serpentine $group]
+    set order [clear_end [serpentine $group]]
     stitch $chain $order
     puts "chain $chain: [llength $order] core_clk registers"
     incr chain
 }
-set order [serpentine [strings $registers(hclk)]]
+set order [clear_end [serpentine [strings $registers(hclk)]]]
 stitch $chain $order
 puts "chain $chain: [llength $order] hclk registers"
 
