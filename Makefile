@@ -27,7 +27,7 @@ export LAYOUT NETLIST SDC FLOW_HOME PDK_ROOT
 
 .PHONY: all model model-study synth floorplan place route gds views picture ci check check-outline-bad checks check-routed check-clocks check-scan \
     fill-timing decap \
-    early equivalence source power-sources signoff clean FORCE
+    early equivalence source power-sources signoff signoff-150 clean FORCE
 all: views
 
 # A stage runs again when the content of its inputs changes, not their dates:
@@ -127,7 +127,7 @@ $(3)/castlegar_dfe.lef: $(STAMPS)/$(1).sha256
 	    done; \
 	    cp $(2)/final_$$$$corner.spef $(3)/castlegar_dfe_$$$$corner.spef; \
 	done
-	python3 scripts/view_arcs.py $(addprefix $(3)/castlegar_dfe_,slow.lib fast.lib shift_slow.lib shift_fast.lib) \
+	python3 scripts/view_arcs.py $(addprefix $(3)/castlegar_dfe_,slow.lib fast.lib func150_slow.lib func150_fast.lib shift_slow.lib shift_fast.lib) \
 	    --netlist $(2)/final.v > $(3)/view_arcs.txt || { cat $(3)/view_arcs.txt; exit 1; }
 	cp $(2)/final.gds $(3)/castlegar_dfe.gds
 	cp $(2)/final.v $(3)/castlegar_dfe.v
@@ -296,7 +296,16 @@ signoff: views power-sources
 	$(MAKE) --no-print-directory checks || failed=1; \
 	signoff run signoff/castlegar_dfe.toml -j $(THREADS) || failed=1; \
 	$(MAKE) --no-print-directory power-breakdown || failed=1; \
+	$(MAKE) --no-print-directory signoff-150 || failed=1; \
 	test $$failed -eq 0
+
+# The 150 MHz grade's configuration: the workload's power and the IR drop at
+# that current, on the same layout, which the main run has judged in full
+# at both grades' periods. The bench and placement give the figures of the
+# limits' own goals.
+signoff-150: power-sources
+	signoff run signoff/castlegar_dfe_150.toml --only lock,bench,placement,power,ir,goals -j $(THREADS) \
+	    --out build/signoff/castlegar_dfe_150
 
 early: $(LAYOUT)/8_detail.odb
 	signoff run signoff/castlegar_dfe.toml --early $(LAYOUT)/8_detail.def --out build/signoff/early
@@ -314,7 +323,7 @@ model-study:
 
 # Feed points of the IR-drop check from the routed straps
 power-sources: $(LAYOUT)/final.def
-	python3 flow/power_sources.py $(LAYOUT)/final.def --config signoff/castlegar_dfe.toml
+	python3 flow/power_sources.py $(LAYOUT)/final.def --config signoff/castlegar_dfe.shared.toml
 
 # Continuous integration: every step runs, and the last line counts them
 CI_STEPS := model source place equivalence early check check-outline-bad

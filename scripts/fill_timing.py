@@ -12,7 +12,7 @@ import subprocess
 import sys
 import tomllib
 
-MODES = ('func', 'shift')
+MODES = ('func', 'func150', 'shift')
 CORNERS = ('slow', 'fast')
 FILLS = ('none', 'grounded')
 CLOCKS = ('core_clk', 'hclk')
@@ -134,7 +134,7 @@ def main():
 
     failed = 0
     rows = []
-    print(f'{"mode":6} {"corner":6} {"check":6} {"no fill":>9} {"fill":>9} {"change":>8} {"margin":>7}  result')
+    print(f'{"mode":7} {"corner":6} {"check":6} {"no fill":>9} {"fill":>9} {"change":>8} {"margin":>7}  result')
     for mode in MODES:
         for corner in CORNERS:
             for check, figure in (('setup', 'setup_slack'), ('hold', 'hold_slack')):
@@ -142,7 +142,7 @@ def main():
                 filled = results[(mode, corner, 'grounded')][figure]
                 verdict = 'pass' if filled >= bounds[figure] else 'FAIL'
                 failed += verdict == 'FAIL'
-                print(f'{mode:6} {corner:6} {check:6} {bare:9.3f} {filled:9.3f} {filled - bare:+8.3f} '
+                print(f'{mode:7} {corner:6} {check:6} {bare:9.3f} {filled:9.3f} {filled - bare:+8.3f} '
                       f'{bounds[figure]:7.3f}  {verdict}')
                 rows.append({'mode': mode, 'corner': corner, 'check': check, 'no_fill_ns': bare,
                              'grounded_fill_ns': filled, 'margin_ns': bounds[figure], 'pass': verdict == 'pass'})
@@ -151,7 +151,7 @@ def main():
     # Skew over the block and over each window, and the register that the fill moved most
     for name, box in windows.items():
         print(f'{name}: x {box[0]} to {box[2]} um, y {box[1]} to {box[3]} um')
-    print(f'{"mode":6} {"corner":6} {"clock":8} {"region":6} {"registers":>9} {"no fill":>9} {"fill":>9} {"change":>8} '
+    print(f'{"mode":7} {"corner":6} {"clock":8} {"region":6} {"registers":>9} {"no fill":>9} {"fill":>9} {"change":>8} '
           f'{"largest":>8} {"limit":>7}  result')
     skews = []
     largest = None
@@ -176,7 +176,7 @@ def main():
                     step = filled[moved][2] - bare[moved][2]
                     verdict = 'pass' if spread_filled <= limit else 'FAIL'
                     failed += verdict == 'FAIL'
-                    print(f'{mode:6} {corner:6} {clock:8} {region:6} {len(pins):9d} {spread:9.3f} {spread_filled:9.3f} '
+                    print(f'{mode:7} {corner:6} {clock:8} {region:6} {len(pins):9d} {spread:9.3f} {spread_filled:9.3f} '
                           f'{spread_filled - spread:+8.3f} {step:+8.3f} {limit:7.3f}  {verdict}')
                     skews.append({'mode': mode, 'corner': corner, 'clock': clock, 'region': region,
                                   'registers': len(pins), 'no_fill_ns': round(spread, 4),
