@@ -325,8 +325,15 @@ model-study:
 power-sources: $(LAYOUT)/final.def
 	python3 flow/power_sources.py $(LAYOUT)/final.def --config signoff/castlegar_dfe.shared.toml
 
+# The SRAM schedule check on a copy of the RTL whose echo windows read on the
+# phase 2 edge, one cycle before the capture. It passes only if the bench run
+# stops on that check.
+.PHONY: sram-schedule-bad
+sram-schedule-bad:
+	python3 scripts/sram_schedule_bad.py --work $(BENCH_DIR)/schedule_bad --period-ns $(BENCH_PERIOD_NS)
+
 # Continuous integration: every step runs, and the last line counts them
-CI_STEPS := model source place equivalence early check check-outline-bad
+CI_STEPS := model source sram-schedule-bad place equivalence early check check-outline-bad
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

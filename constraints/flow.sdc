@@ -20,6 +20,8 @@ set scan_core_budget 2.0
 set scan_fabric_budget 5.0
 source [file join $here scan_ports.sdc]
 
+source [file join $here echo_sram.sdc]
+
 # Scan enable and test mode are timed here rather than held, so that shift
 # paths get their hold repair in the same runs as the functional ones. The
 # scan enable switches only in shift, where both clocks run at 40 ns and the

@@ -25,4 +25,6 @@ set scan_core_budget 2.0
 set scan_fabric_budget 5.0
 source [file join $here scan_ports.sdc]
 
+source [file join $here echo_sram.sdc]
+
 source [file join $here crossings.sdc]

@@ -1,11 +1,12 @@
 // One echo canceller window
 //
-// The window keeps d in its own SRAM, written at (m-2) mod 512 in phase 1 of
-// period m and read at (m+1-D) mod 512 in phase 2, so r(m+1) is captured at
-// the SRAM pins on the boundary. A sample index below zero reads as a forced
-// zero, judged by a period count that saturates at 512. The taps form a
-// transposed chain, in which tap k is formed by multiplier k mod M in phase
-// k div M and summed into its partial sum in the next cycle.
+// The window keeps d in its own SRAM. In period m it reads r(m+1) from
+// (m+1-D) mod 512 at the end of phase 1, captures it at the SRAM pins on the
+// boundary and writes d(m-2) to (m-2) mod 512 on that same edge. A sample
+// index below zero reads as a forced zero, judged by a period count that
+// saturates at 512. The taps form a transposed chain, in which tap k is
+// formed by multiplier k mod M in phase k div M and summed into its partial
+// sum in the next cycle.
 module echo_window
   import engine_pkg::*;
 #(
@@ -44,7 +45,7 @@ module echo_window
 
   clock_gate address_gate (
     .clk(clk),
-    .enable(step[0] | step[1]),
+    .enable(step[0] | step[2]),
     .test_enable(test_enable),
     .gated_clk(address_clk)
   );
@@ -74,7 +75,7 @@ module echo_window
     end
   end
 
-  // write address, then read address
+  // read address, then write address
   logic [8:0] address;
   logic [8:0] read_address;
   assign read_address = write_pointer + 9'd3 - delay[8:0];
@@ -83,20 +84,30 @@ module echo_window
     if (!rst_n) begin
       address <= '0;
     end else if (phase[0]) begin
-      address <= write_pointer;
-    end else begin
       address <= read_address;
+    end else begin
+      address <= write_pointer;
     end
   end
 
-  // Phase 1 always advances, so the write needs no freeze term.
+  // The read takes two cycles, from the phase 1 edge to the boundary, because
+  // the SRAM's clock-to-output at the slow corner (6.25 ns) is nearly a whole
+  // 150 MHz cycle. Its address is formed in phase 0, so it takes the delay
+  // that landed on the boundary or in a frozen phase 0. Phases 1 and 3 always
+  // advance, so neither access needs a freeze term.
+  logic sram_enable;
+  logic sram_write;
+  logic sram_read;
   logic [9:0] sram_data;
+  assign sram_enable = phase[1] | phase[3];
+  assign sram_write = phase[3];
+  assign sram_read = phase[1];
 
   echo_sram store (
     .clk(clk),
-    .enable(phase[1] | step[2]),
-    .write(phase[1]),
-    .read(phase[2]),
+    .enable(sram_enable),
+    .write(sram_write),
+    .read(sram_read),
     .address(address),
     .write_data(data),
     .read_data(sram_data)
@@ -113,6 +124,32 @@ module echo_window
     end else begin
       captured <= sram_data;
       captured_valid <= age >= delay - 1'b1;
+    end
+  end
+
+  // The constraints give the capture two cycles from the SRAM clock, so every
+  // capture must come at least two edges after a read, with no access in
+  // between. The write on the capture edge itself is fine. The check starts
+  // with the first read after reset, and its test sits in an if so that the
+  // unknown state before the first reset never fails it.
+  logic read_seen;
+  logic [1:0] read_age;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_seen <= 1'b0;
+      read_age <= '0;
+    end else begin
+      if (step[3] && read_seen) begin
+        assert (read_age == 2'd2)
+          else $error("echo window SRAM: capture not two cycles after its read");
+      end
+      if (sram_enable) begin
+        read_seen <= read_seen | (sram_read & ~sram_write);
+        read_age <= {1'b0, sram_read & ~sram_write};
+      end else if (read_age != 2'd0) begin
+        read_age <= 2'd2;
+      end
     end
   end
 
