@@ -78,9 +78,6 @@ module feedforward_filter
   // x(2n+5), and tap k needs x(2n+1-k).
   assign data_negative = sign_history[HISTORY-1:4];
 
-  logic signed [9:0] operand;
-  assign operand = (phase[1] | phase[3]) ? held : sample;
-
   // partial sums by position
   logic signed [CHAIN_WIDTH-1:0] odd_chain [POSITIONS+1];
   logic signed [CHAIN_WIDTH-1:0] even_chain [POSITIONS+1];
@@ -90,15 +87,37 @@ module feedforward_filter
   logic signed [CHAIN_WIDTH-1:0] sum [MULTIPLIERS];
 
   for (genvar j = 0; j < MULTIPLIERS; j++) begin : multiplier
-    // odd j, odd j+6, even j, even j+6 by phase
+    logic [3:0] coefficient_phase;
+    logic [3:0] partial_phase;
+    logic operand_held;
+    logic signed [9:0] operand;
     logic signed [13:0] coefficient;
     logic signed [PRODUCT_WIDTH-1:0] product;
     logic signed [CHAIN_WIDTH-1:0] partial;
 
-    assign coefficient = ({14{phase[0]}} & coefficients[2*j+1])
-                       | ({14{phase[1]}} & coefficients[2*j+2*MULTIPLIERS+1])
-                       | ({14{phase[2]}} & coefficients[2*j])
-                       | ({14{phase[3]}} & coefficients[2*j+2*MULTIPLIERS]);
+    // Local selects turn on the clock that advances the phase and reset to
+    // its value, so they equal the phase in every cycle. The operands are
+    // then chosen without the region's shared phase register.
+    always_ff @(posedge product_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        coefficient_phase <= 4'b0001;
+        partial_phase <= 4'b0001;
+        operand_held <= 1'b0;
+      end else begin
+        coefficient_phase <= {coefficient_phase[2:0], coefficient_phase[3]};
+        partial_phase <= {partial_phase[2:0], partial_phase[3]};
+        operand_held <= ~operand_held;
+      end
+    end
+
+    // held sample in phases 1 and 3
+    assign operand = operand_held ? held : sample;
+
+    // odd j, odd j+6, even j, even j+6 by phase
+    assign coefficient = ({14{coefficient_phase[0]}} & coefficients[2*j+1])
+                       | ({14{coefficient_phase[1]}} & coefficients[2*j+2*MULTIPLIERS+1])
+                       | ({14{coefficient_phase[2]}} & coefficients[2*j])
+                       | ({14{coefficient_phase[3]}} & coefficients[2*j+2*MULTIPLIERS]);
 
     always_ff @(posedge product_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -109,10 +128,10 @@ module feedforward_filter
     end
 
     // sum in the following cycle
-    assign partial = ({CHAIN_WIDTH{phase[1]}} & odd_chain[j+1])
-                   | ({CHAIN_WIDTH{phase[2]}} & odd_chain[j+MULTIPLIERS+1])
-                   | ({CHAIN_WIDTH{phase[3]}} & even_chain[j+1])
-                   | ({CHAIN_WIDTH{phase[0]}} & even_chain[j+MULTIPLIERS+1]);
+    assign partial = ({CHAIN_WIDTH{partial_phase[1]}} & odd_chain[j+1])
+                   | ({CHAIN_WIDTH{partial_phase[2]}} & odd_chain[j+MULTIPLIERS+1])
+                   | ({CHAIN_WIDTH{partial_phase[3]}} & even_chain[j+1])
+                   | ({CHAIN_WIDTH{partial_phase[0]}} & even_chain[j+MULTIPLIERS+1]);
 
     assign sum[j] = CHAIN_WIDTH'(product) + partial;
   end
