@@ -186,27 +186,24 @@ module echo_window
     logic signed [CHAIN_WIDTH-1:0] partial;
     logic [3:0][13:0] choice;
     logic [3:0][CHAIN_WIDTH-1:0] following;
-    logic [3:0] coefficient_phase;
-    logic [3:0] partial_phase;
+    logic [3:0] select;
 
-    // Local selects turn on the clock that advances the phase and reset to
-    // its value, so they equal the phase in every cycle. The operands are
+    // The local select turns on the clock that advances the phase and resets
+    // to its value, so it equals the phase in every cycle. The operands are
     // then chosen without the region's shared phase register.
     always_ff @(posedge product_clk or negedge rst_n) begin
       if (!rst_n) begin
-        coefficient_phase <= 4'b0001;
-        partial_phase <= 4'b0001;
+        select <= 4'b0001;
       end else begin
-        coefficient_phase <= {coefficient_phase[2:0], coefficient_phase[3]};
-        partial_phase <= {partial_phase[2:0], partial_phase[3]};
+        select <= {select[2:0], select[3]};
       end
     end
 
     // tap p*M+i in phase p
     for (genvar p = 0; p < 4; p++) begin : slot
       if (p * MULTIPLIERS + i < TAPS) begin : used
-        assign choice[p] = {14{coefficient_phase[p]}} & coefficients[p*MULTIPLIERS+i];
-        assign following[(p+1)%4] = {CHAIN_WIDTH{partial_phase[(p+1)%4]}} & chain[p*MULTIPLIERS+i+1];
+        assign choice[p] = {14{select[p]}} & coefficients[p*MULTIPLIERS+i];
+        assign following[(p+1)%4] = {CHAIN_WIDTH{select[(p+1)%4]}} & chain[p*MULTIPLIERS+i+1];
       end else begin : unused
         assign choice[p] = '0;
         assign following[(p+1)%4] = '0;

@@ -74,36 +74,33 @@ module feedback_filter
   logic signed [PRODUCT_WIDTH-1:0] loop_sum;
 
   for (genvar i = 0; i < MULTIPLIERS; i++) begin : multiplier
-    logic [3:0] coefficient_phase;
-    logic [3:0] partial_phase;
+    logic [3:0] select;
     logic signed [13:0] coefficient;
     logic signed [PRODUCT_WIDTH-1:0] result;
     logic signed [PRODUCT_WIDTH-1:0] product;
     logic signed [CHAIN_WIDTH-1:0] partial;
 
-    // Local selects turn on the clock that advances the phase and reset to
-    // its value, so they equal the phase in every cycle. The operands are
+    // The local select turns on the clock that advances the phase and resets
+    // to its value, so it equals the phase in every cycle. The operands are
     // then chosen without the region's shared phase register.
     always_ff @(posedge product_clk or negedge rst_n) begin
       if (!rst_n) begin
-        coefficient_phase <= 4'b0001;
-        partial_phase <= 4'b0001;
+        select <= 4'b0001;
       end else begin
-        coefficient_phase <= {coefficient_phase[2:0], coefficient_phase[3]};
-        partial_phase <= {partial_phase[2:0], partial_phase[3]};
+        select <= {select[2:0], select[3]};
       end
     end
 
     if (i == 0) begin : loop_tap
-      assign coefficient = ({14{coefficient_phase[0]}} & loop_coefficient)
-                         | ({14{coefficient_phase[1]}} & coefficients[MULTIPLIERS])
-                         | ({14{coefficient_phase[2]}} & coefficients[2*MULTIPLIERS])
-                         | ({14{coefficient_phase[3]}} & coefficients[3*MULTIPLIERS]);
+      assign coefficient = ({14{select[0]}} & loop_coefficient)
+                         | ({14{select[1]}} & coefficients[MULTIPLIERS])
+                         | ({14{select[2]}} & coefficients[2*MULTIPLIERS])
+                         | ({14{select[3]}} & coefficients[3*MULTIPLIERS]);
     end else begin : chain_tap
-      assign coefficient = ({14{coefficient_phase[0]}} & coefficients[i])
-                         | ({14{coefficient_phase[1]}} & coefficients[i+MULTIPLIERS])
-                         | ({14{coefficient_phase[2]}} & coefficients[i+2*MULTIPLIERS])
-                         | ({14{coefficient_phase[3]}} & coefficients[i+3*MULTIPLIERS]);
+      assign coefficient = ({14{select[0]}} & coefficients[i])
+                         | ({14{select[1]}} & coefficients[i+MULTIPLIERS])
+                         | ({14{select[2]}} & coefficients[i+2*MULTIPLIERS])
+                         | ({14{select[3]}} & coefficients[i+3*MULTIPLIERS]);
     end
 
     assign result = data * coefficient;
@@ -129,14 +126,14 @@ module feedback_filter
     // A product of phase p is summed in phase p+1 into tap 1+i+4p. The
     // loop tap has no partial sum, so this adder idles in phase 1.
     if (i == 0) begin : partial_without_loop
-      assign partial = ({CHAIN_WIDTH{partial_phase[2]}} & chain[i+MULTIPLIERS+2])
-                     | ({CHAIN_WIDTH{partial_phase[3]}} & chain[i+2*MULTIPLIERS+2])
-                     | ({CHAIN_WIDTH{partial_phase[0]}} & chain[i+3*MULTIPLIERS+2]);
+      assign partial = ({CHAIN_WIDTH{select[2]}} & chain[i+MULTIPLIERS+2])
+                     | ({CHAIN_WIDTH{select[3]}} & chain[i+2*MULTIPLIERS+2])
+                     | ({CHAIN_WIDTH{select[0]}} & chain[i+3*MULTIPLIERS+2]);
     end else begin : partial_with_first
-      assign partial = ({CHAIN_WIDTH{partial_phase[1]}} & chain[i+2])
-                     | ({CHAIN_WIDTH{partial_phase[2]}} & chain[i+MULTIPLIERS+2])
-                     | ({CHAIN_WIDTH{partial_phase[3]}} & chain[i+2*MULTIPLIERS+2])
-                     | ({CHAIN_WIDTH{partial_phase[0]}} & chain[i+3*MULTIPLIERS+2]);
+      assign partial = ({CHAIN_WIDTH{select[1]}} & chain[i+2])
+                     | ({CHAIN_WIDTH{select[2]}} & chain[i+MULTIPLIERS+2])
+                     | ({CHAIN_WIDTH{select[3]}} & chain[i+2*MULTIPLIERS+2])
+                     | ({CHAIN_WIDTH{select[0]}} & chain[i+3*MULTIPLIERS+2]);
     end
 
     assign sum[i] = CHAIN_WIDTH'(product) + partial;

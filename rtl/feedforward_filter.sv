@@ -87,37 +87,31 @@ module feedforward_filter
   logic signed [CHAIN_WIDTH-1:0] sum [MULTIPLIERS];
 
   for (genvar j = 0; j < MULTIPLIERS; j++) begin : multiplier
-    logic [3:0] coefficient_phase;
-    logic [3:0] partial_phase;
-    logic operand_held;
+    logic [3:0] select;
     logic signed [9:0] operand;
     logic signed [13:0] coefficient;
     logic signed [PRODUCT_WIDTH-1:0] product;
     logic signed [CHAIN_WIDTH-1:0] partial;
 
-    // Local selects turn on the clock that advances the phase and reset to
-    // its value, so they equal the phase in every cycle. The operands are
+    // The local select turns on the clock that advances the phase and resets
+    // to its value, so it equals the phase in every cycle. The operands are
     // then chosen without the region's shared phase register.
     always_ff @(posedge product_clk or negedge rst_n) begin
       if (!rst_n) begin
-        coefficient_phase <= 4'b0001;
-        partial_phase <= 4'b0001;
-        operand_held <= 1'b0;
+        select <= 4'b0001;
       end else begin
-        coefficient_phase <= {coefficient_phase[2:0], coefficient_phase[3]};
-        partial_phase <= {partial_phase[2:0], partial_phase[3]};
-        operand_held <= ~operand_held;
+        select <= {select[2:0], select[3]};
       end
     end
 
     // held sample in phases 1 and 3
-    assign operand = operand_held ? held : sample;
+    assign operand = (select[1] | select[3]) ? held : sample;
 
     // odd j, odd j+6, even j, even j+6 by phase
-    assign coefficient = ({14{coefficient_phase[0]}} & coefficients[2*j+1])
-                       | ({14{coefficient_phase[1]}} & coefficients[2*j+2*MULTIPLIERS+1])
-                       | ({14{coefficient_phase[2]}} & coefficients[2*j])
-                       | ({14{coefficient_phase[3]}} & coefficients[2*j+2*MULTIPLIERS]);
+    assign coefficient = ({14{select[0]}} & coefficients[2*j+1])
+                       | ({14{select[1]}} & coefficients[2*j+2*MULTIPLIERS+1])
+                       | ({14{select[2]}} & coefficients[2*j])
+                       | ({14{select[3]}} & coefficients[2*j+2*MULTIPLIERS]);
 
     always_ff @(posedge product_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -128,10 +122,10 @@ module feedforward_filter
     end
 
     // sum in the following cycle
-    assign partial = ({CHAIN_WIDTH{partial_phase[1]}} & odd_chain[j+1])
-                   | ({CHAIN_WIDTH{partial_phase[2]}} & odd_chain[j+MULTIPLIERS+1])
-                   | ({CHAIN_WIDTH{partial_phase[3]}} & even_chain[j+1])
-                   | ({CHAIN_WIDTH{partial_phase[0]}} & even_chain[j+MULTIPLIERS+1]);
+    assign partial = ({CHAIN_WIDTH{select[1]}} & odd_chain[j+1])
+                   | ({CHAIN_WIDTH{select[2]}} & odd_chain[j+MULTIPLIERS+1])
+                   | ({CHAIN_WIDTH{select[3]}} & even_chain[j+1])
+                   | ({CHAIN_WIDTH{select[0]}} & even_chain[j+MULTIPLIERS+1]);
 
     assign sum[j] = CHAIN_WIDTH'(product) + partial;
   end
