@@ -7,7 +7,8 @@ a review of the signed-off block added T1 to T4, a review of the plan for
 release 1.1 (base layers and fill for tape-out) added D1 to D6, and one of
 the plan for release 1.2 (the metal-only revision 01) added E1 to E6, and
 one of the plan for release 2.0 (power recovery on new base layers) added
-P1 to P5.
+P1 to P5, and one of the plan for release 3.0 (the 150 MHz speed grade)
+added G1 to G5.
 Each row gives the failing case, its severity, the fix that is now in the
 specification and the run that covers it. Runs are testbench runs
 (``+test=NAME``) unless they name a flow stage or a model study.
@@ -226,3 +227,28 @@ specification and the run that covers it. Runs are testbench runs
      - minor
      - The tree saves its power with smaller leaves and upper levels and with the leaves behind closed gates, not with larger clusters.
      - the tree table of run record *Release 2.0* (buffers by size and their power, before and after), sign-off's electrical check
+   * - G1
+     - A read started a period ahead uses the old echo delay. A committed delay lands at the boundary or in a frozen phase 0, so in ``echo_delays``, where window 0 goes from 16 to 512 and window 1 from 512 to 16 in period 400, r(401) would be read with the old delays and ``vid_data`` would differ from period 401.
+     - major
+     - The read address is formed in phase 0 from the landed delay, the read is at the phase 1 edge, phase 2 makes no access, the capture is at the phase 3 edge and the write moves to the phase 3 edge. An assertion in the RTL holds that a capture comes two or more edges after its read with no access between.
+     - ``echo_delays`` and ``registers`` on the RTL and both netlists (sign-off's bench and gate-level runs), with the assertion in every run; ``make sram-schedule-bad`` in CI, where a copy that reads in phase 2 must fail on the assertion
+   * - G2
+     - With clock and port entries only for ``func`` and ``shift``, a ``func150`` constraint file that kept 8.333 ns or dropped the ``in_`` or ``vid_`` delays would still pass, since an unmatched mode falls back to the design's target period.
+     - major
+     - The locked limits hold ``func150``'s clocks and port budgets, and the configuration names ``func150`` for the scan ports' budgets and the reset crossing.
+     - the early sign-off, which fails without the mode ("func150 matches no mode", run record *Release 3.0*) and passes with it; sign-off's timing of ``func150`` at 6.667 ns
+   * - G3
+     - A configuration has one power table at its power mode's period, and the main mode stays ``func`` at 8.333 ns for the 28.0 mW goal, so the 150 MHz power cannot come from it.
+     - major
+     - A second configuration of the same design and limits, ``castlegar_dfe_150``, takes ``func150`` as its power mode with the workload at 6.667 ns and holds power at most 35.0 mW and the 2% IR limit at that current. ``make signoff`` runs both.
+     - ``make signoff`` (``make signoff-150``), with both grades' power and IR drop in run record *Release 3.0* and the runs table
+   * - G4
+     - ``design.json`` has twelve bench runs, the most that sign-off allows, so a thirteenth for the step of 16 fails the design check.
+     - minor
+     - The twelve runs stay, and ``lock_switch`` with the step of 16 stays an extra bench case, which counts for the mutation check but not at a release.
+     - sign-off's design check in CI, and the mutant share by the testbench alone in run record *Release 3.0*
+   * - G5
+     - The chip is balanced to release 1.2's mean arrival, and release 2.0 is already 28 ps later at slow, so a bound against release 2.0 would let release 3.0 sit 78 ps from the chip's balance on ``core_clk``.
+     - minor
+     - The bound stays against release 1.2's figures, 50 ps for ``core_clk`` and 100 ps for ``hclk`` at every corner.
+     - ``make check-clocks`` at slow, typical and fast against release 1.2's means

@@ -107,26 +107,31 @@ side alongside them. A trunk with one repeater takes it to a root buffer
 near the L's centroid, from which the tree is balanced. ``hclk`` enters on
 the south edge with the AHB-Lite pins.
 
+``core_clk`` runs at 120 MHz or, from release 3.0 on, at 150 MHz, as the
+chip chooses for each channel. ``hclk`` stays at 50 MHz in both grades.
+
 The chip balances its own clocks against the block's insertion delay, which
-is the mean arrival at the registers. Release 2.0 keeps release 1.2's
-within 50 ps for ``core_clk`` and 100 ps for ``hclk`` at every corner, so a
-chip that was balanced for release 1.2 takes release 2.0 as it is:
+is the mean arrival at the registers. Releases 2.0 and 3.0 keep release
+1.2's within 50 ps for ``core_clk`` and 100 ps for ``hclk`` at every corner,
+so a chip that was balanced for release 1.2 takes either as it is:
 
 ===========  =======  ==========  ==========  ==========
 clock        release  slow        typical     fast
 ===========  =======  ==========  ==========  ==========
 core_clk     1.2      1.42 ns     0.88 ns     0.58 ns
 core_clk     2.0      1.45 ns     0.90 ns     0.58 ns
+core_clk     3.0      @@CS ns     @@CT ns     @@CF ns
 hclk         1.2      0.73 ns     0.46 ns     0.31 ns
 hclk         2.0      0.75 ns     0.47 ns     0.32 ns
+hclk         3.0      @@HS ns     @@HT ns     @@HF ns
 ===========  =======  ==========  ==========  ==========
 
 ``make check-clocks`` holds these targets, and the timing models carry the
-same insertion delay as their clock tree paths. In release 2.0 the skew at
-the registers is at most 0.28 ns (core_clk, slow corner, by
-``make check-clocks``), and the SRAM clock pins are reached 0.34 to
-0.36 ns before the registers' mean at the slow corner. The clock reaches
-the registers on port paths with a spread of 173 ps. The port budgets
+same insertion delay as their clock tree paths. In release 3.0 the skew at
+the registers is at most @@SKEW ns (core_clk, slow corner, by
+``make check-clocks``), and the SRAM clock pins are reached @@SRAM ns
+before the registers' mean at the slow corner. The clock reaches the
+registers on port paths with a spread of @@PORTSKEW ps. The port budgets
 count from the mean arrival. The clock trees include the spare flops.
 
 The tree of release 2.0 is planned for power. Its leaf buffers are small,
@@ -288,10 +293,10 @@ checks.
 Releases
 --------
 
-The chip can take any of four releases, all in the same outline with the
+The chip can take any of five releases, all in the same outline with the
 same pins, pin order and supply straps. Releases 1.0 to 1.2 share their
-clock trees, and release 2.0 has a new tree with the same insertion delay
-(section Clocks):
+clock trees, and releases 2.0 and 3.0 each have a new tree with the same
+insertion delay (section Clocks):
 
 =======  ========  ============  ==========================================================
 release  commit    ``ID``        contents
@@ -304,6 +309,8 @@ release  commit    ``ID``        contents
 2.0      de36683   0xCA5D0106    new base layers for power, with revision 01 in the RTL,
                                  held data behind clock gates, a clock tree planned for
                                  power and all 534 spare cells free
+3.0      @@COMMIT  0xCA5D0106    new base layers for a 150 MHz grade beside 120 MHz, with
+                                 the SRAM read over two cycles and local operand selects
 =======  ========  ============  ==========================================================
 
 Release 1.2 changes only Metal1 to Metal3, Via1 and Via2 of release 1.1, so
@@ -357,18 +364,43 @@ held, clear the fill along the new wires, and sign off with a configuration
 that holds the frozen layers. Those stages and release 1.2's sign-off level
 stand at that commit only, and release 1.2 is rebuilt from it.
 
-Sign-off's lock now holds release 1.2's testbench, which release 2.0
-carries, so the lock check fails on a checkout of 04a0f88 or 9680181 (on
+Sign-off's lock now holds release 2.0's testbench and the limits of both
+grades, so the lock check fails on a checkout of de36683 (on the limits
+file) and of 04a0f88 or 9680181 (on the limits file,
 ``tb/castlegar_dfe_tb.sv`` and ``tests/cases/echo_delays/actions.hex``).
 Each older release keeps the result that its run record gives.
+
+Release 3.0 has the function, register map, outline, pins, pin order and
+insertion delay of release 2.0, so it takes release 2.0's place in the chip,
+with new masks on every layer. Software sees no difference, and every port
+sees the same cycles. It also runs with ``core_clk`` at 150 MHz, for
+receivers whose resampler delivers 75 Msps, and then returns 37.5 Msps. The
+echo windows read their SRAMs over two cycles (*Castlegar-DFE
+specification*, section Memories), which the constraints of both functional
+modes give as a multicycle path from the SRAM clock pins to the capture
+registers. That path lies inside the block, and the chip needs nothing for
+it. Its workload power at typical is held at both grades:
+
+===============================  ===========  ===========
+figure                           release 2.0  release 3.0
+===============================  ===========  ===========
+workload power, 120 MHz          26.50 mW     @@P120 mW
+workload power, 150 MHz          32.96 mW     @@P150 mW
+static IR drop, 150 MHz          0.083%       @@IR150%
+clock tree cells                 1,333        @@TREE
+starting utilization             51.9%        @@UTIL%
+===============================  ===========  ===========
+
+The 150 MHz figures of release 2.0 come from its layout with the workload
+at 6.667 ns, although that layout does not meet 150 MHz.
 
 Timing views
 ------------
 
 ``make views`` writes the hand-off views to ``build/flow/views/`` from the
-routed layout. Release 2.0's are built by its release run, a
+routed layout. Release 3.0's are built by its release run, a
 ``make signoff`` on a clean checkout of the commit that the README names
-(run record *Release 2.0*). Release 1.2's come from ``make rev01-views`` on
+(run record *Release 3.0*), and release 2.0's the same way from de36683. Release 1.2's come from ``make rev01-views`` on
 a checkout of 04a0f88, which writes them to ``build/rev01/views/`` from the
 ECO's layout (run record *Release 1.2*).
 
@@ -381,18 +413,23 @@ file                                  mode        contents
 ``castlegar_dfe.lef``                             L-shaped abstract with antenna figures on pins
 ``castlegar_dfe_slow.lib``            functional  timing model at 1.08 V, 125 C
 ``castlegar_dfe_fast.lib``            functional  timing model at 1.32 V, -40 C
+``castlegar_dfe_func150_slow.lib``    150 MHz     timing model at 1.08 V, 125 C
+``castlegar_dfe_func150_fast.lib``    150 MHz     timing model at 1.32 V, -40 C
 ``castlegar_dfe_shift_slow.lib``      scan shift  timing model at 1.08 V, 125 C
 ``castlegar_dfe_shift_fast.lib``      scan shift  timing model at 1.32 V, -40 C
 ``castlegar_dfe.v``                               routed netlist, spare cells included
 ``castlegar_dfe_slow.spef``                       parasitics, capacitance at 1.12 of nominal
 ``castlegar_dfe_fast.spef``                       parasitics, capacitance at 0.88 of nominal
 ``castlegar_dfe_func.sdc``            functional  constraints as the models were timed
+``castlegar_dfe_func150.sdc``         150 MHz     constraints as the models were timed
 ``castlegar_dfe_shift.sdc``           scan shift  constraints as the models were timed
 ``afe_pins.rst``                                  AFE-side pin order, equal to the tables above
 ====================================  ==========  ===============================================
 
 The functional models hold ``scan_mode`` and ``scan_en`` low and time every
-other port with ``core_clk`` at 8.333 ns and ``hclk`` at 20 ns. The chip
+other port with ``core_clk`` at 8.333 ns and ``hclk`` at 20 ns, and the
+150 MHz models the same with ``core_clk`` at 6.667 ns. The port budgets are
+the same in both grades. The chip
 times operation with them and must hold both test inputs low there. For scan
 test it reads the shift models instead. They time every port at 25 MHz on
 both clocks, with ``scan_en`` and ``scan_mode`` left free and timed on the

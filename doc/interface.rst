@@ -5,13 +5,20 @@ This is what is seen at the ports and in the registers of ``castlegar_dfe``.
 The arithmetic behind the video and timing-error outputs is in
 *Castlegar-DFE specification*.
 
+``core_clk`` runs at 120 MHz or, in the 150 MHz grade of the same layout
+(release 3.0 on), at 150 MHz. Everything on this page holds at both. The
+ports see the same cycles at either clock: one result every four
+``core_clk`` cycles, the latencies of 5 and 9 cycles, and the same freeze.
+Release 3.0 keeps release 2.0's register map, reset values and ``ID``, since
+software sees no change.
+
 Ports
 -----
 
 ===================  ===  =====  =========  ============================================
 port                 dir  width  clock      function
 ===================  ===  =====  =========  ============================================
-``core_clk``         in   1                 core clock, 120 MHz
+``core_clk``         in   1                 core clock, 120 or 150 MHz
 ``core_rst_n``       in   1                 core reset, active low, asynchronous assert
 ``in_sample``        in   10     core_clk   sample from the resampler, two's complement
 ``in_valid``         in   1      core_clk   ``in_sample`` holds a sample this cycle

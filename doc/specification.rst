@@ -10,6 +10,8 @@ and ADC macro.
 
 The block takes 10-bit samples at 60 Msps from the resampler and returns one
 equalized 10-bit sample every four cycles of the 120 MHz core clock (30 Msps).
+The same layout also runs at 150 MHz, for receivers whose resampler delivers
+75 Msps, and then returns 37.5 Msps (section *The 150 MHz grade*).
 It also sends a 12-bit timing error to the line-lock loop once per sync edge.
 Software sets it up and watches it through a 32-bit AHB-Lite slave on the
 50 MHz fabric clock, which is asynchronous to the core clock.
@@ -314,6 +316,13 @@ clock arrival at every register on a port path must stay within the
 port-register window of the sign-off (300 ps of the mean arrival), which the
 clock tree meets with a spread of 72 ps (sign-off run 2).
 
+Each multiplier chooses its operands without the region's phase copy. It has
+its own one-hot select registers, one for the coefficient and data operand
+and one for the partial sum that its adder reads. They reset to the phase
+register's value and turn on the multiplier's own gated clock, which is
+enabled exactly when the phase advances, so they equal the phase in every
+cycle by construction and decode the next cycle's choice one cycle ahead.
+
 The scaled errors and the adapt enable are registered once in the error unit
 and broadcast to all 64 updaters (72 at 8 echo taps), which use them on the next boundary. A
 pending preload opens its bank's clock gate even while the engine is frozen, so
@@ -324,10 +333,29 @@ Memories
 
 Each echo window owns one RM_IHPSG13_1P_512x16_c2_bm_bist (236.8 x 191.34 um)
 behind ``echo_sram``, which ties the BIST pins off and A_DLY high. A window
-accesses its SRAM twice per period, once to write and once to read, and only
-in cycles in which the engine advances. The SRAM's clock-to-output is 6.25 ns
-at the slow corner, so its output goes straight into a register placed at its
-pins. Its address and data inputs need 0.85 ns of hold at the slow corner and
+accesses its SRAM twice per period, on edges in which the engine always
+advances:
+
+==========  ============================================================
+edge        access
+==========  ============================================================
+phase 0     read address (m+1-D) mod 512 registered, with the delay D in
+            force in period m
+phase 1     read of r(m+1)
+phase 2     none (a frozen phase 2 only adds cycles)
+phase 3     capture of r(m+1) at the SRAM pins, and write of d(m-2) to
+            (m-2) mod 512, on the boundary
+==========  ============================================================
+
+The SRAM's clock-to-output is 6.25 ns at the slow corner (6.62 ns into its
+load), which leaves no room in one 150 MHz cycle, so the read takes two
+cycles. Its output goes straight into a register placed at its pins, and the
+constraints give that capture a multicycle path of two cycles for setup and
+one for hold from the SRAM clock pin. An assertion in ``echo_window`` holds in
+every simulation that each capture comes two or more edges after its read
+with no access between. The read address is formed in phase 0 because a
+committed delay lands on the boundary or in a frozen phase 0. A read started
+in the period before would use the old delay (design review finding G1). Its address and data inputs need 0.85 ns of hold at the slow corner and
 0.34 ns at the fast one, which the flow buffers. The kit gives this memory a
 fast view at 1.32 V and -55 C only, which stands in for the fast corner.
 
@@ -337,7 +365,8 @@ Clocks and crossings
 =============  ========  ==============================================
 clock          period    domain
 =============  ========  ==============================================
-``core_clk``   8.333 ns  engine, core side of the crossings
+``core_clk``   8.333 ns  engine, core side of the crossings (mode ``func``)
+``core_clk``   6.667 ns  the same at the 150 MHz grade (mode ``func150``)
 ``hclk``       20 ns     AHB slave, configuration registers
 both, shift    40 ns     scan shift (mode ``shift``)
 =============  ========  ==============================================
@@ -365,8 +394,10 @@ fabric sends its current set by itself whenever it sees both levels high and no
 transfer is in flight, so it does not matter which reset ends first.
 
 Timing constraints bound every crossing path with a maximum delay of 8 ns,
-shorter than the fastest capturing period, and remove its hold check. There is
-no other exception in functional mode.
+shorter than the two capturing cycles of the synchronizer that qualifies the
+held data (13.3 ns at 150 MHz), and remove its hold check. The only other
+exception in the functional modes is the two-cycle capture of the SRAM read
+(section Memories).
 
 Held data
 ---------
@@ -672,10 +703,62 @@ Latency and throughput
 ----------------------
 
 The engine produces one output per period of four cycles, so it delivers
-30 Msps at 120 MHz whatever ECHO_TAPS is. The latency from the edge that
+30 Msps at 120 MHz and 37.5 Msps at 150 MHz whatever ECHO_TAPS is. The latency from the edge that
 registers x(2n+1) at the port to the edge that drives y(n) is 5 cycles, and to
 the timing error of an edge that ends with sample n it is 9 cycles, against
 the limit of 12.
+
+The 150 MHz grade
+-----------------
+
+One layout serves two speed grades. The chip chooses ``core_clk`` per
+channel: 120 MHz (mode ``func``) or 150 MHz (mode ``func150``, 6.667 ns with
+the same 0.25 ns setup and 0.05 ns hold uncertainty). ``hclk`` stays at
+50 MHz, and the port budgets are the neighbours' delays in nanoseconds, so
+they are the same in both modes. The arithmetic per output period, the
+register map and every cycle at the ports are those of the 120 MHz design.
+The layout is synthesized and repaired at 6.667 ns, so the 120 MHz grade
+meets its timing with about 1.7 ns to spare.
+
+A trial of the 120 MHz RTL through placement at 6.667 ns (slow corner,
+placement wires, ideal clocks) sorted the setup endpoints by path class
+(``make path-classes``):
+
+=============================  =========  ==================  ==================
+path class                     endpoints  trial worst (ns)    this RTL (ns)
+=============================  =========  ==================  ==================
+SRAM read                      40         -0.504 (40 failing)  +5.374
+multipliers                    912        +0.166               +0.668
+coefficient updaters           3,072      +0.194               +0.676
+feedback loop and output sum   454        +0.218               +0.663
+scan enable                    12,634     +0.597               +22.990
+ports                          558        +0.818               +0.902
+reset release                  10,385     +0.959               +0.887
+clock-gate enables             150        +1.417               +1.903
+=============================  =========  ==================  ==================
+
+Three changes followed, each at the cause of its class:
+
+- The SRAM read takes two cycles (section Memories). Its clock-to-output at
+  slow leaves no room in one 150 MHz cycle, so no repair could close it.
+- Each multiplier selects its operands with its own select registers
+  (section *Freeze and adapt broadcast*). The worst multiplier path started
+  at the region's phase register and reached the coefficient multiplexers
+  through its buffer tree.
+- The layout times the scan enable against the shift clock, where it
+  switches, over the 40 ns shift period with the tester's 10 ns budget.
+  Both functional modes hold it at 0, as sign-off does. Against the core
+  period its tree had been timed as if it switched in every cycle.
+
+Synthesis builds each product as it rates best under the clock. At
+6.667 ns all 18 are radix-4 digits summed in one tree with a carry network
+shaped to the arrival of their inputs, which is the structure that we keep.
+A product held in carry-save form (two registered halves, resolved in the
+accumulate cycle) took the multiply cycle's carry network away, but it added
+140 registers and about 2,000 cells, and it gained nothing at placement once
+the SRAM read was met. The reset release and the freeze and adapt-enable
+broadcasts into the clock gates' enables are timed at 6.667 ns like any
+path, and they keep more than 0.8 ns at placement with no change.
 
 References
 ----------
