@@ -325,6 +325,13 @@ model-study:
 power-sources: $(LAYOUT)/final.def
 	python3 flow/power_sources.py $(LAYOUT)/final.def --config signoff/castlegar_dfe.shared.toml
 
+# Every bench run at the 150 MHz grade's period. commit_mid's vectors hold
+# the landing period that a commit made while the engine runs had at
+# 120 MHz, so that run fails here (listed in signoff/pending).
+.PHONY: bench-150
+bench-150:
+	$(MAKE) --no-print-directory bench BENCH_PERIOD_NS=6.667
+
 # The SRAM schedule check on a copy of the RTL whose echo windows read on the
 # phase 2 edge, one cycle before the capture. It passes only if the bench run
 # stops on that check.

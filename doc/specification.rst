@@ -727,14 +727,14 @@ placement wires, ideal clocks) sorted the setup endpoints by path class
 =============================  =========  ==================  ==================
 path class                     endpoints  trial worst (ns)    this RTL (ns)
 =============================  =========  ==================  ==================
-SRAM read                      40         -0.504 (40 failing)  +5.374
-multipliers                    912        +0.166               +0.668
-coefficient updaters           3,072      +0.194               +0.676
-feedback loop and output sum   454        +0.218               +0.663
-scan enable                    12,634     +0.597               +22.990
-ports                          558        +0.818               +0.902
-reset release                  10,385     +0.959               +0.887
-clock-gate enables             150        +1.417               +1.903
+SRAM read                      40         -0.504 (40 failing)  +4.950
+multipliers                    912        +0.166               +0.608
+coefficient updaters           3,072      +0.194               +0.652
+feedback loop and output sum   454        +0.218               +0.633
+scan enable                    12,634     +0.597               +22.136
+ports                          558        +0.818               +0.812
+reset release                  10,385     +0.959               +0.713
+clock-gate enables             150        +1.417               +1.868
 =============================  =========  ==================  ==================
 
 Three changes followed, each at the cause of its class:
@@ -758,7 +758,7 @@ accumulate cycle) took the multiply cycle's carry network away, but it added
 140 registers and about 2,000 cells, and it gained nothing at placement once
 the SRAM read was met. The reset release and the freeze and adapt-enable
 broadcasts into the clock gates' enables are timed at 6.667 ns like any
-path, and they keep more than 0.8 ns at placement with no change.
+path, and they keep more than 0.7 ns at placement with no change.
 
 References
 ----------
