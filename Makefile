@@ -121,7 +121,7 @@ $$(eval $$(call stamp,$(1),$(2)/final.def $(2)/final.v $(2)/final_slow.spef $(2)
 $(3)/castlegar_dfe.lef: $(STAMPS)/$(1).sha256
 	@mkdir -p $(3)
 	for corner in slow fast; do \
-	    for mode in func shift; do \
+	    for mode in func func150 shift; do \
 	        LAYOUT=$(2) VIEW_CORNER=$$$$corner VIEWS=$(3) SDC=constraints/$$$$mode.sdc $(LAYOUT_TOOL) flow/views.tcl \
 	            > $(3)/$$$${mode}_$$$$corner.log 2>&1 || { tail -30 $(3)/$$$${mode}_$$$$corner.log; exit 1; }; \
 	    done; \
