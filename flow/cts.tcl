@@ -75,19 +75,6 @@ dict for {clock cells} $held {
     }
 }
 
-# Trees. IHP's Liberty limits every net to a fanout of 8, clock nets too.
-# Leaves are sized for the slew that sign-off allows rather than the
-# library's own aim, which gave mostly buf_8 leaves.
-clock_tree_synthesis -buf_list $clock_cells -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew \
-    -max_slew $clock_leaf_slew {*}$clock_tree_options
-report_cts
-
-# Tree of hclk by hand. Nearly every hclk register sits behind a clock gate,
-# and the builder put three levels ahead of the gates and two behind them,
-# which made the mean arrival 0.3 ns later than release 1.2's. Its hclk
-# cells are taken out, and the tree is built again with one level between
-# the root and the gates, and leaf buffers only where a gate or the root
-# has more registers than the fanout limit allows.
 proc clock_loads {net} {
     lmap iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -112,6 +99,64 @@ proc pin_groups {iterms size} {
     set first [expr {round(double($count) * (($groups + 1) / 2) / $groups)}]
     concat [pin_groups [lrange $sorted 0 $first-1] $size] [pin_groups [lrange $sorted $first end] $size]
 }
+
+# An inverter at the centre of the pins that it is to drive
+proc invert_pins {iterms cell name} {
+    set block [ord::get_db_block]
+    set source [[lindex $iterms 0] getNet]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        incr x [$box xCenter]
+        incr y [$box yCenter]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$inst findITerm A] connect $source
+    [$inst findITerm Y] connect $net
+    $inst setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Behind each core_clk gate with more registers than a leaf takes, one
+# inverter and inverting leaves of at most eight registers, as for hclk.
+# At the 150 MHz period the builder's tree reached the gates 0.13 ns later
+# than release 2.0's, with close to one more level ahead of them, and its
+# three levels of buffers behind a gate took 0.47 ns at slow. These two
+# inverters take about 0.39 ns, and the builder balances the rest of the
+# tree around them: the mean came from 1.587 to 1.422 ns before trimming.
+set count 0
+foreach iterm [clock_loads [[[$block findInst [get_full_name $root]] findITerm X] getNet]] {
+    set gate [$iterm getInst]
+    if {[[$gate getMaster] getName] ne $clock_gate_cell} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL" || [llength [clock_loads $gated]] <= $clock_cluster_size} continue
+    foreach group [pin_groups [clock_loads $gated] $clock_cluster_size] {
+        invert_pins $group $core_leaf_inverter core_clk_leaf_[incr count]
+    }
+    invert_pins [clock_loads $gated] $core_gated_inverter core_clk_gated_[incr count]
+}
+puts "core_clk: $count inverters by hand"
+detailed_placement
+
+# Trees. IHP's Liberty limits every net to a fanout of 8, clock nets too.
+# Leaves are sized for the slew that sign-off allows rather than the
+# library's own aim, which gave mostly buf_8 leaves.
+clock_tree_synthesis -buf_list $clock_cells -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew \
+    -max_slew $clock_leaf_slew {*}$clock_tree_options
+report_cts
+
+# Tree of hclk by hand. Nearly every hclk register sits behind a clock gate,
+# and the builder put three levels ahead of the gates and two behind them,
+# which made the mean arrival 0.3 ns later than release 1.2's. Its hclk
+# cells are taken out, and the tree is built again with one level between
+# the root and the gates, and leaf buffers only where a gate or the root
+# has more registers than the fanout limit allows.
 
 # A buffer at the centre of the pins that it is to drive
 proc drive_pins {iterms cell name} {
@@ -152,28 +197,6 @@ while {[llength $nets]} {
 puts "hclk: [llength $fabric_buffers] buffers of the builder removed, [llength $fabric_gates] clock gates"
 if {[llength $fabric_buffers]} { remove_buffers $fabric_buffers }
 
-# An inverter at the centre of the pins that it is to drive
-proc invert_pins {iterms cell name} {
-    set block [ord::get_db_block]
-    set source [[lindex $iterms 0] getNet]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    set net [odb::dbNet_create $block ${name}_out]
-    $net setSigType CLOCK
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-        set box [[$iterm getInst] getBBox]
-        incr x [$box xCenter]
-        incr y [$box yCenter]
-        $iterm disconnect
-        $iterm connect $net
-    }
-    [$inst findITerm A] connect $source
-    [$inst findITerm Y] connect $net
-    $inst setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
-    $inst setPlacementStatus PLACED
-    return $inst
-}
 
 # A gate with more registers than two levels of eight can serve gets a copy
 # beside each share of them
@@ -264,8 +287,11 @@ detailed_placement
 
 # Trim to the mean arrival that the chip balances to. Each combination of
 # smaller held cells is timed, and the one whose mean at the slow corner
-# comes nearest the target is kept. A tree later than its target is only
-# reported, since its held cells are the largest already.
+# comes nearest the target is kept. The builder's cells behind the root are
+# sized together as one more step: a size of the trunk or root alone moved
+# core_clk's mean by 8, 80 or 125 ps, and the cells behind the root by 43.
+# A tree later than its target is only reported, since its held cells are
+# the largest already.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
@@ -286,17 +312,31 @@ dict for {clock cells} $held {
     }
     if {$mean >= $target - $clock_trim_step} continue
 
+    set steps [lmap cell $cells { list $cell }]
+    foreach iterm [[$block findInst [get_full_name [lindex $cells 0]]] getITerms] {
+        if {[$iterm isOutputSignal]} { set root_net [$iterm getNet] }
+    }
+    set behind [lmap iterm [clock_loads $root_net] {
+        if {[[[$iterm getInst] getMaster] getName] ni $clock_cells} continue
+        get_cells [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]
+    }]
+    if {[llength $behind]} { lappend steps $behind }
+
     set combinations {{}}
-    foreach cell $cells {
+    foreach step $steps {
         set combinations [concat {*}[lmap combination $combinations {
             lmap size [dict get $clock_trim_cells $clock] { linsert $combination end $size }
         }]]
     }
     unset_dont_touch $cells
-    set best [lmap cell $cells { get_property $cell ref_name }]
+    set trimmed [concat {*}$steps]
+    set built [lmap cell $trimmed { get_property $cell ref_name }]
+    set best {}
     set best_error [expr {$target - $mean}]
     foreach combination $combinations {
-        foreach cell $cells size $combination { replace_cell $cell $size }
+        foreach step $steps size $combination {
+            foreach cell $step { replace_cell $cell $size }
+        }
         estimate_parasitics -placement
         set error [expr {abs([mean_arrival $clock] - $target)}]
         if {$error < $best_error} {
@@ -304,10 +344,13 @@ dict for {clock cells} $held {
             set best_error $error
         }
     }
-    foreach cell $cells size $best { replace_cell $cell $size }
-    set_dont_touch $cells
+    foreach cell $trimmed size $built { replace_cell $cell $size }
+    foreach step $steps size $best {
+        foreach cell $step { replace_cell $cell $size }
+    }
+    set_dont_touch $trimmed
     estimate_parasitics -placement
-    puts [format "%s trimmed to %s: mean %.3f ns at slow" $clock $best [mean_arrival $clock]]
+    puts [format "%s trimmed to %s: mean %.3f ns at slow" $clock [expr {[llength $best] ? $best : "the sizes as built"}] [mean_arrival $clock]]
 }
 
 # Spare flops, now leaves of the trees, are held like the other spares
