@@ -120,18 +120,18 @@ clock        release  slow        typical     fast
 ===========  =======  ==========  ==========  ==========
 core_clk     1.2      1.42 ns     0.88 ns     0.58 ns
 core_clk     2.0      1.45 ns     0.90 ns     0.58 ns
-core_clk     3.0      @@CS ns     @@CT ns     @@CF ns
+core_clk     3.0      1.45 ns     0.89 ns     0.58 ns
 hclk         1.2      0.73 ns     0.46 ns     0.31 ns
 hclk         2.0      0.75 ns     0.47 ns     0.32 ns
-hclk         3.0      @@HS ns     @@HT ns     @@HF ns
+hclk         3.0      0.76 ns     0.48 ns     0.32 ns
 ===========  =======  ==========  ==========  ==========
 
 ``make check-clocks`` holds these targets, and the timing models carry the
 same insertion delay as their clock tree paths. In release 3.0 the skew at
-the registers is at most @@SKEW ns (core_clk, slow corner, by
-``make check-clocks``), and the SRAM clock pins are reached @@SRAM ns
+the registers is at most 0.21 ns (core_clk, slow corner, by
+``make check-clocks``), and the SRAM clock pins are reached 0.10 to 0.12 ns
 before the registers' mean at the slow corner. The clock reaches the
-registers on port paths with a spread of @@PORTSKEW ps. The port budgets
+registers on port paths with a spread of 173 ps. The port budgets
 count from the mean arrival. The clock trees include the spare flops.
 
 The tree of release 2.0 is planned for power. Its leaf buffers are small,
@@ -142,6 +142,13 @@ now loads the chip's driver with 44.5 fF against release 1.2's 19.6 fF
 (``core_clk``: 61.7 fF against 57.3 fF). The held root and trunk cells were
 sized so that the insertion delay stays at release 1.2's. Section Releases
 compares its cells and power with release 1.2's.
+
+In release 3.0 the branches behind the ``core_clk`` gates are built the same
+way, an inverter beside each gate and inverting leaves, and the tree stage
+trimmed the held trunk and root to sg13g2_buf_8. The ``core_clk`` pin
+therefore loads the chip's driver with 52.9 fF against release 2.0's
+63.2 fF, and ``hclk`` with 45.7 fF against 44.6 fF (both from the slow
+functional models).
 
 Resets
 ------
@@ -190,20 +197,22 @@ clock, so no chain needs a lockup latch:
 =====  ==========  =========  ================================
 chain  clock       registers  ports
 =====  ==========  =========  ================================
-0      core_clk    698        ``scan_in[0]``, ``scan_out[0]``
-1      core_clk    699        ``scan_in[1]``, ``scan_out[1]``
-2      core_clk    699        ``scan_in[2]``, ``scan_out[2]``
-3      core_clk    699        ``scan_in[3]``, ``scan_out[3]``
-4      core_clk    699        ``scan_in[4]``, ``scan_out[4]``
-5      core_clk    699        ``scan_in[5]``, ``scan_out[5]``
-6      core_clk    699        ``scan_in[6]``, ``scan_out[6]``
-7      core_clk    699        ``scan_in[7]``, ``scan_out[7]``
+0      core_clk    707        ``scan_in[0]``, ``scan_out[0]``
+1      core_clk    708        ``scan_in[1]``, ``scan_out[1]``
+2      core_clk    708        ``scan_in[2]``, ``scan_out[2]``
+3      core_clk    708        ``scan_in[3]``, ``scan_out[3]``
+4      core_clk    708        ``scan_in[4]``, ``scan_out[4]``
+5      core_clk    708        ``scan_in[5]``, ``scan_out[5]``
+6      core_clk    708        ``scan_in[6]``, ``scan_out[6]``
+7      core_clk    708        ``scan_in[7]``, ``scan_out[7]``
 8      hclk        585        ``scan_in[8]``, ``scan_out[8]``
 =====  ==========  =========  ================================
 
-The counts are those of release 2.0, whose netlist carries the four
-registers of revision 01, and they include the 54 spare flops, which are
-stitched with their neighbours. The chains shift at 25 MHz, with
+The counts are those of release 3.0, whose multipliers carry 72 select
+registers more than release 2.0's, and they include the 54 spare flops,
+which are stitched with their neighbours. No chain ends on a register that
+drives an output port, so every scan output has a signal of its own
+(release 2.0's chain 8 ended on the register of ``hrdata[17]``). The chains shift at 25 MHz, with
 ``core_clk`` and ``hclk`` pulsed together and 10 ns of each 40 ns period
 left to the tester on every port. ``make check-scan`` shifts a pattern
 through every chain of the routed netlist. The test pins must hold these
@@ -309,7 +318,7 @@ release  commit    ``ID``        contents
 2.0      de36683   0xCA5D0106    new base layers for power, with revision 01 in the RTL,
                                  held data behind clock gates, a clock tree planned for
                                  power and all 534 spare cells free
-3.0      @@COMMIT  0xCA5D0106    new base layers for a 150 MHz grade beside 120 MHz, with
+3.0      6c02110   0xCA5D0106    new base layers for a 150 MHz grade beside 120 MHz, with
                                  the SRAM read over two cycles and local operand selects
 =======  ========  ============  ==========================================================
 
@@ -384,11 +393,11 @@ it. Its workload power at typical is held at both grades:
 ===============================  ===========  ===========
 figure                           release 2.0  release 3.0
 ===============================  ===========  ===========
-workload power, 120 MHz          26.50 mW     @@P120 mW
-workload power, 150 MHz          32.96 mW     @@P150 mW
-static IR drop, 150 MHz          0.083%       @@IR150%
-clock tree cells                 1,333        @@TREE
-starting utilization             51.9%        @@UTIL%
+workload power, 120 MHz          26.50 mW     26.86 mW
+workload power, 150 MHz          32.96 mW     33.40 mW
+static IR drop, 150 MHz          0.083%       0.112%
+clock tree cells                 1,333        1,154
+starting utilization             51.9%        53.5%
 ===============================  ===========  ===========
 
 The 150 MHz figures of release 2.0 come from its layout with the workload
@@ -486,8 +495,8 @@ needed at the address and data inputs) rests on it.
 Metal density
 -------------
 
-The figures of this section were measured on release 2.0's GDS (``make
-density`` on the layout of commit de36683).
+The figures of this section were measured on release 3.0's GDS (``make
+density`` on the layout of its release commit).
 
 The block meets the kit's density rules on its own GDS, apart from Activ and
 Metal1 in one window at the notch, and TopMetal2. Decap in the rows brings Activ, GatPoly
@@ -500,13 +509,13 @@ kit's density rules bound, over the L and in the rules' 800 um windows at
 =========  ===========  ====================  ========================
 layer      global       windows in the L      kit's minimum
 =========  ===========  ====================  ========================
-Activ      38.8%        38.1 .. 41.5%         35% global, 25% window
-GatPoly    24.1%                              15% global
-Metal1     39.4%        38.8 .. 41.5%         35% global, 25% window
-Metal2     43.7%        39.3 .. 47.0%         35% global, 25% window
-Metal3     43.9%        39.7 .. 47.5%         35% global, 25% window
-Metal4     48.5%        42.1 .. 51.1%         35% global, 25% window
-Metal5     55.7%        48.9 .. 56.5%         35% global, 25% window
+Activ      38.7%        37.9 .. 41.3%         35% global, 25% window
+GatPoly    23.9%                              15% global
+Metal1     39.2%        38.8 .. 41.3%         35% global, 25% window
+Metal2     41.8%        37.9 .. 46.7%         35% global, 25% window
+Metal3     41.1%        37.0 .. 45.8%         35% global, 25% window
+Metal4     45.0%        38.5 .. 48.5%         35% global, 25% window
+Metal5     52.9%        44.8 .. 55.2%         35% global, 25% window
 TopMetal1  27.2%                              25% global
 TopMetal2  0%                                 the chip's layer
 =========  ===========  ====================  ========================
@@ -524,8 +533,8 @@ would need 45% of each layer. Two layers miss there:
 =======  =========================  ================  =================
 layer    window whole (deck)        part in the L     the AFE must add
 =======  =========================  ================  =================
-Activ    22.1%                      39.8%             6.6% of its part
-Metal1   22.4%                      40.3%             6.0% of its part
+Activ    22.0%                      39.6%             6.8% of its part
+Metal1   22.3%                      40.1%             6.1% of its part
 =======  =========================  ================  =================
 
 The AFE's part of that window is 284,955 um2 of the notch. Any AFE
@@ -539,13 +548,13 @@ either draws its own prBoundary over the whole die, which then holds the L's
 and is the area the deck measures, or deletes 189/0 from the
 ``castlegar_dfe`` cell when it merges the GDS.
 
-The block's fill is 307,271 shapes of 1 to 5 um on Metal2 to Metal5, 0.42 um
+The block's fill is 295,968 shapes of 1 to 5 um on Metal2 to Metal5, 0.42 um
 apart (MFil.a1, MFil.a2 and MFil.b). They keep 0.42 um from supply and
 ordinary signal wires (MFil.c), and 1 um from clock nets and from the nets
 that had less than 0.7 ns of setup slack before fill, with no fill above or
-below those nets. In the window at the notch, Metal3 fill keeps only the
-0.42 um from clock wires and may lie above and below them, since Metal3
-would miss 25% there otherwise. None lies in the notch or within 1 um of the outline, and
+below those nets. In the window at the notch, Metal2 and Metal3 fill keep
+only the 0.42 um from clock wires and from those nets, and may lie above
+and below the clock wires, since Metal3 would miss 25% there otherwise. None lies in the notch or within 1 um of the outline, and
 on Metal1 to Metal4 none lies over an SRAM. The GDS marks the L with the
 kit's no-fill layers for Metal1 to TopMetal1 (8/23, 10/23, 30/23, 50/23,
 67/23 and 126/23), so the chip's fill adds no metal over the block that its
@@ -556,12 +565,12 @@ free areas, which are few since the rows are full.
 
 Sign-off's extraction leaves the database's fill out, so its slack is that of
 the block without fill. ``make fill-timing`` extracts the final layout again
-with every fill shape as grounded metal and times both modes at both corners.
-The functional setup slack at the slow corner goes from 0.466 to 0.425 ns
-and the hold slack at the fast corner stays at 0.112 ns, both above the
-flow's repair margins of 0.25 and 0.1 ns.
+with every fill shape as grounded metal and times the three modes at both
+corners. The setup slack at the slow corner goes from 0.477 to 0.390 ns at
+150 MHz (``func150``), and the hold slack at the fast corner from 0.126 to
+0.127 ns, both above the flow's repair margins of 0.25 and 0.1 ns.
 
 ``make antenna-strict`` runs a stricter copy of the kit's antenna deck, made
 at run time, in which a net counts as protected by a diode only on the layers
-below the one that joins it. On the GDS of release 1.0 it found no marker on
-any of its 31 rules. It was not run on the GDS of a later release.
+below the one that joins it. It found no marker on any of its 31 rules on
+the GDS of releases 1.0, 1.1 and 3.0.

@@ -317,11 +317,13 @@ port-register window of the sign-off (300 ps of the mean arrival), which the
 clock tree meets with a spread of 72 ps (sign-off run 2).
 
 Each multiplier chooses its operands without the region's phase copy. It has
-its own one-hot select registers, one for the coefficient and data operand
-and one for the partial sum that its adder reads. They reset to the phase
-register's value and turn on the multiplier's own gated clock, which is
-enabled exactly when the phase advances, so they equal the phase in every
-cycle by construction and decode the next cycle's choice one cycle ahead.
+its own one-hot select register, which chooses the coefficient, the data
+operand and the partial sum that its adder reads. It resets to the phase
+register's value and turns on the multiplier's own gated clock, which is
+enabled exactly when the phase advances, so it equals the phase in every
+cycle by construction and holds the next cycle's choice one cycle ahead.
+A first form with two select registers per multiplier cost 1.9 mW at
+120 MHz, more than the power budget left.
 
 The scaled errors and the adapt enable are registered once in the error unit
 and broadcast to all 64 updaters (72 at 8 echo taps), which use them on the next boundary. A
@@ -594,12 +596,14 @@ placed utilization over the L. It fails when the die or the notch differs
 from the frozen outline, or when the starting figure is above 55%.
 
 Release 2.0 drops the multiplexers of the held data, so its netlist starts
-at 51.9% of the same L, against 53.5% for release 1.1. Nothing is added to
-fill the area, and the free sites take decap as in release 1.1.
+at 51.9% of the same L, against 53.5% for release 1.1. Release 3.0 is
+synthesized at 6.667 ns and adds 72 select registers, and starts at 53.5%.
+Nothing is added to fill the area, and the free sites take decap as in
+release 1.1.
 
 The RTL was frozen at commit 0813a4e, and the outline is fixed with it. After
 the freeze an RTL change needs a reason from a report, a review or a failing
-test. Three changes have been made since. The first made the clock gates'
+test. Five changes have been made since. The first made the clock gates'
 test enable ``scan_en`` alone (commit aba4577). Before it, the raw core reset
 port also opened every gate while it was low, only so that a two-state
 simulation, in which a reset held low from time zero has no falling edge,
@@ -610,7 +614,12 @@ high and then low at their start. The second change is revision 01
 (``LOCK_LOST`` and ``REVISION``), which release 1.2 made on spare cells and
 release 2.0 carries in the RTL exactly as release 1.2's patch had it (commit
 88d3bb3). The third gates the held data for release 2.0's power goal (commit
-aaebf38, section Held data). The outline stayed pinned through all three.
+aaebf38, section Held data). The fourth and fifth are release 3.0's for the
+150 MHz grade: the SRAM read over two cycles (commit 3e06563, section
+Memories) and one select register per multiplier (commit 864de01, section
+*Freeze and adapt broadcast*). Each was judged by its path class at
+placement (section *The 150 MHz grade*). The outline stayed pinned through
+all five.
 
 The grid has Metal1 rails, Metal5 straps over the SRAMs that cross their
 Metal4 supply pins, and TopMetal1 straps that are the block's VDD and VSS
@@ -666,12 +675,18 @@ through the clock gates of the register banks and of the held data.
 The tree is planned for power. A cluster holds at most eight sinks, because
 the kit limits every net to a fanout of 8, clock nets included. The clock
 gates are placed at the centre of their register groups, so that the branch
-behind a closed gate is short. For ``core_clk`` the tree builder aims at a
-slew of 0.2 ns at the registers, which gives small leaf buffers (sg13g2_buf_4
-where a cluster needs a buffer of its own), sizes the levels above them from
-sg13g2_buf_16 down to their wire, and balances the gated branches against
-the free ones. Skew must stay within 0.6 ns, and the builder aims at half
-of it.
+behind a closed gate is short. Behind each ``core_clk`` gate with more than
+eight registers, the flow's own script places one inverter beside the gate
+and inverting leaves of at most eight registers, as for ``hclk`` below. The
+tree builder then balances the rest of the tree around them, without
+looking at the data paths and without copying cells. It aims at a slew of
+0.2 ns at the registers, which gives small leaf buffers (sg13g2_buf_4 where
+a cluster needs a buffer of its own), and sizes the levels above them from
+sg13g2_buf_16 down to their wire. Skew must stay within 0.6 ns, and the
+builder aims at half of it. At 6.667 ns the builder, left to itself, put
+almost one more level between the root and the gates than at 8.333 ns, and
+the inverters behind the gates take about 0.39 ns at slow against its
+three buffer levels' 0.47 ns.
 
 Nearly every ``hclk`` register sits behind one of its 23 clock gates, whose
 cell has a single drive strength. The builder put three levels of buffers
@@ -697,7 +712,8 @@ extra gate stage in front of the gated registers make the tree slower, so
 the delay is kept by the choice of the held root and trunk cells and of the
 cells of the ``hclk`` tree, not at the leaves. The tree stage times each
 tree after it is built and, where one comes out early, tries every smaller
-size of its held cells and keeps the one nearest the target.
+size of its held cells, and for ``core_clk`` of the builder's first level
+behind the root as one group, and keeps the combination nearest the target.
 
 Latency and throughput
 ----------------------
@@ -741,7 +757,7 @@ Three changes followed, each at the cause of its class:
 
 - The SRAM read takes two cycles (section Memories). Its clock-to-output at
   slow leaves no room in one 150 MHz cycle, so no repair could close it.
-- Each multiplier selects its operands with its own select registers
+- Each multiplier selects its operands with its own select register
   (section *Freeze and adapt broadcast*). The worst multiplier path started
   at the region's phase register and reached the coefficient multiplexers
   through its buffer tree.
@@ -759,6 +775,14 @@ accumulate cycle) took the multiply cycle's carry network away, but it added
 the SRAM read was met. The reset release and the freeze and adapt-enable
 broadcasts into the clock gates' enables are timed at 6.667 ns like any
 path, and they keep more than 0.7 ns at placement with no change.
+
+The clock tree keeps release 2.0's structure with one addition. At 6.667 ns
+the builder put almost one more level between the root and the gates, and
+the mean arrival came 84 ps later than release 1.2's at slow, so the
+branches behind the ``core_clk`` gates are now built by the flow's own
+script (section Clock tree). The flow repairs hold 20 ps past the 0.1 ns
+margin, since sign-off's extraction read release 2.0's worst hold 2 ps
+under it.
 
 References
 ----------

@@ -44,3 +44,9 @@ r20_route_g,aaebf38,6,routed: inv_16 root and buf_4 leaves (26.46 mW; core_clk +
 r20_signoff2,2003a14,6,sign-off of the power-planned tree (stopped after FAIL: clock slew 161 ps at typical on 8 hclk pins),,,,,,0,,release_2_0.rst
 r20_signoff3,1912579,6,sign-off with --record (OPEN: density at the notch and TopMetal2; 26.50 mW),50705,827363,0.467,0.000,0.098,0,3,release_2_0.rst
 release2_0,aaebf38,6,make signoff on a clean checkout of de36683 (OPEN: density at the notch and TopMetal2; 26.50 mW),50705,827363,0.467,0.000,0.098,0,3,release_2_0.rst
+trial150,fef733f,6,detailed placement of release 2.0's RTL with the flow at 6.667 ns (SRAM read 40 endpoints failing; multipliers +0.166),48384,976355,-0.506,-19.994,-0.420,,,release_3_0.rst
+r30_sram,3e06563,6,detailed placement with the SRAM read over two cycles (synthesis without the multicycle path; every class over 0.25 ns),,,0.537,0.000,,,,release_3_0.rst
+r30_select2,45c6773,6,routed with two select registers per multiplier (sign-off func150 +0.399; 28.65 mW over the goal; core_clk mean +84 ps at slow),,,0.399,0.000,0.130,,,release_3_0.rst
+r30_select1,864de01,6,routed with one select register per multiplier (27.61 mW; core_clk mean +49 ps at slow),48955,989865,0.377,0.000,0.144,,,release_3_0.rst
+r30_tree_stage,864de01,6,tree stage variants on three placements (builder with and without data paths; buf_8 leaves; gate copies; inverters behind the gates),,,0.478,0.000,0.120,,,release_3_0.rst
+r30_signoff1,9ab4258,6,make signoff in the working build (FAIL: M3Fil.h at the notch with 10,355 spared nets; record not renewed; 26.86 mW),,,0.477,0.000,0.126,0,4,release_3_0.rst
