@@ -7,7 +7,7 @@ that meets everything release 2.0 meets at 120 MHz (mode ``func``) and
 closes again with ``core_clk`` at 6.667 ns (mode ``func150``), with the same
 function, register map, cycles at the ports, outline, pins, pin order and
 insertion delay. Unless a row names another run, the figures come from the
-release run, ``make signoff`` on a clean checkout of @@COMMIT.
+release run, ``make signoff`` on a clean checkout of 6c02110.
 
 Path classes of the trial
 -------------------------
