@@ -444,8 +444,11 @@ test it reads the shift models instead. They time every port at 25 MHz on
 both clocks, with ``scan_en`` and ``scan_mode`` left free and timed on the
 tester's 10 ns, so the chip can check that its scan enable meets setup and
 hold at every chain and clock gate of the block, against both clocks
-(``scan_en`` needs 0.81 ns of setup to ``core_clk`` and 1.18 ns to
-``hclk`` at the slow corner, in the middle of the models' tables). Since ``scan_en`` is free in them, the shift
+(``scan_en`` needs about 3.0 ns of setup to ``core_clk`` and 2.5 ns to
+``hclk`` at the slow corner, in the middle of the models' tables). That is
+2.2 and 1.2 ns more than in release 2.0, because the layout now times the
+scan enable over the 40 ns shift period with the tester's 10 ns, where it
+had been timed against the functional core period. Since ``scan_en`` is free in them, the shift
 models also hold for capture at 25 MHz. ``htrans[0]`` reaches no gate, so no
 model has an arc for it, and ``make views`` fails when any other port has no
 arc in any model.
