@@ -57,7 +57,12 @@ trial, release 2.0's RTL at 6.667 ns         -0.504       +0.166      -0.504    
 SRAM read over two cycles                    +4.995       +0.551      +0.537        not routed
 and two select registers per multiplier      +5.374       +0.668      +0.630        28.65 mW
 one select register per multiplier           +4.950       +0.608      +0.608        27.61 mW
+and the tree below (released)                as above     as above    as above      26.86 mW
 ===========================================  ===========  ==========  ============  ===========
+
+The second row is the SRAM change alone, with the multicycle path given to
+the layout but not yet to synthesis. From the third row on, synthesis sees
+it too.
 
 *SRAM read.* The window now forms its read address in phase 0 from the
 landed delay, reads on the phase 1 edge, makes no access on the phase 2
@@ -139,8 +144,9 @@ inverters behind the gates (released)   1.422, trimmed    173        about 0.8 m
 ======================================  ================  =========  ==============
 
 The hand-built branches routed within 28 ps of release 1.2's mean at every
-corner on three placements (the trial's, release 2.0's and this RTL's),
-where the old tree missed on two of them.
+corner on three placements (the trial's, release 2.0's and an earlier one
+of this RTL), and within 32 ps on the release layout. The old tree missed
+on both placements on which it was routed.
 
 Verdict
 -------

@@ -28,8 +28,9 @@ only.
 
 Release 3.0 is not signed off: sign-off gives `SIGNOFF OPEN`, with only the
 listed density misses of Activ and Metal1 in one window at the notch and of
-TopMetal2 (Status). The 150 MHz grade's own configuration meets its power
-and IR drop figures.
+TopMetal2. The 150 MHz grade's own configuration meets its power and IR
+drop figures. The locked `commit_mid` case, whose vectors hold a landing
+period measured at 120 MHz, does not pass at 6.667 ns (listed, Status).
 
 | release | commit | what it is | how it is rebuilt |
 |---|---|---|---|
