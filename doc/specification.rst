@@ -740,9 +740,9 @@ A trial of the 120 MHz RTL through placement at 6.667 ns (slow corner,
 placement wires, ideal clocks) sorted the setup endpoints by path class
 (``make path-classes``):
 
-=============================  =========  ==================  ==================
-path class                     endpoints  trial worst (ns)    this RTL (ns)
-=============================  =========  ==================  ==================
+=============================  =========  ===================  ==================
+path class                     endpoints  trial worst (ns)     this RTL (ns)
+=============================  =========  ===================  ==================
 SRAM read                      40         -0.504 (40 failing)  +4.950
 multipliers                    912        +0.166               +0.608
 coefficient updaters           3,072      +0.194               +0.652
@@ -751,7 +751,7 @@ scan enable                    12,634     +0.597               +22.136
 ports                          558        +0.818               +0.812
 reset release                  10,385     +0.959               +0.713
 clock-gate enables             150        +1.417               +1.868
-=============================  =========  ==================  ==================
+=============================  =========  ===================  ==================
 
 Three changes followed, each at the cause of its class:
 

@@ -49,16 +49,16 @@ Fixes and their gains
 Each change was judged at placement against the trial, then on the routed
 layout:
 
-===========================================  ===========  ==========  ============  ===========
-change                                       SRAM read    multipliers worst class   120 MHz
-                                             (placed)     (placed)    (placed)      power
-===========================================  ===========  ==========  ============  ===========
-trial, release 2.0's RTL at 6.667 ns         -0.504       +0.166      -0.504        not routed
-SRAM read over two cycles                    +4.995       +0.551      +0.537        not routed
-and two select registers per multiplier      +5.374       +0.668      +0.630        28.65 mW
-one select register per multiplier           +4.950       +0.608      +0.608        27.61 mW
-and the tree below (released)                as above     as above    as above      26.86 mW
-===========================================  ===========  ==========  ============  ===========
+===========================================  ===========  ===========  ============  ===========
+change                                       SRAM read    multipliers  worst class   120 MHz
+                                             (placed)     (placed)     (placed)      power
+===========================================  ===========  ===========  ============  ===========
+trial, release 2.0's RTL at 6.667 ns         -0.504       +0.166       -0.504        not routed
+SRAM read over two cycles                    +4.995       +0.551       +0.537        not routed
+and two select registers per multiplier      +5.374       +0.668       +0.630        28.65 mW
+one select register per multiplier           +4.950       +0.608       +0.608        27.61 mW
+and the tree below (released)                as above     as above     as above      26.86 mW
+===========================================  ===========  ===========  ============  ===========
 
 The second row is the SRAM change alone, with the multicycle path given to
 the layout but not yet to synthesis. From the third row on, synthesis sees
