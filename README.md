@@ -93,6 +93,12 @@ clock gates for release 2.0's power goal (commit aaebf38), and for the
 150 MHz grade the echo windows read their SRAMs over two cycles (commit
 3e06563) and each multiplier selects its operands with its own select
 register (commit 864de01). The outline is pinned in `flow/settings.tcl`.
+For release 3.0 the flow also changed in five places, each with its reason
+in run record *Release 3.0*: it closes at 6.667 ns, times the scan enable
+over the shift period, ends no scan chain on a register that drives a port,
+builds the branches behind the `core_clk` gates as inverters, and lets the
+fill keep only the kit's distance from nearly critical nets in the window
+at the notch, where Metal3 had fallen to 24.87%.
 
 Closed: the specification, the reference model and its vectors, the
 full-size RTL with its testbench, the layout to GDS inside the frozen outline
