@@ -145,19 +145,19 @@ inverters behind the gates (released)   1.422, trimmed    173        about 0.8 m
 
 The hand-built branches routed within 28 ps of release 1.2's mean at every
 corner on three placements (the trial's, release 2.0's and an earlier one
-of this RTL), and within 32 ps on the release layout. The old tree missed
+of this RTL), and within 33 ps on the release layout. The old tree missed
 on both placements on which it was routed.
 
 Verdict
 -------
 
-The release run took @@MINUTES on 8 threads. It rebuilt the layout from
+The release run took 44 min 59 s on 8 threads, both configurations included. It rebuilt the layout from
 synthesis, passed every own check (``make checks``) and gave, on the main
 configuration:
 
 ::
 
-    SIGNOFF OPEN castlegar_dfe (not signed off): 29 passed; open: drc;
+    SIGNOFF OPEN castlegar_dfe (not signed off): 30 passed; open: drc;
         not applicable: frozen, levels, faults
     OPEN  drc          3 of 6 items passed
             fail rule/AFil.g2: 1 of '5.6. AFil.g2: Min. Activ coverage ratio for any
@@ -165,7 +165,7 @@ configuration:
             fail rule/M1Fil.h: 1 of '5.18. M1Fil.h: ...' at (400.00, 941.90)
             fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
     PASS  goals        3 of 3 items passed, 0 s
-    PASS  record       19 of 19 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
     figures: ... synth_cells=44904 ... power_mw=26.856 period_ns=8.333
         setup_slack_ns=0.47737 hold_slack_ns=0.1256 ... multicycles=3
 
@@ -180,7 +180,11 @@ placement, power, IR drop and goals):
     figures: power_mw=33.397 ir_drop_pct=0.1125 workload_ns=333354.7
 
 The three DRC markers are the listed density rows, the same rules as in
-releases 1.1 to 2.0. Every other check passed. ``setup_slack_ns`` is the
+releases 1.1 to 2.0. Every other check passed. The layout is the one of the
+working build's sign-off of the same commit (its DEF is byte for byte the
+same), on which the stricter antenna deck (``make antenna-strict``) found 0
+markers on its 31 rules in 13 min 22 s. CI (``.ci/run``, 8 steps) passed on
+a clean checkout of 6c02110 in 12 min 57 s. ``setup_slack_ns`` is the
 worst over the modes, that of ``func150`` at slow.
 
 Release 2.0 against release 3.0
@@ -199,7 +203,7 @@ setup at slow, ``func`` / ``shift``        +0.467 / +1.571 ns   +2.143 / +2.663 
 hold at fast, every mode                   +0.098 ns            +0.126 ns
 setup / hold with fill (``func150``)       not timed            +0.390 / +0.127 ns
 clock skew, core_clk / hclk (slow)         0.281 / 0.341 ns     0.209 / 0.320 ns
-mean arrival core_clk, slow/typ/fast       1.447 / 0.898 /      1.451 / 0.893 /
+mean arrival core_clk, slow/typ/fast       1.447 / 0.898 /      1.452 / 0.893 /
                                            0.582 ns             0.575 ns
 mean arrival hclk, slow/typ/fast           0.747 / 0.474 /      0.756 / 0.479 /
                                            0.316 ns             0.318 ns

@@ -50,7 +50,7 @@ of an older checkout stops at the lock check: on
 ## Targets and results
 
 The figures come from `make signoff` on a clean checkout of commit
-6c02110 (release run, @@MINUTES minutes, run record *Release 3.0*), which
+6c02110 (release run, 45 minutes, run record *Release 3.0*), which
 rebuilt the layout from synthesis and ran both sign-off configurations and
 the project's own checks.
 
@@ -61,7 +61,7 @@ the project's own checks.
 | hold at fast 1.32 V -40 C, every mode | 0.05 ns uncertainty, 0.1 ns repair margin | +0.126 ns slack (release 2.0: +0.098 ns), +0.127 ns with the fill |
 | fabric clock | 50 MHz, 0.6 ns setup uncertainty | met within the slack above |
 | clock skew | within 0.6 ns in both grades | 0.209 ns core_clk, 0.320 ns hclk (`make check-clocks`); 0.193 and 0.328 ns with fill |
-| mean clock arrival (drop-in) | release 1.2's, within 50 ps core_clk and 100 ps hclk | core_clk 1.451 / 0.893 / 0.575 ns, hclk 0.756 / 0.479 / 0.318 ns at slow / typical / fast (+32 ps at most) |
+| mean clock arrival (drop-in) | release 1.2's, within 50 ps core_clk and 100 ps hclk | core_clk 1.452 / 0.893 / 0.575 ns, hclk 0.756 / 0.479 / 0.318 ns at slow / typical / fast (+33 ps at most) |
 | port budgets, both grades | in 3.3, te 3.3, vid 4.2, AHB 9 ns | met, port-register skew 0.173 ns |
 | throughput | 30 Msps at 120 MHz; 37.5 Msps at 150 MHz | 30.001 Msps (bench run `workload`); 37.498 Msps at 6.667 ns (`make bench-150`) |
 | latency to `vid_data` / `te_data` | at most 12 cycles, exactly 5 / 9 by the specification | 5 / 9 cycles at both periods, checked exactly in every bench run |
