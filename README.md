@@ -56,7 +56,7 @@ the project's own checks.
 
 | target | specification | measured |
 |---|---|---|
-| core clock, 150 MHz grade, setup at slow 1.08 V 125 C | 6.667 ns, 0.25 ns uncertainty, 5% OCV, 0.25 ns repair margin | +0.477 ns slack (`func150`); +0.392 ns with the fill as grounded metal (`make fill-timing`) |
+| core clock, 150 MHz grade, setup at slow 1.08 V 125 C | 6.667 ns, 0.25 ns uncertainty, 5% OCV, 0.25 ns repair margin | +0.477 ns slack (`func150`); +0.390 ns with the fill as grounded metal (`make fill-timing`) |
 | core clock, 120 MHz grade, setup at slow | 8.333 ns, as above | +2.143 ns slack (`func`), +2.663 ns (`shift`) |
 | hold at fast 1.32 V -40 C, every mode | 0.05 ns uncertainty, 0.1 ns repair margin | +0.126 ns slack (release 2.0: +0.098 ns), +0.127 ns with the fill |
 | fabric clock | 50 MHz, 0.6 ns setup uncertainty | met within the slack above |
@@ -145,6 +145,8 @@ Also open or not run:
 - The mutation check's survivor on the blind echo step is caught only by an
   extra bench case, which does not count at a release; the testbench is
   locked.
+- The rtl check rests 389 of 19,008 compare points on random cycles (release
+  2.0: 390 of 18,792).
 - `signoff run --release` was not run, since it does not accept the listed
   density markers. The stricter antenna deck (`make antenna-strict`) found
   0 markers on release 3.0's GDS.
