@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Proves the placed netlist equal to the RTL with eqcheck, through the synthesized netlist.
 
-    equivalence.py [--pairs FILE] NETLIST SYNTH_NETLIST WORK_DIR ECHO_TAPS STAGES FILE..
+    [TOP=castlegar_dfe_lr DEFINES=CASTLEGAR_LONG_REACH] equivalence.py [--pairs FILE] NETLIST SYNTH_NETLIST WORK_DIR ECHO_TAPS STAGES FILE..
 
 The RTL is proved against the synthesized netlist with the synthesis stages as
 hints, and the synthesized netlist against the placed one with registers
@@ -28,8 +28,11 @@ import sys
 
 PLATFORM = os.path.join(os.environ['FLOW_HOME'], 'platforms/ihp-sg13g2')
 SRAM_VIEWS = os.path.join(os.environ['PDK_ROOT'], 'ihp-sg13g2/libs.ref/sg13g2_sram')
+TOP = os.environ.get('TOP') or 'castlegar_dfe'
+DEFINES = os.environ.get('DEFINES', '').split()
+SRAM = 'RM_IHPSG13_1P_1024x16_c2_bm_bist' if 'CASTLEGAR_LONG_REACH' in DEFINES else 'RM_IHPSG13_1P_512x16_c2_bm_bist'
 LIBRARIES = [os.path.join(PLATFORM, 'lib/sg13g2_stdcell_slow_1p08V_125C.lib'),
-             os.path.join(SRAM_VIEWS, 'lib/RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib')]
+             os.path.join(SRAM_VIEWS, f'lib/{SRAM}_slow_1p08V_125C.lib')]
 
 INSTANCE = re.compile(r'^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);\n', re.M | re.S)
 CONNECTION = re.compile(r'\.(\w+)\(([^()]*)\)')
@@ -42,7 +45,7 @@ OUTPUT_OF = {'sg13g2_buf': 'X', 'sg13g2_inv': 'Y'}
 
 
 def without_scan_out(text, source):
-    text = re.sub(r'(module\s+castlegar_dfe\s*\()([^;]*)\);',
+    text = re.sub(rf'(module\s+{TOP}\s*\()([^;]*)\);',
                   lambda m: m.group(1) + ', '.join(p.strip() for p in m.group(2).split(',') if p.strip() != 'scan_out') + ');',
                   text, count=1, flags=re.S)
     text, count = re.subn(r'^(\s*)output(\s+\[8:0\]\s+scan_out\s*;)', r'\1wire\2', text, flags=re.M)
@@ -222,7 +225,7 @@ def synthesis_step(folder, synth_text, echo_taps, stages, sources):
     libraries = copy_libraries(inputs, folder)
 
     reference = [
-        'gatesyn', 'ref', '--top', 'castlegar_dfe', '-G', f'ECHO_TAPS={echo_taps}',
+        'gatesyn', 'ref', '--top', TOP, '-G', f'ECHO_TAPS={echo_taps}', *(f'-D{name}' for name in DEFINES),
         '--remove-port', 'scan_out', '-o', 'inputs/reference.v', '--findings', 'inputs/reference.found',
     ]
     for library in libraries:
@@ -235,8 +238,8 @@ def synthesis_step(folder, synth_text, echo_taps, stages, sources):
         'input_paths:',
         "  - ['inputs/reference.v', 'inputs/reference.v.boxes']",
         "  - ['inputs/synthesis.v', 'inputs/reference.v.boxes']",
-        "verilog_design1_top: 'castlegar_dfe'",
-        "verilog_design2_top: 'castlegar_dfe'",
+        f"verilog_design1_top: '{TOP}'",
+        f"verilog_design2_top: '{TOP}'",
         'liberty_files: [' + ', '.join(f"'{library}'" for library in libraries) + ']',
         'mode: replace',
         f'golden_x: {"dont_care" if loose else "free"}',
@@ -262,8 +265,8 @@ def layout_step(folder, synth_text, layout_text):
     libraries = copy_libraries(inputs, folder)
     lines = [
         "input_paths: ['inputs/synthesis.v', 'inputs/layout.v']",
-        "verilog_design1_top: 'castlegar_dfe'",
-        "verilog_design2_top: 'castlegar_dfe'",
+        f"verilog_design1_top: '{TOP}'",
+        f"verilog_design2_top: '{TOP}'",
         'liberty_files: [' + ', '.join(f"'{library}'" for library in libraries) + ']',
         'registers: paired',
         "clock: ['core_clk', 'hclk']",

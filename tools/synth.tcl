@@ -1,11 +1,13 @@
-# Synthesis of castlegar_dfe with gatesyn
-#   gatesyn tools/synth.tcl OUT_DIR ECHO_TAPS SDC FILE..
+# Synthesis of one level with gatesyn
+#   TOP=castlegar_dfe_lr DEFINES="CASTLEGAR_LONG_REACH" gatesyn tools/synth.tcl OUT_DIR ECHO_TAPS SDC FILE..
 
 lassign $argv out_dir echo_taps sdc
 set sources [lrange $argv 3 end]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram RM_IHPSG13_1P_512x16_c2_bm_bist
+set top [expr {[info exists ::env(TOP)] ? $::env(TOP) : "castlegar_dfe"}]
+set defines [expr {[info exists ::env(DEFINES)] ? $::env(DEFINES) : ""}]
+set sram [expr {"CASTLEGAR_LONG_REACH" in $defines ? "RM_IHPSG13_1P_1024x16_c2_bm_bist" : "RM_IHPSG13_1P_512x16_c2_bm_bist"}]
 
 set_thread_count 8
 
@@ -20,7 +22,9 @@ read_lef $sram_views/lef/$sram.lef
 # clock gates. Delay cells are left to hold repair.
 set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill* sg13g2_decap*}
 
-read_rtl -top castlegar_dfe -parameter ECHO_TAPS=$echo_taps {*}$sources
+set define_options {}
+foreach define $defines { lappend define_options -define $define }
+read_rtl -top $top -parameter ECHO_TAPS=$echo_taps {*}$define_options {*}$sources
 
 # Registers pair by name with the RTL's for the equivalence checks, store
 # the true value, and stay even where they equal another one.
@@ -52,5 +56,5 @@ report_results
 report_results > $out_dir/results.txt
 report_estimate > $out_dir/estimate.txt
 report_cell_usage -flat > $out_dir/cells.txt
-write_netlist -flat -paths $out_dir/castlegar_dfe.v
+write_netlist -flat -paths $out_dir/$top.v
 write_register_record -flat $out_dir/registers.tsv
