@@ -7,6 +7,8 @@ import sys
 
 # sizes
 ECHO_TAPS = 6
+ECHO_DEPTH = 512
+LONG_REACH_DEPTH = 1024
 REVISION = 0x01
 FF_TAPS = 24
 FF_MAIN_TAP = 8
@@ -86,15 +88,31 @@ REGISTER_MASKS = {
     TEMPLATE23: 0x03FF03FF,
     TEMPLATE45: 0x03FF03FF,
     TEMPLATE67: 0x03FF03FF,
-    ECHO_DELAY0: 0x000003FF,
-    ECHO_DELAY0 + 4: 0x000003FF,
-    ECHO_DELAY0 + 8: 0x000003FF,
-    ECHO_DELAY0 + 12: 0x000003FF,
 }
 
 DELAY_MIN = 16
-DELAY_MAX = 512
 LOCK_MIN_SAMPLES = 32
+
+# ID[31:16] of each echo depth, base and long reach
+MACRO_CODES = {ECHO_DEPTH: 0xCA5D, LONG_REACH_DEPTH: 0xCA5E}
+
+
+def check_depth(depth):
+    if depth not in MACRO_CODES:
+        raise ValueError(f'no build with an echo depth of {depth}')
+    return depth
+
+
+def register_defaults(depth=ECHO_DEPTH):
+    """Reset values of the configuration registers, whose delays reset to the depth."""
+    defaults = dict(REGISTER_DEFAULTS)
+    for window in range(WINDOWS):
+        defaults[ECHO_DELAY0 + 4 * window] = check_depth(depth)
+    return defaults
+
+
+def identity(echo_taps=ECHO_TAPS, depth=ECHO_DEPTH):
+    return MACRO_CODES[check_depth(depth)] << 16 | REVISION << 8 | echo_taps
 
 
 def signed(value, bits):
@@ -196,28 +214,31 @@ class Config:
         )
 
     @classmethod
-    def defaults(cls):
-        return cls.from_registers(REGISTER_DEFAULTS)
+    def defaults(cls, depth=ECHO_DEPTH):
+        return cls.from_registers(register_defaults(depth))
 
 
 class RegisterFile:
     """Fabric copy of the configuration registers, as software reads it."""
 
-    def __init__(self, echo_taps=ECHO_TAPS):
+    def __init__(self, echo_taps=ECHO_TAPS, depth=ECHO_DEPTH):
         self.echo_taps = echo_taps
-        self.values = dict(REGISTER_DEFAULTS)
+        self.depth = depth
+        self.values = register_defaults(depth)
 
     def write(self, address, data):
         if address not in self.values:
             return
-        data &= REGISTER_MASKS[address]
+        # a delay takes the whole word as unsigned, never its low bits alone
         if ECHO_DELAY0 <= address < ECHO_DELAY0 + 4 * WINDOWS:
-            data = clamp(data, DELAY_MIN, DELAY_MAX)
+            data = clamp(data & 0xFFFFFFFF, DELAY_MIN, self.depth)
+        else:
+            data &= REGISTER_MASKS[address]
         self.values[address] = data
 
     def read(self, address):
         if address == ID:
-            return 0xCA5D0000 | REVISION << 8 | self.echo_taps
+            return identity(self.echo_taps, self.depth)
         return self.values[address]
 
     def config(self):
@@ -266,9 +287,10 @@ class InputPort:
 class CastlegarModel:
     """The engine, stepped one output period at a time."""
 
-    def __init__(self, config=None, echo_taps=ECHO_TAPS):
+    def __init__(self, config=None, echo_taps=ECHO_TAPS, depth=ECHO_DEPTH):
         self.echo_taps = echo_taps
-        self.config = config or Config.defaults()
+        self.depth = check_depth(depth)
+        self.config = config or Config.defaults(depth)
         self.ff = [0] * FF_TAPS
         self.ff[FF_MAIN_TAP] = ONE
         self.fb = [0] * (FB_TAPS + 1)
@@ -287,6 +309,9 @@ class CastlegarModel:
         self.adapt = []
         self.training = []
         self.echo_data = [[None] for _ in range(WINDOWS)]
+
+        # echo SRAMs, each written with d(n) at n mod depth
+        self.sram = [[0] * depth for _ in range(WINDOWS)]
 
         # partial sums of outputs in flight
         self.sums = {}
@@ -414,9 +439,14 @@ class CastlegarModel:
                 for k in range(self.echo_taps):
                     self.accumulate(m + k, (self.echo[w][k] >> 10) * r)
 
-            # SRAM read for the next period
-            source = m + 1 - self.config.echo_delay[w]
-            self.echo_data[w].append(self.d[source] if source >= 0 else None)
+            # SRAM read for the next period, a forced zero while the period
+            # count, which saturates at the depth, is below D - 1
+            delay = self.config.echo_delay[w]
+            if delay > self.depth:
+                raise ValueError(f'delay {delay} beyond the echo depth {self.depth}')
+            written = min(m, self.depth)
+            address = (m + 1 - delay) % self.depth
+            self.echo_data[w].append(self.sram[w][address] if written >= delay - 1 else None)
 
     # combiner and error unit
 
@@ -476,6 +506,8 @@ class CastlegarModel:
         decided = self.locked
         self.mode.append(decided)
         self.d.append(self.slice(y) if decided else y)
+        for memory in self.sram:
+            memory[n % self.depth] = self.d[n]
         region, reference = self.region(self.count)
         training = region is not None
         e_fixed = reference - y if training else 0
@@ -594,6 +626,7 @@ def self_check():
 
     # ID and the echo bank follow the tap count, and ID carries the revision
     expect('ID', RegisterFile().read(ID), 0xCA5D0106)
+    expect('ID of the long reach', RegisterFile(depth=LONG_REACH_DEPTH).read(ID), 0xCA5E0106)
     for taps in (6, 8, 10):
         expect(f'ID at {taps} taps', RegisterFile(taps).read(ID), 0xCA5D0100 | taps)
         model = CastlegarModel(echo_taps=taps)
@@ -606,11 +639,46 @@ def self_check():
         except ValueError:
             expect(f'echo tap {taps} at {taps} taps', 'rejected', 'rejected')
 
-    # delay clamp
-    registers = RegisterFile()
-    for written, read in ((0, 16), (15, 16), (513, 512), (1023, 512), (100, 100)):
-        registers.write(ECHO_DELAY0, written)
-        expect(f'delay {written}', registers.read(ECHO_DELAY0), read)
+    # delay reset value and clamp of the whole word
+    clamps = {
+        ECHO_DEPTH: ((0, 16), (15, 16), (16, 16), (100, 100), (512, 512), (513, 512), (1023, 512),
+                     (1024, 512), (0x800, 512), (0xFFFFFFFF, 512)),
+        LONG_REACH_DEPTH: ((15, 16), (16, 16), (513, 513), (1022, 1022), (1023, 1023), (1024, 1024),
+                           (1025, 1024), (0x800, 1024), (0x00010010, 1024), (0xFFFFFFFF, 1024)),
+    }
+    for depth, table in clamps.items():
+        registers = RegisterFile(depth=depth)
+        expect(f'delay reset at depth {depth}', [registers.read(ECHO_DELAY0 + 4 * w) for w in range(WINDOWS)],
+               [depth] * WINDOWS)
+        expect(f'core delays at depth {depth}', CastlegarModel(depth=depth).config.echo_delay, (depth,) * WINDOWS)
+        for written, read in table:
+            registers.write(ECHO_DELAY0, written)
+            expect(f'delay {written:#x} at depth {depth}', registers.read(ECHO_DELAY0), read)
+
+    # Each window reads d(n - D) through its SRAM, with forced zeros before
+    # sample 0, and the period count that judges them saturates at the depth.
+    samples = [((53 * i) % 1024) - 512 for i in range(2 * 2600)]
+    for depth in (ECHO_DEPTH, LONG_REACH_DEPTH):
+        delays = (16, depth // 2 + 1, depth - 1, depth)
+        model = CastlegarModel(Config.from_registers({
+            **register_defaults(depth), **{ECHO_DELAY0 + 4 * w: delays[w] for w in range(WINDOWS)}}),
+            depth=depth)
+        model.run(samples)
+        for w, delay in enumerate(delays):
+            wanted = [model.d[n - delay] if n >= delay else None for n in range(model.period + 1)]
+            wrong = [n for n, (got, value) in enumerate(zip(model.echo_data[w], wanted)) if got != value]
+            expect(f'first wrong r(n) at delay {delay}, depth {depth}', wrong[:1], [])
+
+        # a delay changed to the depth after the pointer has wrapped twice
+        model = CastlegarModel(Config.from_registers({**register_defaults(depth), ECHO_DELAY0: 16}),
+                               depth=depth)
+        change = 2 * depth + 40
+        for m in range(change + 8):
+            if m == change:
+                model.land_config(Config.defaults(depth))
+            model.run_period(samples[2 * m], samples[2 * m + 1])
+        expect(f'delay of {depth} after two wraps', model.echo_data[0][change + 1:],
+               model.d[change + 1 - depth:change + 9 - depth])
 
     # a write after a commit changes the fabric copy only
     registers = RegisterFile()

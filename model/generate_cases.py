@@ -18,8 +18,8 @@ from castlegar_model import (  # noqa: E402
     CONTROL, STEP_BLIND, STEP_DD, LOCK_ENTER, LOCK_EXIT, LINE, LEVELS,
     SYNC_THRESHOLD, TIP_REGION, PORCH_REGION, EDGES, ECHO_DELAY0,
     COMMIT, LINE_ERROR, CONFIG_LANDED, COEF_LANDED, COEF_BASE, ID,
-    ADAPT_ENABLE, LOCK_ENABLE, CLEAR_OVERRUN, FF_MAIN_TAP, LOCK_MIN_SAMPLES, ECHO_TAPS, REVISION,
-    coefficient_index, to_q22, signed,
+    ADAPT_ENABLE, LOCK_ENABLE, CLEAR_OVERRUN, FF_MAIN_TAP, LOCK_MIN_SAMPLES, ECHO_TAPS,
+    ECHO_DEPTH, LONG_REACH_DEPTH, coefficient_index, identity, to_q22, signed,
 )
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -191,10 +191,11 @@ class Action:
 
 
 class Case:
-    def __init__(self, name, covers, echo_taps):
+    def __init__(self, name, covers, echo_taps, depth=ECHO_DEPTH):
         self.name = name
         self.covers = covers
         self.echo_taps = echo_taps
+        self.depth = depth
         self.cycles = []
         self.actions = []
         self.junk = random.Random(zlib.crc32(name.encode()))
@@ -315,8 +316,8 @@ def simulate(case):
         return action.landing, None
 
     # pass 2: the model, with every change at its period
-    registers = RegisterFile(case.echo_taps)
-    model = CastlegarModel(registers.config(), case.echo_taps)
+    registers = RegisterFile(case.echo_taps, case.depth)
+    model = CastlegarModel(registers.config(), case.echo_taps, case.depth)
     pending = []
     overrun_clears = []
     groups = []
@@ -673,7 +674,7 @@ def echo_delays(echo_taps):
             index = coefficient_index('echo', tap, window)
             preloads[index] = value
             case.preload(index, value)
-    case.read(ID, 0xCA5D0000 | REVISION << 8 | echo_taps)
+    case.read(ID, identity(echo_taps))
     channel = Channel(VideoSource(280, seed=31), seed=31, echoes=((20, 0.12), (515, 0.1)))
     case.stream(channel.samples(2 * 400))
 
@@ -886,6 +887,12 @@ def lock_switch_echo_step(echo_taps):
 EXTRA_CASES = [lock_switch_echo_step]
 
 
+FOLDERS = (
+    ('', CASES, ECHO_DEPTH),
+    (EXTRA, EXTRA_CASES, ECHO_DEPTH),
+)
+
+
 def coverage(case, result):
     """Fails a case that no longer reaches what it claims to cover."""
     problems = [text for text, holds in case.claims if not holds(result)]
@@ -895,7 +902,8 @@ def coverage(case, result):
 
 def compare(generated, committed, only=None):
     failures = []
-    names = sorted(only or (set(os.listdir(generated)) | set(os.listdir(committed))) - {EXTRA})
+    subfolders = {folder for folder, _, _ in FOLDERS}
+    names = sorted(only or (set(os.listdir(generated)) | set(os.listdir(committed))) - subfolders)
     for name in names:
         left, right = os.path.join(generated, name), os.path.join(committed, name)
         if not os.path.isdir(left) or not os.path.isdir(right):
@@ -911,25 +919,30 @@ def compare(generated, committed, only=None):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--check', action='store_true',
-                        help='regenerate into a scratch folder and compare with tests/cases and its extra cases')
+                        help='regenerate into a scratch folder and compare with tests/cases and its subfolders')
     parser.add_argument('--out', default=CASES_DIR, help='output folder')
     parser.add_argument('--only', action='append', help='generate only this case')
     parser.add_argument('--echo-taps', type=int, default=ECHO_TAPS, choices=range(6, 11),
                         metavar='N', help='ECHO_TAPS of the build, 6 to 10')
+    parser.add_argument('--depth', type=int, choices=(ECHO_DEPTH, LONG_REACH_DEPTH),
+                        help='only the cases of the build with this echo depth (1024 for the long reach)')
     args = parser.parse_args()
-    unknown = set(args.only or ()) - {build.__name__ for build in CASES + EXTRA_CASES}
+    folders = [entry for entry in FOLDERS if args.depth in (None, entry[2])]
+    unknown = set(args.only or ()) - {build.__name__ for _, builds, _ in folders for build in builds}
     if unknown:
         parser.error(f'no case named {", ".join(sorted(unknown))}')
 
     scratch = tempfile.mkdtemp(prefix='castlegar_cases_') if args.check else None
     out = scratch or args.out
     total = 0
-    written = {'': [], EXTRA: []}
-    for folder, builds in (('', CASES), (EXTRA, EXTRA_CASES)):
+    written = {folder: [] for folder, _, _ in folders}
+    for folder, builds, depth in folders:
         for build in builds:
             if args.only and build.__name__ not in args.only:
                 continue
             case = build(args.echo_taps)
+            if case.depth != depth:
+                raise ValueError(f'{case.name}: echo depth {case.depth} in the folder of depth {depth}')
             result = simulate(case)
             describe(case, result)
             coverage(case, result)
