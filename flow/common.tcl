@@ -2,6 +2,11 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# The level's own settings over the base's
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+    source $::env(LEVEL_SETTINGS)
+}
+
 # Up to the clock tree the slow corner alone; from then on slow and fast
 proc read_kit {{corners slow}} {
     read_lef $::tech_lef

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 read_kit
 read_verilog $::env(NETLIST)
-link_design castlegar_dfe
+link_design $::env(TOP)
 read_constraints
 
 # L outline

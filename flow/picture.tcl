@@ -1,10 +1,11 @@
-# Picture of the routed block for the documents
+# Picture of the routed block for the documents, or of another stage
 
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
-read_def [file join $::env(LAYOUT) final.def]
+source [file join [file dirname [info script]] common.tcl]
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_def $::env(PICTURE_DEF)
 
 # The viewer cuts a macro's instance name down to its last letters, so the
 # names are turned off and each SRAM is labelled with the window it serves.

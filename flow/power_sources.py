@@ -2,6 +2,7 @@
 """Feed points for the IR-drop check, where the chip's straps would cross ours."""
 
 import argparse
+import os
 import re
 
 BEGIN = '# feed points, written by flow/power_sources.py'
@@ -27,7 +28,8 @@ def straps(def_path, layer):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument('def_file')
-    parser.add_argument('--config', required=True, help='sign-off configuration to update')
+    parser.add_argument('--out', required=True,
+                        help='sign-off configuration whose feed points are replaced, or a new file to write')
     parser.add_argument('--pitch', type=float, default=150.0)
     parser.add_argument('--pair', type=float, default=10.0, help='distance from a VDD strap to its VSS twin')
     parser.add_argument('--layer', default='TopMetal1')
@@ -53,13 +55,16 @@ def main():
         print(f'{net}: {len(points)} feed points')
     lines.append(END)
 
-    config = open(args.config).read()
     block = '\n'.join(lines)
-    if BEGIN in config:
-        config = re.sub(re.escape(BEGIN) + r'.*?' + re.escape(END), lambda _: block, config, flags=re.S)
+    if os.path.exists(args.out):
+        config = open(args.out).read()
+        if BEGIN in config:
+            config = re.sub(re.escape(BEGIN) + r'.*?' + re.escape(END), lambda _: block, config, flags=re.S)
+        else:
+            config = config.rstrip('\n') + '\n\n' + block + '\n'
     else:
-        config = config.rstrip('\n') + '\n\n' + block + '\n'
-    open(args.config, 'w').write(config)
+        config = block + '\n'
+    open(args.out, 'w').write(config)
 
 
 if __name__ == '__main__':

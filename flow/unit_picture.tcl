@@ -1,9 +1,10 @@
 # Placement coloured by unit, with a table of where each unit's cells sit
 
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
+source [file join [file dirname [info script]] common.tcl]
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
 read_def $::env(DEF)
 
 set block [ord::get_db_block]

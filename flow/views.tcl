@@ -21,15 +21,16 @@ report_checks -path_delay min_max -format end -digits 3
 
 # Timing model of the mode at this corner. The functional models keep the
 # names that the chip has read since release 1.0.
+set top $::env(TOP)
 if {$mode eq "func"} {
-    set library castlegar_dfe_$corner
+    set library ${top}_$corner
 } else {
-    set library castlegar_dfe_${mode}_$corner
+    set library ${top}_${mode}_$corner
 }
-write_timing_model -library_name $library -cell_name castlegar_dfe [file join $views $library.lib]
+write_timing_model -library_name $library -cell_name $top [file join $views $library.lib]
 
 if {$corner eq "slow"} {
-    write_sdc -digits 4 [file join $views castlegar_dfe_$mode.sdc]
+    write_sdc -digits 4 [file join $views ${top}_$mode.sdc]
 }
 if {$mode eq "func" && $corner eq "slow"} {
     write_abstract_lef -bloat_factor 10 [file join $views abstract.lef]

@@ -12,12 +12,12 @@ from collections import defaultdict
 HERE = os.path.dirname(os.path.abspath(__file__))
 
 
-def arrivals(corner, libs, netlist, spef, sdc, log):
+def arrivals(corner, libs, netlist, top, spef, sdc, log):
     """{(kind, clock): {pin: (early, late)}} from one timer session at this corner."""
     for path in libs + [netlist, spef, sdc]:
         if not os.path.isfile(path):
             sys.exit(f'{corner}: no file {path}')
-    env = dict(os.environ, CLOCK_LIBS=' '.join(libs), CLOCK_NETLIST=netlist, CLOCK_SPEF=spef, CLOCK_SDC=sdc)
+    env = dict(os.environ, CLOCK_LIBS=' '.join(libs), CLOCK_NETLIST=netlist, CLOCK_TOP=top, CLOCK_SPEF=spef, CLOCK_SDC=sdc)
     with open(log, 'w') as out:
         done = subprocess.run(['sta', '-no_init', '-exit', os.path.join(HERE, 'clock_arrivals.tcl')],
                               env=env, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
@@ -57,6 +57,7 @@ def tolerance(text):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument('--netlist', required=True)
+    parser.add_argument('--top', default='castlegar_dfe', help="the netlist's top module")
     parser.add_argument('--sdc', required=True)
     parser.add_argument('--corner', nargs=3, action='append', required=True, metavar=('NAME', 'SPEF', 'LIBS'),
                         help='corner name, its parasitics and its Liberty files separated by commas')
@@ -65,6 +66,8 @@ def main():
                         help='mean arrival that the registers of a clock must keep at a corner')
     parser.add_argument('--tolerance', type=tolerance, action='append', default=[], metavar='CLOCK:NS',
                         help='largest distance of that clock\'s mean from its targets')
+    parser.add_argument('--measure', action='append', default=[], metavar='CLOCK',
+                        help='clock whose mean arrival must be measured at every corner, with no target')
     parser.add_argument('--work', required=True, help='folder for the timer logs')
     parser.add_argument('--json')
     args = parser.parse_args()
@@ -83,7 +86,7 @@ def main():
     misses, figures, buffers = [], {}, {}
     print(f'{"clock":9} {"corner":6} {"registers":>9} {"mean ns":>8} {"max ns":>8} {"skew ns":>8} {"SRAM ns":>14}')
     for name, spef, libs in args.corner:
-        found = arrivals(name, libs.split(','), args.netlist, spef, args.sdc, os.path.join(args.work, f'{name}.log'))
+        found = arrivals(name, libs.split(','), args.netlist, args.top, spef, args.sdc, os.path.join(args.work, f'{name}.log'))
         clocks = sorted({clock for kind, clock in found if kind == 'sink'})
         if not clocks:
             misses.append(f'{name}: no register has a clock arrival')
@@ -111,6 +114,10 @@ def main():
     for clock, corner in means:
         if f'{clock}_{corner}' not in figures:
             misses.append(f'{clock} at {corner}: no register arrival to hold against the mean of {means[(clock, corner)]} ns')
+    for clock in args.measure:
+        for corner in corners:
+            if f'{clock}_{corner}' not in figures:
+                misses.append(f'{clock} at {corner}: no register arrival to measure')
 
     # Tree cells by size, from the netlist (the same at every corner)
     if buffers:

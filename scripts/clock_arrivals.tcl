@@ -2,7 +2,7 @@
 
 foreach library $::env(CLOCK_LIBS) { read_liberty $library }
 read_verilog $::env(CLOCK_NETLIST)
-link_design castlegar_dfe
+link_design $::env(CLOCK_TOP)
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 read_spef $::env(CLOCK_SPEF)

@@ -1,7 +1,7 @@
 # Worst slack and clock arrivals of one mode at one corner on our own
 # extraction, with the database's fill left out or taken as grounded metal
 
-source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] .. flow common.tcl]
 
 set corner $::env(CORNER)
 read_lef $tech_lef

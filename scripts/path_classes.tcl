@@ -2,7 +2,7 @@
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram RM_IHPSG13_1P_512x16_c2_bm_bist
+set sram $::env(CLASS_SRAM)
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $sram_views/lef/$sram.lef

@@ -48,7 +48,7 @@ def cell_models(source, target):
         out.write('`timescale 1ns/10ps\n' + ''.join(modules))
 
 
-def bench(path, ports_found, cycles, stimulus, observed):
+def bench(path, top, ports_found, cycles, stimulus, observed):
     lines = ['`timescale 1ns/10ps', 'module scan_tb;']
     held = {'core_rst_n': 1, 'hresetn': 1, 'scan_mode': 1, 'scan_en': 1}
     connections = []
@@ -56,7 +56,7 @@ def bench(path, ports_found, cycles, stimulus, observed):
         kind = 'reg' if direction == 'input' else 'wire'
         lines.append(f'  {kind} [{width - 1}:0] {name};')
         connections.append(f'.{name}({name})')
-    lines += [f'  castlegar_dfe dut ({", ".join(connections)});',
+    lines += [f'  {top} dut ({", ".join(connections)});',
               f'  reg [{CHAINS - 1}:0] pattern [0:{cycles - 1}];',
               '  integer cycle, out;',
               '  initial begin',
@@ -81,6 +81,7 @@ def bench(path, ports_found, cycles, stimulus, observed):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument('netlist')
+    parser.add_argument('--top', default='castlegar_dfe', help="the netlist's top module")
     parser.add_argument('--def', dest='def_file', required=True, help='the layout, whose chains set the expected lengths')
     parser.add_argument('--lef', action='append', required=True)
     parser.add_argument('--cells', required=True, help="the kit's cell models")
@@ -120,7 +121,7 @@ def main():
     cells = os.path.join(args.work, 'cells.v')
     cell_models(args.cells, cells)
     tb = os.path.join(args.work, 'scan_tb.v')
-    bench(tb, found, cycles, stimulus, observed)
+    bench(tb, args.top, found, cycles, stimulus, observed)
     binary = os.path.join(args.work, 'scan_tb.vvp')
     log = os.path.join(args.work, 'simulation.log')
     with open(log, 'w') as out:

@@ -1,0 +1,24 @@
+# Level castlegar_dfe_lr: the long-reach derivative, with 1024-word echo windows
+
+TOP := castlegar_dfe_lr
+DEFINES := CASTLEGAR_LONG_REACH
+DESIGN := designs/castlegar_dfe_lr.json
+SRAM_MASTER := RM_IHPSG13_1P_1024x16_c2_bm_bist
+LEVEL_SETTINGS := flow/settings_lr.tcl
+SIGNOFF_CONFIG := signoff/castlegar_dfe_lr.toml
+SIGNOFF_150 := signoff/castlegar_dfe_lr_150.toml
+LIMITS := signoff/castlegar_dfe_lr.limits.toml
+FEED_POINTS := signoff/castlegar_dfe_lr.feeds.toml
+
+# The insertion delay is the derivative's own: its mean arrivals are
+# reported at every corner, with no drop-in target
+CLOCK_MEANS := --measure core_clk --measure hclk
+
+# The floorplan check must refuse a die one row taller
+OUTLINE_BAD := taller
+
+# The AFE sees the base's pin order, at the same offsets from the notch's
+# inner corner
+PIN_TABLE = $(BUILD)/afe_pins.rst
+PIN_ORDER := doc/afe_pins.rst
+LAYOUT_PICTURE ?= doc/castlegar_dfe_lr_layout.png
