@@ -81,6 +81,9 @@ def main():
     save = db.SaveLayoutOptions()
     save.format = 'GDS2'
     save.write_context_info = False
+    # No dates in the library and cell headers, so that a rebuild of the same
+    # DEF gives the same file
+    save.gds2_write_timestamps = False
     final.write(args.out, save)
     box = final.top_cell().dbbox()
     print(f'{args.out}: {len(used)} cells under {args.top}, {box.width():.2f} x {box.height():.2f} um')
