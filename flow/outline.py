@@ -9,14 +9,16 @@ import re
 import netlist_area
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Numeric settings of the files in order, a later value over an earlier one."""
     settings = {}
     pattern = re.compile(r'^\s*set\s+([a-z_]+)\s+([-0-9.]+)\s*$')
-    with open(path) as text:
-        for line in text:
-            found = pattern.match(line)
-            if found:
-                settings[found.group(1)] = float(found.group(2))
+    for path in [paths] if isinstance(paths, str) else paths:
+        with open(path) as text:
+            for line in text:
+                found = pattern.match(line)
+                if found:
+                    settings[found.group(1)] = float(found.group(2))
     return settings
 
 
@@ -30,16 +32,21 @@ def scan_growth(masters, areas):
 
 
 # The core is inset from every edge of the die, the notch's too, so its notch
-# is W/3 x 2H/5 like the die's.
+# is the die's: W/3 x 2H/5, or the fixed size of a level whose AFE notch
+# does not scale with the die.
 def core_area(width, height, settings):
     margin_x, margin_y = settings['margin_x'], settings['margin_y']
-    return (width - 2 * margin_x) * (height - 2 * margin_y) - 2 * width * height / 15
+    if settings.get('notch_fixed'):
+        notch = settings['notch_width'] * settings['notch_height']
+    else:
+        notch = 2 * width * height / 15
+    return (width - 2 * margin_x) * (height - 2 * margin_y) - notch
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument('figures', help='cells and area of the synthesized netlist (JSON)')
-    parser.add_argument('--settings', required=True)
+    parser.add_argument('--settings', action='append', required=True, help='flow settings, later files over earlier')
     parser.add_argument('--liberty', action='append', required=True)
     parser.add_argument('--json', required=True)
     parser.add_argument('--tcl', required=True)
@@ -60,19 +67,31 @@ def main():
     # on the grid whose L holds the needed area, with every corner of die and
     # core on the site and row grid. The floorplan moves a die corner that is
     # not on a grid of two sites, so the notch, a third of the width, takes
-    # whole pairs of sites. It is printed beside the pinned outline.
-    step_x = 6 * settings['site_width']
-    step_y = 5 * settings['row_height']
-    derived_width = step_x * math.ceil(math.sqrt(needed / settings['aspect']) / step_x)
-    while True:
-        derived_height = step_y * math.ceil(settings['aspect'] * derived_width / step_y)
-        if core_area(derived_width, derived_height, settings) >= needed:
-            break
-        derived_width += step_x
+    # whole pairs of sites. With a fixed notch the width is the base's and
+    # the height takes whole rows. It is printed beside the pinned outline.
+    if settings.get('notch_fixed'):
+        derived_width = settings['die_width']
+        rows = math.ceil(settings['notch_height'] / settings['row_height'])
+        while core_area(derived_width, rows * settings['row_height'], settings) < needed:
+            rows += 1
+        derived_height = rows * settings['row_height']
+    else:
+        step_x = 6 * settings['site_width']
+        step_y = 5 * settings['row_height']
+        derived_width = step_x * math.ceil(math.sqrt(needed / settings['aspect']) / step_x)
+        while True:
+            derived_height = step_y * math.ceil(settings['aspect'] * derived_width / step_y)
+            if core_area(derived_width, derived_height, settings) >= needed:
+                break
+            derived_width += step_x
 
     width, height = settings['die_width'], settings['die_height']
-    notch_x = width / 3
-    notch_y = height * 3 / 5
+    if settings.get('notch_fixed'):
+        notch_x = settings['notch_width']
+        notch_y = height - settings['notch_height']
+    else:
+        notch_x = width / 3
+        notch_y = height * 3 / 5
     margin_x, margin_y = settings['margin_x'], settings['margin_y']
 
     die = [(0, 0), (width, 0), (width, height), (notch_x, height), (notch_x, notch_y), (0, notch_y)]
@@ -115,8 +134,9 @@ def main():
         out.write(f'set centroid {{{flat([centroid])}}}\n')
     print(f'logic {logic:.0f} um2, scan {scan:.0f}, SRAMs {macros:.0f}; '
           f'L core needed {needed:.0f} um2 at {settings["utilization"]:.0%}')
-    print(f'derived die {derived_width:g} x {derived_height:g} um; pinned die {width:g} x {height:g} um, '
-          f'L core {core:.0f} um2, starting utilization {starting / core:.1%}')
+    print(f'derived die {derived_width:g} x {derived_height:g} um ({round(derived_height / settings["row_height"])} rows); '
+          f'pinned die {width:g} x {height:g} um ({round(height / settings["row_height"])} rows, '
+          f'{width * height:.0f} um2), L core {core:.0f} um2, starting utilization {starting / core:.1%}')
 
 
 if __name__ == '__main__':
