@@ -66,16 +66,17 @@ def edge_of(box, outline):
     return None
 
 
-def pin_layers(settings):
+def pin_layers(paths):
     layers = {}
     pattern = re.compile(r'^\s*set\s+(horizontal|vertical)_pin_layer\s+(\S+)\s*$')
-    with open(settings) as text:
-        for line in text:
-            found = pattern.match(line)
-            if found:
-                layers[found.group(1)] = found.group(2)
+    for path in paths:
+        with open(path) as text:
+            for line in text:
+                found = pattern.match(line)
+                if found:
+                    layers[found.group(1)] = found.group(2)
     if set(layers) != {'horizontal', 'vertical'}:
-        raise SystemExit(f'{settings}: no pin layer for {sorted({"horizontal", "vertical"} - set(layers))}')
+        raise SystemExit(f'{" ".join(paths)}: no pin layer for {sorted({"horizontal", "vertical"} - set(layers))}')
     return layers
 
 
@@ -86,12 +87,34 @@ def table(title, header, rows):
     return [f'.. table:: {title}', '', rule, line(header), rule, *(line(row) for row in rows), rule, '']
 
 
+def read_tables(path):
+    """{title: [(order, pin, distance from the corner, layer)]} of a table file that this script wrote."""
+    tables = {}
+    title = None
+    rules = 0
+    with open(path) as text:
+        for line in text:
+            found = re.match(r'^\.\. table:: (.*)$', line)
+            if found:
+                title, rules = found.group(1), 0
+                tables[title] = []
+            elif title and re.match(r'^\s+=+(\s+=+)*\s*$', line):
+                rules += 1
+            elif title and rules == 2 and line.strip():
+                order, pin, _, distance, layer = re.split(r'\s{2,}', line.strip())
+                tables[title].append((order, pin, distance, layer))
+    if not tables:
+        raise SystemExit(f'{path}: no pin table')
+    return tables
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument('pins', help="the pin plan's pins.txt")
     parser.add_argument('--outline', required=True)
-    parser.add_argument('--settings', required=True)
+    parser.add_argument('--settings', action='append', required=True, help='flow settings, later files over earlier')
     parser.add_argument('--out', required=True)
+    parser.add_argument('--match', help="another level's tables, whose order and offsets these must repeat")
     args = parser.parse_args()
 
     with open(args.outline) as text:
@@ -109,7 +132,7 @@ def main():
 
     # Counted from the notch's inner corner, where its two edges meet
     corner, = set(sides['notch east'][:2]) & set(sides['notch south'][:2])
-    lines = [f'.. Written by flow/pin_table.py from {args.pins} and {args.outline}; edit the pin plan, not this file.', '']
+    lines = ['.. Written by flow/pin_table.py from the pin plan; edit the plan, not this file.', '']
     for edge, title in AFE_EDGES:
         pins = by_edge.get(edge)
         if not pins:
@@ -128,6 +151,23 @@ def main():
         out.write('\n'.join(lines))
     counts = ', '.join(f'{len(by_edge[edge])} on the {edge} edge' for edge, _ in AFE_EDGES)
     print(f'{args.out}: {counts}')
+
+    # Same pins in the same order at the same offsets from the inner corner
+    if args.match:
+        ours, theirs = read_tables(args.out), read_tables(args.match)
+        misses = [f'{title}: not in {args.match}' for title in ours if title not in theirs]
+        misses += [f'{title}: not in {args.out}' for title in theirs if title not in ours]
+        for title in set(ours) & set(theirs):
+            for row, other in zip(ours[title], theirs[title]):
+                if row != other:
+                    misses.append(f'{title}: {" ".join(row)} against {" ".join(other)}')
+            if len(ours[title]) != len(theirs[title]):
+                misses.append(f'{title}: {len(ours[title])} pins against {len(theirs[title])}')
+        for miss in misses:
+            print(f'MISS {miss}')
+        if misses:
+            raise SystemExit(f'{args.out}: {len(misses)} rows differ from {args.match}')
+        print(f'{args.out}: order and offsets as in {args.match}')
 
 
 if __name__ == '__main__':

@@ -51,7 +51,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument('outline')
     parser.add_argument('netlist')
-    parser.add_argument('--settings', required=True)
+    parser.add_argument('--settings', action='append', required=True, help='flow settings, later files over earlier')
     parser.add_argument('--sram-lef', required=True)
     parser.add_argument('--pins', required=True)
     parser.add_argument('--macros', required=True)
@@ -106,7 +106,7 @@ def main():
 
     # Die east edge, centred on the L's centroid
     video = bits('vid_data', 'vid_valid')
-    centroid_y = height * (0.5 - 8 / 75) * 15 / 13
+    centroid_y = outline['centroid'][1]
     start = centroid_y - len(video) * settings['pin_pitch'] / 2
     for name, y in spread(video, start, settings['pin_pitch']):
         places.append((name, 'horizontal', width - length / 2, on_grid(y, track_y)))
