@@ -291,7 +291,7 @@ detailed_placement
 # sized together as one more step: a size of the trunk or root alone moved
 # core_clk's mean by 8, 80 or 125 ps, and the cells behind the root by 43.
 # A tree later than its target is only reported, since its held cells are
-# the largest already.
+# the largest already. A clock without a target keeps its tree as built.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
@@ -304,8 +304,12 @@ proc mean_arrival {clock} {
 }
 
 dict for {clock cells} $held {
-    set target [dict get $clock_mean_targets $clock]
     set mean [mean_arrival $clock]
+    if {![dict exists $clock_mean_targets $clock]} {
+        puts [format "%s mean %.3f ns at slow, no target" $clock $mean]
+        continue
+    }
+    set target [dict get $clock_mean_targets $clock]
     puts [format "%s mean %.3f ns at slow, target %.3f ns" $clock $mean $target]
     if {$mean > $target + $clock_trim_step} {
         puts [format "%s is %.3f ns late, with its held cells at the largest size" $clock [expr {$mean - $target}]]

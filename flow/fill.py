@@ -130,6 +130,12 @@ def metal(layout, top, pairs, routed):
     return found
 
 
+def local_box(local, die_box, dbu):
+    """A local rule's box in dbu: the window of the given size in the die's northwest corner."""
+    size = round(local['northwest_window'] / dbu)
+    return db.Box(die_box.left, die_box.top - size, die_box.left + size, die_box.top)
+
+
 def cut_lines(box, size, space, offset):
     """A grid of lines one fill space wide, with cells of the largest fill shape between them."""
     pitch = size + space
@@ -301,7 +307,7 @@ def main():
             for local in fill.get('local', []):
                 if name not in local['layers']:
                     continue
-                box = db.Region(db.Box(*(um(value) for value in local['box'])))
+                box = db.Region(local_box(local, die.bbox(), dbu))
                 inside = keep_out(name, {**distance, **local.get('distance', {})}, local.get('over', {}))
                 kept = (kept - box) + (inside & box)
             boxes = spaced(fill_boxes(area - kept, grids, um(kit['min_width']), um(fill['space'])), um(fill['space']))

@@ -79,6 +79,12 @@ set signal_layers Metal2-Metal5
 set place_density 0.58
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dl*}
 
+# Spare cells: grid points at most this far apart over the core, 9 x 7 on
+# the base's L. Release 1.1 chose the clusters with a second flop on hclk,
+# and they stay pinned.
+set spare_pitch 190.0
+set spare_hclk_clusters {1 2 6 7 8 11}
+
 # Clock trees
 set clock_root_cell sg13g2_buf_16
 set clock_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

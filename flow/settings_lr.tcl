@@ -12,3 +12,13 @@ set fast_libs [list [lindex $fast_libs 0] $sram_views/lib/${sram_master}_fast_1p
 # 54% starting utilization: 396 rows, a bounding box of 2,383,991 um2.
 set notch_fixed 1
 set die_height 1496.88
+
+# Spare cells: the same pitch gives 9 x 8 grid points on the taller core.
+# The clusters with a second flop on hclk are those where bus registers were
+# a quarter of the registers within 60 um at the first placement, all
+# between the SRAM pairs.
+set spare_hclk_clusters {9 10 17 18 19 26}
+
+# Clock trees: the insertion delay is the derivative's own, so the trees
+# are not trimmed to the base's mean arrival
+set clock_mean_targets {}

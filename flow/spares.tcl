@@ -9,11 +9,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set scan_masters [dict values $scan_twins]
 
-# Grid over the L: a point is kept where rows cover a square of twice the
-# margin around it, which leaves out the notch, the SRAM keep-outs and the
-# core's edge.
-set spare_columns 9
-set spare_rows 7
+# Grid over the L, its points at most spare_pitch apart: a point is kept
+# where rows cover a square of twice the margin around it, which leaves out
+# the notch, the SRAM keep-outs and the core's edge.
+set core [$block getCoreArea]
+set spare_columns [expr {int(ceil([$core dx] / ($spare_pitch * $dbu)))}]
+set spare_rows [expr {int(ceil([$core dy] / ($spare_pitch * $dbu)))}]
 set spare_margin 25.0
 set row_boxes [lmap row [$block getRows] { set box [$row getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
 
@@ -25,7 +26,6 @@ proc on_rows {x y} {
     return 0
 }
 
-set core [$block getCoreArea]
 set reach [expr {round($spare_margin * $dbu)}]
 set points {}
 for {set column 0} {$column < $spare_columns} {incr column} {
@@ -41,15 +41,38 @@ for {set column 0} {$column < $spare_columns} {incr column} {
         if {$covered} { lappend points [list $x $y] }
     }
 }
-puts "spare clusters: [llength $points] of [expr {$spare_columns * $spare_rows}] grid points"
+puts "spare clusters: [llength $points] of $spare_columns x $spare_rows grid points"
 if {![llength $points]} { error "no grid point lies on the rows" }
 
-# Clusters with a second flop on hclk. Release 1.1 chose them where bus
-# registers were at least a quarter of the registers within 60 um, so that a
-# fix in the hclk domain needs no clock wiring and stays on chain 8. They are
-# pinned to that choice, so the spare set stays the same when the logic
-# around it moves.
-set hclk_clusters {1 2 6 7 8 11}
+# Clusters with a second flop on hclk (spare_hclk_clusters) are chosen where
+# bus registers are at least a quarter of the registers within 60 um, so
+# that a fix in the hclk domain needs no clock wiring and stays on chain 8.
+# The choice is pinned in the settings, so the spare set stays the same when
+# the logic around it moves, and the rule is reported here beside it.
+set bus_registers {}
+foreach cell [all_registers -clock [get_clocks hclk]] { dict set bus_registers [get_full_name $cell] 1 }
+set registers {}
+foreach cell [all_registers] {
+    set box [[sta::sta_to_db_inst $cell] getBBox]
+    lappend registers [list [dict exists $bus_registers [get_full_name $cell]] [$box xCenter] [$box yCenter]]
+}
+set near [expr {60.0 * $dbu}]
+set chosen {}
+set index 0
+foreach point $points {
+    lassign $point x y
+    set bus 0
+    set all 0
+    foreach item $registers {
+        lassign $item on_bus rx ry
+        if {hypot($rx - $x, $ry - $y) > $near} continue
+        incr all
+        incr bus $on_bus
+    }
+    if {$all && 4 * $bus >= $all} { lappend chosen $index }
+    incr index
+}
+puts "clusters where bus registers are a quarter within 60 um: $chosen; pinned: $spare_hclk_clusters"
 
 set scan_flops {}
 foreach inst [$block getInsts] {
@@ -118,7 +141,7 @@ foreach point $points {
     }
 
     set clocks {core_clk}
-    if {$cluster in $hclk_clusters} { lappend clocks hclk }
+    if {$cluster in $spare_hclk_clusters} { lappend clocks hclk }
     set next_x $x
     set n 0
     foreach clock $clocks {

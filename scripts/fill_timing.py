@@ -24,10 +24,10 @@ def stop(message):
 
 
 def margin(settings, name):
-    match = re.search(rf'^set {name} ([0-9.]+)\s*$', settings, re.M)
-    if not match:
+    found = re.findall(rf'^set {name} ([0-9.]+)\s*$', settings, re.M)
+    if not found:
         stop(f'flow settings hold no {name}')
-    return float(match.group(1))
+    return float(found[-1])
 
 
 def skew_limit(path):
@@ -38,11 +38,28 @@ def skew_limit(path):
     return float(match.group(1))
 
 
-def clock_windows(path):
-    """The fill rules' windows where fill comes nearer to clock wires, as {name: box}."""
+def die_box(def_file):
+    """The bounding box of the DEF's DIEAREA in um."""
+    with open(def_file) as handle:
+        text = handle.read()
+    units = re.search(r'UNITS DISTANCE MICRONS (\d+)', text)
+    area = re.search(r'^DIEAREA(.*?);', text, re.M | re.S)
+    if not units or not area:
+        stop(f'{def_file} has no UNITS or DIEAREA')
+    points = [(int(x) / int(units[1]), int(y) / int(units[1]))
+              for x, y in re.findall(r'\(\s*(-?\d+)\s+(-?\d+)\s*\)', area[1])]
+    xs, ys = [x for x, _ in points], [y for _, y in points]
+    return min(xs), min(ys), max(xs), max(ys)
+
+
+def clock_windows(path, die):
+    """The fill rules' windows where fill comes nearer to clock wires, as {name: box}, each the
+    square of its size in the die's northwest corner."""
     with open(path, 'rb') as handle:
         rules = tomllib.load(handle)
-    boxes = [entry['box'] for entry in rules['fill'].get('local', [])
+    left, _, _, top = die
+    boxes = [[left, round(top - entry['northwest_window'], 3), left + entry['northwest_window'], top]
+             for entry in rules['fill'].get('local', [])
              if 'clock' in entry.get('distance', {}) or 'clock' in entry.get('over', {})]
     if not boxes:
         stop(f'{path} has no window with its own distance to clock wires')
@@ -104,7 +121,8 @@ def inside(box, x, y):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('def_file')
-    parser.add_argument('--settings', default='flow/settings.tcl')
+    parser.add_argument('--settings', action='append', help='flow settings, later files over earlier '
+                        '(flow/settings.tcl if none)')
     parser.add_argument('--specification', default='doc/specification.rst')
     parser.add_argument('--rules', default='flow/fill_rules.toml')
     parser.add_argument('--work', required=True)
@@ -115,11 +133,13 @@ def main():
     if not os.path.isfile(args.def_file):
         stop(f'no layout {args.def_file}')
     os.makedirs(args.work, exist_ok=True)
-    with open(args.settings) as handle:
-        settings = handle.read()
+    settings = ''
+    for path in args.settings or ['flow/settings.tcl']:
+        with open(path) as handle:
+            settings += handle.read()
     bounds = {'setup_slack': margin(settings, 'setup_margin'), 'hold_slack': margin(settings, 'hold_margin')}
     limit = skew_limit(args.specification)
-    windows = clock_windows(args.rules)
+    windows = clock_windows(args.rules, die_box(args.def_file))
 
     cases = [(mode, corner, fill) for mode in MODES for corner in CORNERS for fill in FILLS]
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
