@@ -20,6 +20,8 @@ SPARE_GATES = ('nand', 'nor', 'inv', 'mux')
 SPARE_SHARE = (0.008, 0.012)
 SPARE_SPAN_UM = 50.0
 SPARE_REACH_UM = 175.0
+SPARE_ROW_STEP_UM = 5.0
+ROW_HEIGHT_UM = 3.78
 # Liberty's default_max_fanout, which sign-off's electrical check holds
 TIE_FANOUT = 8
 
@@ -362,8 +364,8 @@ def spare_cells(layout, lef, wiring, orders, miss, used=frozenset()):
                 flops.append([name, clock, chain_of.get(name)])
         summary.append({'cluster': cluster, 'x_um': round(x, 1), 'y_um': round(y, 1), 'cells': len(cells), 'flops': flops})
 
-    # Every logic cell has a cluster within reach
-    farthest = 0.0
+    # Every logic cell and every place on the rows has a cluster within reach
+    farthest = row_farthest = 0.0
     if centres:
         points = list(centres.values())
         for name in placed:
@@ -375,11 +377,23 @@ def spare_cells(layout, lef, wiring, orders, miss, used=frozenset()):
         farthest **= 0.5
         if farthest > SPARE_REACH_UM:
             miss(f'a cell lies {farthest:.0f} um from the nearest spare cluster, over {SPARE_REACH_UM:g} um')
+        worst = None
+        for (x0, y0), sites, step in layout.rows:
+            length = sites * step
+            for index in range(int(length // SPARE_ROW_STEP_UM) + 2):
+                place = (x0 + min(index * SPARE_ROW_STEP_UM, length), y0 + ROW_HEIGHT_UM / 2)
+                nearest = min((place[0] - x) ** 2 + (place[1] - y) ** 2 for x, y in points)
+                if nearest > row_farthest:
+                    row_farthest, worst = nearest, place
+        row_farthest **= 0.5
+        if row_farthest > SPARE_REACH_UM:
+            miss(f'the rows at ({worst[0]:.0f}, {worst[1]:.0f}) um lie {row_farthest:.0f} um from the nearest '
+                 f'spare cluster, over {SPARE_REACH_UM:g} um')
     else:
         miss('no spare cell')
 
     figures = {'spare_cells': count, 'spare_share': round(share, 4), 'spare_clusters': len(clusters),
-               'spare_reach_um': round(farthest, 1)}
+               'spare_reach_um': round(farthest, 1), 'spare_row_reach_um': round(row_farthest, 1)}
     for clock, flops in sorted(flop_clocks.items(), key=lambda item: str(item[0])):
         figures[f'spare_flops_{clock}'] = flops
     return figures, summary
@@ -389,7 +403,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument('def_file')
     parser.add_argument('--outline', required=True)
-    parser.add_argument('--settings', required=True)
+    parser.add_argument('--settings', action='append', required=True, help='flow settings, later files over earlier')
     parser.add_argument('--limits', required=True)
     parser.add_argument('--lef', action='append', required=True)
     parser.add_argument('--routed', action='store_true', help='also hold the wiring and fill to the targets')
@@ -402,19 +416,29 @@ def main():
     layout = Def(args.def_file)
     lef = Lef(args.lef)
     outline = json.load(open(args.outline))
-    settings_text = open(args.settings).read()
-    setting = lambda name: re.search(rf'^set {name} (.*)$', settings_text, re.M).group(1).strip()
+    settings_text = '\n'.join(open(path).read() for path in args.settings)
+
+    def setting(name, default=None):
+        found = re.findall(rf'^set {name} (.*)$', settings_text, re.M)
+        if not found and default is None:
+            sys.exit(f'{" ".join(args.settings)}: no setting {name}')
+        return found[-1].strip() if found else default
+
     limits = tomllib.load(open(args.limits, 'rb'))
     width, height = outline['width_um'], outline['height_um']
     (notch_x1, notch_y1), (notch_x2, notch_y2) = outline['notch']
     close = lambda a, b: abs(a - b) < 0.01
 
-    # Outline: an L with the notch at the northwest
+    # Outline: an L with the notch at the northwest, W/3 x 2H/5 or of a fixed
+    # size reaching the top edge
     xs = sorted({x for x, _ in layout.die})
     ys = sorted({y for _, y in layout.die})
     if len(layout.die) != 6 or xs != [0, notch_x2, width] or ys != [0, notch_y1, height]:
         miss(f'die is not the planned L: {layout.die}')
-    if not close(notch_x2, width / 3) or abs(notch_y2 - notch_y1 - 2 * height / 5) > 3.78:
+    if float(setting('notch_fixed', '0')):
+        if not close(notch_x1, 0) or not close(notch_y2, height):
+            miss(f'notch ({notch_x1:g}, {notch_y1:g}) to ({notch_x2:g}, {notch_y2:g}) is not at the die\'s northwest corner')
+    elif not close(notch_x2, width / 3) or abs(notch_y2 - notch_y1 - 2 * height / 5) > 3.78:
         miss(f'notch {notch_x2:g} x {notch_y2 - notch_y1:g} um is not W/3 x 2H/5 of {width:g} x {height:g}')
     if not close(notch_x2 - notch_x1, float(setting('notch_width'))) \
             or not close(notch_y2 - notch_y1, float(setting('notch_height'))):
@@ -439,6 +463,9 @@ def main():
         miss(f'starting utilization {starting:.1%} over the L, above {ceiling:.0%}')
     if not close(width, float(setting('die_width'))) or not close(height, float(setting('die_height'))):
         miss(f'die {width:g} x {height:g} um is not the pinned outline')
+    for goal in limits.get('goal', []):
+        if goal.get('figure') == 'die_area_um2' and 'max' in goal and width * height > goal['max']:
+            miss(f'die area {width * height:.0f} um2 is above the limit of {goal["max"]:g} um2')
 
     def in_notch(x, y):
         return x < notch_x2 and y > notch_y1
@@ -567,7 +594,7 @@ def main():
     if args.used_spares:
         spare_figures['spare_cells_used'] = len(used)
 
-    figures = {'starting_utilization': starting, 'placed_utilization': round(placed, 4),
+    figures = {'die_area_um2': round(width * height), 'starting_utilization': starting, 'placed_utilization': round(placed, 4),
                'l_core_um2': core, 'cell_area_um2': round(cells, 1), 'scan_flops': len(flops), 'chains': chain_count,
                **spare_figures}
     if args.routed:
