@@ -81,7 +81,13 @@ module ahb_registers
   localparam logic [6:0] WORD_COEF_LANDED = 7'd28;
 
   localparam logic [7:0] REVISION = 8'h01;
-  localparam logic [31:0] ID_VALUE = {16'hCA5D, REVISION, 8'(ECHO_TAPS)};
+  // The top half tells the macro, and so the range of the echo delays
+`ifdef CASTLEGAR_LONG_REACH
+  localparam logic [15:0] PART = 16'hCA5E;
+`else
+  localparam logic [15:0] PART = 16'hCA5D;
+`endif
+  localparam logic [31:0] ID_VALUE = {PART, REVISION, 8'(ECHO_TAPS)};
 
   typedef enum logic [1:0] {
     PHASE_IDLE,
@@ -109,14 +115,14 @@ module ahb_registers
     return feedforward | feedback | echo;
   endfunction
 
-  function automatic logic [9:0] clamp_delay(logic [31:0] value);
-    logic [9:0] clamped;
+  function automatic logic [ECHO_DELAY_WIDTH-1:0] clamp_delay(logic [31:0] value);
+    logic [ECHO_DELAY_WIDTH-1:0] clamped;
     if (value < 32'd16) begin
-      clamped = 10'd16;
-    end else if (value > 32'd512) begin
-      clamped = 10'd512;
+      clamped = ECHO_DELAY_WIDTH'(16);
+    end else if (value > 32'(ECHO_DEPTH)) begin
+      clamped = ECHO_DELAY_WIDTH'(ECHO_DEPTH);
     end else begin
-      clamped = value[9:0];
+      clamped = value[ECHO_DELAY_WIDTH-1:0];
     end
     return clamped;
   endfunction
@@ -189,10 +195,10 @@ module ahb_registers
         value[9:0] = set.template_level[6];
         value[25:16] = set.template_level[7];
       end
-      WORD_ECHO_DELAY0: value[9:0] = set.echo_delay[0];
-      WORD_ECHO_DELAY1: value[9:0] = set.echo_delay[1];
-      WORD_ECHO_DELAY2: value[9:0] = set.echo_delay[2];
-      WORD_ECHO_DELAY3: value[9:0] = set.echo_delay[3];
+      WORD_ECHO_DELAY0: value[ECHO_DELAY_WIDTH-1:0] = set.echo_delay[0];
+      WORD_ECHO_DELAY1: value[ECHO_DELAY_WIDTH-1:0] = set.echo_delay[1];
+      WORD_ECHO_DELAY2: value[ECHO_DELAY_WIDTH-1:0] = set.echo_delay[2];
+      WORD_ECHO_DELAY3: value[ECHO_DELAY_WIDTH-1:0] = set.echo_delay[3];
       WORD_STATUS: value[6:0] = {status.lock_lost, status.overrun, status.locked, handshake_flags};
       WORD_LINE_ERROR: value = status.line_error;
       WORD_CONFIG_LANDED: value = status.config_landed;

@@ -1,5 +1,10 @@
-// Castlegar-DFE, the adaptive coax equalizer macro
+// Castlegar-DFE, the adaptive coax equalizer macro, and its long-reach
+// derivative with 1024-sample echo windows
+`ifdef CASTLEGAR_LONG_REACH
+module castlegar_dfe_lr
+`else
 module castlegar_dfe
+`endif
   import castlegar_pkg::*;
 #(
   parameter int ECHO_TAPS = 6

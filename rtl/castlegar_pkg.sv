@@ -14,6 +14,17 @@ package castlegar_pkg;
   localparam int ECHO_WINDOWS = 4;
   localparam int TEMPLATE_LENGTH = 8;
 
+  // Echo depth: 512 output samples, or 1024 in the long-reach macro. The
+  // delay field holds the depth itself, so it is one bit wider than the
+  // address.
+`ifdef CASTLEGAR_LONG_REACH
+  localparam int ECHO_DEPTH = 1024;
+`else
+  localparam int ECHO_DEPTH = 512;
+`endif
+  localparam int ECHO_ADDRESS_WIDTH = $clog2(ECHO_DEPTH);
+  localparam int ECHO_DELAY_WIDTH = ECHO_ADDRESS_WIDTH + 1;
+
   // coefficient index map seen from the bus
   localparam int COEF_INDEX_WIDTH = 7;
   localparam int FB_INDEX_BASE = 32;
@@ -47,7 +58,7 @@ package castlegar_pkg;
     logic [11:0] fall_start;
     logic [11:0] rise_start;
     logic [TEMPLATE_LENGTH-1:0][9:0] template_level;
-    logic [ECHO_WINDOWS-1:0][9:0] echo_delay;
+    logic [ECHO_WINDOWS-1:0][ECHO_DELAY_WIDTH-1:0] echo_delay;
   } config_t;
 
   // Status sent from the core to the fabric. The loss-of-lock flag came with

@@ -62,7 +62,7 @@ module config_transfer
     fall_start: 12'd0,
     rise_start: 12'd90,
     template_level: {10'h2CF, 10'h2DE, 10'h306, 10'h342, 10'h388, 10'h3C4, 10'h3EC, 10'h000},
-    echo_delay: {4{10'd512}}
+    echo_delay: {4{ECHO_DELAY_WIDTH'(ECHO_DEPTH)}}
   };
 
   assign config_defaults = DEFAULTS;

@@ -1,10 +1,12 @@
-// Delay line store of one echo window, 512 words of one sample
-module echo_sram (
+// Delay line store of one echo window, one sample in each of ECHO_DEPTH words
+module echo_sram
+  import castlegar_pkg::*;
+(
   input  logic clk,
   input  logic enable,
   input  logic write,
   input  logic read,
-  input  logic [8:0] address,
+  input  logic [ECHO_ADDRESS_WIDTH-1:0] address,
   input  logic [9:0] write_data,
   output logic [9:0] read_data
 );
@@ -12,7 +14,11 @@ module echo_sram (
   logic [15:0] macro_out;
 
   // BIST port off, A_DLY tied high
+`ifdef CASTLEGAR_LONG_REACH
+  RM_IHPSG13_1P_1024x16_c2_bm_bist macro (
+`else
   RM_IHPSG13_1P_512x16_c2_bm_bist macro (
+`endif
     .A_CLK(clk),
     .A_MEN(enable),
     .A_WEN(write),
@@ -27,7 +33,7 @@ module echo_sram (
     .A_BIST_MEN(1'b0),
     .A_BIST_WEN(1'b0),
     .A_BIST_REN(1'b0),
-    .A_BIST_ADDR(9'b0),
+    .A_BIST_ADDR('0),
     .A_BIST_DIN(16'b0),
     .A_BIST_BM(16'b0)
   );

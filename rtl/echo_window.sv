@@ -1,13 +1,15 @@
 // One echo canceller window
 //
-// The window keeps d in its own SRAM. In period m it reads r(m+1) from
-// (m+1-D) mod 512 at the end of phase 1, captures it at the SRAM pins on the
-// boundary and writes d(m-2) to (m-2) mod 512 on that same edge. A sample
-// index below zero reads as a forced zero, judged by a period count that
-// saturates at 512. The taps form a transposed chain, in which tap k is
-// formed by multiplier k mod M in phase k div M and summed into its partial
-// sum in the next cycle.
+// The window keeps d in its own SRAM of ECHO_DEPTH words (512, or 1024 in the
+// long-reach macro). In period m it reads r(m+1) from (m+1-D) mod ECHO_DEPTH
+// at the end of phase 1, captures it at the SRAM pins on the boundary and
+// writes d(m-2) to (m-2) mod ECHO_DEPTH on that same edge. A sample index
+// below zero reads as a forced zero, judged by a period count that saturates
+// at ECHO_DEPTH. The taps form a transposed chain, in which tap k is formed
+// by multiplier k mod M in phase k div M and summed into its partial sum in
+// the next cycle.
 module echo_window
+  import castlegar_pkg::*;
   import engine_pkg::*;
 #(
   parameter int TAPS = 6
@@ -18,7 +20,7 @@ module echo_window
   input  logic [3:0] phase,
   input  logic advance,
   input  logic signed [9:0] data,
-  input  logic [9:0] delay,
+  input  logic [ECHO_DELAY_WIDTH-1:0] delay,
   input  logic [TAPS-1:0][13:0] coefficients,
   output logic signed [sum_width(TAPS)-1:0] echo_sum,
   output logic [TAPS-1:0] data_negative,
@@ -60,25 +62,25 @@ module echo_window
   end
 
   // write pointer and period count
-  logic [8:0] write_pointer;
-  logic [9:0] age;
+  logic [ECHO_ADDRESS_WIDTH-1:0] write_pointer;
+  logic [ECHO_ADDRESS_WIDTH:0] age;
 
   always_ff @(posedge phase_clk[3] or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= 9'd510;
+      write_pointer <= ECHO_ADDRESS_WIDTH'(ECHO_DEPTH - 2);
       age <= '0;
     end else begin
       write_pointer <= write_pointer + 1'b1;
-      if (!age[9]) begin
+      if (!age[ECHO_ADDRESS_WIDTH]) begin
         age <= age + 1'b1;
       end
     end
   end
 
   // read address, then write address
-  logic [8:0] address;
-  logic [8:0] read_address;
-  assign read_address = write_pointer + 9'd3 - delay[8:0];
+  logic [ECHO_ADDRESS_WIDTH-1:0] address;
+  logic [ECHO_ADDRESS_WIDTH-1:0] read_address;
+  assign read_address = write_pointer + ECHO_ADDRESS_WIDTH'(3) - delay[ECHO_ADDRESS_WIDTH-1:0];
 
   always_ff @(posedge address_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -103,8 +105,29 @@ module echo_window
   assign sram_write = phase[3];
   assign sram_read = phase[1];
 
-  echo_sram store (
+  // The 1024-word SRAM's clock-to-output at the slow corner (up to 7.4 ns)
+  // runs past the idle phase 2 edge at 150 MHz, and its datasheet leaves an
+  // edge inside an access open. Its clock therefore has an edge only for the
+  // two accesses.
+`ifdef CASTLEGAR_LONG_REACH
+  logic sram_clock_enable;
+  logic sram_clk;
+  assign sram_clock_enable = sram_enable;
+
+  clock_gate sram_gate (
     .clk(clk),
+    .enable(sram_clock_enable),
+    .test_enable(test_enable),
+    .gated_clk(sram_clk)
+  );
+`endif
+
+  echo_sram store (
+`ifdef CASTLEGAR_LONG_REACH
+    .clk(sram_clk),
+`else
+    .clk(clk),
+`endif
     .enable(sram_enable),
     .write(sram_write),
     .read(sram_read),
@@ -129,7 +152,8 @@ module echo_window
 
   // The constraints give the capture two cycles from the SRAM clock, so every
   // capture must come at least two edges after a read, with no access in
-  // between. The write on the capture edge itself is fine. The check starts
+  // between, and in the long-reach macro with no SRAM clock edge at all. The
+  // write on the capture edge itself is fine. The check starts
   // with the first read after reset, and its test sits in an if so that the
   // unknown state before the first reset never fails it.
   logic read_seen;
@@ -144,6 +168,12 @@ module echo_window
         assert (read_age == 2'd2)
           else $error("echo window SRAM: capture not two cycles after its read");
       end
+`ifdef CASTLEGAR_LONG_REACH
+      if (read_age != 2'd0 && !step[3]) begin
+        assert (!(sram_clock_enable || test_enable))
+          else $error("echo window SRAM: clock edge between a read and its capture");
+      end
+`endif
       if (sram_enable) begin
         read_seen <= read_seen | (sram_read & ~sram_write);
         read_age <= {1'b0, sram_read & ~sram_write};
@@ -195,6 +225,8 @@ module echo_window
       if (!rst_n) begin
         select <= 4'b0001;
       end else begin
+        assert (select == phase)
+          else $error("echo window multiplier: select register apart from the phase");
         select <= {select[2:0], select[3]};
       end
     end

@@ -100,6 +100,8 @@ module feedforward_filter
       if (!rst_n) begin
         select <= 4'b0001;
       end else begin
+        assert (select == phase)
+          else $error("feedforward multiplier: select register apart from the phase");
         select <= {select[2:0], select[3]};
       end
     end
