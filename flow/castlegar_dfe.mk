@@ -8,7 +8,7 @@ LEVEL_SETTINGS :=
 SIGNOFF_CONFIG := signoff/castlegar_dfe.toml
 SIGNOFF_150 := signoff/castlegar_dfe_150.toml
 LIMITS := signoff/castlegar_dfe.limits.toml
-FEED_POINTS := signoff/castlegar_dfe.shared.toml
+FEED_POINTS := signoff/castlegar_dfe.level.toml
 
 # Mean clock arrival at the registers that the chip balances to: release
 # 1.2's, within 50 ps on core_clk and 100 ps on hclk at every corner

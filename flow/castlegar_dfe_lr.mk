@@ -8,7 +8,7 @@ LEVEL_SETTINGS := flow/settings_lr.tcl
 SIGNOFF_CONFIG := signoff/castlegar_dfe_lr.toml
 SIGNOFF_150 := signoff/castlegar_dfe_lr_150.toml
 LIMITS := signoff/castlegar_dfe_lr.limits.toml
-FEED_POINTS := signoff/castlegar_dfe_lr.feeds.toml
+FEED_POINTS := signoff/castlegar_dfe_lr.level.toml
 
 # The insertion delay is the derivative's own: its mean arrivals are
 # reported at every corner, with no drop-in target

@@ -1,9 +1,9 @@
-include = ["signoff/castlegar_dfe.limits.toml", "signoff/castlegar_dfe.shared.toml"]
+include = ["signoff/castlegar_dfe.limits.toml", "signoff/castlegar_dfe.shared.toml", "signoff/castlegar_dfe.level.toml"]
 design = "design.json"
 
 [vars]
-layout = "build/flow/layout/final"
-netlist = "build/flow/synth/castlegar_dfe"
+layout = "build/castlegar_dfe/layout/final"
+netlist = "build/castlegar_dfe/synth/castlegar_dfe"
 
 [files]
 synth = "$netlist.v"
