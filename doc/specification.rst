@@ -6,7 +6,9 @@ receiver. It is a fractionally spaced decision feedback equalizer with a
 four-window echo canceller, adapted by sign-data LMS on the sync regions of
 each video line, and it is hardened once as the macro ``castlegar_dfe`` on IHP
 SG13G2. The receiver places four copies, each in an L around its channel's AFE
-and ADC macro.
+and ADC macro. From release 4.0 the same sources also build a second macro,
+the long-reach derivative ``castlegar_dfe_lr``, whose echo windows reach
+twice as far (section *The long-reach derivative*).
 
 The block takes 10-bit samples at 60 Msps from the resampler and returns one
 equalized 10-bit sample every four cycles of the 120 MHz core clock (30 Msps).
@@ -140,6 +142,8 @@ six are written as zero. A window has ceil(ECHO_TAPS/4) multipliers.
 The delay register clamps a written value into 16 .. 512 and reads back the
 clamped value. The forced zero applies to sample indices below zero, so no
 delay setting reads a word that was not written since the last core reset.
+In the long-reach derivative 1024 takes the place of 512 throughout this
+section.
 
 Output
 ------
@@ -323,7 +327,10 @@ register's value and turns on the multiplier's own gated clock, which is
 enabled exactly when the phase advances, so it equals the phase in every
 cycle by construction and holds the next cycle's choice one cycle ahead.
 A first form with two select registers per multiplier cost 1.9 mW at
-120 MHz, more than the power budget left.
+120 MHz, more than the power budget left. From release 4.0 an assertion in
+every multiplier of both macros checks on each advancing edge that the
+select register equals the phase that it copies. Synthesis ignores the
+assertion, so the base's netlist is unchanged by it.
 
 The scaled errors and the adapt enable are registered once in the error unit
 and broadcast to all 64 updaters (72 at 8 echo taps), which use them on the next boundary. A
@@ -619,7 +626,10 @@ aaebf38, section Held data). The fourth and fifth are release 3.0's for the
 Memories) and one select register per multiplier (commit 864de01, section
 *Freeze and adapt broadcast*). Each was judged by its path class at
 placement (section *The 150 MHz grade*). The outline stayed pinned through
-all five.
+all five. Release 4.0 adds the echo depth by a define and the select
+registers' assertion (commit dbc5023, section *The long-reach derivative*).
+Neither changes the base's netlist, so the base's outline and figures stay
+as they are.
 
 The grid has Metal1 rails, Metal5 straps over the SRAMs that cross their
 Metal4 supply pins, and TopMetal1 straps that are the block's VDD and VSS
@@ -783,6 +793,150 @@ branches behind the ``core_clk`` gates are now built by the flow's own
 script (section Clock tree). The flow repairs hold 20 ps past the 0.1 ns
 margin, since sign-off's extraction read release 2.0's worst hold 2 ps
 under it.
+
+The long-reach derivative
+-------------------------
+
+On long coax runs a channel can carry echoes later than the 512 output
+samples (17.1 us at 30 Msps) that the base's windows reach. Release 4.0
+therefore adds a second macro, ``castlegar_dfe_lr``, whose windows reach
+1024 output samples: 34.1 us at 30 Msps and 27.3 us at 37.5 Msps. It is
+built from the same sources. Its ports, clocks, modes, ECHO_TAPS (6),
+arithmetic, register map and every cycle at the ports are the base's, and
+only the echo depth differs:
+
+==========================  ===================================  ===================================
+item                        ``castlegar_dfe``                    ``castlegar_dfe_lr``
+==========================  ===================================  ===================================
+echo SRAM                   RM_IHPSG13_1P_512x16_c2_bm_bist      RM_IHPSG13_1P_1024x16_c2_bm_bist
+SRAM size                   236.8 x 191.34 um                    236.8 x 336.46 um
+delay D_w                   16 .. 512 output samples             16 .. 1024 output samples
+write pointer, address      9 bits                               10 bits
+``ECHO_DELAYn`` field       [9:0], clamped to 16 .. 512          [10:0], clamped to 16 .. 1024
+delay after reset           512                                  1024
+forced-zero period count    saturates at 512                     saturates at 1024
+``ID``                      0xCA5D0106                           0xCA5E0106
+SRAM clock                  free-running                         gated to the two access edges
+==========================  ===================================  ===================================
+
+The echo canceller's functions hold with 1024 in place of 512. A window
+writes d(n) to address n mod 1024 and reads r_w(n+1) from address
+(n+1-D) mod 1024, and a window's read data is forced to zero until it has
+written D_w samples since the last core reset. The 1024x16 has its pins on
+the same edge at the same places as the 512x16, with one more address bit.
+
+The delay field holds the depth itself, so it is one bit wider than the
+address. It reaches the windows through the configuration crossing like
+every other field of the set, so the fabric copy, the received copy and
+the core copy of the set (``fabric_config``, ``received_config`` and
+``core_config``) each hold 4 more bits, one per window.
+
+One set of sources
+~~~~~~~~~~~~~~~~~~
+
+The define ``CASTLEGAR_LONG_REACH`` chooses the macro. Each level's design
+file sets its defines: ``designs/castlegar_dfe_lr.json`` sets this one and
+``design.json`` sets none. With the define the top module is
+``castlegar_dfe_lr``, and ``castlegar_pkg`` sets ECHO_DEPTH to 1024, from
+which ECHO_ADDRESS_WIDTH (10) and ECHO_DELAY_WIDTH (11) follow. The define
+also chooses the SRAM in ``echo_sram``, the top half of ``ID`` and the SRAM
+clock gate below. The wrapper ``echo_sram`` names either SRAM ``macro``, so
+the constraints' ``*store.macro/A_CLK`` finds the SRAM clock pins in both
+macros. Without the define the sources compile to release 3.0's netlist
+byte for byte.
+
+A top-level parameter would have been the usual way, but it cannot leave
+the base unchanged. The delay's width sits in the package's configuration
+record, which a parameter of the top cannot reach, and a generate block
+around the SRAM would rename ``*store.macro`` (design review finding H4).
+
+SRAM clock
+~~~~~~~~~~
+
+The 1024x16's clock-to-output at slow is 7.07 to 7.19 ns by its datasheet,
+and its slow Liberty gives up to 7.4 ns into a heavy load. On a
+free-running clock at 150 MHz, the idle phase 2 edge would reach the macro
+6.667 ns after the read, while its output is still changing. The datasheet
+gives a one-cycle access and says nothing of an edge inside it, so we do
+not give it one. Each SRAM of the derivative is clocked through a
+``clock_gate`` of its own (``sram_gate`` in ``echo_window``), whose enable
+is the access enable ``phase[1] | phase[3]``. The macro then sees an edge
+only for the read (phase 1) and for the capture and write (phase 3), and
+13.33 ns lie between the read and its capture at 150 MHz. The multicycle
+path of two cycles for setup and one for hold from ``*store.macro/A_CLK``
+to the capture registers carries over as it is. The window's assertion on
+the schedule (section Memories) also holds in the derivative that the SRAM
+clock has no edge between a read and its capture.
+
+The base keeps its free-running SRAM clock, because its netlist must stay
+release 3.0's. By the slowest entry of its slow Liberty, before the
+timing's 5% OCV derate, the 512x16 read ends by 6.56 ns, 0.1 ns before the
+idle phase 2 edge at 150 MHz. That 0.1 ns is a listed margin of the base,
+which no check holds (design review finding H5).
+
+Outline
+~~~~~~~
+
+The AFE in the notch is the base's, so the derivative keeps the base's
+notch (530.88 x 536.76 um at the northwest corner) and width (1592.64 um).
+Only the height grows, and it is derived as the base's outline was, from
+54% starting utilization over the L's core, rounded up to whole rows. The
+derivative's synthesis gives:
+
+=========================================  =============
+synthesized cells (44,911 cells)           687,240 um2
+scan twins (6,218 flip-flops)              91,402 um2
+four 1024x16 SRAMs                         318,695 um2
+starting area                              1,097,337 um2
+L core needed at 54%                       2,032,106 um2
+=========================================  =============
+
+With the same inset and the fixed notch, the L's core area is
+(1592.64 - 20.16)(H - 22.68) - 530.88 x 536.76, so H must be at least
+1496.2 um. On the row grid of 3.78 um that is 396 rows:
+
+=========================  ==========================================
+die bounding box W x H     1592.64 x 1496.88 um (2,383,991 um2)
+notch                      x 0 to 530.88 um, y 960.12 to 1496.88 um
+L core                     2,033,195 um2
+starting utilization       54.0%
+=========================  ==========================================
+
+The limits allow a bounding box of at most 2,402,000 um2, which is 398
+rows. The outline is pinned in the level's own settings
+(``flow/settings_lr.tcl``), and the floorplan check holds it as it holds
+the base's. It fails on a die one row taller, on a notch of another size
+or place, and on a bounding box over the limit.
+
+The SRAMs stand on the south edge in the base's slots, order and
+mirroring. The notch pins keep their offsets from the notch's inner corner,
+so the AFE sees the base's pin order, and the video pins stand at the
+height of the derivative's own centroid (683.27 um). The spare grid (51
+clusters on 9 x 8 grid points), the fill window at the notch and the IR
+feed points are derived from the level's outline, not taken from the
+base's die (design review finding H3). The derivative is a new macro, not
+a drop-in, so its clock trees keep the insertion delay that they are built
+with and are not trimmed to release 1.2's mean arrival.
+
+Power
+~~~~~
+
+The derivative's power goals are the base's plus what the larger SRAMs
+add. In the base's workload the four SRAMs draw 2.35 mW at 120 MHz (run
+record *Release 2.0*, section *Where the power went*). By the kit's
+typical Liberty a 1024x16 write takes 32.92 pJ against 23.47 pJ, and a read
+26.49 pJ against 19.57 pJ, so a period's read and write take about 38% more.
+That is about 0.9 mW more at 120 MHz and 1.1 mW more at 150 MHz (design
+review finding H2). Power is measured on the long-reach workload, whose
+echoes lie beyond 512 samples:
+
+=======================================  =================  ====================
+goal                                     ``castlegar_dfe``  ``castlegar_dfe_lr``
+=======================================  =================  ====================
+workload power, typical, 120 MHz         28.0 mW            29.0 mW
+workload power, typical, 150 MHz         35.0 mW            36.0 mW
+static IR drop at each grade's current   2% per rail        2% per rail
+=======================================  =================  ====================
 
 References
 ----------
