@@ -2,7 +2,9 @@ Castlegar-DFE interface
 =======================
 
 This is what is seen at the ports and in the registers of ``castlegar_dfe``.
-The arithmetic behind the video and timing-error outputs is in
+The long-reach derivative ``castlegar_dfe_lr`` (release 4.0 on) differs
+only in ``ID`` and in the range of the echo delays (section *The long-reach
+derivative*). The arithmetic behind the video and timing-error outputs is in
 *Castlegar-DFE specification*.
 
 ``core_clk`` runs at 120 MHz or, in the 150 MHz grade of the same layout
@@ -10,7 +12,8 @@ The arithmetic behind the video and timing-error outputs is in
 ports see the same cycles at either clock: one result every four
 ``core_clk`` cycles, the latencies of 5 and 9 cycles, and the same freeze.
 Release 3.0 keeps release 2.0's register map, reset values and ``ID``, since
-software sees no change.
+software sees no change, and release 4.0 builds ``castlegar_dfe`` as
+release 3.0 did.
 
 Ports
 -----
@@ -76,7 +79,8 @@ ignored with OKAY. Accesses take no wait states, except in these cases:
 While ``hresetn`` is low the master drives IDLE, as AMBA requires, and the
 slave answers with ``hreadyout`` high and OKAY. Outside a data phase the slave
 also drives ``hreadyout`` high and ``hresp`` low. ``ECHO_DELAYn`` takes the
-whole written word as an unsigned number and clamps it to 16 .. 512.
+whole written word as an unsigned number and clamps it to 16 .. 512
+(16 .. 1024 in the derivative).
 
 Registers
 ---------
@@ -238,3 +242,35 @@ behind it is in reset.
 ``scan_mode`` high
     Resets come straight from their ports, and the clock gates are open while
     ``scan_en`` is high.
+
+The long-reach derivative
+-------------------------
+
+``castlegar_dfe_lr`` cancels echoes up to 1024 output samples late, where
+``castlegar_dfe`` reaches 512. Software sees it differ in ``ID`` and in the
+four delay registers, and nowhere else:
+
+==============  =========================  =================  ====================
+address         register                   ``castlegar_dfe``  ``castlegar_dfe_lr``
+==============  =========================  =================  ====================
+0x000           ``ID``                     0xCA5D0106         0xCA5E0106
+0x040 .. 0x04C  ``ECHO_DELAYn`` field      [9:0]              [10:0]
+0x040 .. 0x04C  ``ECHO_DELAYn`` clamp      16 .. 512          16 .. 1024
+0x040 .. 0x04C  ``ECHO_DELAYn`` reset      0x00000200         0x00000400
+==============  =========================  =================  ====================
+
+``ID[31:16]`` tells the macro, and so the range of the delays: 0xCA5D is the
+base and 0xCA5E the long reach. ``REVISION`` (0x01) and ``ECHO_TAPS`` (6)
+are the same in both. A driver tells the two apart by ``ID[31:16]`` and
+takes the largest delay from it.
+
+Each macro resets every window to its full reach, as the base always has.
+Software that never programs a delay therefore sees the deepest window,
+512 samples on the base and 1024 on the derivative. A driver that wants
+the base's reach on the derivative must write it.
+
+The clamp works as in the base, on the whole word. For example, a write of
+0x00000300 (768) reads back 0x00000200 on the base and 0x00000300 on the
+derivative, and a write of 0xFFFFFFFF reads back 0x00000400 on the
+derivative. Every other register, reset value, access rule and cycle at
+the ports is the base's.
