@@ -8,7 +8,8 @@ release 1.1 (base layers and fill for tape-out) added D1 to D6, and one of
 the plan for release 1.2 (the metal-only revision 01) added E1 to E6, and
 one of the plan for release 2.0 (power recovery on new base layers) added
 P1 to P5, and one of the plan for release 3.0 (the 150 MHz speed grade)
-added G1 to G5.
+added G1 to G5. A review of the plan for release 4.0 (the long-reach
+derivative ``castlegar_dfe_lr``) added H1 to H5.
 Each row gives the failing case, its severity, the fix that is now in the
 specification and the run that covers it. Runs are testbench runs
 (``+test=NAME``) unless they name a flow stage or a model study.
@@ -252,3 +253,28 @@ specification and the run that covers it. Runs are testbench runs
      - minor
      - The bound stays against release 1.2's figures, 50 ps for ``core_clk`` and 100 ps for ``hclk`` at every corner.
      - ``make check-clocks`` at slow, typical and fast against release 1.2's means
+   * - H1
+     - The lock holds the base's testbench, which expects the base's ``ID``, delay clamp and reset delays. Every run that reads ``ID``, a delay clamp or a reset value depends on the depth, so the locked bench cannot serve the derivative.
+     - major
+     - The testbench leaves the lock and takes the depth from the define, and the derivative has its own vectors for the cases that depend on the depth (``workload``, ``echo_delays``, ``valid_drops``). The base's vectors stay locked, and the base's twelve runs must still pass on release 3.0's netlists.
+     - sign-off's lock check and the bench at both levels in CI, and the base's twelve runs on release 3.0's netlists
+   * - H2
+     - The 1024x16 SRAMs take about 38% more per read and write than the 512x16 by the kit's typical Liberty, about 0.9 mW at 120 MHz on the SRAMs' 2.35 mW, which the base's goals of 28.0 and 35.0 mW do not include.
+     - major
+     - The derivative's goals are the base's plus the SRAMs' share, 29.0 mW at 120 MHz and 36.0 mW at 150 MHz, with IR drop within 2% at both.
+     - both sign-off configurations of the derivative (``castlegar_dfe_lr`` and ``castlegar_dfe_lr_150``), with the SRAMs' share from the power table in the run record
+   * - H3
+     - The flow's coordinates belong to the base's die. On the taller L the spare grid would give 42 clusters and leave cells up to 225 um from a cluster, against the 175 um that the floorplan check allows, the fill's window at the notch would end at y 1341.9, and the IR feed points would stop at y 1285.
+     - major
+     - The spare grid, the fill window at the notch and the IR feed points are derived from the level's outline.
+     - the floorplan check with ``--routed`` on the derivative (``make LEVEL=castlegar_dfe_lr check-routed``), the density check, sign-off's IR check
+   * - H4
+     - A top-level parameter for the depth cannot leave the base unchanged. The delay's width sits in the package's configuration record, and a generate block around the SRAM would rename ``*store.macro``, which the constraints name.
+     - minor
+     - The define ``CASTLEGAR_LONG_REACH`` is set in each level's design file, and the wrapper names either SRAM ``macro``.
+     - the base's netlist, routed layout and GDS compared with release 3.0's, and the derivative's sign-off counting its multicycle paths
+   * - H5
+     - On a free-running clock the 1024x16's read (up to 7.4 ns at slow) is still changing at the idle phase 2 edge, 6.667 ns after it at 150 MHz, and the datasheet says nothing of an edge inside an access.
+     - minor
+     - Each SRAM of the derivative is clocked through a clock gate enabled by its access enable, and the window's assertion holds that the SRAM clock has no edge between a read and its capture. The base keeps its free-running clock, and its 0.1 ns margin at 150 MHz is listed.
+     - the assertion in every bench run and on a broken copy (``make sram-schedule-bad``, fault ``sram-clock``, in CI), the derivative's sign-off
