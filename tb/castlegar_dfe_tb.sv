@@ -1,4 +1,4 @@
-// Self-checking top-level testbench of castlegar_dfe
+// Self-checking top-level testbench of castlegar_dfe and its long-reach derivative castlegar_dfe_lr
 `timescale 1ns/1ps
 
 module castlegar_dfe_tb;
@@ -23,6 +23,17 @@ module castlegar_dfe_tb;
   localparam logic [31:0] OVERRUN = 32'h20;
   localparam logic [31:0] LOCK_LOST = 32'h40;
   localparam logic [7:0] REVISION = 8'h01;
+
+  // The long-reach macro doubles the echo depth, which sets the delay's
+  // clamp, reset value and field, and has its own ID.
+`ifdef CASTLEGAR_LONG_REACH
+  localparam logic [15:0] MACRO_ID = 16'hCA5E;
+  localparam int ECHO_DEPTH = 1024;
+`else
+  localparam logic [15:0] MACRO_ID = 16'hCA5D;
+  localparam int ECHO_DEPTH = 512;
+`endif
+  localparam logic [31:0] DELAY_FIELD = 32'(2 * ECHO_DEPTH - 1);
 
   localparam logic [23:0] ONE = 24'h400000;
   localparam int MAIN_TAP = 8;
@@ -87,7 +98,11 @@ module castlegar_dfe_tb;
   // single slave on the bus
   assign hready = hreadyout;
 
+`ifdef CASTLEGAR_LONG_REACH
+  castlegar_dfe_lr dut (
+`else
   castlegar_dfe dut (
+`endif
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .in_sample(in_sample),
@@ -186,11 +201,11 @@ module castlegar_dfe_tb;
   logic [31:0] config_default [CONFIG_REGISTERS] = '{32'h0000_0000, 32'h000B_0B0B, 32'h000D_0D0D, 32'h0001_0000, 32'h0004_0000,
                        32'h0004_0640, 32'h0000_02CD, 32'h0000_0366, 32'h0050_000C, 32'h00C8_0078,
                        32'h005A_0000, 32'h03EC_0000, 32'h0388_03C4, 32'h0306_0342, 32'h02CF_02DE,
-                       32'h0000_0200, 32'h0000_0200, 32'h0000_0200, 32'h0000_0200};
+                       32'(ECHO_DEPTH), 32'(ECHO_DEPTH), 32'(ECHO_DEPTH), 32'(ECHO_DEPTH)};
   logic [31:0] config_mask [CONFIG_REGISTERS] = '{32'h0000_1F77, 32'h001F_1F1F, 32'h001F_1F1F, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
                     32'h0FFF_0FFF, 32'h03FF_03FF, 32'h0000_03FF, 32'h0FFF_0FFF, 32'h0FFF_0FFF,
                     32'h0FFF_0FFF, 32'h03FF_03FF, 32'h03FF_03FF, 32'h03FF_03FF, 32'h03FF_03FF,
-                    32'h0000_03FF, 32'h0000_03FF, 32'h0000_03FF, 32'h0000_03FF};
+                    DELAY_FIELD, DELAY_FIELD, DELAY_FIELD, DELAY_FIELD};
 
   // vectors
   logic [10:0] stimulus [MAX_LINES];
@@ -215,10 +230,31 @@ module castlegar_dfe_tb;
   endfunction
 
   string case_root = default_case_root();
+  logic case_root_given = 1'b0;
+
+  function automatic logic case_exists(input string folder);
+    int file;
+    file = $fopen({folder, "counts.hex"}, "r");
+    if (file == 0) return 1'b0;
+    $fclose(file);
+    return 1'b1;
+  endfunction
+
+  // The long-reach macro takes a case from long_reach where that folder has
+  // one, else the base's, which it passes as long as the case sets no delay
+  // above 512 and reads no ID or delay. A root given by +cases= is taken as is.
+  function automatic string case_folder(input string name);
+`ifdef CASTLEGAR_LONG_REACH
+    string own;
+    own = {case_root, "/long_reach/", name, "/"};
+    if (!case_root_given && case_exists(own)) return own;
+`endif
+    return {case_root, "/", name, "/"};
+  endfunction
 
   task automatic load_case(input string name);
     string folder;
-    folder = {case_root, "/", name, "/"};
+    folder = case_folder(name);
     foreach (counts[i]) counts[i] = 'x;
     $readmemh({folder, "counts.hex"}, counts);
     if ($isunknown(counts[0]) || counts[0] == 0 || counts[0] > MAX_LINES) begin
@@ -242,8 +278,8 @@ module castlegar_dfe_tb;
       fail($sformatf("actions of %s do not end where counts.hex says", name));
       finish_run();
     end
-    $display("case %s: %0d stimulus lines, %0d action groups, %0d outputs, %0d timing errors",
-             name, stimulus_lines, action_groups, vid_total, te_total);
+    $display("case %s from %s: %0d stimulus lines, %0d action groups, %0d outputs, %0d timing errors",
+             name, folder, stimulus_lines, action_groups, vid_total, te_total);
   endtask
 
   // The last sample of each edge must rise from one timing error to the next.
@@ -495,7 +531,7 @@ module castlegar_dfe_tb;
     echo_tap_period = '{0};
     echo_tap_value = '{14'd0};
     delay_period = '{0};
-    delay_value = '{512};
+    delay_value = '{ECHO_DEPTH};
   endtask
 
   function automatic logic [13:0] main_tap_at(input int period);
@@ -752,7 +788,7 @@ module castlegar_dfe_tb;
   // echo delays take the whole word, unsigned
   function automatic logic [31:0] clamp_delay(input logic [31:0] data);
     if (data < 16) return 32'd16;
-    if (data > 512) return 32'd512;
+    if (data > ECHO_DEPTH) return 32'(ECHO_DEPTH);
     return data;
   endfunction
 
@@ -1112,7 +1148,7 @@ module castlegar_dfe_tb;
     int waits;
     int start_cycle;
     int period;
-    logic [31:0] clamp_in [14];
+    logic [31:0] clamp_in [$];
     logic [31:0] patterns [4];
     logic [11:0] unlisted [6];
     logic done;
@@ -1125,7 +1161,7 @@ module castlegar_dfe_tb;
 
     // identity and reset values
     read_register(ID_ADDRESS, value);
-    if (value[31:8] !== {16'hCA5D, REVISION} || value[7:0] < 6 || value[7:0] > 10)
+    if (value[31:8] !== {MACRO_ID, REVISION} || value[7:0] < 6 || value[7:0] > 10)
       fail($sformatf("ID reads %h", value));
     else
       echo_taps = value[7:0];
@@ -1191,10 +1227,12 @@ module castlegar_dfe_tb;
                         $sformatf("pattern %h", patterns[p]));
     end
 
-    // Echo delays clamp the whole word into 16 .. 512. Words above 1023 would
-    // read 16 or a small delay if only the low ten bits were taken.
+    // Echo delays clamp the whole word into 16 .. ECHO_DEPTH. Words such as
+    // 0x400 at depth 512 and 0x800 at 1024 would read 16 or a small delay if
+    // only the bits of the field were taken.
     clamp_in = '{32'd0, 32'd15, 32'd16, 32'd17, 32'd300, 32'd511, 32'd512, 32'd513, 32'd1023,
-                 32'h0000_0400, 32'h0000_0410, 32'h0001_0000, 32'h8000_0020, 32'hFFFF_FFFF};
+                 32'd1024, 32'd1025, 32'h0000_0410, 32'h0000_07FF, 32'h0000_0800, 32'h0000_0810,
+                 32'h0001_0000, 32'h8000_0020, 32'hFFFF_FFFF};
     for (int w = 0; w < 4; w++)
       foreach (clamp_in[k]) begin
         write_register(ECHO_DELAY0_ADDRESS + 12'(4 * w), clamp_in[k]);
@@ -1206,7 +1244,7 @@ module castlegar_dfe_tb;
 
     // read-only registers ignore writes
     write_register(ID_ADDRESS, 32'h0);
-    expect_register(ID_ADDRESS, {16'hCA5D, REVISION, 8'(echo_taps)}, "ID after a write");
+    expect_register(ID_ADDRESS, {MACRO_ID, REVISION, 8'(echo_taps)}, "ID after a write");
     write_register(STATUS_ADDRESS, 32'hFFFF_FFFF);
     read_status(status);
     if ((status & (CORE_READY | BUSY | DIFFERS | NEEDED | LOCKED | OVERRUN)) !== CORE_READY)
@@ -1235,7 +1273,7 @@ module castlegar_dfe_tb;
                        burst[k].error ? "ERROR" : "OKAY", burst[k].read_data, burst[k].data));
 
     // registers, coefficients and an ERROR back to back
-    burst = '{beat(1'b0, ID_ADDRESS, {16'hCA5D, REVISION, 8'(echo_taps)}),
+    burst = '{beat(1'b0, ID_ADDRESS, {MACRO_ID, REVISION, 8'(echo_taps)}),
               beat(1'b0, coefficient_address(MAIN_TAP), sign_extend24(preload_pattern(MAIN_TAP))),
               beat(1'b1, CONTROL_ADDRESS, 32'h0),
               beat(1'b0, coefficient_address(MAIN_TAP + 1), sign_extend24(preload_pattern(MAIN_TAP + 1))),
@@ -2005,8 +2043,8 @@ module castlegar_dfe_tb;
     power_up();
     wait_configured("power-up");
     read_register(ID_ADDRESS, value);
-    if (value !== {16'hCA5D, REVISION, 8'd6})
-      fail($sformatf("ID: reads %h, expected %h at ECHO_TAPS 6", value, {16'hCA5D, REVISION, 8'd6}));
+    if (value !== {MACRO_ID, REVISION, 8'd6})
+      fail($sformatf("ID: reads %h, expected %h at ECHO_TAPS 6", value, {MACRO_ID, REVISION, 8'd6}));
     read_status(status);
     if (status[6] !== 1'b0) fail($sformatf("loss in traffic: STATUS after power-up reads %h", status));
 
@@ -2035,7 +2073,7 @@ module castlegar_dfe_tb;
       fail($sformatf("hresetn alone: STATUS read in the first cycle after hresetn: %s %h, expected DIFFERS set",
                      error ? "ERROR" : "OKAY", value));
     $display("lock_lost: STATUS read in the first hclk cycle after hresetn: %h after %0d wait states", value, waits);
-    expect_register(ID_ADDRESS, {16'hCA5D, REVISION, 8'd6}, "ID: after hresetn");
+    expect_register(ID_ADDRESS, {MACRO_ID, REVISION, 8'd6}, "ID: after hresetn");
     expect_lock_flags(1'b0, 1'b1, "hresetn alone");
 
     // core_rst_n alone clears it
@@ -2117,7 +2155,8 @@ module castlegar_dfe_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("cases=%s", case_root));
+    if ($value$plusargs("cases=%s", case_root)) case_root_given = 1'b1;
+    $display("macro ID %h, echo depth %0d", MACRO_ID, ECHO_DEPTH);
 
     // both resets high until their synchronizers release
     wait (core_released_edges >= RESET_SYNC_EDGES && fabric_released_edges >= RESET_SYNC_EDGES);
