@@ -994,7 +994,7 @@ def long_reach_echo_delays(echo_taps):
     case.write_live(ECHO_DELAY0, 1024)
     case.write_live(ECHO_DELAY0 + 4, 1022)
     case.write_live(ECHO_DELAY0 + 12, 1023)
-    case.commit_live()
+    case.commit_live(landing=1628)
 
     # This write waits for the commit's transfer and lands with the later one
     case.write_live(ECHO_DELAY0 + 8, 1021)
