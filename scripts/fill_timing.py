@@ -186,6 +186,12 @@ def main():
                 for name, box in windows.items():
                     regions[name] = [pin for pin in bare if inside(box, *filled[pin][:2])]
                 for region, pins in regions.items():
+                    # A window may hold no register of a clock (the
+                    # derivative's window at the notch has none on hclk),
+                    # but the block must hold some
+                    if not pins and region != 'block':
+                        print(f'{mode:7} {corner:6} {clock:8} {region:6} {0:9d}  no register')
+                        continue
                     if not pins:
                         stop(f'{mode} {corner}: no {clock} register in the {region}')
                     before = [bare[pin][2] for pin in pins]
