@@ -151,7 +151,7 @@ $(3)/$(TOP).lef: $(STAMPS)/$(1).sha256
 	    cp $(2)/final_$$$$corner.spef $(3)/$(TOP)_$$$$corner.spef; \
 	done
 	python3 scripts/view_arcs.py $(addprefix $(3)/$(TOP)_,slow.lib fast.lib func150_slow.lib func150_fast.lib shift_slow.lib shift_fast.lib) \
-	    --netlist $(2)/final.v > $(3)/view_arcs.txt || { cat $(3)/view_arcs.txt; exit 1; }
+	    --netlist $(2)/final.v --cell $(TOP) > $(3)/view_arcs.txt || { cat $(3)/view_arcs.txt; exit 1; }
 	cp $(2)/final.gds $(3)/$(TOP).gds
 	cp $(2)/final.v $(3)/$(TOP).v
 	python3 flow/pin_table.py $(LAYOUT)/pins.txt --outline $(LAYOUT)/outline.json $(SETTINGS_ARGS) \
