@@ -19,6 +19,6 @@ OUTLINE_BAD := taller
 
 # The AFE sees the base's pin order, at the same offsets from the notch's
 # inner corner
-PIN_TABLE = $(BUILD)/afe_pins.rst
+PIN_TABLE := doc/afe_pins_lr.rst
 PIN_ORDER := doc/afe_pins.rst
 LAYOUT_PICTURE ?= doc/castlegar_dfe_lr_layout.png
