@@ -4,7 +4,12 @@ ifndef BENCH_FILES
 include tb/bench.mk
 endif
 
+# each level in its own folder, with the bench's defines and SRAM model
+ifeq ($(LEVEL),castlegar_dfe)
 SIM_DIR ?= build/sim
+else
+SIM_DIR ?= build/sim/$(LEVEL)
+endif
 SIM_SEED ?= 1
 SIM_RUNS ?= $(BENCH_RUNS)
 SIM_FILES := $(SIM_DIR)/files.f
@@ -15,11 +20,11 @@ SIM_BAD_DIR := $(SIM_DIR)/unreset
 # file list: RTL, the kit's own cell and SRAM models, bench
 define sim_file_list
 	mkdir -p $(dir $(2))
-	printf '%s\n' -DFUNCTIONAL '--timescale 1ns/1ps' $(1) '-v $(KIT_UDP)' '-v $(KIT_CELLS)' \
-		$(KIT_SRAM) $(BENCH_FILES) > $(2)
+	printf '%s\n' -DFUNCTIONAL $(addprefix -D,$(BENCH_DEFINES)) '--timescale 1ns/1ps' $(1) '-v $(KIT_UDP)' \
+		'-v $(KIT_CELLS)' $(KIT_SRAM) $(BENCH_FILES) > $(2)
 endef
 
-$(SIM_FILES): $(BENCH_RTL) $(BENCH_FILES) design.json
+$(SIM_FILES): $(BENCH_RTL) $(BENCH_FILES) $(BENCH_DESIGN) $(BENCH_LEVEL)
 	$(call sim_file_list,$(BENCH_RTL),$@)
 
 # One run: passes when Poppy exits 0 and the last line of the bench is BENCH PASS.
@@ -43,15 +48,15 @@ xcheck: $(SIM_FILES)
 	echo "$$failed of $(words $(SIM_RUNS)) four-state runs failed"; \
 	test $$failed -eq 0
 
-# Every run on the synthesized netlist, from an unknown start, without the
-# cells' timing checks.
-SIM_NETLIST ?= build/flow/synth/castlegar_dfe.v
+# Every run on the level's synthesized netlist, from an unknown start, without
+# the cells' timing checks.
+SIM_NETLIST ?= build/$(LEVEL)/synth/$(LEVEL).v
 SIM_NETLIST_DIR := $(SIM_DIR)/netlist
 
 xcheck-netlist: $(SIM_NETLIST) $(BENCH_FILES)
 	mkdir -p $(SIM_NETLIST_DIR)
-	printf '%s\n' -DFUNCTIONAL '--timescale 1ns/1ps' -nospecify $(SIM_NETLIST) '-v $(KIT_UDP)' '-v $(KIT_CELLS)' \
-		$(KIT_SRAM) $(BENCH_FILES) > $(SIM_NETLIST_DIR)/files.f
+	printf '%s\n' -DFUNCTIONAL $(addprefix -D,$(BENCH_DEFINES)) '--timescale 1ns/1ps' -nospecify $(SIM_NETLIST) \
+		'-v $(KIT_UDP)' '-v $(KIT_CELLS)' $(KIT_SRAM) $(BENCH_FILES) > $(SIM_NETLIST_DIR)/files.f
 	@failed=0; \
 	for run in $(SIM_RUNS); do \
 		status=0; \
