@@ -4,6 +4,7 @@ TOP := castlegar_dfe
 DEFINES :=
 DESIGN := design.json
 SRAM_MASTER := RM_IHPSG13_1P_512x16_c2_bm_bist
+FILL_LOCAL_RULES :=
 LEVEL_SETTINGS :=
 SIGNOFF_CONFIG := signoff/castlegar_dfe.toml
 SIGNOFF_150 := signoff/castlegar_dfe_150.toml

@@ -4,6 +4,7 @@ TOP := castlegar_dfe_lr
 DEFINES := CASTLEGAR_LONG_REACH
 DESIGN := designs/castlegar_dfe_lr.json
 SRAM_MASTER := RM_IHPSG13_1P_1024x16_c2_bm_bist
+FILL_LOCAL_RULES := flow/fill_rules_lr.toml
 LEVEL_SETTINGS := flow/settings_lr.tcl
 SIGNOFF_CONFIG := signoff/castlegar_dfe_lr.toml
 SIGNOFF_150 := signoff/castlegar_dfe_lr_150.toml

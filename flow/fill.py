@@ -229,6 +229,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument('def_file')
     parser.add_argument('--rules', required=True)
+    parser.add_argument('--local-rules', action='append', default=[],
+                        help='a level\'s own [[fill.local]] rules, which follow those of --rules')
     parser.add_argument('--map', required=True, help='the kit\'s layer map for LEF and DEF')
     parser.add_argument('--lef', action='append', required=True, help='technology LEF first')
     parser.add_argument('--spared', help='signal nets that fill keeps further from, one a line')
@@ -238,6 +240,12 @@ def main():
     with open(args.rules, 'rb') as handle:
         rules = tomllib.load(handle)
     kit, fill = rules['kit'], rules['fill']
+    for path in args.local_rules:
+        with open(path, 'rb') as handle:
+            extra = tomllib.load(handle)
+        if set(extra) != {'fill'} or set(extra['fill']) != {'local'}:
+            sys.exit(f'{path}: holds more than [[fill.local]] rules')
+        fill.setdefault('local', []).extend(extra['fill']['local'])
     distance, over = fill['distance'], fill.get('over', {})
     for kind in (*KINDS, 'sram'):
         if distance[kind] < kit['space_to_metal']:

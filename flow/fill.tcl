@@ -47,7 +47,9 @@ close $channel
 # Metal fill, as rectangles that flow/fill.py places in the routed layout
 set boxes [file join $::env(LAYOUT) fill_boxes.txt]
 set here [file dirname [info script]]
-exec python3 [file join $here fill.py] [file join $::env(LAYOUT) 12_eco.def] --rules [file join $here fill_rules.toml] \
+set local_rules {}
+foreach path $fill_local_rules { lappend local_rules --local-rules $path }
+exec python3 [file join $here fill.py] [file join $::env(LAYOUT) 12_eco.def] --rules [file join $here fill_rules.toml] {*}$local_rules \
     --map $platform/sg13g2.map --lef $tech_lef --lef $cell_lef --lef $sram_lef --spared $spared --out $boxes \
     >@ stdout 2>@ stderr
 set block [ord::get_db_block]

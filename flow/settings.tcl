@@ -152,6 +152,9 @@ set decap_fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_reserve 20
 set plain_fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 
+# Fill: a level's own local rules, which follow flow/fill_rules.toml
+set fill_local_rules {}
+
 # ECO and extraction: sign-off scales the extracted capacitance by these
 # factors at the slow and the fast corner
 set capacitance_scale {slow 1.12 fast 0.88}

@@ -22,3 +22,7 @@ set spare_hclk_clusters {9 10 17 18 19 26}
 # Clock trees: the insertion delay is the derivative's own, so the trees
 # are not trimmed to the base's mean arrival
 set clock_mean_targets {}
+
+# Fill: the window at the notch needs more of Metal2 to Metal4 than the base
+# has there (flow/fill_rules_lr.toml)
+set fill_local_rules [list [file join [file dirname [info script]] fill_rules_lr.toml]]
