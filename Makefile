@@ -112,7 +112,7 @@ $(eval $(call stage,9_cts,cts,$(LAYOUT)/8_detail.odb $(LAYOUT)/outline.json $(FL
 $(eval $(call stage,10_groute,groute,$(LAYOUT)/9_cts.odb $(FLOW_CONSTRAINTS)))
 $(eval $(call stage,11_route,route,$(LAYOUT)/10_groute.odb $(FLOW_CONSTRAINTS)))
 $(eval $(call stage,12_eco,eco,$(LAYOUT)/11_route.odb $(FLOW_CONSTRAINTS)))
-$(eval $(call stage,13_fill,fill,$(LAYOUT)/12_eco.odb $(LAYOUT)/12_eco.def $(FLOW_CONSTRAINTS) flow/fill.py flow/fill_rules.toml))
+$(eval $(call stage,13_fill,fill,$(LAYOUT)/12_eco.odb $(LAYOUT)/12_eco.def $(FLOW_CONSTRAINTS) flow/fill.py flow/fill_rules.toml $(FILL_LOCAL_RULES)))
 
 floorplan: $(LAYOUT)/5_grid.odb
 place: $(LAYOUT)/8_detail.odb
@@ -360,19 +360,33 @@ model-study:
 power-sources: $(LAYOUT)/final.def
 	python3 flow/power_sources.py $(LAYOUT)/final.def --out $(FEED_POINTS)
 
-# Every bench run at the 150 MHz grade's period. commit_mid's vectors hold
+# Every bench run at the 150 MHz grade's period. The locked commit_mid holds
 # the landing period that a commit made while the engine runs had at
-# 120 MHz, so that run fails here (listed in signoff/pending).
+# 120 MHz, and so does the derivative's echo_delays, so those runs fail here
+# (listed in signoff/pending); bench-150-extra runs their copies with the
+# landing measured at 6.667 ns.
 .PHONY: bench-150
 bench-150:
 	$(MAKE) --no-print-directory bench BENCH_PERIOD_NS=6.667
 
-# The SRAM schedule check on a copy of the RTL whose echo windows read on the
-# phase 2 edge, one cycle before the capture. It passes only if the bench run
-# stops on that check.
+# The RTL's schedule checks on broken copies: the base's echo windows read on
+# the phase 2 edge, one cycle before the capture; its feedforward selects
+# start a phase late; the derivative's SRAM clock gate stays open. Each
+# passes only if the bench run stops on its own check.
+SCHEDULE_FAULTS := castlegar_dfe:read-phase2 castlegar_dfe:select castlegar_dfe_lr:sram-clock
 .PHONY: sram-schedule-bad
 sram-schedule-bad:
-	python3 scripts/sram_schedule_bad.py --work $(BENCH_DIR)/schedule_bad --period-ns $(BENCH_PERIOD_NS)
+	@failed=0; \
+	for fault in $(SCHEDULE_FAULTS); do \
+	    level=$${fault%%:*}; kind=$${fault#*:}; \
+	    $(MAKE) --no-print-directory LEVEL=$$level schedule-bad-one FAULT=$$kind || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
+
+.PHONY: schedule-bad-one
+schedule-bad-one:
+	python3 scripts/sram_schedule_bad.py --fault $(FAULT) --level $(LEVEL) --design $(DESIGN) \
+	    --work $(BENCH_DIR)/schedule_bad_$(FAULT) --period-ns $(BENCH_PERIOD_NS)
 
 # Continuous integration: every step runs, the level steps at both levels,
 # and the last line counts them
