@@ -95,12 +95,13 @@ module feedforward_filter
 
     // The local select turns on the clock that advances the phase and resets
     // to its value, so it equals the phase in every cycle. The operands are
-    // then chosen without the region's shared phase register.
+    // then chosen without the region's shared phase register. The check
+    // waits for both to be known, since edges come before the first reset.
     always_ff @(posedge product_clk or negedge rst_n) begin
       if (!rst_n) begin
         select <= 4'b0001;
       end else begin
-        assert (select == phase)
+        assert ($isunknown({select, phase}) || select == phase)
           else $error("feedforward multiplier: select register apart from the phase");
         select <= {select[2:0], select[3]};
       end
