@@ -1,4 +1,4 @@
-.. Written by flow/pin_table.py from build/flow/layout/pins.txt and build/flow/layout/outline.json; edit the pin plan, not this file.
+.. Written by flow/pin_table.py from the pin plan; edit the plan, not this file.
 
 .. table:: Notch east edge, going north from the inner corner
 
