@@ -388,23 +388,33 @@ schedule-bad-one:
 	python3 scripts/sram_schedule_bad.py --fault $(FAULT) --level $(LEVEL) --design $(DESIGN) \
 	    --work $(BENCH_DIR)/schedule_bad_$(FAULT) --period-ns $(BENCH_PERIOD_NS)
 
-# Continuous integration: every step runs, the level steps at both levels,
-# and the last line counts them
+# Continuous integration: every step runs, and the last line counts them.
+# The two levels' steps run side by side, each level's in order, with each
+# level's lines printed once it ends.
 CI_STEPS := model sram-schedule-bad
 CI_LEVEL_STEPS := source place equivalence early check check-outline-bad
+CI_DIR := build/ci
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "PASS $$step"; \
-	    else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
-	done; \
+	@mkdir -p $(CI_DIR); rm -f $(CI_DIR)/*.log $(CI_DIR)/*.result; touch $(addprefix $(CI_DIR)/,$(addsuffix .result,steps $(LEVELS))); \
 	for level in $(LEVELS); do \
-	    for step in $(CI_LEVEL_STEPS); do \
-	        if $(MAKE) --no-print-directory LEVEL=$$level $$step; then passed=$$((passed + 1)); echo "PASS $$level $$step"; \
-	        else failed=$$((failed + 1)); echo "FAIL $$level $$step"; fi; \
-	    done; \
+	    ( for step in $(CI_LEVEL_STEPS); do \
+	        if $(MAKE) --no-print-directory LEVEL=$$level $$step >> $(CI_DIR)/$$level.log 2>&1; then \
+	            echo "PASS $$level $$step" >> $(CI_DIR)/$$level.result; \
+	        else echo "FAIL $$level $$step" >> $(CI_DIR)/$$level.result; fi; \
+	    done ) & \
 	done; \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step >> $(CI_DIR)/steps.log 2>&1; then echo "PASS $$step"; \
+	    else echo "FAIL $$step"; fi >> $(CI_DIR)/steps.result; \
+	done; \
+	wait; \
+	for name in steps $(LEVELS); do cat $(CI_DIR)/$$name.log; done; \
+	cat $(addprefix $(CI_DIR)/,$(addsuffix .result,steps $(LEVELS))) > $(CI_DIR)/all.result; \
+	cat $(CI_DIR)/all.result; \
+	passed=$$(grep -c '^PASS' $(CI_DIR)/all.result); failed=$$(grep -c '^FAIL' $(CI_DIR)/all.result); \
+	expected=$$(( $(words $(CI_STEPS)) + $(words $(LEVELS)) * $(words $(CI_LEVEL_STEPS)) )); \
+	echo "$$passed passed, $$failed failed, of $$expected steps"; \
+	test $$failed -eq 0 && test $$passed -eq $$expected
 
 FORCE:
 
