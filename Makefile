@@ -318,11 +318,20 @@ power-breakdown: $(LAYOUT)/final.v
 
 # The whole sign-off of both levels, each rebuilt as needed: the project's
 # own checks, then the sign-off command on the routed layout, the power
-# breakdown of its table and the 150 MHz configuration
+# breakdown of its table and the 150 MHz configuration. The levels run side
+# by side, and each level's lines are printed once both have ended.
 signoff:
-	@failed=0; \
+	@mkdir -p build/signoff; failed=0; \
 	for level in $(LEVELS); do \
-	    $(MAKE) --no-print-directory LEVEL=$$level signoff-level || failed=1; \
+	    ( $(MAKE) --no-print-directory LEVEL=$$level signoff-level > build/signoff/$$level.make.log 2>&1; \
+	      echo $$? > build/signoff/$$level.make.status ) & \
+	done; \
+	wait; \
+	for level in $(LEVELS); do \
+	    cat build/signoff/$$level.make.log; \
+	    status=$$(cat build/signoff/$$level.make.status); \
+	    echo "make signoff-level LEVEL=$$level: exit $$status"; \
+	    test "$$status" = 0 || failed=1; \
 	done; \
 	test $$failed -eq 0
 
