@@ -17,3 +17,21 @@ castlegar_dfe,setup_slack_ns,0.477371
 castlegar_dfe,synth_cells,44904
 castlegar_dfe,timed_endpoints,53983
 castlegar_dfe,wire_length_um,2.69753e+06
+castlegar_dfe_lr,bench_cycles,49399
+castlegar_dfe_lr,bench_output_msps,30.001
+castlegar_dfe_lr,bench_te_latency_cycles,9
+castlegar_dfe_lr,bench_vid_latency_cycles,5
+castlegar_dfe_lr,cell_area_um2,869257
+castlegar_dfe_lr,core_area_um2,2.31815e+06
+castlegar_dfe_lr,die_area_um2,2.38399e+06
+castlegar_dfe_lr,excepted_endpoints,13994
+castlegar_dfe_lr,exceptions,13
+castlegar_dfe_lr,hold_slack_ns,0.116303
+castlegar_dfe_lr,max_delays_ns,8
+castlegar_dfe_lr,multicycles,3
+castlegar_dfe_lr,period_ns,8.333
+castlegar_dfe_lr,power_mw,28.1155
+castlegar_dfe_lr,setup_slack_ns,0.369401
+castlegar_dfe_lr,synth_cells,44911
+castlegar_dfe_lr,timed_endpoints,54208
+castlegar_dfe_lr,wire_length_um,2.6786e+06
