@@ -49,6 +49,9 @@ r30_sram,3e06563,6,detailed placement with the SRAM read over two cycles (synthe
 r30_select2,45c6773,6,routed with two select registers per multiplier (sign-off func150 +0.399; 28.65 mW over the goal; core_clk mean +84 ps at slow),,,0.399,0.000,0.130,,,release_3_0.rst
 r30_select1,864de01,6,routed with one select register per multiplier (27.61 mW; core_clk mean +49 ps at slow),48955,989865,0.377,0.000,0.144,,,release_3_0.rst
 r30_tree_stage,864de01,6,tree stage variants on three placements (builder with and without data paths; buf_8 leaves; gate copies; inverters behind the gates),,,0.478,0.000,0.120,,,release_3_0.rst
-r30_signoff1,9ab4258,6,make signoff in the working build (FAIL: M3Fil.h at the notch with 10,355 spared nets; record not renewed; 26.86 mW),51491,834742,0.477,0.000,0.126,0,4,release_3_0.rst
+r30_signoff1,9ab4258,6,make signoff in the working build (FAIL: M3Fil.h at the notch with 10355 spared nets; record not renewed; 26.86 mW),51491,834742,0.477,0.000,0.126,0,4,release_3_0.rst
 r30_signoff2,57baf4e,6,make signoff in the working build with --record (OPEN: density at the notch and TopMetal2; 26.86 / 33.40 mW),51491,834742,0.477,0.000,0.126,0,3,release_3_0.rst
 release3_0,6c02110,6,make signoff on a clean checkout of 6c02110 (OPEN: density at the notch and TopMetal2; 26.86 mW at 120 MHz and 33.40 mW at 150 MHz),51491,834742,0.477,0.000,0.126,0,3,release_3_0.rst
+r40_lr_place,dbc5023,6,detailed placement of castlegar_dfe_lr with the flow at 6.667 ns (every class over 0.25 ns; SRAM read +4.447; func +2.238),48989,809810,0.572,0.000,,,,release_4_0.rst
+r40_lr_signoff1,dbc5023,6,sign-off of castlegar_dfe_lr in the working build of 6bdbd4c (FAIL: M2Fil.h to M4Fil.h at the notch with 17790 spared nets; rebuilt and record; 28.12 mW),54243,869257,0.369,0.000,0.116,0,6,release_4_0.rst
+r40_lr_record,c9b9ca2,6,sign-off of castlegar_dfe_lr with --record on the final layout with its own fill rules at the notch (PARTIAL: the 11 checks of its --only list passed; drc not run; 28.12 mW),54243,869257,0.369,0.000,0.116,0,,release_4_0.rst
