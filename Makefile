@@ -385,10 +385,16 @@ bench-150:
 SCHEDULE_FAULTS := castlegar_dfe:read-phase2 castlegar_dfe:select castlegar_dfe_lr:sram-clock
 .PHONY: sram-schedule-bad
 sram-schedule-bad:
-	@failed=0; \
+	@mkdir -p $(BENCH_DIR); failed=0; \
 	for fault in $(SCHEDULE_FAULTS); do \
 	    level=$${fault%%:*}; kind=$${fault#*:}; \
-	    $(MAKE) --no-print-directory LEVEL=$$level schedule-bad-one FAULT=$$kind || failed=$$((failed + 1)); \
+	    ( $(MAKE) --no-print-directory LEVEL=$$level schedule-bad-one FAULT=$$kind \
+	        > $(BENCH_DIR)/schedule_bad_$$kind.log 2>&1; echo $$? > $(BENCH_DIR)/schedule_bad_$$kind.status ) & \
+	done; \
+	wait; \
+	for fault in $(SCHEDULE_FAULTS); do \
+	    kind=$${fault#*:}; cat $(BENCH_DIR)/schedule_bad_$$kind.log; \
+	    test "$$(cat $(BENCH_DIR)/schedule_bad_$$kind.status)" = 0 || failed=$$((failed + 1)); \
 	done; \
 	test $$failed -eq 0
 
