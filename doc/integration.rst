@@ -9,6 +9,13 @@ Metal1 to TopMetal1 and leaves TopMetal2 to the chip, whose supply straps
 cross it there. This page gives what the chip needs to place, supply, clock,
 reset, test and time the block.
 
+From release 4.0 on there is a second macro, the long-reach derivative
+``castlegar_dfe_lr``, for channels whose echoes come later than the base's
+512 output samples. It takes the base's AFE in the same notch, with the same
+pins in the same order, and only its height and echo depth differ. Section
+*The long-reach derivative* gives its own figures, and everything else on
+this page holds for both macros.
+
 .. image:: castlegar_dfe_layout.png
    :alt: The routed block, with the notch at the top left and the four SRAMs on the south edge
 
@@ -302,25 +309,51 @@ checks.
 Releases
 --------
 
-The chip can take any of five releases, all in the same outline with the
-same pins, pin order and supply straps. Releases 1.0 to 1.2 share their
-clock trees, and releases 2.0 and 3.0 each have a new tree with the same
-insertion delay (section Clocks):
+The chip can take any of six releases of ``castlegar_dfe``, all in the
+same outline with the same pins, pin order and supply straps. Releases 1.0
+to 1.2 share their clock trees, releases 2.0 and 3.0 each have a new tree
+with the same insertion delay (section Clocks), and release 4.0 holds
+release 3.0's layout unchanged beside the first ``castlegar_dfe_lr``:
 
-=======  ========  ============  ==========================================================
-release  commit    ``ID``        contents
-=======  ========  ============  ==========================================================
-1.0      531a181   0xCA5D0006    the signed-off block, with no fill, decap or spare cells
-1.1      9680181   0xCA5D0006    the same RTL with decap, 534 spare cells and metal fill in
-                                 the block, and timing views of scan shift
-1.2      04a0f88   0xCA5D0106    revision 01 of release 1.1's layout: ``STATUS.LOCK_LOST``
-                                 and the revision in ``ID``, on 18 spare cells
-2.0      de36683   0xCA5D0106    new base layers for power, with revision 01 in the RTL,
-                                 held data behind clock gates, a clock tree planned for
-                                 power and all 534 spare cells free
-3.0      6c02110   0xCA5D0106    new base layers for a 150 MHz grade beside 120 MHz, with
-                                 the SRAM read over two cycles and local operand selects
-=======  ========  ============  ==========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 9 16 14 61
+
+   * - release
+     - commit
+     - ``ID``
+     - contents
+   * - 1.0
+     - 531a181
+     - 0xCA5D0006
+     - the signed-off block, with no fill, decap or spare cells
+   * - 1.1
+     - 9680181
+     - 0xCA5D0006
+     - the same RTL with decap, 534 spare cells and metal fill in the block,
+       and timing views of scan shift
+   * - 1.2
+     - 04a0f88
+     - 0xCA5D0106
+     - revision 01 of release 1.1's layout: ``STATUS.LOCK_LOST`` and the
+       revision in ``ID``, on 18 spare cells
+   * - 2.0
+     - de36683
+     - 0xCA5D0106
+     - new base layers for power, with revision 01 in the RTL, held data
+       behind clock gates, a clock tree planned for power and all 534 spare
+       cells free
+   * - 3.0
+     - 6c02110
+     - 0xCA5D0106
+     - new base layers for a 150 MHz grade beside 120 MHz, with the SRAM read
+       over two cycles and local operand selects
+   * - 4.0
+     - RELEASE_COMMIT
+     - 0xCA5D0106, 0xCA5E0106
+     - both macros: ``castlegar_dfe`` as release 3.0 (the same netlist, DEF
+       and GDS), and the long-reach ``castlegar_dfe_lr`` with echo windows of
+       1024 samples
 
 Release 1.2 changes only Metal1 to Metal3, Via1 and Via2 of release 1.1, so
 a chip that has release 1.1's base layers takes it as a metal mask change.
@@ -373,12 +406,6 @@ held, clear the fill along the new wires, and sign off with a configuration
 that holds the frozen layers. Those stages and release 1.2's sign-off level
 stand at that commit only, and release 1.2 is rebuilt from it.
 
-Sign-off's lock now holds release 2.0's testbench and the limits of both
-grades, so the lock check fails on a checkout of de36683 (on the limits
-file) and of 04a0f88 or 9680181 (on the limits file,
-``tb/castlegar_dfe_tb.sv`` and ``tests/cases/echo_delays/actions.hex``).
-Each older release keeps the result that its run record gives.
-
 Release 3.0 has the function, register map, outline, pins, pin order and
 insertion delay of release 2.0, so it takes release 2.0's place in the chip,
 with new masks on every layer. Software sees no difference, and every port
@@ -403,15 +430,36 @@ starting utilization             51.9%        53.5%
 The 150 MHz figures of release 2.0 come from its layout with the workload
 at 6.667 ns, although that layout does not meet 150 MHz.
 
+Release 4.0 holds both macros. Its ``castlegar_dfe`` is release 3.0's, built
+again from the same sources without the long-reach define: the synthesized
+netlist, the DEF of every stage and the final DEF are byte for byte release
+3.0's, and so is the GDS apart from the build dates that release 3.0's
+stream carried in its library and cell headers, which the flow no longer
+writes. A chip with release 3.0 keeps its masks for the base. The
+derivative is a new macro with its own outline (section *The long-reach
+derivative*).
+
+Sign-off's lock now holds the limits of both macros, so the lock check
+stops every older checkout. On 6c02110 it fails on
+``signoff/castlegar_dfe_lr.limits.toml`` alone, on de36683 also on
+``signoff/castlegar_dfe.limits.toml``, and on 04a0f88, 9680181 and 531a181
+also on ``tests/cases/echo_delays/actions.hex`` and the six files of
+``tests/cases/extra/lock_switch``. Each older release keeps the result that
+its run record gives.
+
 Timing views
 ------------
 
-``make views`` writes the hand-off views to ``build/flow/views/`` from the
-routed layout. Release 3.0's are built by its release run, a
+``make views`` writes the hand-off views of a level to
+``build/<level>/views/`` from its routed layout, so the base's land in
+``build/castlegar_dfe/views/`` and, with ``LEVEL=castlegar_dfe_lr``, the
+derivative's in ``build/castlegar_dfe_lr/views/``, each file named after
+the level's cell. Release 4.0's are built by its release run, a
 ``make signoff`` on a clean checkout of the commit that the README names
-(run record *Release 3.0*), and release 2.0's the same way from de36683. Release 1.2's come from ``make rev01-views`` on
-a checkout of 04a0f88, which writes them to ``build/rev01/views/`` from the
-ECO's layout (run record *Release 1.2*).
+(run record *Release 4.0*). Releases 3.0 and 2.0 were built the same way
+from 6c02110 and de36683, into ``build/flow/views/``. Release 1.2's come
+from ``make rev01-views`` on a checkout of 04a0f88, which writes them to
+``build/rev01/views/`` from the ECO's layout (run record *Release 1.2*).
 
 ====================================  ==========  ===============================================
 file                                  mode        contents
@@ -499,7 +547,8 @@ Metal density
 -------------
 
 The figures of this section were measured on release 3.0's GDS (``make
-density`` on the layout of its release commit).
+density`` on the layout of its release commit), which is also release 4.0's
+base. The derivative's are in section *The long-reach derivative*.
 
 The block meets the kit's density rules on its own GDS, apart from Activ and
 Metal1 in one window at the notch, and TopMetal2. Decap in the rows brings Activ, GatPoly
@@ -577,3 +626,225 @@ corners. The setup slack at the slow corner goes from 0.477 to 0.390 ns at
 at run time, in which a net counts as protected by a diode only on the layers
 below the one that joins it. It found no marker on any of its 31 rules on
 the GDS of releases 1.0, 1.1 and 3.0.
+
+The long-reach derivative
+-------------------------
+
+``castlegar_dfe_lr`` is built from the base's sources with the define
+``CASTLEGAR_LONG_REACH``. Its echo windows reach 1024 output samples
+(34.1 us at 30 Msps, 27.3 us at 37.5 Msps) in four
+RM_IHPSG13_1P_1024x16_c2_bm_bist SRAMs. Its ports, clocks, modes, resets,
+scan test, port budgets and cycles at the ports are the base's, and so is
+everything on this page that the sections below do not give again. It is a
+new macro and not a drop-in for the base: the chip gives it its own place,
+balances its clocks to its own insertion delay and times it with its own
+views.
+
+.. image:: castlegar_dfe_lr_layout.png
+   :alt: The derivative's routed block, taller than the base, with the notch at the top left and the four 1024x16 SRAMs on the south edge
+
+Outline
+~~~~~~~
+
+The derivative keeps the base's width and notch, so the same AFE fits, and
+only the height grows. It was derived like the base's, from 54% starting
+utilization over the L's core, on whole rows (*Castlegar-DFE
+specification*, section *The long-reach derivative*):
+
+====================  ==========================================================
+die (W x H)           1592.64 x 1496.88 um, 396 rows (bounding box 2,383,991 um2)
+notch                 x 0 .. 530.88, y 960.12 .. 1496.88 um
+core inset            10.08 um in x, 11.34 um in y, from every edge
+L core                2,033,195 um2
+SRAMs                 four RM_IHPSG13_1P_1024x16_c2_bm_bist (236.8 x 336.46 um) on
+                      the south edge, in the base's slots at x 10.08, 287.04,
+                      1068.96 and 1345.44 um
+====================  ==========================================================
+
+The LEF is built as the base's, with the L as its OVERLAP polygon, antenna
+figures on every pin and obstructions over the L alone.
+
+Pins
+~~~~
+
+Every pin stands on the same edge as in the base, on the same layer and in
+the same order. The pins on the notch's two edges keep their offsets from
+the notch's inner corner, which is now at (530.88, 960.12) um, so the AFE
+side sees exactly the base's pins, 154.98 um further north on the die.
+``vid_data`` and ``vid_valid`` stand at the height of the derivative's own
+centroid (683.27 um), and the south-edge pins keep their places between the
+SRAM pairs. The AFE-side tables are in ``afe_pins_lr.rst``.
+``make LEVEL=castlegar_dfe_lr pin-table`` writes them from the pin plan and
+fails if their order or any offset differs from ``afe_pins.rst``.
+
+Supply and IR drop
+~~~~~~~~~~~~~~~~~~
+
+The TopMetal1 straps stand at the base's x positions, 21 per net. The seven
+of each net west of the notch stop at y = 958.48 um, below it, and the
+others run the full height of the core. The IR drop was signed off with the
+same assumed TopMetal2 grid as the base's, which here gives 182 feed points
+per net up to y = 1435 um (the base has 161). The rows hold 50,321
+sg13g2_decap_8 and 9,991 sg13g2_decap_4, 1.96 nF (``make decap``).
+
+Clocks and the SRAM clock
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's clock trees are built for its own outline and are not
+trimmed to the base's mean arrival, so the chip balances to these figures
+(``make LEVEL=castlegar_dfe_lr check-clocks`` on the final layout):
+
+===========  ======================  ==========  ==========  ==========
+clock        macro                   slow        typical     fast
+===========  ======================  ==========  ==========  ==========
+core_clk     ``castlegar_dfe_lr``    1.536 ns    0.957 ns    0.628 ns
+core_clk     ``castlegar_dfe``       1.452 ns    0.893 ns    0.575 ns
+hclk         ``castlegar_dfe_lr``    0.726 ns    0.456 ns    0.301 ns
+hclk         ``castlegar_dfe``       0.756 ns    0.479 ns    0.318 ns
+===========  ======================  ==========  ==========  ==========
+
+The skew at the registers is 0.367 ns on ``core_clk`` and 0.309 ns on
+``hclk`` at the slow corner, within 0.6 ns, and the SRAM clock pins are
+reached 1.370 to 1.401 ns after the ``core_clk`` pin at slow. The timing
+models carry the insertion delay as their clock tree paths.
+
+Each SRAM of the derivative is clocked through a clock gate of its own that
+opens only for the read edge (phase 1) and the capture and write edge
+(phase 3), because the 1024x16's read at slow lasts longer than one 150 MHz
+cycle and its datasheet says nothing of an edge inside an access. The
+constraints give both functional modes a multicycle path of 2 (setup) and
+1 (hold) from ``*store.macro/A_CLK`` to the capture registers. The path and
+the gate lie inside the block, and the chip needs nothing for them.
+
+The base keeps its free-running SRAM clock, since its netlist must stay
+release 3.0's, and this leaves one listed margin. By its slow Liberty the
+512x16's read ends by 6.56 ns, 0.1 ns before the idle phase 2 edge that
+reaches the macro 6.667 ns after the read at 150 MHz. With the timing's 5%
+OCV derate on it, the read would end at about 6.88 ns, after that edge. The
+release 4.0 plan keeps the base as it is and lists the margin, which no
+check holds (*Castlegar-DFE design review*, finding H5).
+
+Power
+~~~~~
+
+The derivative's power is measured on the long-reach workload, whose
+echoes lie beyond 512 samples, with the sign-off configurations
+``castlegar_dfe_lr`` (120 MHz) and ``castlegar_dfe_lr_150`` (150 MHz):
+
+===============================  =================  ======================
+figure                           ``castlegar_dfe``  ``castlegar_dfe_lr``
+===============================  =================  ======================
+workload power, 120 MHz          26.86 mW           28.12 mW (goal 29.0)
+workload power, 150 MHz          33.40 mW           34.96 mW (goal 36.0)
+static IR drop, 120 MHz          0.090%             0.047%
+static IR drop, 150 MHz          0.112%             0.059%
+clock tree cells                 1,154              1,653
+SRAMs at 120 MHz                 2.35 mW            1.60 mW
+===============================  =================  ======================
+
+Software
+~~~~~~~~
+
+Software sees the derivative differ from the base in ``ID`` and in the four
+echo delay registers, and nowhere else (*Castlegar-DFE interface*, section
+*The long-reach derivative*):
+
+==============  =========================  =================  ====================
+address         register                   ``castlegar_dfe``  ``castlegar_dfe_lr``
+==============  =========================  =================  ====================
+0x000           ``ID``                     0xCA5D0106         0xCA5E0106
+0x040 .. 0x04C  ``ECHO_DELAYn`` field      [9:0]              [10:0]
+0x040 .. 0x04C  ``ECHO_DELAYn`` clamp      16 .. 512          16 .. 1024
+0x040 .. 0x04C  ``ECHO_DELAYn`` reset      0x00000200         0x00000400
+==============  =========================  =================  ====================
+
+A driver tells the macros apart by ``ID[31:16]``. Both reset every window
+to its full reach.
+
+Test and spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative has the base's nine scan chains with the same clocks and
+ports, over 6,275 scan flip-flops including 57 spare flops
+(``make LEVEL=castlegar_dfe_lr check-scan`` shifts a pattern through each).
+Its 567 spare cells stand in 51 clusters on a grid of 9 columns and 8 rows
+derived from its own outline. The cells are those of the base's clusters,
+and clusters 9, 10, 17, 18, 19 and 26 carry the second flop on ``hclk``.
+Every placed cell lies within 138.6 um of a cluster (139.9 um on the
+routed layout), and every row position within 143.1 um, against the 175 um
+that the floorplan check allows.
+
+Timing views
+~~~~~~~~~~~~
+
+``make LEVEL=castlegar_dfe_lr views`` writes the derivative's hand-off
+views to ``build/castlegar_dfe_lr/views/``. They are the base's set, named
+after its cell, with the same modes, corners and port budgets:
+
+=========================================  ==========  ========================================
+file                                       mode        contents
+=========================================  ==========  ========================================
+``castlegar_dfe_lr.gds``                               layout with its fill, the kit's cells and
+                                                       SRAMs merged
+``castlegar_dfe_lr.lef``                               L-shaped abstract with antenna figures
+``castlegar_dfe_lr_slow.lib``              functional  timing model at 1.08 V, 125 C
+``castlegar_dfe_lr_fast.lib``              functional  timing model at 1.32 V, -40 C
+``castlegar_dfe_lr_func150_slow.lib``      150 MHz     timing model at 1.08 V, 125 C
+``castlegar_dfe_lr_func150_fast.lib``      150 MHz     timing model at 1.32 V, -40 C
+``castlegar_dfe_lr_shift_slow.lib``        scan shift  timing model at 1.08 V, 125 C
+``castlegar_dfe_lr_shift_fast.lib``        scan shift  timing model at 1.32 V, -40 C
+``castlegar_dfe_lr.v``                                 routed netlist, spare cells included
+``castlegar_dfe_lr_slow.spef``                         parasitics, capacitance at 1.12 of nominal
+``castlegar_dfe_lr_fast.spef``                         parasitics, capacitance at 0.88 of nominal
+``castlegar_dfe_lr_func.sdc``              functional  constraints as the models were timed
+``castlegar_dfe_lr_func150.sdc``           150 MHz     constraints as the models were timed
+``castlegar_dfe_lr_shift.sdc``             scan shift  constraints as the models were timed
+``afe_pins.rst``                                       AFE-side pin order, equal to
+                                                       ``afe_pins_lr.rst``
+=========================================  ==========  ========================================
+
+Metal density
+~~~~~~~~~~~~~
+
+Over the L the derivative meets every density rule of the kit, as the
+base does (``make LEVEL=castlegar_dfe_lr density`` on the final GDS):
+
+=========  ===========  ====================
+layer      global       windows in the L
+=========  ===========  ====================
+Activ      38.1%        36.7 .. 41.4%
+GatPoly    23.6%
+Metal1     38.9%        37.9 .. 41.4%
+Metal2     42.4%        36.5 .. 46.3%
+Metal3     42.3%        34.9 .. 46.5%
+Metal4     46.4%        35.9 .. 52.1%
+Metal5     54.2%        38.3 .. 59.7%
+TopMetal1  27.3%
+TopMetal2  0%
+=========  ===========  ====================
+
+Its window at the notch runs from (0, 696.88) to (800, 1496.88) um, taken
+from the die's northwest corner. It holds the same notch as the base's
+window, 44.5% of it, which the kit's deck counts as empty:
+
+=======  ====================  =============  =================
+layer    window whole (deck)   part in the L  the AFE must add
+=======  ====================  =============  =================
+Activ    22.07%                39.77%         6.6% of its part
+Metal1   22.11%                39.87%         6.5% of its part
+Metal2   25.66%                46.26%         -
+Metal3   25.80%                46.50%         -
+Metal4   28.92%                52.12%         -
+Metal5   27.14%                48.92%         -
+=======  ====================  =============  =================
+
+At 150 MHz the derivative's fill spares 1.7 times as many nets as the
+base's (17,790 against 10,355), and with the base's rules Metal2 to Metal4
+missed 25% in this window (24.92, 23.80 and 23.86%). In this window its fill
+on Metal2 to Metal4 therefore keeps only the kit's distance from clock
+wires and spared nets, and may lie above and below them
+(``flow/fill_rules_lr.toml``). ``make fill-timing`` times that fill as
+grounded metal: the setup slack of ``func150`` at slow goes from 0.369 to
+0.294 ns and the hold slack at fast from 0.116 to 0.119 ns, within the
+repair margins. Activ and Metal1 miss there as in the base, and the AFE
+must bring the rest in its part of the window. TopMetal2 is the chip's.
