@@ -3,190 +3,181 @@
 Castlegar-DFE is the adaptive coax equalizer of one channel of a four-input
 HD-analog DVR receiver. It is a fractionally spaced decision feedback
 equalizer (24 feedforward taps at T/2, 16 feedback taps) with a four-window
-echo canceller whose bulk delays sit in four 512 x 16 SRAMs. Sign-data LMS
-trains all coefficients on the sync tips, back porches and sync edges of each
-line, and a lock detector switches it from blind to decision-directed mode.
-It takes 10-bit samples at 60 Msps and returns equalized samples at 30 Msps,
+echo canceller whose bulk delays sit in SRAMs. Sign-data LMS trains all
+coefficients on the sync tips, back porches and sync edges of each line,
+and a lock detector switches it from blind to decision-directed mode. It
+takes 10-bit samples at 60 Msps and returns equalized samples at 30 Msps,
 with a 12-bit timing error for the line-lock loop and an AHB-Lite register
-slave on an asynchronous 50 MHz fabric clock. It is hardened as one L-shaped
-macro, `castlegar_dfe`, on IHP SG13G2, in two speed grades of one layout:
-120 MHz (30 Msps) and 150 MHz (37.5 Msps).
+slave on an asynchronous 50 MHz fabric clock.
 
-![Routed block: the notch at the top left, the four SRAMs on the south edge](doc/castlegar_dfe_layout.png)
+It is hardened on IHP SG13G2 as two L-shaped macros from one set of
+sources, each in two speed grades of one layout, 120 MHz (30 Msps) and
+150 MHz (37.5 Msps):
 
-The picture is generated from the routed layout by `make picture`.
+- `castlegar_dfe`, the base, whose echo windows reach 512 output samples in
+  four 512 x 16 SRAMs;
+- `castlegar_dfe_lr`, the long-reach derivative, built with the define
+  `CASTLEGAR_LONG_REACH`, whose windows reach 1024 samples in four
+  1024 x 16 SRAMs. It has the base's ports, notch, pin order and register
+  map, with its own `ID` (0xCA5E0106) and delays up to 1024.
 
-**Release 3.0 is commit 6c02110.** It is a new set of base layers that
-takes release 2.0's place in the chip and adds a 150 MHz grade: the same
-function, register map, cycles at the ports, outline, pins, pin order and
-clock insertion delay, closed at 120 MHz (mode `func`) and at 150 MHz (mode
-`func150`). The echo windows read their SRAMs over two cycles, each
-multiplier selects its operands with its own select register, and the
-branches behind the `core_clk` gates are built as inverters so that the
-insertion delay stays at release 1.2's. Later commits change documents
-only.
+![castlegar_dfe: the notch at the top left, the four SRAMs on the south edge](doc/castlegar_dfe_layout.png)
+![castlegar_dfe_lr: the same notch and width, a taller L with the four 1024 x 16 SRAMs](doc/castlegar_dfe_lr_layout.png)
 
-Release 3.0 is not signed off: sign-off gives `SIGNOFF OPEN`, with only the
-listed density misses of Activ and Metal1 in one window at the notch and of
-TopMetal2. The 150 MHz grade's own configuration meets its power and IR
-drop figures. The locked `commit_mid` case, whose vectors hold a landing
-period measured at 120 MHz, does not pass at 6.667 ns (listed, Status).
+The pictures are generated from the routed layouts by `make picture` and
+`make LEVEL=castlegar_dfe_lr picture`.
+
+**Release 4.0 is commit RELEASE_COMMIT.** It holds both macros. Its
+`castlegar_dfe` is release 3.0's layout built again: the synthesized
+netlist and every DEF are byte for byte release 3.0's, and so is the GDS
+apart from the build dates that release 3.0's stream carried. Its
+`castlegar_dfe_lr` is new.
+
+The release run, `make signoff` on a clean checkout of RELEASE_COMMIT,
+rebuilt both macros from synthesis and gives `SIGNOFF OPEN` for each, with
+30 checks passed and only DRC open: the listed density markers of Activ and
+Metal1 in one window at the notch and of TopMetal2. Both 150 MHz
+configurations meet their power and IR drop goals. Of the later commits,
+f3b0744 runs the three broken copies of `make sram-schedule-bad` side by
+side, and the others change documents only.
 
 | release | commit | what it is | how it is rebuilt |
 |---|---|---|---|
+| 4.0 | RELEASE_COMMIT | release 3.0's base unchanged and the long-reach derivative | `make signoff` on its checkout (both macros, both grades) |
 | 3.0 | 6c02110 | new base layers with a 150 MHz grade, drop-in for 2.0 | `make signoff` on its checkout (both configurations) |
 | 2.0 | de36683 | new base layers for power, drop-in for 1.2 | `make signoff` on its checkout |
 | 1.2 | 04a0f88 | revision 01 of 1.1's layout, metal-only, on 18 spare cells | `make signoff` on its checkout (both levels) |
 | 1.1 | 9680181 | 1.0's RTL with decap, spare cells, metal fill and shift views | `make signoff` on its checkout |
 | 1.0 | 531a181 | the first signed-off block | `make signoff` on its checkout |
 
-Each checkout rebuilds its release from its own files. The sign-off lock now
-holds the limits of both grades and release 2.0's testbench, so the sign-off
-of an older checkout stops at the lock check: on
-`signoff/castlegar_dfe.limits.toml` for 2.0 (de36683), and on that file,
-`tb/castlegar_dfe_tb.sv` and `tests/cases/echo_delays/actions.hex` for 1.2,
-1.1 and 1.0. Their signed results stand in their run records.
+Each checkout rebuilds its release from its own files, but sign-off's lock
+now holds the derivative's limits, so the sign-off of every older checkout
+stops at the lock check. On 6c02110 `signoff lock` gives:
+
+    fail files: 1 of 56 locked files are missing or changed: signoff/castlegar_dfe_lr.limits.toml
+    LOCK FAIL
+
+On de36683 it also names `signoff/castlegar_dfe.limits.toml`, and on
+04a0f88, 9680181 and 531a181 also `tests/cases/echo_delays/actions.hex` and
+the six files of `tests/cases/extra/lock_switch`. Their signed results stand
+in their run records.
 
 ## Targets and results
 
-The figures come from `make signoff` on a clean checkout of commit
-6c02110 (release run, 45 minutes, run record *Release 3.0*), which
-rebuilt the layout from synthesis and ran both sign-off configurations and
-the project's own checks.
+The figures come from the release run (run record *Release 4.0*), which
+ran both sign-off configurations of each macro and the project's own checks.
+The base's figures are release 3.0's to the last digit.
 
-| target | specification | measured |
-|---|---|---|
-| core clock, 150 MHz grade, setup at slow 1.08 V 125 C | 6.667 ns, 0.25 ns uncertainty, 5% OCV, 0.25 ns repair margin | +0.477 ns slack (`func150`); +0.390 ns with the fill as grounded metal (`make fill-timing`) |
-| core clock, 120 MHz grade, setup at slow | 8.333 ns, as above | +2.143 ns slack (`func`), +2.663 ns (`shift`) |
-| hold at fast 1.32 V -40 C, every mode | 0.05 ns uncertainty, 0.1 ns repair margin | +0.126 ns slack (release 2.0: +0.098 ns), +0.127 ns with the fill |
-| fabric clock | 50 MHz, 0.6 ns setup uncertainty | met within the slack above |
-| clock skew | within 0.6 ns in both grades | 0.209 ns core_clk, 0.320 ns hclk (`make check-clocks`); 0.193 and 0.328 ns with fill |
-| mean clock arrival (drop-in) | release 1.2's, within 50 ps core_clk and 100 ps hclk | core_clk 1.452 / 0.893 / 0.575 ns, hclk 0.756 / 0.479 / 0.318 ns at slow / typical / fast (+33 ps at most) |
-| port budgets, both grades | in 3.3, te 3.3, vid 4.2, AHB 9 ns | met, port-register skew 0.173 ns |
-| throughput | 30 Msps at 120 MHz; 37.5 Msps at 150 MHz | 30.001 Msps (bench run `workload`); 37.498 Msps at 6.667 ns (`make bench-150`) |
-| latency to `vid_data` / `te_data` | at most 12 cycles, exactly 5 / 9 by the specification | 5 / 9 cycles at both periods, checked exactly in every bench run |
-| workload power at typical, 120 MHz | at most 28.0 mW (goal) | 26.86 mW (release 2.0: 26.50 mW) |
-| workload power at typical, 150 MHz | at most 35.0 mW (goal of `castlegar_dfe_150`) | 33.40 mW (release 2.0's layout: 32.96 mW) |
-| static IR drop | within 2% per rail, at each grade's current | 0.090% at 120 MHz, 0.112% at 150 MHz (feeds at the assumed TopMetal2 crossings) |
-| DRC, LVS, antennas | clean | LVS clean, 0 antenna faults (sign-off and the stricter deck: 0 markers on release 3.0's GDS); DRC 3 markers, all density (listed) |
-| metal density | the kit's density rules | met over the L on every layer; the window at the notch misses on Activ and Metal1, and TopMetal2 is the chip's (listed) |
-| layers | Metal1 to TopMetal1 | signals on Metal2 to Metal5, supply to TopMetal1 |
-| outline | L, notch W/3 x 2H/5 at the northwest, frozen | 1592.64 x 1341.9 um (2,137,164 um2), notch 530.88 x 536.76 um, LEF pins identical to release 2.0's |
-| starting utilization | 54% over the L at the freeze, at most 55% in the same outline | 53.5% (`make check`) |
-| size | planned 46,000 synthesized, reported against release 2.0's 42,363 | 44,904 synthesized, 51,491 placed, 534 spare cells among them |
-| full scan | 9 chains, scan shift at 25 MHz | 9 chains shift a pattern through (`make check-scan`); `scan_out[8]` has a driver of its own |
-| coverage | 90% lines and branches | 99.7% lines, 99.6% branches |
-| mutants | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 (96.7% of all by the testbench alone) |
-
-The plan counted on about 32,000 placed cells. ECHO_TAPS is 6, the tap
-count that comes nearest it (run record *Trial synthesis at 6, 8 and 10 echo
-taps*), and the planned size was corrected to the measured 46,000
-synthesized cells. The design was neither padded nor cut.
+| target | specification | `castlegar_dfe` | `castlegar_dfe_lr` |
+|---|---|---|---|
+| core clock, 150 MHz grade, setup at slow 1.08 V 125 C | 6.667 ns, 0.25 ns uncertainty, 5% OCV, 0.25 ns repair margin | +0.477 ns (`func150`), +0.390 ns with the fill as grounded metal | +0.369 ns, +0.294 ns with the fill |
+| core clock, 120 MHz grade, setup at slow | 8.333 ns, as above | +2.143 ns (`func`), +2.663 ns (`shift`) | +2.035 ns, +1.185 ns |
+| hold at fast 1.32 V -40 C, every mode | 0.05 ns uncertainty, 0.1 ns repair margin | +0.126 ns, +0.127 ns with the fill | +0.116 ns, +0.119 ns with the fill |
+| fabric clock | 50 MHz, 0.6 ns setup uncertainty | met within the slack above | met within the slack above |
+| clock skew (`make check-clocks`) | within 0.6 ns in both grades | 0.209 ns core_clk, 0.320 ns hclk | 0.367 ns core_clk, 0.309 ns hclk |
+| mean clock arrival, slow / typical / fast | base: release 1.2's, within 50 ps core_clk and 100 ps hclk; derivative: its own | core_clk 1.452 / 0.893 / 0.575 ns, hclk 0.756 / 0.479 / 0.318 ns | core_clk 1.536 / 0.957 / 0.628 ns, hclk 0.726 / 0.456 / 0.301 ns |
+| port budgets, both grades | in 3.3, te 3.3, vid 4.2, AHB 9 ns | met, port-register skew 0.173 ns | met, port-register skew 0.184 ns |
+| throughput | 30 Msps at 120 MHz, 37.5 Msps at 150 MHz | 30.001 Msps, 37.498 Msps at 6.667 ns | 30.001 Msps, 37.498 Msps at 6.667 ns |
+| latency to `vid_data` / `te_data` | exactly 5 / 9 cycles | 5 / 9 cycles in every bench run | 5 / 9 cycles in every bench run |
+| workload power at typical, 120 MHz | base at most 28.0 mW, derivative 29.0 mW | 26.86 mW | 28.12 mW (long-reach workload) |
+| workload power at typical, 150 MHz | base at most 35.0 mW, derivative 36.0 mW | 33.40 mW | 34.96 mW |
+| static IR drop | within 2% per rail, at each grade's current | 0.090% at 120 MHz, 0.112% at 150 MHz | 0.047% at 120 MHz, 0.059% at 150 MHz |
+| DRC, LVS, antennas | clean | LVS clean, 0 antenna faults, DRC 3 density markers (listed) | LVS clean, 0 antenna faults, DRC 3 density markers (listed) |
+| metal density | the kit's density rules | met over the L; the window at the notch misses on Activ and Metal1, TopMetal2 is the chip's (listed) | the same |
+| outline | L, notch 530.88 x 536.76 um at the northwest | 1592.64 x 1341.9 um (2,137,164 um2), frozen | 1592.64 x 1496.88 um (2,383,991 um2, at most 2,402,000), 396 rows |
+| starting utilization | 54% over the L | 53.5% | 54.0% |
+| size | reported | 44,904 synthesized, 51,491 placed, 534 spare cells | 44,911 synthesized, 54,243 placed, 567 spare cells |
+| full scan | 9 chains, scan shift at 25 MHz | 9 chains shift a pattern through (`make check-scan`) | the same |
+| coverage | 90% lines and branches | 99.7% lines, 99.6% branches | 99.7% lines, 99.6% branches |
+| mutants | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 (96.7% of all by the testbench alone) | 30 of 30, 20 of 20, all by the testbench alone |
 
 ## Status
 
-The RTL was frozen at commit 0813a4e with the outline. Five changes
-followed, each with its reason in the specification: the clock gates' test
-enable became `scan_en` alone (commit aba4577), revision 01 came into the
-RTL from release 1.2's patch (commit 88d3bb3), the held data went behind
-clock gates for release 2.0's power goal (commit aaebf38), and for the
-150 MHz grade the echo windows read their SRAMs over two cycles (commit
-3e06563) and each multiplier selects its operands with its own select
-register (commit 864de01). The outline is pinned in `flow/settings.tcl`.
-For release 3.0 the flow also changed in five places, each with its reason
-in run record *Release 3.0*: it closes at 6.667 ns, times the scan enable
-over the shift period, ends no scan chain on a register that drives a port,
-builds the branches behind the `core_clk` gates as inverters, and lets the
-fill keep only the kit's distance from nearly critical nets in the window
-at the notch, where Metal3 had fallen to 24.87%.
-
-Closed: the specification, the reference model and its vectors, the
-full-size RTL with its testbench, the layout to GDS inside the frozen outline
-with its ECO stage, decap, spare cells and metal fill, the hand-off views of
-the three modes, release 2.0's power goal, and the 150 MHz grade with its
-power and IR drop. Every sign-off check but DRC passes, and DRC finds only
-the three density markers below. The project's own checks pass: floorplan,
-pins, spare cells and chains, clock skew and mean arrival at every corner,
-scan shift through all nine chains, timing and clock skew with the fill as
-grounded metal in all three modes, decap, the SRAM schedule's assertion on a
-copy that breaks it, and the four-state runs on the RTL and the synthesized
-netlist. A die one site wider, a tree that misses the arrival targets and a
-broken power table are each seen to fail.
+Closed: the specification and its long-reach section, the reference model
+at both depths with its vectors, the RTL of both macros from one set of
+sources with their testbench, both layouts to GDS with decap, spare cells
+and metal fill, the hand-off views of the three modes, and both grades'
+power and IR drop at both macros. The project's own checks pass at both
+levels: floorplan, pins and pin order, spare cells and chains, clock skew
+and mean arrival (the base's against release 1.2's), scan shift through
+all nine chains, timing with the fill as grounded metal, decap, and the
+four-state runs. The broken copies of `make sram-schedule-bad`, a die one
+site wider (base) or one row taller (derivative), and a pin table with one
+offset changed are each seen to fail. Release 4.0's plan and its review
+findings H1 to H5 are in the specification and the design review, and the
+run record *Release 4.0* gives the derivative's trial, fixes and figures.
 
 Open, each with its row in `signoff/pending`:
 
-- The 800 um window at the notch, from (0, 541.9) to (800, 1341.9) um, is
-  44.5% notch, which the kit's deck counts as empty. Activ and Metal1 miss
-  25% there (Activ 22.0% of the whole window and 39.6% of its part in the L, Metal1 22.3% and 40.1%). The AFE must bring the rest in its part of the window
-  (integration notes, Metal density).
-- TopMetal2 reads 0% against 25%: the layer belongs to the chip's grid.
-- Sign-off's extraction leaves the database's fill out, so its slack is that
-  of the block without fill (a 'tool:' row, tried again on release 3.0).
-  `make fill-timing` times the fill as grounded metal in its place and finds
-  every mode and corner within the repair margins and the skew within
-  0.6 ns.
-- `commit_mid` fails at 6.667 ns (`make bench-150`), on release 2.0's RTL
-  as well: its locked vectors hold the landing period that a commit made
-  while the engine runs had at 120 MHz, and at 150 MHz the same commit
-  lands three periods later. Sign-off runs the bench at 8.333 ns, where all
-  twelve runs pass.
+- The 800 um window at the notch is 44.5% notch at both macros, which the
+  kit's deck counts as empty, and Activ and Metal1 miss 25% there: base
+  Activ 22.0% and Metal1 22.3% of the window, derivative 22.07% and
+  22.11%. The AFE must bring the rest in its part of the window (integration
+  notes, Metal density).
+- TopMetal2 reads 0% against 25% at both macros: the layer belongs to the
+  chip's grid.
+- Sign-off's extraction leaves the database's fill out (a 'tool:' row).
+  `make fill-timing` times the fill as grounded metal and finds every mode
+  and corner within the repair margins at both levels.
+- `bench_150`: at 6.667 ns `commit_mid` fails at both levels and so does
+  the derivative's `echo_delays`, since their vectors hold the landing
+  period measured at 120 MHz. Their copies measured at 6.667 ns pass in
+  `make bench-150-extra`, and sign-off runs the bench at 8.333 ns.
 
 Also open or not run:
 
-- The `hclk` tree is built by our own stage script, and so are the
-  inverters behind the `core_clk` gates; `hclk`'s skew at slow
-  (0.320 ns) is above the 0.3 ns that the tree builder aims at, within the
-  0.6 ns limit.
-- The timing models' clock tree paths moved while the mean arrival at the
-  registers stayed: the SRAM clock pins are reached about 0.11 ns before
-  the registers' mean at slow (release 2.0: 0.34 ns), so the models'
-  minimum clock tree path of `core_clk` rose by 0.27 ns (run record
-  *Release 3.0*).
-- The mutation check's survivor on the blind echo step is caught only by an
-  extra bench case, which does not count at a release; the testbench is
-  locked.
-- The rtl check rests 389 of 19,008 compare points on random cycles (release
-  2.0: 390 of 18,792).
+- The base keeps its free-running SRAM clock, and the end of its 512 x 16
+  read at slow lies 0.1 ns before the idle phase 2 edge at 150 MHz (6.56 ns
+  by its Liberty, before the 5% OCV derate, about 6.88 ns with it). The
+  release 4.0 plan kept the base unchanged and lists this margin, which no
+  check holds.
+- The rtl check rests 400 of 19,092 compare points of the derivative on
+  random cycles (the base: 389 of 19,008).
 - `signoff run --release` was not run, since it does not accept the listed
-  density markers. The stricter antenna deck (`make antenna-strict`) found
-  0 markers on release 3.0's GDS.
-- The router's own checker reports markers at the notch-edge pins, which
-  sign-off does not find (26 in release 1.1; not counted again).
-- Four clock gates of the echo windows clock no register, as in every
-  release.
-- The phase-ramp study of the reference model shows the line-lock loop
-  overshooting by about half a sample with the centring term on. The loop is
-  outside the block.
-- A master that breaks AMBA by presenting a transfer while `hresetn` is low
-  sees two wait states, then OKAY with no effect.
+  density markers.
+- Sign-off's power table charges the SRAMs by clock edge, so the
+  derivative's gated SRAMs show 1.60 mW at 120 MHz against the base's
+  2.35 mW, where the plan expected about 0.9 mW more. Whether an idle edge
+  costs what the table charges has not been checked (run record *Release
+  4.0*).
+- The base's mutation check binds at 96.7% by the testbench alone, since
+  its one survivor (the blind echo step) is caught only by an extra case.
+- The `hclk` trees of both macros are above the 0.3 ns skew that the tree
+  builder aims at, within the 0.6 ns limit.
 
 ## Using it
 
+Every layout target takes the level: `make TARGET` builds the base in
+`build/castlegar_dfe/`, and `make LEVEL=castlegar_dfe_lr TARGET` the
+derivative in `build/castlegar_dfe_lr/`.
+
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: the reference model's self-check and vector comparison, sign-off of the sources (lock, design, bench, coverage, mutants), the SRAM schedule's assertion on a broken copy, the flow through detailed placement, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, the floorplan check, and the floorplan check refusing a die one site wider |
-| `make bench` | every testbench run in Verilator |
-| `make bench-150` | every testbench run at the 150 MHz grade's period |
-| `make sram-schedule-bad` | the bench on a copy whose echo windows read on the phase 2 edge, which must stop on the schedule's assertion |
-| `make path-classes` | setup endpoints of a placed stage by path class, with count and worst slack |
-| `make bench-latency-bad` | the bench on a timing-error reference shifted by one sample, which must fail |
-| `make signoff` | rebuilds every result from a clean checkout, runs the project's own checks, the whole sign-off and the power breakdown, then the 150 MHz configuration's power and IR drop (`make signoff-150`) |
-| `make power-breakdown` | power by class and by unit from sign-off's table, with the registers behind clock gates |
-| `make views` | hand-off views: GDS, LEF, Liberty of `func`, `func150` and `shift` at slow and fast, netlist, SPEF, SDC of the three modes and the AFE-side pin order |
-| `make density`, `make antenna-strict` | metal density against the kit's rules, and the stricter antenna deck, on the final GDS |
+| `make ci` | the test command, which `.ci/run` calls: the model's self-check and vectors, the broken copies of the SRAM schedule, and at each level side by side the sign-off of the sources, the flow through detailed placement, equivalence, the early sign-off, the floorplan check and the floorplan check on a bad die |
+| `make signoff` | rebuilds both macros from a clean checkout and, at each level, runs the project's own checks, the whole sign-off, the power breakdown and the 150 MHz configuration (`make signoff-150`) |
+| `make LEVEL=castlegar_dfe_lr signoff-level` | the same for one level |
+| `make bench`, `make bench-150` | every testbench run of the level at 8.333 ns and at 6.667 ns |
+| `make bench-150-extra` | the level's cases whose landing period was measured at 6.667 ns, at that period |
+| `make sram-schedule-bad` | three broken copies (the base's read on the phase 2 edge and late selects, the derivative's open SRAM clock gate), each of which must stop on its assertion |
+| `make views` | hand-off views in `build/LEVEL/views/`: GDS, LEF, Liberty of `func`, `func150` and `shift` at slow and fast, netlist, SPEF, SDC of the three modes and the AFE-side pin order |
+| `make pin-table` | the AFE-side pin tables; the derivative's must give the base's order and offsets |
+| `make check-clocks`, `make check-scan` | clock skew and mean arrival at every corner, and scan shift through every chain |
+| `make density`, `make antenna-strict` | metal density against the kit's rules and the stricter antenna deck, on the final GDS |
 | `make fill-timing`, `make decap` | timing with the fill as grounded metal, and the decap of the final against the routed layout |
+| `make power-breakdown` | power by class and by unit from sign-off's table (`SIGNOFF_RUN=` names another run) |
+| `make path-classes` | setup endpoints of a placed stage by path class |
 | `make picture`, `make unit-picture` | the layout picture above, and the placement coloured by unit |
-| `make model-study` | the phase-ramp study of the line-lock loop (design review finding R5) |
 
 The project needs the installed `signoff` command, which is its sign-off,
 the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts' IHP platform in
-`$FLOW_HOME`, Verilator, Yosys, KLayout, OpenROAD, ngspice and Python 3.11. The design tools and
-the step that each runs are listed in [tools/README.rst](tools/README.rst).
+`$FLOW_HOME`, Verilator, Yosys, KLayout, OpenROAD, ngspice and Python 3.11.
+The design tools and the step that each runs are listed in
+[tools/README.rst](tools/README.rst).
 
 ## Documents
 
-- [Castlegar-DFE specification](doc/specification.rst), with its floorplan and clocking
-- [Castlegar-DFE interface](doc/interface.rst): ports and registers
-- [Castlegar-DFE design review](doc/design_review.rst): the review of the plan and the runs that cover it
-- [Castlegar-DFE chip integration](doc/integration.rst): outline, pins, supply, clocks, resets, test, timing views and density
+- [Castlegar-DFE specification](doc/specification.rst), with its floorplan, clocking and the long-reach derivative
+- [Castlegar-DFE interface](doc/interface.rst): ports and registers of both macros
+- [Castlegar-DFE design review](doc/design_review.rst): the review of each plan and the runs that cover it
+- [Castlegar-DFE chip integration](doc/integration.rst): outline, pins, supply, clocks, resets, test, timing views and density, for both macros
 - [runs](runs/): the table of runs and a record of each run that decided something
