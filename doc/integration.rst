@@ -349,7 +349,7 @@ release 3.0's layout unchanged beside the first ``castlegar_dfe_lr``:
      - new base layers for a 150 MHz grade beside 120 MHz, with the SRAM read
        over two cycles and local operand selects
    * - 4.0
-     - RELEASE_COMMIT
+     - 430a837
      - 0xCA5D0106, 0xCA5E0106
      - both macros: ``castlegar_dfe`` as release 3.0 (the same netlist, DEF
        and GDS), and the long-reach ``castlegar_dfe_lr`` with echo windows of

@@ -283,7 +283,7 @@ at either depth.
 Verdict
 -------
 
-The release run, ``make signoff`` on a clean checkout of RELEASE_COMMIT,
+The release run, ``make signoff`` on a clean checkout of 430a837,
 built both macros from synthesis side by side, passed every own check at
 both levels (``make checks``) and gave on the derivative's main
 configuration::

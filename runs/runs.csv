@@ -55,4 +55,4 @@ release3_0,6c02110,6,make signoff on a clean checkout of 6c02110 (OPEN: density 
 r40_lr_place,dbc5023,6,detailed placement of castlegar_dfe_lr with the flow at 6.667 ns (every class over 0.25 ns; SRAM read +4.447; func +2.238),48989,809810,0.572,0.000,,,,release_4_0.rst
 r40_lr_signoff1,dbc5023,6,sign-off of castlegar_dfe_lr in the working build of 6bdbd4c (FAIL: M2Fil.h to M4Fil.h at the notch with 17790 spared nets; rebuilt and record; 28.12 mW),54243,869257,0.369,0.000,0.116,0,6,release_4_0.rst
 r40_lr_record,c9b9ca2,6,sign-off of castlegar_dfe_lr with --record on the final layout with its own fill rules at the notch (PARTIAL: the 11 checks of its --only list passed; drc not run; 28.12 mW),54243,869257,0.369,0.000,0.116,0,,release_4_0.rst
-release4_0,RELEASE_COMMIT,6,make signoff on a clean checkout of RELEASE_COMMIT (both macros OPEN: density at the notch and TopMetal2; castlegar_dfe_lr 28.12 mW at 120 MHz and 34.96 mW at 150 MHz; castlegar_dfe equal to release 3.0),54243,869257,0.369,0.000,0.116,0,3,release_4_0.rst
+release4_0,430a837,6,make signoff on a clean checkout of 430a837 (both macros OPEN: density at the notch and TopMetal2; castlegar_dfe_lr 28.12 mW at 120 MHz and 34.96 mW at 150 MHz; castlegar_dfe equal to release 3.0),54243,869257,0.369,0.000,0.116,0,3,release_4_0.rst

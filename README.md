@@ -27,13 +27,13 @@ sources, each in two speed grades of one layout, 120 MHz (30 Msps) and
 The pictures are generated from the routed layouts by `make picture` and
 `make LEVEL=castlegar_dfe_lr picture`.
 
-**Release 4.0 is commit RELEASE_COMMIT.** It holds both macros. Its
+**Release 4.0 is commit 430a837.** It holds both macros. Its
 `castlegar_dfe` is release 3.0's layout built again: the synthesized
 netlist and every DEF are byte for byte release 3.0's, and so is the GDS
 apart from the build dates that release 3.0's stream carried. Its
 `castlegar_dfe_lr` is new.
 
-The release run, `make signoff` on a clean checkout of RELEASE_COMMIT,
+The release run, `make signoff` on a clean checkout of 430a837,
 rebuilt both macros from synthesis and gives `SIGNOFF OPEN` for each, with
 30 checks passed and only DRC open: the listed density markers of Activ and
 Metal1 in one window at the notch and of TopMetal2. Both 150 MHz
@@ -43,7 +43,7 @@ side, and the others change documents only.
 
 | release | commit | what it is | how it is rebuilt |
 |---|---|---|---|
-| 4.0 | RELEASE_COMMIT | release 3.0's base unchanged and the long-reach derivative | `make signoff` on its checkout (both macros, both grades) |
+| 4.0 | 430a837 | release 3.0's base unchanged and the long-reach derivative | `make signoff` on its checkout (both macros, both grades) |
 | 3.0 | 6c02110 | new base layers with a 150 MHz grade, drop-in for 2.0 | `make signoff` on its checkout (both configurations) |
 | 2.0 | de36683 | new base layers for power, drop-in for 1.2 | `make signoff` on its checkout |
 | 1.2 | 04a0f88 | revision 01 of 1.1's layout, metal-only, on 18 spare cells | `make signoff` on its checkout (both levels) |
