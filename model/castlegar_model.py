@@ -318,6 +318,7 @@ class CastlegarModel:
 
         # error unit and lock detector state
         self.count = 0
+        self.aligned = False
         self.locked = False
         self.line_sum = 0
         self.line_samples = 0
@@ -492,14 +493,19 @@ class CastlegarModel:
         y = self.y[n]
         previous_y = self.y[n - 1] if n >= 1 else 0
 
-        # line counter
+        # line counter, aligned by a detect until it reaches the sync offset
+        # by counting, where the sync of its line did not come
         previous_count = self.count
         if y < cfg.sync_threshold and previous_y >= cfg.sync_threshold:
             self.count = cfg.sync_offset
-        elif previous_count + 1 >= cfg.line_length:
-            self.count = 0
+            self.aligned = True
         else:
-            self.count = previous_count + 1
+            if previous_count + 1 == cfg.sync_offset:
+                self.aligned = False
+            if previous_count + 1 >= cfg.line_length:
+                self.count = 0
+            else:
+                self.count = previous_count + 1
         line_end = self.count != previous_count + 1
 
         # data and errors in the mode of this sample
@@ -508,7 +514,11 @@ class CastlegarModel:
         self.d.append(self.slice(y) if decided else y)
         for memory in self.sram:
             memory[n % self.depth] = self.d[n]
-        region, reference = self.region(self.count)
+        if self.aligned:
+            region, reference = self.region(self.count)
+        else:
+            region, reference = None, 0
+            self.events['unaligned'] += 1
         training = region is not None
         e_fixed = reference - y if training else 0
         if region in ('tip', 'porch') and decided:
@@ -528,6 +538,10 @@ class CastlegarModel:
                 self.edge_ends[n] = (1 if region == 'fall' else -1, self.edge_sum)
                 self.edge_sum = 0
                 self.edge_open = False
+        elif not self.aligned:
+            # an edge left open when the count lost its alignment is dropped
+            self.edge_sum = 0
+            self.edge_open = False
         elif self.edge_open:
             # the sum is kept for the next edge, since E is cleared only by a result
             self.events['edge_left_early'] += 1
@@ -551,7 +565,11 @@ class CastlegarModel:
             self.line_log.append((n, total, samples, self.locked))
             self.line_sum = 0
             self.line_samples = 0
-        if training:
+        if not self.aligned:
+            # a line whose sync is missing is never judged
+            self.line_sum = 0
+            self.line_samples = 0
+        elif training:
             self.line_sum += e_fixed * e_fixed
             self.line_samples += 1
 
@@ -716,6 +734,7 @@ def self_check():
     # lock detector: lines under 32 training samples change nothing
     model = CastlegarModel(Config.from_registers({
         **REGISTER_DEFAULTS, CONTROL: LOCK_ENABLE, LOCK_ENTER: 1000, LOCK_EXIT: 2000}))
+    model.aligned = True
 
     def line(samples, error, first_of_next=None):
         for _ in range(samples):

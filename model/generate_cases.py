@@ -666,7 +666,9 @@ def lock_switch(echo_taps, blind_echo=10):
                lambda result: len(grid_step_exits(result)) >= 2)
     case.claim('no exit on a cleared LOCK_ENABLE',
                lambda result: any(line.total <= exit_threshold for line in exits(result)))
-    case.claim('a short line', lambda result: not result.model.events['short_line'])
+    # the first line end is the first sync, after samples that no sync aligned
+    case.claim('a short line after the first sync',
+               lambda result: all(samples >= 32 for _, _, samples, _ in result.model.line_log[1:]))
     return case
 
 
@@ -919,7 +921,7 @@ def long_reach_workload(echo_taps, delays=(616, 986, 300, 1024)):
 
     # The exit threshold is low enough that the line error of the arriving
     # echoes takes the detector back to blind mode, where the windows train.
-    configure(case, video_registers(centring=10, blind=(11, 11, 7), enter=30000, exit=60000, delays=delays))
+    configure(case, video_registers(centring=10, blind=(11, 11, 7), enter=45000, exit=60000, delays=delays))
     channel = Channel(VideoSource(280, seed=13), seed=13, echoes=((620, 0.12), (990, 0.10)))
     case.stream(channel.samples(2 * 280 * 44))
 

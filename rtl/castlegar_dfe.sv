@@ -353,6 +353,7 @@ module castlegar_dfe
   // error unit and lock detector
   logic line_end;
   logic line_start;
+  logic aligned;
   logic training;
   logic signed [10:0] error_fixed;
   logic adapt;
@@ -395,6 +396,7 @@ module castlegar_dfe
     .template_level(core_config.template_level),
     .line_end(line_end),
     .line_start(line_start),
+    .aligned(aligned),
     .training(training),
     .error_fixed(error_fixed),
     .adapt(adapt),
@@ -413,6 +415,7 @@ module castlegar_dfe
     .advance(advance[CENTRE_REGION]),
     .error_fixed(error_fixed),
     .training(training),
+    .aligned(aligned),
     .line_start(line_start),
     .line_end(line_end),
     .lock_enable(core_config.lock_enable),

@@ -7,7 +7,9 @@
 // picks one in phase 3, when y(m-1) is known. The errors of sample m-2 give
 // the scaled steps of the three filter groups, which are registered once in
 // phase 1 and held for the update on the boundary, and the timing error at
-// the eighth sample of an edge.
+// the eighth sample of an edge. Only samples of an aligned count train: the
+// count is aligned by a detected sync and stops being aligned where it reaches
+// the sync offset by counting, the place of a sync that did not come.
 module error_unit #(
   parameter int EDGE_SUM_WIDTH = 24
 ) (
@@ -44,6 +46,7 @@ module error_unit #(
   input  logic [7:0][9:0] template_level,
   output logic line_end,
   output logic line_start,
+  output logic aligned,
   output logic training,
   output logic signed [10:0] error_fixed,
   output logic adapt,
@@ -84,6 +87,7 @@ module error_unit #(
   logic [11:0] free_count;
   logic free_wrap;
   logic sync_jump;
+  logic candidate_aligned;
 
   assign count_plus = {1'b0, count} + 1'b1;
   assign wraps = count_plus >= {1'b0, line_length};
@@ -100,10 +104,15 @@ module error_unit #(
     end
   end
 
-  // regions of both candidates
+  // regions of both candidates. A detect always aligns the count, and the
+  // free count stays aligned unless it is the sync offset.
   logic [1:0][11:0] candidate;
+  logic [1:0] candidate_valid;
   assign candidate[0] = free_count;
   assign candidate[1] = sync_offset;
+  assign candidate_aligned = aligned & sync_jump;
+  assign candidate_valid[0] = candidate_aligned;
+  assign candidate_valid[1] = 1'b1;
 
   logic [1:0] cand_edge;
   logic [1:0] cand_rising;
@@ -151,11 +160,11 @@ module error_unit #(
         cand_training[c] <= 1'b0;
         cand_reference[c] <= '0;
       end else begin
-        cand_edge[c] <= in_fall | in_rise;
+        cand_edge[c] <= candidate_valid[c] & (in_fall | in_rise);
         cand_rising[c] <= ~in_fall & in_rise;
         cand_last[c] <= in_fall ? &fall_offset[2:0] : in_rise & (&rise_offset[2:0]);
         cand_flat[c] <= ~in_fall & ~in_rise & (in_tip | in_porch);
-        cand_training[c] <= in_fall | in_rise | in_tip | in_porch;
+        cand_training[c] <= candidate_valid[c] & (in_fall | in_rise | in_tip | in_porch);
         cand_reference[c] <= reference;
       end
     end
@@ -187,6 +196,7 @@ module error_unit #(
   always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
+      aligned <= 1'b0;
       line_start <= 1'b0;
       training <= 1'b0;
       adapt <= 1'b0;
@@ -198,6 +208,7 @@ module error_unit #(
       sample_reference <= '0;
     end else begin
       count <= detect ? sync_offset : free_count;
+      aligned <= detect | candidate_aligned;
       line_start <= line_end_now;
       training <= cand_training[detect];
       adapt <= adapt_enable & cand_training[detect];
@@ -272,10 +283,13 @@ module error_unit #(
     end
   end
 
+  // An edge sum left open when the count lost its alignment is dropped.
   always_ff @(posedge phase_clk[2] or negedge rst_n) begin
     if (!rst_n) begin
       edge_total <= '0;
       te_data <= '0;
+    end else if (!aligned) begin
+      edge_total <= '0;
     end else if (sample_edge) begin
       edge_total <= sample_last ? '0 : edge_sum;
       if (sample_last) begin

@@ -5,7 +5,8 @@
 // samples, so the sum stays within 32 bits. On a line end after 32 training
 // samples or more, the sum of the ended line is compared with the thresholds
 // and copied to the line error register. Every line end restarts the sum and
-// the count with the sample at the line end.
+// the count with the sample at the line end, and a sample of an unaligned
+// count clears them, so a line whose sync is missing is never judged.
 module lock_detector (
   input  logic clk,
   input  logic rst_n,
@@ -14,6 +15,7 @@ module lock_detector (
   input  logic advance,
   input  logic signed [10:0] error_fixed,
   input  logic training,
+  input  logic aligned,
   input  logic line_start,
   input  logic line_end,
   input  logic lock_enable,
@@ -56,8 +58,10 @@ module lock_detector (
   logic [31:0] energy;
   logic [31:0] energy_base;
   logic [$clog2(FULL_LINE):0] samples;
+  logic restart;
 
-  assign energy_base = line_start ? '0 : energy;
+  assign restart = line_start | ~aligned;
+  assign energy_base = restart ? '0 : energy;
 
   always_ff @(posedge phase_clk[2] or negedge rst_n) begin
     if (!rst_n) begin
@@ -65,7 +69,7 @@ module lock_detector (
       samples <= '0;
     end else begin
       energy <= energy_base + (training ? 32'(square) : 32'd0);
-      if (line_start) begin
+      if (restart) begin
         samples <= {{$clog2(FULL_LINE){1'b0}}, training};
       end else if (!samples[$clog2(FULL_LINE)]) begin
         samples <= samples + {{$clog2(FULL_LINE){1'b0}}, training};
