@@ -13,6 +13,7 @@ module ahb_registers
 ) (
   input  logic hclk,
   input  logic fabric_reset_n,
+  input  logic fabric_early_reset_n,
   input  logic test_enable,
 
   // AHB-Lite slave
@@ -328,12 +329,15 @@ module ahb_registers
   // Bus reset. The synchronized reset rises two edges after hresetn, and a
   // master may start an access on the first edge after the release, so the
   // bus registers take the synchronized reset synchronously and keep an
-  // access taken while it is low as provisional. An access on edge n came
-  // after the release when the synchronized reset is high before edge n + 2.
-  // A provisional access is held with wait states until then, and dropped with
-  // no effect if the reset is still low on that edge.
+  // access taken while it is low as provisional. The first synchronizer
+  // stage, high from the edge after the release until hresetn asserts again,
+  // tells whether such an access came after the release. If it did, the
+  // access is held with wait states until the synchronized reset rises.
+  // Otherwise it is answered OKAY at once and dropped on the next edge.
   logic provisional;
-  logic provisional_kept;
+  logic released;
+
+  assign released = provisional & fabric_early_reset_n;
 
   always_ff @(posedge hclk) begin
     if (fabric_reset_n) begin
@@ -343,7 +347,6 @@ module ahb_registers
       hreadyout_held <= hreadyout_next;
       hresp_held <= phase_next == PHASE_ERROR;
       provisional <= 1'b0;
-      provisional_kept <= 1'b0;
     end else if (accept) begin
       phase <= phase_next;
       access_write <= access_write_next;
@@ -351,17 +354,13 @@ module ahb_registers
       hreadyout_held <= 1'b0;
       hresp_held <= 1'b0;
       provisional <= 1'b1;
-      provisional_kept <= 1'b0;
-    end else if (provisional & ~provisional_kept) begin
-      provisional_kept <= 1'b1;
-    end else begin
+    end else if (!released) begin
       phase <= PHASE_IDLE;
       access_write <= 1'b0;
       access_word <= '0;
       hreadyout_held <= 1'b1;
       hresp_held <= 1'b0;
       provisional <= 1'b0;
-      provisional_kept <= 1'b0;
     end
 
     if (fabric_reset_n) begin
@@ -388,13 +387,10 @@ module ahb_registers
 
   // The synchronized reset forces OKAY with hreadyout high as soon as it is
   // asserted, also in a wait state, so these two ports pass one gate after
-  // their registers. The force is lifted only for a provisional access, which
-  // must see wait states at once. Until two edges after the release, an access
-  // taken just after it looks the same as one taken in reset, and only the raw
-  // hresetn could tell them apart. A master that drives IDLE in reset, as AMBA
-  // requires, never meets this. One that presents an access while hresetn is
-  // low sees two wait states, then OKAY with no effect.
-  assign hreadyout = hreadyout_held | (~fabric_reset_n & ~provisional);
+  // their registers. The force is lifted only for an access taken after the
+  // release, which must see wait states at once. A new assertion clears the
+  // first stage, so it forces OKAY at once too.
+  assign hreadyout = hreadyout_held | (~fabric_reset_n & ~released);
   assign hresp = hresp_held & fabric_reset_n;
 
   // coefficients
