@@ -137,10 +137,16 @@ module config_transfer
   assign drop = config_request & (acknowledge_sync | ~ready_sync);
   assign request_next = raise | (config_request & ~drop);
 
-  // A register write may complete only in a cycle with the request low, and a
-  // commit raises the request on the edge that ends it, so a write that follows
-  // a commit waits for the acknowledge of that commit's set.
-  assign config_hold_next = request_next;
+  // A register write may complete only in a cycle with the request low and no
+  // commit waiting to raise it, because the set goes out as the registers hold
+  // it when the request rises. A commit that meets the previous acknowledge
+  // only leaves a send pending, so writes behind it wait for that too. While
+  // the core is not ready nothing waits, and the set sent when it becomes
+  // ready is the registers as they are then.
+  logic pending_next;
+
+  assign pending_next = ~raise & (config_commit | send_pending);
+  assign config_hold_next = request_next | (pending_next & ready_sync);
 
   assign config_busy = config_request | acknowledge_sync | send_pending;
 
