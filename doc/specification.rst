@@ -111,7 +111,9 @@ output m, formed in the period in which that sample arrived::
 
 Tap 8 is the main tap. It is never adapted, so the energy of the channel stays
 centred on it and the line-lock loop, not the filter, takes out a timing
-offset. Its reset value is 1.0 and every other coefficient resets to 0.
+offset. Its reset value is 1.0 and every other coefficient resets to 0. The
+requirements ask for an updater on all 72 coefficients. The main tap is fixed
+instead and has none, by finding R5 of the design review.
 
 Feedback filter
 ---------------
@@ -171,10 +173,25 @@ sync threshold going down::
 
 y(-1) and count(-1) are 0 after reset. SYNC_OFFSET is the position of the
 first sample below the threshold within the line, so that the falling edge
-region can start before it.
+region can start before it. It must be below LINE_LENGTH.
 
-A sample is in a training region if its count lies in one of these ranges,
-checked in this order:
+The count is aligned by a detected sync. It stops being aligned where it
+reaches SYNC_OFFSET by counting, which is where the sync of its line did not
+come::
+
+    aligned(n) = 1                 if detect(n)
+               = 0                 if count(n-1) + 1 = SYNC_OFFSET
+               = aligned(n-1)      otherwise
+
+aligned(-1) is 0 after reset, so nothing trains before the first detected
+sync, and a camera that is unplugged stops the training at the sync position
+of its first line without a sync. Samples of that line below SYNC_OFFSET still
+train, because the sync is not yet known to be missing. A SYNC_OFFSET at or
+above LINE_LENGTH is never reached by counting, so there the count keeps its
+alignment.
+
+A sample with an aligned count is in a training region if its count lies in
+one of these ranges, checked in this order:
 
 =============  ===============================  ========================================
 region         counts                            reference
@@ -195,7 +212,7 @@ the reference paper's decision-directed error (section IV.C)::
 The lock detector and the timing error use e_fixed, so that a decision error
 on a flat region cannot hide a wrong output level after lock.
 adapt(n) is high when ``ADAPT_ENABLE`` is set and sample n lies in a training
-region.
+region, which needs an aligned count.
 
 Sign-data LMS
 -------------
@@ -212,6 +229,7 @@ n+3. For the filter group G (feedforward, feedback or echo)::
 
 u(n) is the data that the tap contributed to output n: x(2n+1-k) for
 feedforward tap k, d(n-k) for feedback tap k and r_w(n-k) for echo tap k.
+x(j) and d(j) with j below zero are 0 after core reset, so their sign is +1.
 With e = reference - output, a coefficient moves toward a smaller error
 (finding R1 of the design review). An echo tap does not move while its data
 r_w(n-k) is a forced zero, because no product of such data can reduce the
@@ -231,22 +249,28 @@ After the last one it sends::
        = (c_7 - c_9) >>> CENTRING_SHIFT      otherwise
 
 The centring term C is the difference of the feedforward taps either side of
-the main tap. When the signal arrives late, the edge sum P * E goes negative and
-the filter starts to move energy from tap 7 to tap 9, so c_7 - c_9 goes
-negative too. C therefore adds to the edge term, and the line-lock loop takes
+the main tap. When the signal arrives late, the edge sum P * E goes negative and,
+on lines with a front porch at the blanking level before the falling edge, as
+every video standard has, the filter starts to move energy from tap 7 to tap 9,
+so c_7 - c_9 goes negative too. Without a front porch the centring term can
+work against the edge term. With a porch, C adds to the edge term, and the line-lock loop takes
 out the offset that the filter would otherwise build up, so the two loops do
 not share one timing offset (finding R5). The model study ``phase_ramp`` shows
-the opposite sign driving the loop away. E is cleared after each result, and a
-result is sent only after the eighth sample of an edge region.
+the opposite sign driving the loop away. A result is sent only after the eighth
+sample of an edge region. E is cleared only after a result, so a region cut
+short by a re-alignment carries its partial sum into the next result. A sample
+whose count is not aligned clears E, so no result follows from a line whose
+sync is missing.
 
 Lock detector
 -------------
 
 The lock detector sums e_fixed(n)^2 over the training samples of a line, and
 counts those samples. The sum cannot overflow 32 bits, because a line holds at
-most 4095 samples. On a line end it clears the sum and the count (the sample at
-the line end starts the new line). If the line that ended held at least 32
-training samples, it first compares the sum:
+most 4096 samples. On a line end it clears the sum and the count (the sample at
+the line end starts the new line), and a sample whose count is not aligned
+clears them too. If the line that ended held at least 32 training samples, it
+first compares the sum:
 
 ============================  =====================================
 state                         change on a line end
@@ -256,8 +280,17 @@ decision-directed             to blind if sum > LOCK_EXIT, or if LOCK_ENABLE is 
 ============================  =====================================
 
 A line end after fewer than 32 training samples comes from a re-alignment of
-the counter. Such a short line would have a small sum and could pass
-LOCK_ENTER, so it changes neither the state nor ``LINE_ERROR``.
+the counter, or ends samples whose count was not aligned (the first sync after
+reset, or a sync that returns). Such a short line would have a small sum and
+could pass LOCK_ENTER, so it changes neither the state nor ``LINE_ERROR``.
+The state changes on the boundary that ends the period in which its line end
+is decided, the edge on which a set lands.
+
+The requirements ask for the switch on the mean-square error over a line. A
+full line holds a fixed number of training samples, so there the sum is that
+number times the mean square. A line that a re-alignment cuts short is judged
+on its own sum once it holds 32 training samples, so it can enter
+decision-directed mode at a higher mean-square error than a full line.
 
 The mode of sample n is the state after the line ends of samples up to n-1. It
 chooses d(n), the flat-region reference of e(n) and the step set of v(n). The
@@ -333,7 +366,7 @@ select register equals the phase that it copies. Synthesis ignores the
 assertion, so the base's netlist is unchanged by it.
 
 The scaled errors and the adapt enable are registered once in the error unit
-and broadcast to all 64 updaters (72 at 8 echo taps), which use them on the next boundary. A
+and broadcast to all 63 updaters (71 at 8 echo taps), which use them on the next boundary. A
 pending preload opens its bank's clock gate even while the engine is frozen, so
 that a preload with no camera connected still completes.
 
@@ -400,7 +433,11 @@ same handshake. The core also sends two levels to the fabric. ``CORE_READY`` is
 cleared by core reset and rises only after the core has seen every request low.
 ``NEEDED`` is set by core reset and cleared when a configuration set lands. The
 fabric sends its current set by itself whenever it sees both levels high and no
-transfer is in flight, so it does not matter which reset ends first.
+transfer is in flight, so it does not matter which reset ends first. The
+configuration registers are the held data of their handshake, so a bus write
+or ``COMMIT`` waits while the request is high and while a ``COMMIT`` waits to
+raise it (with the core ready), and every set lands as it was at its
+``COMMIT``.
 
 Timing constraints bound every crossing path with a maximum delay of 8 ns,
 shorter than the two capturing cycles of the synchronizer that qualifies the
