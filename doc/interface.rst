@@ -71,13 +71,23 @@ not listed gets a two-cycle ERROR response. A write to a read-only register is
 ignored with OKAY. Accesses take no wait states, except in these cases:
 
 - a write to a configuration register or to ``COMMIT`` while a configuration
-  transfer is in flight waits until the core has acknowledged it;
+  transfer is in flight, or while a ``COMMIT`` waits to send its set, waits
+  until the core has acknowledged that set, so every set lands exactly as it
+  was at its ``COMMIT``;
 - a coefficient access waits until the core has served it;
 - an access in the first cycles after ``hresetn`` ends waits until the fabric
   registers have been loaded with their defaults (about 12 hclk cycles).
 
+While ``CORE_READY`` is low, configuration writes and ``COMMIT`` complete at
+once, and the set sent when the core becomes ready is the fabric copy at that
+time.
+
 While ``hresetn`` is low the master drives IDLE, as AMBA requires, and the
-slave answers with ``hreadyout`` high and OKAY. Outside a data phase the slave
+slave answers with ``hreadyout`` high and OKAY. An access taken on the first
+or second hclk edge after the release is held with wait states until the
+registers are loaded. One taken while ``hresetn`` is low is answered OKAY and
+has no effect, and a new assertion forces OKAY at once, also in a wait
+state. Outside a data phase the slave
 also drives ``hreadyout`` high and ``hresp`` low. ``ECHO_DELAYn`` takes the
 whole written word as an unsigned number and clamps it to 16 .. 512
 (16 .. 1024 in the derivative).
@@ -88,7 +98,7 @@ Registers
 =========  ===================  ======  ===========  ==========================================
 address    name                 access  reset        contents
 =========  ===================  ======  ===========  ==========================================
-0x000      ``ID``               RO      0xCA5DRRTT   RR = REVISION, TT = ECHO_TAPS
+0x000      ``ID``               RO      0xCA5DRRTT   RR = REVISION, TT = ECHO_TAPS in binary (0x0A at 10)
 0x004      ``CONTROL``          RW      0x00000000   see below
 0x008      ``STEP_BLIND``       RW      0x000B0B0B   [4:0] feedforward, [12:8] feedback, [20:16] echo
 0x00C      ``STEP_DD``          RW      0x000D0D0D   as ``STEP_BLIND``, decision-directed mode
@@ -115,6 +125,9 @@ address    name                 access  reset        contents
 0x070      ``COEF_LANDED``      RO      0            period number at which the last preload landed
 0x400+4i   ``COEF[i]``          RW      see below    coefficient i, 24 bits sign-extended
 =========  ===================  ======  ===========  ==========================================
+
+Bits outside the listed fields read as zero. ``LOCK_ENTER`` and ``LOCK_EXIT``
+are 32-bit unsigned.
 
 ``CONTROL``:
 
@@ -147,17 +160,22 @@ zero.
 bit    name              meaning
 =====  ================  ==========================================================
 0      CORE_READY        the core is out of reset and its crossings are idle-aligned
-1      BUSY              a configuration transfer is in flight
-2      DIFFERS           set by ``hresetn``, cleared when a transfer completes
+1      BUSY              a configuration transfer is in flight or a ``COMMIT`` waits to send
+2      DIFFERS           set only by ``hresetn`` (a configuration write does not set it), cleared when a transfer completes
 3      NEEDED            the core has no configuration since its reset
 4      LOCKED            the lock detector is in decision-directed mode
 5      OVERRUN           a sample was dropped (sticky)
 6      LOCK_LOST         the lock detector left decision-directed mode (sticky, from release 1.2)
 =====  ================  ==========================================================
 
+A ``STATUS`` read right behind a ``COMMIT`` reads ``BUSY`` 1.
+
 Bits 4 to 6 and the ``LINE_ERROR``, ``CONFIG_LANDED`` and ``COEF_LANDED``
-registers are copies from the core, renewed by the status handshake every few
-hundred nanoseconds. ``LOCK_LOST`` is set in the cycle after the lock
+registers are copies from the core, renewed by the status handshake while
+``CORE_READY`` is high. A copy is at most 9 hclk and 6 core cycles old (230 ns
+at 120 MHz, 220 ns at 150 MHz): each of the four steps of the handshake waits
+for a two-stage synchronizer and the next edge, and the copy shown was
+captured one round before the one being sent. ``LOCK_LOST`` is set in the cycle after the lock
 detector goes from decision-directed to blind mode, whatever the cause, a
 cleared ``LOCK_ENABLE`` included. A configuration set that lands with
 ``CLEAR_OVERRUN`` clears it together with ``OVERRUN``, and ``core_rst_n``
@@ -191,12 +209,14 @@ Where requests meet
      - It lands at once, for the period that is waiting.
    * - A preload while the engine is frozen in phase 2
      - It lands on the next boundary, or ends with ERROR after 256 core cycles without one.
-   * - A configuration write or ``COMMIT`` during a transfer
-     - It waits for the acknowledge, then completes.
+   * - A configuration write or ``COMMIT`` during a transfer, or behind a ``COMMIT`` that waits to send
+     - It waits for the acknowledge of that transfer or of the waiting set, then completes.
    * - Two commits before the first lands
      - The newer set lands, and the older never does.
    * - A readback during traffic
      - It returns the value in the cycle in which the core serves it.
+   * - A readback while the engine is frozen
+     - It is served at once.
    * - Any coefficient access while ``CORE_READY`` is low
      - ERROR.
    * - ``COMMIT`` while ``CORE_READY`` is low
@@ -211,6 +231,33 @@ Where requests meet
      - It is dropped, and ``OVERRUN`` is set.
    * - A loss of lock in the cycle in which a set with ``CLEAR_OVERRUN`` lands
      - ``LOCK_LOST`` stays set, and ``OVERRUN`` is cleared.
+   * - A sample dropped on the edge on which a set with ``CLEAR_OVERRUN`` lands
+     - ``OVERRUN`` is cleared with the flag, so that drop is not kept.
+
+Response times
+--------------
+
+The handshakes add fixed steps to a request: two synchronizer stages in the
+other domain, one edge to act, and the same on the way back. The largest
+counts below hold with the engine running, or waiting in phase 0 with no
+sample. A preload into an engine frozen in phase 2 waits up to 256 core
+cycles for a boundary, and then ends with ERROR.
+
+=========================================  ===========================  ============================
+from                                       to                           at most
+=========================================  ===========================  ============================
+hclk edge that completes a ``COMMIT``      the edge on which it lands   7 core cycles
+the same, with the last acknowledge high   the edge on which it lands   2 hclk and 10 core cycles
+address phase of a coefficient readback    the edge that ends it        6 hclk and 5 core cycles
+address phase of a preload                 the edge that ends it        6 hclk and 8 core cycles
+release of ``core_rst_n``                  ``CORE_READY`` reads 1       6 core and 2 hclk cycles
+=========================================  ===========================  ============================
+
+The counts come from the steps of the handshakes, with each crossing taken at
+its worst phase. A preload lands before its access ends. The last row holds
+for a core reset of 4 hclk cycles or more, long enough for the fabric to
+drop its requests. A readback thus ends after at most 7 wait states at
+120 MHz and 6 at 150 MHz, and a preload after at most 8 and 7.
 
 Resets
 ------
@@ -235,7 +282,8 @@ behind it is in reset.
     the old request has drained, so the core never loads a half-reset set.
     The core keeps running on its own configuration and coefficients, and
     ``DIFFERS`` stays high until the next commit. A configuration write only
-    changes the fabric copy until software commits. The core keeps
+    changes the fabric copy until software commits. A set that the core has
+    already acknowledged still lands. The core keeps
     ``OVERRUN`` and ``LOCK_LOST``, and the fabric's copies, cleared by the
     reset, show them again after the next renewal.
 
