@@ -179,19 +179,27 @@ AMBA requires, and the slave answers OKAY with ``hreadyout`` high.
        sends its current set by itself. The engine ignores ``in_valid`` until
        that set has landed, which clears ``NEEDED``.
      - A coefficient access in the first hclk cycle ends with ERROR after
-       3 wait states, because the core is not yet ready. A preload that is
-       waiting for a boundary when the reset asserts also ends with ERROR
-       (after 34 core cycles in the testbench).
+       3 wait states at every phase and at both grades, because the core is
+       not yet ready. A preload that is waiting for a boundary when the reset
+       asserts also ends with ERROR, 5 to 6 hclk cycles after the assertion
+       (12 to 15 core cycles at 120 MHz, 15 to 18 at 150 MHz; 34 from the
+       access's start in the testbench, whose reset comes 20 core cycles
+       after it).
    * - ``hresetn``
      - The AHB slave and the handshakes reset. The configuration registers
        keep their contents through the reset and are then loaded with their
        defaults. The core keeps running on its own configuration and
        coefficients, and ``DIFFERS`` stays high until the next commit.
-     - An access in the first hclk cycle is answered after 10 wait states,
-       while the registers are loaded with their defaults.
+     - An access in the first hclk cycle is answered after 10 wait states
+       at every phase and at both grades, while the registers are loaded
+       with their defaults. Only hclk edges count there, and a transfer that
+       the reset cut short drains long before.
 
-The wait states are those that the testbench prints for an access presented
-in the first hclk cycle after each release. Software should wait for
+The testbench prints these figures for an access presented in the first
+hclk cycle after each release. Their ranges follow from the synchronizers:
+the fabric answers both accesses from its own copy of the core's ready
+level, and the preload's ERROR follows the assertion through two
+synchronizer stages and the two ERROR cycles. Software should wait for
 ``CORE_READY`` before a coefficient access, and for ``NEEDED`` to fall
 before it expects video.
 
