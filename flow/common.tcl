@@ -63,6 +63,26 @@ proc supply_connections {} {
     global_connect
 }
 
+# Extracted parasitics of each corner, as sign-off scales them, in
+# NAME.spef and NAME_CORNER.spef
+proc extract_corners {name} {
+    extract_parasitics -ext_model_file $::extraction_rules
+    set base [file join $::env(LAYOUT) $name.spef]
+    write_spef $base
+    set text [read [set channel [open $base]]]
+    close $channel
+    foreach {corner scale} $::capacitance_scale {
+        if {![regsub {\*C_UNIT 1 ([PF]F)} $text "*C_UNIT $scale \\1" scaled_text]} {
+            error "$base: no capacitance unit of 1 pF or fF to scale"
+        }
+        set scaled [file join $::env(LAYOUT) ${name}_$corner.spef]
+        set channel [open $scaled w]
+        puts -nonewline $channel $scaled_text
+        close $channel
+        read_spef -corner $corner $scaled
+    }
+}
+
 # Worst setup and hold slack and setup TNS at each corner, and the spread
 # and mean of each clock's arrivals at its registers, as sign-off reads them.
 # The SRAMs' clock pins are left out, since sign-off counts no macro.

@@ -9,22 +9,6 @@ read_constraints
 source $wire_values
 set_extraction_rules_file $extraction_rules
 
-# Extracted timing at each corner, as sign-off scales it
-proc extract_corners {name} {
-    extract_parasitics -ext_model_file $::extraction_rules
-    set base [file join $::env(LAYOUT) $name.spef]
-    write_spef $base
-    set text [read [set channel [open $base]]]
-    close $channel
-    foreach {corner scale} $::capacitance_scale {
-        set scaled [file join $::env(LAYOUT) ${name}_$corner.spef]
-        set channel [open $scaled w]
-        puts -nonewline $channel [regsub {\*C_UNIT 1 ([PF]F)} $text "*C_UNIT $scale \\1"]
-        close $channel
-        read_spef -corner $corner $scaled
-    }
-}
-
 # Nets with little setup slack get the wider distances of the fill rules.
 # Fill at the kit's least distance from every net took 0.22 ns from the
 # longest paths, so a net is spared below the margin and twice that loss.

@@ -147,8 +147,7 @@ set route_entry_slack -0.1
 # Decap first, then plain fill in the gaps that are too short for it
 set decap_fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 # One decap_8 in this many is held back for the ECO's buffers, and its place
-# filled with the narrow plain fill. Repair refills behind itself with the
-# filler masters that it finds, and fails where two have one width.
+# filled with the narrow plain fill, which the ECO takes out before it repairs
 set eco_reserve 20
 set plain_fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 
