@@ -5,12 +5,10 @@ include tb/bench.mk
 endif
 
 # each level in its own folder, with the bench's defines and SRAM model
-ifeq ($(LEVEL),castlegar_dfe)
-SIM_DIR ?= build/sim
-else
-SIM_DIR ?= build/sim/$(LEVEL)
-endif
+SIM_DIR ?= build/$(LEVEL)/sim
 SIM_SEED ?= 1
+SIM_THREADS := 1
+SIM = poppy sim --threads $(SIM_THREADS)
 SIM_RUNS ?= $(BENCH_RUNS)
 SIM_FILES := $(SIM_DIR)/files.f
 SIM_BAD_DIR := $(SIM_DIR)/unreset
@@ -30,7 +28,7 @@ $(SIM_FILES): $(BENCH_RTL) $(BENCH_FILES) $(BENCH_DESIGN) $(BENCH_LEVEL)
 # One run: passes when Poppy exits 0 and the last line of the bench is BENCH PASS.
 $(addprefix xcheck-,$(SIM_RUNS)): xcheck-%: $(SIM_FILES)
 	@status=0; \
-	poppy sim -f $(SIM_FILES) --top $(BENCH_TOP) --seed $(SIM_SEED) +test=$* +period_ns=$(BENCH_PERIOD_NS) \
+	$(SIM) -f $(SIM_FILES) --top $(BENCH_TOP) --seed $(SIM_SEED) +test=$* +period_ns=$(BENCH_PERIOD_NS) \
 		> $(SIM_DIR)/$*.log 2>&1 || status=$$?; \
 	last=$$(grep -v '^- ' $(SIM_DIR)/$*.log | tail -n 1); \
 	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
@@ -48,9 +46,9 @@ xcheck: $(SIM_FILES)
 	echo "$$failed of $(words $(SIM_RUNS)) four-state runs failed"; \
 	test $$failed -eq 0
 
-# Every run on the level's synthesized netlist, from an unknown start, without
-# the cells' timing checks.
-SIM_NETLIST ?= build/$(LEVEL)/synth/$(LEVEL).v
+# Every run on the level's routed netlist, as handed off with its fill, decap,
+# tie and spare cells, from an unknown start, without the cells' timing checks
+SIM_NETLIST ?= build/$(LEVEL)/layout/final.v
 SIM_NETLIST_DIR := $(SIM_DIR)/netlist
 
 xcheck-netlist: $(SIM_NETLIST) $(BENCH_FILES)
@@ -60,7 +58,7 @@ xcheck-netlist: $(SIM_NETLIST) $(BENCH_FILES)
 	@failed=0; \
 	for run in $(SIM_RUNS); do \
 		status=0; \
-		poppy sim -f $(SIM_NETLIST_DIR)/files.f --top $(BENCH_TOP) --seed $(SIM_SEED) +test=$$run \
+		$(SIM) -f $(SIM_NETLIST_DIR)/files.f --top $(BENCH_TOP) --seed $(SIM_SEED) +test=$$run \
 			+period_ns=$(BENCH_PERIOD_NS) > $(SIM_NETLIST_DIR)/$$run.log 2>&1 || status=$$?; \
 		last=$$(grep -v '^- ' $(SIM_NETLIST_DIR)/$$run.log | tail -n 1); \
 		if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
@@ -84,7 +82,7 @@ xcheck-bad: $(BENCH_RTL) $(BENCH_FILES)
 	@if cmp -s rtl/combiner.sv $(SIM_BAD_DIR)/rtl/combiner.sv; then \
 		echo "xcheck-bad: the patch no longer applies to rtl/combiner.sv"; exit 1; fi
 	$(call sim_file_list,$(addprefix $(SIM_BAD_DIR)/,$(BENCH_RTL)),$(SIM_BAD_DIR)/files.f)
-	@poppy sim -f $(SIM_BAD_DIR)/files.f --top $(BENCH_TOP) --seed $(SIM_SEED) +test=registers \
+	@$(SIM) -f $(SIM_BAD_DIR)/files.f --top $(BENCH_TOP) --seed $(SIM_SEED) +test=registers \
 		+period_ns=$(BENCH_PERIOD_NS) > $(SIM_BAD_DIR)/registers.log 2>&1 || true; \
 	if grep -q "unknown core output\|core outputs not cleared" $(SIM_BAD_DIR)/registers.log \
 		&& ! grep -v '^- ' $(SIM_BAD_DIR)/registers.log | tail -n 1 | grep -qx "BENCH PASS"; then \
