@@ -2,6 +2,7 @@
 
 include tools/flow.mk
 -include tb/bench.mk
+include tools/sim.mk
 
 # Level: the base or the derivative, each from its own make include and in
 # its own build folder
@@ -266,7 +267,9 @@ decap: $(LAYOUT)/final.def
 	python3 scripts/decap_capacitance.py routed=$(LAYOUT)/11_route.def final=$(LAYOUT)/final.def --not-below routed \
 	    --work $(BUILD)/decap --json $(BUILD)/decap/decap.json
 
-CHECKS := check-routed check-clocks check-scan fill-timing decap
+# The four-state runs of the testbench on the RTL and the routed netlist,
+# and their check on an RTL copy with an unreset register
+CHECKS := check-routed check-clocks check-scan fill-timing decap xcheck xcheck-netlist xcheck-bad
 checks:
 	@failed=0; \
 	for step in $(CHECKS); do \
@@ -407,7 +410,7 @@ schedule-bad-one:
 # The two levels' steps run side by side, each level's in order, with each
 # level's lines printed once it ends.
 CI_STEPS := model sram-schedule-bad
-CI_LEVEL_STEPS := source place equivalence early check check-outline-bad
+CI_LEVEL_STEPS := source place equivalence early check check-outline-bad xcheck xcheck-bad
 CI_DIR := build/ci
 ci:
 	@mkdir -p $(CI_DIR); rm -f $(CI_DIR)/*.log $(CI_DIR)/*.result; touch $(addprefix $(CI_DIR)/,$(addsuffix .result,steps $(LEVELS))); \
