@@ -4,7 +4,7 @@
 // or commit that meets an unacknowledged transfer and any access before the
 // defaults are loaded after reset. A coefficient access waits for the
 // coefficient handshake. While the bus reset is low the slave answers OKAY with
-// hreadyout high, unless it holds an access that may belong to the release.
+// hreadyout high.
 
 module ahb_registers
   import castlegar_pkg::*;
@@ -13,7 +13,6 @@ module ahb_registers
 ) (
   input  logic hclk,
   input  logic fabric_reset_n,
-  input  logic fabric_early_reset_n,
   input  logic test_enable,
 
   // AHB-Lite slave
@@ -326,19 +325,12 @@ module ahb_registers
     end
   end
 
-  // Bus reset. The synchronized reset rises two edges after hresetn, and a
-  // master may start an access on the first edge after the release, so the
-  // bus registers take the synchronized reset synchronously and keep an
-  // access taken while it is low as provisional. The first synchronizer
-  // stage, high from the edge after the release until hresetn asserts again,
-  // tells whether such an access came after the release. If it did, the
-  // access is held with wait states until the synchronized reset rises.
-  // Otherwise it is answered OKAY at once and dropped on the next edge.
-  logic provisional;
-  logic released;
-
-  assign released = provisional & fabric_early_reset_n;
-
+  // Bus reset. The bus registers take the synchronized reset synchronously.
+  // It rises just after the second edge that follows the release of hresetn,
+  // so an access taken on that edge, the first on which a master that saw
+  // the release can present one, is kept with wait states. An access taken
+  // while the synchronized reset stays low is answered OKAY by the force below
+  // and dropped on the next edge.
   always_ff @(posedge hclk) begin
     if (fabric_reset_n) begin
       phase <= phase_next;
@@ -346,21 +338,18 @@ module ahb_registers
       access_word <= access_word_next;
       hreadyout_held <= hreadyout_next;
       hresp_held <= phase_next == PHASE_ERROR;
-      provisional <= 1'b0;
     end else if (accept) begin
       phase <= phase_next;
       access_write <= access_write_next;
       access_word <= access_word_next;
       hreadyout_held <= 1'b0;
       hresp_held <= 1'b0;
-      provisional <= 1'b1;
-    end else if (!released) begin
+    end else begin
       phase <= PHASE_IDLE;
       access_write <= 1'b0;
       access_word <= '0;
       hreadyout_held <= 1'b1;
       hresp_held <= 1'b0;
-      provisional <= 1'b0;
     end
 
     if (fabric_reset_n) begin
@@ -387,10 +376,8 @@ module ahb_registers
 
   // The synchronized reset forces OKAY with hreadyout high as soon as it is
   // asserted, also in a wait state, so these two ports pass one gate after
-  // their registers. The force is lifted only for an access taken after the
-  // release, which must see wait states at once. A new assertion clears the
-  // first stage, so it forces OKAY at once too.
-  assign hreadyout = hreadyout_held | (~fabric_reset_n & ~released);
+  // their registers.
+  assign hreadyout = hreadyout_held | ~fabric_reset_n;
   assign hresp = hresp_held & fabric_reset_n;
 
   // coefficients

@@ -46,24 +46,19 @@ module castlegar_dfe
   // resets
   logic core_reset_n;
   logic fabric_reset_n;
-  logic fabric_early_reset_n;
 
   reset_sync u_core_reset (
     .clk(core_clk),
     .reset_n_in(core_rst_n),
     .scan_mode(scan_mode),
-    .reset_n_out(core_reset_n),
-    .early_reset_n()
+    .reset_n_out(core_reset_n)
   );
 
-  reset_sync #(
-    .EARLY_OUTPUT(1'b1)
-  ) u_fabric_reset (
+  reset_sync u_fabric_reset (
     .clk(hclk),
     .reset_n_in(hresetn),
     .scan_mode(scan_mode),
-    .reset_n_out(fabric_reset_n),
-    .early_reset_n(fabric_early_reset_n)
+    .reset_n_out(fabric_reset_n)
   );
 
   // clock gates open for shift
@@ -112,7 +107,6 @@ module castlegar_dfe
   ) u_ahb_registers (
     .hclk(hclk),
     .fabric_reset_n(fabric_reset_n),
-    .fabric_early_reset_n(fabric_early_reset_n),
     .test_enable(gate_open),
     .hsel(hsel),
     .haddr(haddr),

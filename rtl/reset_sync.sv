@@ -1,13 +1,10 @@
 // Reset synchronizer: asserted at once, released after two edges of its own clock
 
-module reset_sync #(
-  parameter bit EARLY_OUTPUT = 1'b0
-) (
+module reset_sync (
   input  logic clk,
   input  logic reset_n_in,
   input  logic scan_mode,
-  output logic reset_n_out,
-  output logic early_reset_n
+  output logic reset_n_out
 );
 
   logic first_stage;
@@ -35,18 +32,5 @@ module reset_sync #(
     .S(scan_mode),
     .X(reset_n_out)
   );
-
-  // The first stage, released one edge earlier, tells a new assertion from
-  // the end of the last one.
-  if (EARLY_OUTPUT) begin : g_early
-    sg13g2_mux2_1 u_early_bypass (
-      .A0(first_stage),
-      .A1(reset_n_in),
-      .S(scan_mode),
-      .X(early_reset_n)
-    );
-  end else begin : g_no_early
-    assign early_reset_n = 1'b1;
-  end
 
 endmodule
