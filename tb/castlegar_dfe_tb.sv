@@ -399,6 +399,11 @@ module castlegar_dfe_tb;
     core_rst_last <= core_rst_n;
   end
 
+  // timing errors in any check mode
+  int te_strobes = 0;
+
+  always @(posedge core_clk) if (te_valid === 1'b1) te_strobes <= te_strobes + 1;
+
   function automatic void check_vid();
     logic [9:0] expected;
 
@@ -687,6 +692,7 @@ module castlegar_dfe_tb;
     logic [31:0] data;
     logic [31:0] read_data;
     logic error;
+    int waits;
   } burst_beat_t;
 
   task automatic bus_burst(ref burst_beat_t beats [$]);
@@ -722,12 +728,14 @@ module castlegar_dfe_tb;
         htrans <= 2'b00;
         hwrite <= 1'b0;
       end
+      beats[k].waits = -1;
       do begin
         ready = hreadyout;
         beats[k].read_data = hrdata;
         beats[k].error = hresp === 1'b1;
         wait_hclk();
         cycles++;
+        beats[k].waits++;
       end while (ready !== 1'b1 && cycles < BUS_TIMEOUT);
       if (beats[k].write && !beats[k].error) track_write(beats[k].address, beats[k].data);
     end
@@ -739,7 +747,7 @@ module castlegar_dfe_tb;
   endtask
 
   function automatic burst_beat_t beat(input logic write, input logic [11:0] address, input logic [31:0] data);
-    beat = '{write: write, address: address, data: data, read_data: 32'h0, error: 1'b0};
+    beat = '{write: write, address: address, data: data, read_data: 32'h0, error: 1'b0, waits: 0};
   endfunction
 
   function automatic void track_write(input logic [11:0] address, input logic [31:0] data);
@@ -1140,6 +1148,39 @@ module castlegar_dfe_tb;
       if (coefficient_exists(i)) write_register(coefficient_address(i), coefficient_reset(i));
   endtask
 
+  // every coefficient, read back in one pipelined burst
+  typedef logic [31:0] coefficient_set_t [128];
+
+  task automatic read_coefficients(output coefficient_set_t values);
+    burst_beat_t burst [$];
+    logic [31:0] id;
+    read_register(ID_ADDRESS, id);
+    if (id[7:0] >= 6 && id[7:0] <= 10) echo_taps = id[7:0];
+    foreach (values[i]) values[i] = 32'h0;
+    for (int i = 0; i < 128; i++)
+      if (coefficient_exists(i)) burst.push_back(beat(1'b0, coefficient_address(i), 32'h0));
+    bus_burst(burst);
+    foreach (burst[k]) begin
+      if (burst[k].error) fail($sformatf("readback of %h got ERROR", burst[k].address));
+      values[(burst[k].address - COEF_BASE) / 4] = burst[k].read_data;
+    end
+  endtask
+
+  // the number of coefficients that differ, and the first few of them
+  function automatic string coefficients_moved(input coefficient_set_t first, input coefficient_set_t second);
+    int moved;
+    string listed;
+    moved = 0;
+    listed = "";
+    for (int i = 0; i < 128; i++)
+      if (coefficient_exists(i) && second[i] !== first[i]) begin
+        if (moved < 4) listed = {listed, $sformatf(", COEF[%0d] %h to %h", i, first[i], second[i])};
+        moved++;
+      end
+    if (moved == 0) return "";
+    return $sformatf("%0d coefficients moved%s", moved, listed);
+  endfunction
+
   task automatic test_registers();
     logic [31:0] value;
     logic [31:0] status;
@@ -1416,6 +1457,7 @@ module castlegar_dfe_tb;
       fail($sformatf("%0d outputs for %0d periods", vid_index, direct_period()));
     $display("registers: compared %0d outputs with the pass-through reference", vid_index);
     test_line_training();
+    test_commit_behind_commit();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1437,6 +1479,7 @@ module castlegar_dfe_tb;
   localparam logic [11:0] TIP_REGION_ADDRESS = 12'h024;
   localparam logic [11:0] PORCH_REGION_ADDRESS = 12'h028;
   localparam logic [11:0] EDGES_ADDRESS = 12'h02C;
+  localparam logic [11:0] SYNC_THRESHOLD_ADDRESS = 12'h020;
 
   task automatic play_sync_lines(input int lines);
     for (int period = 0; period < lines * SYNC_PERIODS; period++)
@@ -1514,6 +1557,116 @@ module castlegar_dfe_tb;
     if (line_error !== 32'(expected))
       fail($sformatf("LINE_ERROR of a line of 36 training samples reads %0d, expected %0d", line_error, expected));
     $display("registers: LINE_ERROR of a line of 36 training samples reads %0d", line_error);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // A configuration write behind a COMMIT that waits
+  //
+  // Lines of 100 samples of small random picture, each with a sync dip at its
+  // start that SYNC_THRESHOLD detects. The tip region spans the whole line, so
+  // every sample trains and every line is judged.
+
+  localparam int BUSY_LINE = 100;
+  localparam logic [9:0] BUSY_THRESHOLD = 10'h300;
+  localparam logic [9:0] BUSY_DIP = 10'h270;
+
+  logic busy_video = 1'b0;
+  logic busy_running = 1'b0;
+  int busy_periods = 0;
+
+  task automatic play_busy_video();
+    logic [9:0] picture;
+    busy_running = 1'b1;
+    while (busy_video) begin
+      repeat (2) begin
+        picture = next_random_sample();
+        sync_sample(busy_periods % BUSY_LINE == 0 ? BUSY_DIP : {{2{picture[9]}}, picture[9:2]}, 1'b0);
+      end
+      busy_periods++;
+    end
+    busy_running = 1'b0;
+  endtask
+
+  task automatic wait_busy_periods(input int periods);
+    int last;
+    last = busy_periods + periods;
+    while (busy_periods < last) wait_core();
+  endtask
+
+  // Two commits, a write of LOCK_ENTER and a STATUS read back to back. The
+  // second commit meets the first set's acknowledge and only leaves its send
+  // pending, so the write must wait until that set has been sent. Otherwise
+  // the uncommitted LOCK_ENTER goes out with it and the lines lock.
+  task automatic test_commit_behind_commit();
+    burst_beat_t burst [$];
+    logic [31:0] status;
+    logic [31:0] first_error;
+    logic [31:0] line_error;
+    check_mode = CHECK_NONE;
+
+    // LOCK_ENABLE clear for the first lines, which ends the line training's lock
+    write_register(CONTROL_ADDRESS, 32'h0);
+    write_register(LOCK_ENTER_ADDRESS, 32'h0);
+    write_register(LOCK_EXIT_ADDRESS, 32'hFFFF_FFFF);
+    write_register(LINE_ADDRESS, {4'h0, 12'd4, 4'h0, 12'(BUSY_LINE)});
+    write_register(SYNC_THRESHOLD_ADDRESS, {22'h0, BUSY_THRESHOLD});
+    write_register(TIP_REGION_ADDRESS, {4'h0, 12'(BUSY_LINE), 16'h0});
+    write_register(PORCH_REGION_ADDRESS, config_default[9]);
+    write_register(EDGES_ADDRESS, config_default[10]);
+    commit_set();
+    busy_video = 1'b1;
+    fork
+      play_busy_video();
+    join_none
+    wait_busy_periods(3 * BUSY_LINE);
+    write_register(CONTROL_ADDRESS, 32'h2);
+    commit_set();
+    wait_busy_periods(2 * BUSY_LINE);
+    read_register(LINE_ERROR_ADDRESS, first_error);
+    wait_busy_periods(2 * BUSY_LINE);
+    read_status(status);
+    read_register(LINE_ERROR_ADDRESS, line_error);
+    if (status[4] !== 1'b0 || line_error === first_error)
+      fail($sformatf("commit behind a commit: before the burst STATUS reads %h and LINE_ERROR %0d, then %0d, expected lines that are judged and never lock at LOCK_ENTER 0",
+                     status, first_error, line_error));
+
+    burst = '{beat(1'b1, COMMIT_ADDRESS, 32'h1), beat(1'b1, COMMIT_ADDRESS, 32'h1),
+              beat(1'b1, LOCK_ENTER_ADDRESS, 32'hFFFF_FFFF), beat(1'b0, STATUS_ADDRESS, 32'h0)};
+    bus_burst(burst);
+    $display("commit behind a commit: wait states %0d, %0d, %0d and %0d, STATUS right behind reads %h",
+             burst[0].waits, burst[1].waits, burst[2].waits, burst[3].waits, burst[3].read_data);
+    if (burst[0].waits != 0)
+      fail($sformatf("commit behind a commit: the first COMMIT took %0d wait states with no transfer in flight", burst[0].waits));
+    // The first set's acknowledge comes back three hclk edges after the
+    // first COMMIT here, one more or less at another phase of the clocks.
+    if (burst[1].waits < 2 || burst[1].waits > 4)
+      fail($sformatf("commit behind a commit: the second COMMIT took %0d wait states, expected 2 to 4 until the first set is acknowledged",
+                     burst[1].waits));
+    if (burst[2].waits == 0)
+      fail("commit behind a commit: the LOCK_ENTER write right behind the second COMMIT completed at once, before that COMMIT's set was sent");
+    if (burst[3].waits != 0 || (burst[3].read_data & (CORE_READY | BUSY | DIFFERS | NEEDED | LOCKED)) !== (CORE_READY | BUSY))
+      fail($sformatf("commit behind a commit: STATUS right behind the write reads %h after %0d wait states, expected BUSY and CORE_READY at once",
+                     burst[3].read_data, burst[3].waits));
+
+    // the set of the second COMMIT holds LOCK_ENTER 0
+    wait_busy_periods(4 * BUSY_LINE);
+    read_status(status);
+    if (status[4] !== 1'b0)
+      fail($sformatf("commit behind a commit: STATUS reads %h %0d periods later, LOCKED: the uncommitted LOCK_ENTER reached the core with the second COMMIT's set",
+                     status, 4 * BUSY_LINE));
+    else if ((status & (CORE_READY | BUSY | DIFFERS | NEEDED)) !== CORE_READY)
+      fail($sformatf("commit behind a commit: STATUS reads %h %0d periods later, expected only CORE_READY", status, 4 * BUSY_LINE));
+    expect_register(LOCK_ENTER_ADDRESS, 32'hFFFF_FFFF, "commit behind a commit: the fabric copy of LOCK_ENTER");
+
+    // a third COMMIT sends it, and the same lines lock
+    commit_set();
+    wait_busy_periods(4 * BUSY_LINE);
+    read_status(status);
+    if (status[4] !== 1'b1)
+      fail($sformatf("commit behind a commit: STATUS reads %h after a third COMMIT sent LOCK_ENTER FFFFFFFF, expected LOCKED, so the lines could not show a lock",
+                     status));
+    busy_video = 1'b0;
+    while (busy_running) wait_core();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1716,6 +1869,57 @@ module castlegar_dfe_tb;
     wait_configured("the fabric does not resend its set after core_rst_n");
     expect_register(coefficient_address(MAIN_TAP), {8'h0, ONE}, "main tap after core_rst_n");
     restart_from_scratch(2 * segment);
+    no_sync_after_core_reset();
+  endtask
+
+  // A level taken in every sample cycle of the engine
+  task automatic play_level(input int periods, input logic [9:0] level);
+    repeat (2 * periods) begin
+      wait_core();
+      in_valid <= 1'b1;
+      in_sample <= level;
+      wait_core();
+      in_valid <= 1'b0;
+    end
+  endtask
+
+  // With no sync since the core reset the line count is not aligned, so a
+  // picture level that never crosses SYNC_THRESHOLD must neither train nor
+  // send a timing error, with adaptation and lock enabled. The default
+  // regions would otherwise train from count 0 and end both edges within
+  // the first line.
+  localparam int NO_SYNC_PERIODS = 1200;
+  localparam logic [9:0] PICTURE_LEVEL = 10'd300;
+
+  task automatic no_sync_after_core_reset();
+    coefficient_set_t reset_values;
+    coefficient_set_t after;
+    string moved;
+    int strobes;
+    restart_checks(CHECK_NONE);
+    #1.3;
+    assert_resets(1'b1, 1'b0);
+    for (int r = 0; r < CONFIG_REGISTERS; r++)
+      write_register(config_address(r), r == 0 ? 32'h3 : config_default[r]);
+    commit_in_core_reset();
+    core_set = fabric_set;
+    wait_hclk();
+    core_rst_n <= 1'b1;
+    wait_configured("no sync since core_rst_n");
+
+    strobes = te_strobes;
+    play_level(NO_SYNC_PERIODS, PICTURE_LEVEL);
+    repeat (PAUSE_CYCLES) wait_core();
+    if (te_strobes != strobes)
+      fail($sformatf("no sync since core_rst_n: %0d te_valid strobes in %0d periods of picture at %0d, expected none before a sync aligns the line count",
+                     te_strobes - strobes, NO_SYNC_PERIODS, PICTURE_LEVEL));
+    foreach (reset_values[i]) reset_values[i] = coefficient_reset(i);
+    read_coefficients(after);
+    moved = coefficients_moved(reset_values, after);
+    if (moved != "")
+      fail($sformatf("no sync since core_rst_n: the coefficients trained before any sync, %s", moved));
+    $display("core_reset: %0d timing errors in %0d periods with no sync after core_rst_n", te_strobes - strobes,
+             NO_SYNC_PERIODS);
   endtask
 
   task automatic check_pass_through(input string what);
@@ -1807,6 +2011,81 @@ module castlegar_dfe_tb;
       $display("hresetn in a held preload: the dropped preload did not land");
   endtask
 
+  // hresetn again half a cycle after the slave took a read on the second edge
+  // after a release, while the synchronized reset was still low. The new
+  // assertion must force OKAY at once, for a long second reset and for one
+  // that lasts a single edge, and the next read must wait for the defaults.
+  task automatic reset_in_provisional_access(input logic one_edge);
+    string what;
+    int ticket;
+    logic [31:0] read_data;
+    logic error;
+    int waits;
+    what = one_edge ? "hresetn again for one edge" : "hresetn again";
+    write_register(LOCK_ENTER_ADDRESS, 32'h1234_5678);
+    ticket = bus_ticket_next;
+    bus_ticket_next++;
+    while (ticket != bus_ticket_serving) wait_hclk();
+
+    #1.1;
+    assert_resets(1'b0, 1'b1);
+    wait_hclk();
+    idle_in_fabric_reset(4, what);
+
+    // released between edges 0 and 1, the read driven after edge 1 is taken on edge 2
+    hresetn = 1'b1;
+    wait_hclk();
+    hsel <= 1'b1;
+    haddr <= LOCK_ENTER_ADDRESS;
+    htrans <= 2'b10;
+    hwrite <= 1'b0;
+    hsize <= 3'd2;
+    wait_hclk();
+    hsel <= 1'b0;
+    htrans <= 2'b00;
+    if (hreadyout !== 1'b0)
+      fail($sformatf("%s: the read taken on the second edge after the release was not held (hreadyout %b), so no access was provisional",
+                     what, hreadyout));
+
+    // half a cycle after edge 2
+    #(HCLK_PERIOD_NS / 2.0 - DRIVE_DELAY_NS);
+    assert_resets(1'b0, 1'b1);
+    #(DRIVE_DELAY_NS);
+    if (hreadyout !== 1'b1 || hresp !== 1'b0)
+      fail($sformatf("%s: hreadyout %b and hresp %b 1 ns after hresetn asserted in a provisional access, expected OKAY at once",
+                     what, hreadyout, hresp));
+    wait_hclk();
+    if (hreadyout !== 1'b1 || hresp !== 1'b0)
+      fail($sformatf("%s: hreadyout %b and hresp %b after the first hclk edge with hresetn low, expected OKAY",
+                     what, hreadyout, hresp));
+    if (one_edge) begin
+      // released between edges 3 and 4, and seen just before edge 4
+      hresetn = 1'b1;
+      #(HCLK_PERIOD_NS - 2.0 * DRIVE_DELAY_NS);
+      if (hreadyout !== 1'b1 || hresp !== 1'b0)
+        fail($sformatf("%s: hreadyout %b and hresp %b at the first edge after the release with no transfer in flight, expected OKAY",
+                       what, hreadyout, hresp));
+      wait_hclk();
+    end
+    else begin
+      for (int count = 2; count <= 4; count++) begin
+        wait_hclk();
+        if (hreadyout !== 1'b1 || hresp !== 1'b0)
+          fail($sformatf("%s: hreadyout %b and hresp %b after %0d hclk edges with hresetn low, expected OKAY",
+                         what, hreadyout, hresp, count));
+      end
+      hresetn = 1'b1;
+    end
+    bus_ticket_serving++;
+
+    // the next read, driven at once
+    bus_transfer(1'b0, LOCK_ENTER_ADDRESS, 32'h0, 3'd2, 1'b1, read_data, error, waits);
+    if (error || waits == 0 || read_data !== config_default[3])
+      fail($sformatf("%s: the first read after the release: %s %h after %0d wait states, expected the reset value %h after wait states",
+                     what, error ? "ERROR" : "OKAY", read_data, waits, config_default[3]));
+    $display("%s: the first read after the release returned %h after %0d wait states", what, read_data, waits);
+  endtask
+
   task automatic test_fabric_reset();
     string base_case;
     logic [31:0] status;
@@ -1844,6 +2123,8 @@ module castlegar_dfe_tb;
     wait_configured("hresetn released before core_rst_n");
     check_pass_through("hresetn released before core_rst_n");
     fabric_reset_in_wait_state();
+    reset_in_provisional_access(1'b0);
+    reset_in_provisional_access(1'b1);
 
     // workload from scratch
     power_up();
@@ -2140,6 +2421,139 @@ module castlegar_dfe_tb;
     write_lock_set(32'h0, 32'h0100_0000);
     play_sync_to(next_decision(sync_period) + 2, 1'b0);
     expect_lock_flags(1'b0, 1'b1, "LOCK_ENABLE");
+    unplugged_video();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Video that loses its sync
+  //
+  // Lines of 400 samples shaped like the default references, whose first
+  // sample below SYNC_THRESHOLD has count 4, the default SYNC_OFFSET. The tip
+  // lies 7 codes above TIP_LEVEL and the edges a few codes above the
+  // template, so each line trains. Both samples of a period carry one level,
+  // and with the reset coefficients y(n) is the level of period n-4, so the
+  // sample of count c in line k is driven in period 400k + c.
+
+  localparam int VIDEO_LINE = 400;
+  localparam int SYNCED_LINES = 8;
+  localparam int UNPLUG_COUNT = 250;
+  localparam int REPLUG_COUNT = 200;
+
+  // The timing error of an edge comes about six periods after its last
+  // sample is driven, and a line is judged about six periods after it ends.
+  localparam int VIDEO_MARGIN = 12;
+
+  int video_position = 0;
+  logic [9:0] video_edge_offset = 10'd3;
+
+  function automatic logic [9:0] video_level(input int count);
+    int step;
+    if (count < 8 || (count >= 90 && count < 98)) begin
+      step = count < 8 ? count : 97 - count;
+      return (step % 2 == 0 ? config_default[11 + step / 2][9:0] : config_default[11 + step / 2][25:16])
+             + video_edge_offset;
+    end
+    if (count < 90) return config_default[6][9:0] + 10'd7;
+    return 10'h0;
+  endfunction
+
+  // periods up to the given position, of video shifted by the given count or
+  // of the picture level, and then a pause in phase 0
+  task automatic play_video_to(input int position, input logic plugged, input int shift);
+    logic [9:0] level;
+    while (video_position < position) begin
+      level = plugged ? video_level((video_position + shift) % VIDEO_LINE) : PICTURE_LEVEL;
+      sync_sample(level, 1'b0);
+      sync_sample(level, 1'b0);
+      video_position++;
+    end
+    repeat (PAUSE_CYCLES) wait_core();
+  endtask
+
+  // Eight lines with a sync, then the picture level from count 250 of the
+  // eighth, as when the camera is unplugged, then video again from count 200.
+  // From the sync position of the first line without a sync nothing may train
+  // or send a timing error, and no line may be judged until a sync returns.
+  task automatic unplugged_video();
+    coefficient_set_t second_line;
+    coefficient_set_t fifth_line;
+    coefficient_set_t replugged;
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    logic [31:0] error_before;
+    logic [31:0] error_after;
+    string moved;
+    int strobes;
+    int lost_strobes;
+    int unplugged;
+    int plugged_again;
+    check_mode = CHECK_NONE;
+
+    // a core reset leaves the count unaligned, and the resend carries the set
+    for (int r = 0; r < CONFIG_REGISTERS; r++)
+      write_register(config_address(r), r == 0 ? 32'h3 : r == 5 ? {4'h0, 12'd4, 4'h0, 12'(VIDEO_LINE)} : config_default[r]);
+    #1.3;
+    assert_resets(1'b1, 1'b0);
+    #1000;
+    wait_hclk();
+    core_rst_n <= 1'b1;
+    wait_configured("unplugged video");
+    video_position = 0;
+    video_edge_offset = 10'd3;
+
+    // two timing errors a line once the sync has aligned the count
+    play_video_to(VIDEO_LINE + VIDEO_MARGIN, 1'b1, 0);
+    strobes = te_strobes;
+    play_video_to((SYNCED_LINES - 1) * VIDEO_LINE + VIDEO_MARGIN, 1'b1, 0);
+    if (te_strobes - strobes != 2 * (SYNCED_LINES - 2))
+      fail($sformatf("unplugged video: %0d te_valid strobes in %0d lines with a sync, expected two a line",
+                     te_strobes - strobes, SYNCED_LINES - 2));
+    play_video_to((SYNCED_LINES - 1) * VIDEO_LINE + UNPLUG_COUNT, 1'b1, 0);
+
+    // the last line with a sync is judged as usual
+    unplugged = SYNCED_LINES * VIDEO_LINE;
+    play_video_to(unplugged + VIDEO_MARGIN, 1'b0, 0);
+    wait_status_renewal();
+    read_status(status_before);
+    read_register(LINE_ERROR_ADDRESS, error_before);
+    if (status_before[4] !== 1'b1)
+      fail($sformatf("unplugged video: STATUS reads %h after %0d lines with a sync, expected LOCKED, so a loss could not show",
+                     status_before, SYNCED_LINES));
+    strobes = te_strobes;
+
+    play_video_to(unplugged + 2 * VIDEO_LINE + VIDEO_MARGIN, 1'b0, 0);
+    read_coefficients(second_line);
+    play_video_to(unplugged + 5 * VIDEO_LINE + VIDEO_MARGIN, 1'b0, 0);
+    read_coefficients(fifth_line);
+    lost_strobes = te_strobes - strobes;
+    if (lost_strobes != 0)
+      fail($sformatf("unplugged video: %0d te_valid strobes in the 5 lines after the last sync, from its first missing sync on, expected none",
+                     lost_strobes));
+    moved = coefficients_moved(second_line, fifth_line);
+    if (moved != "")
+      fail($sformatf("unplugged video: the coefficients trained from the end of line 2 to the end of line 5 without a sync, %s", moved));
+    wait_status_renewal();
+    read_status(status_after);
+    read_register(LINE_ERROR_ADDRESS, error_after);
+    if (status_after[4] !== status_before[4] || error_after !== error_before)
+      fail($sformatf("unplugged video: lines without a sync were judged: LOCKED %b to %b and LINE_ERROR %0d to %0d",
+                     status_before[4], status_after[4], error_before, error_after));
+
+    // The first detected sync aligns the count again. The edges come back 6
+    // codes higher, because the updaters have long settled on the old ones.
+    plugged_again = video_position;
+    video_edge_offset = 10'd9;
+    strobes = te_strobes;
+    play_video_to(plugged_again + VIDEO_LINE - REPLUG_COUNT + 2 * VIDEO_LINE + VIDEO_MARGIN, 1'b1,
+                  (REPLUG_COUNT + VIDEO_LINE - plugged_again % VIDEO_LINE) % VIDEO_LINE);
+    read_coefficients(replugged);
+    if (te_strobes - strobes != 4)
+      fail($sformatf("unplugged video: %0d te_valid strobes in the 2 lines after the video came back, expected two a line after the first sync",
+                     te_strobes - strobes));
+    if (coefficients_moved(fifth_line, replugged) == "")
+      fail("unplugged video: no coefficient moved in the 2 lines after the video came back, so training did not resume");
+    $display("lock_lost: %0d timing errors in 5 lines without a sync, %0d in 2 lines after the sync came back",
+             lost_strobes, te_strobes - strobes);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2195,19 +2609,19 @@ module castlegar_dfe_tb;
         run_case(test_name);
       end
       "registers": begin
-        $display("COVERS registers: R8 and S5, reset values, DIFFERS after power-up, access rules, ERROR, whole-word clamping, every coefficient with in_valid low");
+        $display("COVERS registers: R8 and S5, reset values, DIFFERS after power-up, access rules, ERROR, whole-word clamping, every coefficient with in_valid low, a write behind a waiting COMMIT");
         test_registers();
       end
       "core_reset": begin
-        $display("COVERS core_reset: R7, core_rst_n alone in mid-traffic, COMMIT while the core is not ready, resend of the set, restart bit-exact from scratch");
+        $display("COVERS core_reset: R7, core_rst_n alone in mid-traffic, COMMIT while the core is not ready, resend of the set, restart bit-exact from scratch, no training before the first sync");
         test_core_reset();
       end
       "fabric_reset": begin
-        $display("COVERS fabric_reset: R9, S1 and S2, hresetn alone in mid-traffic, in a wait state and during a transfer, both power-up orders");
+        $display("COVERS fabric_reset: R9, S1 and S2, hresetn alone in mid-traffic, in a wait state, during a transfer and again during a provisional access, both power-up orders");
         test_fabric_reset();
       end
       "lock_lost": begin
-        $display("COVERS lock_lost: STATUS.LOCK_LOST: ID, loss in traffic, hresetn alone, core_rst_n alone, CLEAR_OVERRUN, same cycle, LOCK_ENABLE");
+        $display("COVERS lock_lost: STATUS.LOCK_LOST: ID, loss in traffic, hresetn alone, core_rst_n alone, CLEAR_OVERRUN, same cycle, LOCK_ENABLE, unplugged video");
         test_lock_lost();
       end
       default: fail($sformatf("unknown test %s", test_name));
