@@ -109,7 +109,10 @@ def read_table(path):
                     value = float(field)
                 except ValueError:
                     stop(f'{path}:{number}: {title} of {name} is not a number ({field!r})')
-                if not math.isfinite(value) or value < 0:
+                # Liberty's internal power tables may go below zero (the
+                # antenna diode's do), so only switching and leakage must not.
+                signed_figure = title in ('internal_w', 'total_w')
+                if not math.isfinite(value) or (value < 0 and not signed_figure):
                     stop(f'{path}:{number}: {title} of {name} is {field}, not a power')
                 values.append(value)
             if name in seen:
