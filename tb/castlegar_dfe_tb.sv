@@ -1943,8 +1943,10 @@ module castlegar_dfe_tb;
     if (!answered) fail($sformatf("%s: hreadyout low or hresp high while hresetn is low", what));
   endtask
 
-  // hresetn alone, with the next access presented in its first cycle. The
-  // access reads a register whose core value is not its non-zero reset value.
+  // hresetn alone, with a write presented on the first edge after the release,
+  // before a master can have seen it, and a read right behind it. The read
+  // takes a register whose core value is not its non-zero reset value, and
+  // finds the reset value, so the write had no effect.
   task automatic fabric_reset_in_traffic();
     logic [31:0] read_data;
     logic error;
@@ -1963,13 +1965,17 @@ module castlegar_dfe_tb;
     wait_hclk();
     idle_in_fabric_reset(6, "hresetn in traffic");
 
-    // blocking, so that the access goes out on the first edge after the release
+    // blocking, so that the write goes out on the first edge after the release
     hresetn = 1'b1;
+    bus_transfer(1'b1, config_address(probe), ~config_default[probe], 3'd2, 1'b1, read_data, error, waits);
+    if (error || waits != 0)
+      fail($sformatf("write of %h on the first edge after hresetn: %s after %0d wait states, expected OKAY at once",
+                     config_address(probe), error ? "ERROR" : "OKAY", waits));
     bus_transfer(1'b0, config_address(probe), 32'h0, 3'd2, 1'b1, read_data, error, waits);
     if (error || read_data !== config_default[probe])
-      fail($sformatf("read of %h in the first cycle after hresetn: %s %h, expected the reset value %h",
+      fail($sformatf("read of %h right behind a write on the first edge after hresetn: %s %h, expected the reset value %h",
                      config_address(probe), error ? "ERROR" : "OKAY", read_data, config_default[probe]));
-    $display("access in the first hclk cycle after hresetn: answered after %0d wait states", waits);
+    $display("access right after the first hclk edge after hresetn: answered after %0d wait states", waits);
   endtask
 
   // hresetn in a wait state of a preload that a freeze in phase 2 holds. The
@@ -2075,10 +2081,11 @@ module castlegar_dfe_tb;
                          what, hreadyout, hresp, count));
       end
       hresetn = 1'b1;
+      wait_hclk();
     end
     bus_ticket_serving++;
 
-    // the next read, driven at once
+    // the next read, driven in the first cycle after a master can have seen the release
     bus_transfer(1'b0, LOCK_ENTER_ADDRESS, 32'h0, 3'd2, 1'b1, read_data, error, waits);
     if (error || waits == 0 || read_data !== config_default[3])
       fail($sformatf("%s: the first read after the release: %s %h after %0d wait states, expected the reset value %h after wait states",
@@ -2342,13 +2349,14 @@ module castlegar_dfe_tb;
     expect_lock_flags(1'b0, 1'b1, "loss in traffic");
 
     // hresetn alone keeps the flag, and the fabric's copy, reset with the
-    // fabric, is renewed. The first access is presented on the first edge
-    // after the release.
+    // fabric, is renewed. The first access is presented in the first cycle
+    // after a master can have seen the release.
     #1.1;
     assert_resets(1'b0, 1'b1);
     wait_hclk();
     idle_in_fabric_reset(6, "hresetn alone");
     hresetn = 1'b1;
+    wait_hclk();
     bus_transfer(1'b0, STATUS_ADDRESS, 32'h0, 3'd2, 1'b1, value, error, waits);
     if (error || $isunknown(value) || (value & DIFFERS) !== DIFFERS)
       fail($sformatf("hresetn alone: STATUS read in the first cycle after hresetn: %s %h, expected DIFFERS set",
