@@ -190,16 +190,19 @@ AMBA requires, and the slave answers OKAY with ``hreadyout`` high.
        keep their contents through the reset and are then loaded with their
        defaults. The core keeps running on its own configuration and
        coefficients, and ``DIFFERS`` stays high until the next commit.
-     - An access in the first hclk cycle is answered after 10 wait states
-       at every phase and at both grades, while the registers are loaded
-       with their defaults. Only hclk edges count there, and a transfer that
-       the reset cut short drains long before.
+     - An access presented in the first hclk cycle after a master can have
+       seen the release, and so taken on the second edge after it, is
+       answered after 9 wait states at every phase and at both grades, while
+       the registers are loaded with their defaults. Only hclk edges count
+       there, and a transfer that the reset cut short drains long before. An
+       access taken on the first edge after the release is answered OKAY at
+       once and has no effect.
 
-The testbench prints these figures for an access presented in the first
-hclk cycle after each release. Their ranges follow from the synchronizers:
-the fabric answers both accesses from its own copy of the core's ready
-level, and the preload's ERROR follows the assertion through two
-synchronizer stages and the two ERROR cycles. Software should wait for
+The testbench prints these figures for the first access after each
+release. Their ranges follow from the synchronizers: the fabric answers the
+coefficient access from its own copy of the core's ready level, the loading
+of the defaults counts hclk edges only, and the preload's ERROR follows the
+assertion through two synchronizer stages and the two ERROR cycles. Software should wait for
 ``CORE_READY`` before a coefficient access, and for ``NEEDED`` to fall
 before it expects video.
 

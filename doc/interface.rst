@@ -83,11 +83,12 @@ once, and the set sent when the core becomes ready is the fabric copy at that
 time.
 
 While ``hresetn`` is low the master drives IDLE, as AMBA requires, and the
-slave answers with ``hreadyout`` high and OKAY. An access taken on the first
-or second hclk edge after the release is held with wait states until the
-registers are loaded. One taken while ``hresetn`` is low is answered OKAY and
-has no effect, and a new assertion forces OKAY at once, also in a wait
-state. Outside a data phase the slave
+slave answers with ``hreadyout`` high and OKAY. The first access that the
+slave takes is one presented after the first hclk edge at which ``hresetn``
+is high, so taken on the second edge after the release or later. It waits
+until the registers are loaded. An access taken earlier is answered OKAY
+and has no effect. Every assertion of ``hresetn`` forces OKAY at once, also
+in a wait state. Outside a data phase the slave
 also drives ``hreadyout`` high and ``hresp`` low. ``ECHO_DELAYn`` takes the
 whole written word as an unsigned number and clamps it to 16 .. 512
 (16 .. 1024 in the derivative).

@@ -186,8 +186,8 @@ come::
 aligned(-1) is 0 after reset, so nothing trains before the first detected
 sync, and a camera that is unplugged stops the training at the sync position
 of its first line without a sync. Samples of that line below SYNC_OFFSET still
-train, because the sync is not yet known to be missing. A SYNC_OFFSET at or
-above LINE_LENGTH is never reached by counting, so there the count keeps its
+train, because the sync is not yet known to be missing. A SYNC_OFFSET above
+LINE_LENGTH is never reached by counting, so there the count keeps its
 alignment.
 
 A sample with an aligned count is in a training region if its count lies in
