@@ -9,7 +9,8 @@ the plan for release 1.2 (the metal-only revision 01) added E1 to E6, and
 one of the plan for release 2.0 (power recovery on new base layers) added
 P1 to P5, and one of the plan for release 3.0 (the 150 MHz speed grade)
 added G1 to G5. A review of the plan for release 4.0 (the long-reach
-derivative ``castlegar_dfe_lr``) added H1 to H5.
+derivative ``castlegar_dfe_lr``) added H1 to H5, and faults found in
+release 4.0's design added K1 to K5.
 Each row gives the failing case, its severity, the fix that is now in the
 specification and the run that covers it. Runs are testbench runs
 (``+test=NAME``) unless they name a flow stage or a model study.
@@ -31,7 +32,7 @@ specification and the run that covers it. Runs are testbench runs
    * - R2
      - A second configuration write while the core loads the first gives it a mix of both sets.
      - serious
-     - A commit register starts the transfer, and a write or commit during a transfer waits for the acknowledge.
+     - A commit register starts the transfer, and a write or commit during a transfer, or behind a commit that waits to send its set, waits for the acknowledge.
      - ``commit_mid``
    * - R3
      - A preload lands in period n or n+1 depending on the clock phases, so the model cannot be bit-exact.
@@ -66,7 +67,7 @@ specification and the run that covers it. Runs are testbench runs
    * - R9
      - The first write after ``hresetn`` pushes the defaults into the running core.
      - serious
-     - Only a commit sends the set, and ``DIFFERS`` shows that the copies differ.
+     - Only a commit sends the set, and ``DIFFERS``, set only by ``hresetn``, shows that the fabric copy was reset after the core's set was sent.
      - ``fabric_reset``
    * - R10
      - A delay of 0 meets the power-up guard at once and reads words never written.
@@ -256,7 +257,7 @@ specification and the run that covers it. Runs are testbench runs
    * - H1
      - The lock holds the base's testbench, which expects the base's ``ID``, delay clamp and reset delays. Every run that reads ``ID``, a delay clamp or a reset value depends on the depth, so the locked bench cannot serve the derivative.
      - major
-     - The testbench leaves the lock and takes the depth from the define, and the derivative has its own vectors for the cases that depend on the depth (``workload``, ``echo_delays``, ``valid_drops``). The base's vectors stay locked, and the base's twelve runs must still pass on release 3.0's netlists.
+     - The testbench leaves the lock and takes the depth from the define, and the derivative has its own vectors for the cases that depend on the depth (``workload``, ``echo_delays``, ``valid_drops``).
      - sign-off's lock check and the bench at both levels in CI, and the base's twelve runs on release 3.0's netlists
    * - H2
      - The 1024x16 SRAMs take about 38% more per read and write than the 512x16 by the kit's typical Liberty, about 0.9 mW at 120 MHz on the SRAMs' 2.35 mW, which the base's goals of 28.0 and 35.0 mW do not include.
@@ -278,3 +279,28 @@ specification and the run that covers it. Runs are testbench runs
      - minor
      - Each SRAM of the derivative is clocked through a clock gate enabled by its access enable, and the window's assertion holds that the SRAM clock has no edge between a read and its capture. The base keeps its free-running clock, and its 0.1 ns margin at 150 MHz is listed.
      - the assertion in every bench run and on a broken copy (``make sram-schedule-bad``, fault ``sram-clock``, in CI), the derivative's sign-off
+   * - K1
+     - The line count ran from 0 after core reset and went on by itself past a missing sync, so with no sync since reset, or a camera unplugged, the regions fell on picture: every region sample trained, the lock detector summed them, and two timing errors a line went out.
+     - major
+     - The count is aligned by a detected sync and stops being aligned where it reaches ``SYNC_OFFSET`` by counting. Only aligned samples train or enter the edge sum and the lock detector's sum, which an unaligned sample clears.
+     - ``core_reset`` (1200 periods at +300 with no sync after core reset) and ``lock_lost`` (video unplugged for five lines, then back), both failing on release 4.0's RTL; every case's vectors but ``saturation``
+   * - K2
+     - A ``COMMIT`` that completed while the previous acknowledge was high only left a send pending, so a write behind it completed and the pending request sent it to the core uncommitted.
+     - major
+     - Configuration writes and ``COMMIT`` also wait while a send is pending and the core is ready.
+     - ``registers`` (a write of ``LOCK_ENTER`` pipelined behind a second ``COMMIT``, which locked on release 4.0's RTL)
+   * - K3
+     - An access taken on the second edge after a release was provisional, and the flag blocked the force of ``hreadyout`` high, so a new assertion of ``hresetn`` half a cycle later left ``hreadyout`` low for two more edges.
+     - minor
+     - A provisional access counts only while the first stage of the fabric reset synchronizer is high, so a new assertion forces OKAY at once and an access taken in reset is answered OKAY with no effect.
+     - ``fabric_reset`` (``hresetn`` again half a cycle after a read taken on the second edge, for a long and a one-edge reset, and a write on the first edge that has no effect)
+   * - K4
+     - ``make signoff`` did not run the four-state simulation that the requirements list among the project's own scripts.
+     - minor
+     - ``make checks``, which ``make signoff`` runs at each level, includes the four-state runs on the RTL and on the routed netlist and the check on an unreset copy, and fails when one fails. CI runs the RTL runs and the unreset copy at both levels.
+     - ``make signoff`` (release run), ``make xcheck-bad``
+   * - K5
+     - The routed ECO stage repaired and reported on nominal parasitics, while sign-off scales the capacitance by 1.12 at slow and 0.88 at fast, so its setup and hold figures were optimistic.
+     - minor
+     - The ECO stage extracts, writes each corner's parasitics scaled as sign-off scales them, and repairs setup, hold and limits on them in rounds, with an incremental route after each, until a round finds nothing to mend. It reports on the same scaled parasitics.
+     - the ECO stage's report against sign-off's slack (run record *Release 4.1*)
