@@ -144,12 +144,19 @@ foreach iterm [clock_loads [[[$block findInst [get_full_name $root]] findITerm X
 puts "core_clk: $count inverters by hand"
 detailed_placement
 
+# The leaves are held while the builder runs. Left free, it sized them down
+# by load and then buffered behind 370 of them against its slew aim, which
+# took the base's mean arrival from 1.49 to 1.55 ns at slow, past the trim.
+set hand_leaves [get_cells core_clk_leaf_*]
+set_dont_touch $hand_leaves
+
 # Trees. IHP's Liberty limits every net to a fanout of 8, clock nets too.
 # Leaves are sized for the slew that sign-off allows rather than the
 # library's own aim, which gave mostly buf_8 leaves.
 clock_tree_synthesis -buf_list $clock_cells -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew \
     -max_slew $clock_leaf_slew {*}$clock_tree_options
 report_cts
+unset_dont_touch $hand_leaves
 
 # Tree of hclk by hand. Nearly every hclk register sits behind a clock gate,
 # and the builder put three levels ahead of the gates and two behind them,

@@ -101,16 +101,16 @@ set clock_leaf_slew 0.2
 # 173 to 358 ps. It copies no cell either, since it had copied the
 # inverters behind the gates 666 times and made the mean 77 ps later.
 set clock_tree_options {-tree_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4 -no_timing -no_gate_clones}
-# core_clk's inverters behind its gates. The builder sizes them down by
-# load, mostly to inv_2.
+# core_clk's inverters behind its gates. The builder sizes the one behind
+# each gate down by load, and keeps the leaves as they are.
 set core_gated_inverter sg13g2_inv_4
 set core_leaf_inverter sg13g2_inv_4
 # Release 1.2's mean arrival at the registers at the slow corner, as this
-# stage estimates it: 38 ps (core_clk) and 21 ps (hclk) above the routed
-# figures that the chip balances to. With the gated branches of core_clk
-# built by hand, the routed mean came 7 to 24 ps under the stage's figure
-# on three placements.
-set clock_mean_targets {core_clk 1.457 hclk 0.753}
+# stage estimates it. For hclk the stage reads 21 ps above the routed
+# figure that the chip balances to. For core_clk, with the leaves held, the
+# routed mean came within 4 ps of the stage's figure, so its target is
+# release 1.2's mean (1.419 ns) with that 4 ps.
+set clock_mean_targets {core_clk 1.423 hclk 0.753}
 set clock_trim_cells {core_clk {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4} hclk {sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_4}}
 set clock_trim_step 0.01
 # hclk's tree by hand: an inverting root and branches of at most eight
