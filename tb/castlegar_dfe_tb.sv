@@ -2093,6 +2093,30 @@ module castlegar_dfe_tb;
     $display("%s: the first read after the release returned %h after %0d wait states", what, read_data, waits);
   endtask
 
+  // A coefficient read as the first access after hresetn, taken on the
+  // second edge after the release while the synchronized reset is still
+  // low. It must wait for the defaults and return the core's coefficient,
+  // which hresetn leaves alone.
+  task automatic coefficient_read_after_fabric_reset();
+    logic [31:0] held_value;
+    logic [31:0] read_data;
+    logic error;
+    int waits;
+    read_register(coefficient_address(MAIN_TAP), held_value);
+    #1.1;
+    assert_resets(1'b0, 1'b1);
+    wait_hclk();
+    idle_in_fabric_reset(4, "coefficient read after hresetn");
+    hresetn = 1'b1;
+    wait_hclk();
+    bus_transfer(1'b0, coefficient_address(MAIN_TAP), 32'h0, 3'd2, 1'b1, read_data, error, waits);
+    if (error || waits == 0 || read_data !== held_value)
+      fail($sformatf("coefficient read taken on the second edge after hresetn: %s %h after %0d wait states, expected %h after wait states",
+                     error ? "ERROR" : "OKAY", read_data, waits, held_value));
+    $display("fabric_reset: coefficient read taken on the second edge after hresetn returned %h after %0d wait states",
+             read_data, waits);
+  endtask
+
   task automatic test_fabric_reset();
     string base_case;
     logic [31:0] status;
@@ -2132,6 +2156,7 @@ module castlegar_dfe_tb;
     fabric_reset_in_wait_state();
     reset_in_provisional_access(1'b0);
     reset_in_provisional_access(1'b1);
+    coefficient_read_after_fabric_reset();
 
     // workload from scratch
     power_up();
