@@ -292,8 +292,8 @@ specification and the run that covers it. Runs are testbench runs
    * - K3
      - An access taken on the second edge after a release was provisional, and the flag blocked the force of ``hreadyout`` high, so a new assertion of ``hresetn`` half a cycle later left ``hreadyout`` low for two more edges.
      - minor
-     - A provisional access counts only while the first stage of the fabric reset synchronizer is high, so a new assertion forces OKAY at once and an access taken in reset is answered OKAY with no effect.
-     - ``fabric_reset`` (``hresetn`` again half a cycle after a read taken on the second edge, for a long and a one-edge reset, and a write on the first edge that has no effect)
+     - The synchronized reset alone forces OKAY, so every assertion does so at once. The slave keeps only an access taken on an edge after which the synchronized reset is high, from the second edge after the release, the first on which a master that saw the release can present one. One taken earlier is answered OKAY with no effect.
+     - ``fabric_reset`` (``hresetn`` again half a cycle after a read taken on the second edge, for a long and a one-edge reset, a write on the first edge that has no effect, and a coefficient read taken on the second edge)
    * - K4
      - ``make signoff`` did not run the four-state simulation that the requirements list among the project's own scripts.
      - minor
