@@ -89,15 +89,13 @@ We assume that the chip's TopMetal2 straps cross the block from west to east
 as a VDD and VSS pair every 150 um, with VDD at y = 75 + 150k um and VSS
 10 um above it, and that each crossing of a strap of the same net is joined
 by TopVia2. The block's IR drop was signed off with the supply fed at exactly
-these crossings, against 2% per rail. The worst rail drops 0.066% in
-release 2.0 (0.79 mV). It dropped 0.096% in release 1.1 (1.16 mV on VDD,
-beside a clock buffer at (1180, 1065) um) and 0.034% in release 1.0.
+these crossings, against 2% per rail. The worst rail drops 0.052% (0.63 mV)
+on the workload at 120 MHz and 0.065% (0.78 mV) at 150 MHz.
 
 The rows carry decap cells in every site that logic, spare cells and the
-ECO's buffers leave free. In release 2.0 these are 47,737 sg13g2_decap_8
-and 9,392 sg13g2_decap_4. From the kit's models at 1.2 V and 25 C they
-hold 35.5 fF and 17.9 fF each, so the block adds 1.86 nF between VDD and
-VSS (``make decap``), against 1.80 nF in releases 1.1 and 1.2. The SRAMs'
+ECO's buffers leave free, 47,070 sg13g2_decap_8 and 9,456 sg13g2_decap_4.
+From the kit's models at 1.2 V and 25 C they hold 35.5 fF and 17.9 fF each,
+so the block adds 1.84 nF between VDD and VSS (``make decap``). The SRAMs'
 own capacitance comes on top.
 
 The 2% is the whole drop allowed from the chip's supply to the cells. A chip
@@ -118,9 +116,10 @@ the south edge with the AHB-Lite pins.
 chip chooses for each channel. ``hclk`` stays at 50 MHz in both grades.
 
 The chip balances its own clocks against the block's insertion delay, which
-is the mean arrival at the registers. Releases 2.0 and 3.0 keep release
-1.2's within 50 ps for ``core_clk`` and 100 ps for ``hclk`` at every corner,
-so a chip that was balanced for release 1.2 takes either as it is:
+is the mean arrival at the registers. Releases 2.0, 3.0 and 4.1 keep
+release 1.2's within 50 ps for ``core_clk`` and 100 ps for ``hclk`` at
+every corner, so a chip that was balanced for release 1.2 takes any of them
+as it is:
 
 ===========  =======  ==========  ==========  ==========
 clock        release  slow        typical     fast
@@ -128,17 +127,20 @@ clock        release  slow        typical     fast
 core_clk     1.2      1.42 ns     0.88 ns     0.58 ns
 core_clk     2.0      1.45 ns     0.90 ns     0.58 ns
 core_clk     3.0      1.45 ns     0.89 ns     0.58 ns
+core_clk     4.1      1.44 ns     0.89 ns     0.58 ns
 hclk         1.2      0.73 ns     0.46 ns     0.31 ns
 hclk         2.0      0.75 ns     0.47 ns     0.32 ns
 hclk         3.0      0.76 ns     0.48 ns     0.32 ns
+hclk         4.1      0.77 ns     0.49 ns     0.32 ns
 ===========  =======  ==========  ==========  ==========
 
 ``make check-clocks`` holds these targets, and the timing models carry the
-same insertion delay as their clock tree paths. In release 3.0 the skew at
-the registers is at most 0.21 ns (core_clk, slow corner, by
-``make check-clocks``), and the SRAM clock pins are reached 0.10 to 0.12 ns
+same insertion delay as their clock tree paths. In release 4.1 the skew at
+the registers is at most 0.23 ns (core_clk, slow corner, by
+``make check-clocks``), and the SRAM clock pins are reached 0.04 to 0.10 ns
 before the registers' mean at the slow corner. The clock reaches the
-registers on port paths with a spread of 173 ps. The port budgets
+registers on port paths with a spread of 183 ps (sign-off's port-register
+skew). The port budgets
 count from the mean arrival. The clock trees include the spare flops.
 
 The tree of release 2.0 is planned for power. Its leaf buffers are small,
@@ -151,8 +153,9 @@ sized so that the insertion delay stays at release 1.2's. Section Releases
 compares its cells and power with release 1.2's.
 
 In release 3.0 the branches behind the ``core_clk`` gates are built the same
-way, an inverter beside each gate and inverting leaves, and the tree stage
-trimmed the held trunk and root to sg13g2_buf_8. The ``core_clk`` pin
+way, an inverter beside each gate and inverting leaves, which release 4.1
+holds while the tree builder runs, and the tree stage trims the held trunk
+and root. The ``core_clk`` pin
 therefore loads the chip's driver with 52.9 fF against release 2.0's
 63.2 fF, and ``hclk`` with 45.7 fF against 44.6 fF (both from the slow
 functional models).
@@ -320,11 +323,12 @@ checks.
 Releases
 --------
 
-The chip can take any of six releases of ``castlegar_dfe``, all in the
+The chip can take any of seven releases of ``castlegar_dfe``, all in the
 same outline with the same pins, pin order and supply straps. Releases 1.0
 to 1.2 share their clock trees, releases 2.0 and 3.0 each have a new tree
-with the same insertion delay (section Clocks), and release 4.0 holds
-release 3.0's layout unchanged beside the first ``castlegar_dfe_lr``:
+with the same insertion delay (section Clocks), release 4.0 holds
+release 3.0's layout unchanged beside the first ``castlegar_dfe_lr``, and
+release 4.1 lays out both macros again:
 
 .. list-table::
    :header-rows: 1
@@ -365,6 +369,12 @@ release 3.0's layout unchanged beside the first ``castlegar_dfe_lr``:
      - both macros: ``castlegar_dfe`` as release 3.0 (the same netlist, DEF
        and GDS), and the long-reach ``castlegar_dfe_lr`` with echo windows of
        1024 samples
+   * - 4.1
+     - aec5908
+     - 0xCA5D0106, 0xCA5E0106
+     - both macros laid out again with the mends K1 to K5 of the design
+       review: training only on an aligned line, writes held behind a
+       waiting ``COMMIT``, OKAY at every assertion of ``hresetn``
 
 Release 1.2 changes only Metal1 to Metal3, Via1 and Via2 of release 1.1, so
 a chip that has release 1.1's base layers takes it as a metal mask change.
@@ -450,13 +460,34 @@ writes. A chip with release 3.0 keeps its masks for the base. The
 derivative is a new macro with its own outline (section *The long-reach
 derivative*).
 
-Sign-off's lock now holds the limits of both macros, so the lock check
-stops every older checkout. On 6c02110 it fails on
-``signoff/castlegar_dfe_lr.limits.toml`` alone, on de36683 also on
-``signoff/castlegar_dfe.limits.toml``, and on 04a0f88, 9680181 and 531a181
-also on ``tests/cases/echo_delays/actions.hex`` and the six files of
-``tests/cases/extra/lock_switch``. Each older release keeps the result that
-its run record gives.
+Release 4.1 has release 4.0's ports, pins, pin order, outlines, register
+map and ``ID``, and new masks on every layer of both macros. Software sees
+the mended behaviour: no training and no timing error without an aligned
+sync, configuration writes that wait behind a waiting ``COMMIT``, and an
+AHB access on the first hclk edge after ``hresetn`` rises answered OKAY
+with no effect (*Castlegar-DFE interface*, section AHB-Lite slave). The
+base keeps release 1.2's insertion delay. The derivative's is 143 ps
+earlier at slow than release 4.0's (section *Clocks and the SRAM clock*),
+so a chip with release 4.0's derivative balances again. The LEF pins and
+the AFE pin tables of both macros equal release 4.0's apart from the pins'
+antenna figures. Its figures:
+
+===============================  =================  ======================
+figure                           ``castlegar_dfe``  ``castlegar_dfe_lr``
+===============================  =================  ======================
+workload power, 120 MHz          26.71 mW           25.82 mW
+workload power, 150 MHz          33.22 mW           32.10 mW
+static IR drop, 120 / 150 MHz    0.052 / 0.065%     0.059 / 0.073%
+clock tree cells                 1,190              1,213
+synthesized cells                44,417             44,140
+starting utilization             53.2%              53.5%
+===============================  =================  ======================
+
+Sign-off's lock holds the limits of both macros and nothing else. A
+checkout of 430a837 passes it. On 6c02110 it fails on
+``signoff/castlegar_dfe_lr.limits.toml`` alone, and on de36683, 04a0f88 and
+531a181 also on ``signoff/castlegar_dfe.limits.toml``. Each older release
+keeps the result that its run record gives.
 
 Timing views
 ------------
@@ -465,10 +496,11 @@ Timing views
 ``build/<level>/views/`` from its routed layout, so the base's land in
 ``build/castlegar_dfe/views/`` and, with ``LEVEL=castlegar_dfe_lr``, the
 derivative's in ``build/castlegar_dfe_lr/views/``, each file named after
-the level's cell. Release 4.0's are built by its release run, a
+the level's cell. Release 4.1's are built by its release run, a
 ``make signoff`` on a clean checkout of the commit that the README names
-(run record *Release 4.0*). Releases 3.0 and 2.0 were built the same way
-from 6c02110 and de36683, into ``build/flow/views/``. Release 1.2's come
+(run record *Release 4.1*). Release 4.0's were built the same way from
+430a837, and releases 3.0 and 2.0 from 6c02110 and de36683, into
+``build/flow/views/``. Release 1.2's come
 from ``make rev01-views`` on a checkout of 04a0f88, which writes them to
 ``build/rev01/views/`` from the ECO's layout (run record *Release 1.2*).
 
@@ -557,9 +589,8 @@ needed at the address and data inputs) rests on it.
 Metal density
 -------------
 
-The figures of this section were measured on release 3.0's GDS (``make
-density`` on the layout of its release commit), which is also release 4.0's
-base. The derivative's are in section *The long-reach derivative*.
+The figures of this section were measured on release 4.1's GDS (``make
+density`` on the layout of its release commit). The derivative's are in section *The long-reach derivative*.
 
 The block meets the kit's density rules on its own GDS, apart from Activ and
 Metal1 in one window at the notch, and TopMetal2. Decap in the rows brings Activ, GatPoly
@@ -572,13 +603,13 @@ kit's density rules bound, over the L and in the rules' 800 um windows at
 =========  ===========  ====================  ========================
 layer      global       windows in the L      kit's minimum
 =========  ===========  ====================  ========================
-Activ      38.7%        37.9 .. 41.3%         35% global, 25% window
-GatPoly    23.9%                              15% global
-Metal1     39.2%        38.8 .. 41.3%         35% global, 25% window
-Metal2     41.8%        37.9 .. 46.7%         35% global, 25% window
-Metal3     41.1%        37.0 .. 45.8%         35% global, 25% window
-Metal4     45.0%        38.5 .. 48.5%         35% global, 25% window
-Metal5     52.9%        44.8 .. 55.2%         35% global, 25% window
+Activ      38.7%        38.0 .. 41.3%         35% global, 25% window
+GatPoly    24.0%                              15% global
+Metal1     39.3%        38.8 .. 41.3%         35% global, 25% window
+Metal2     42.0%        38.0 .. 47.6%         35% global, 25% window
+Metal3     41.3%        37.1 .. 46.7%         35% global, 25% window
+Metal4     44.0%        36.9 .. 47.6%         35% global, 25% window
+Metal5     51.0%        42.4 .. 54.5%         35% global, 25% window
 TopMetal1  27.2%                              25% global
 TopMetal2  0%                                 the chip's layer
 =========  ===========  ====================  ========================
@@ -596,8 +627,8 @@ would need 45% of each layer. Two layers miss there:
 =======  =========================  ================  =================
 layer    window whole (deck)        part in the L     the AFE must add
 =======  =========================  ================  =================
-Activ    22.0%                      39.6%             6.8% of its part
-Metal1   22.3%                      40.1%             6.1% of its part
+Activ    22.0%                      39.7%             6.7% of its part
+Metal1   22.4%                      40.3%             5.9% of its part
 =======  =========================  ================  =================
 
 The AFE's part of that window is 284,955 um2 of the notch. Any AFE
@@ -611,7 +642,7 @@ either draws its own prBoundary over the whole die, which then holds the L's
 and is the area the deck measures, or deletes 189/0 from the
 ``castlegar_dfe`` cell when it merges the GDS.
 
-The block's fill is 295,968 shapes of 1 to 5 um on Metal2 to Metal5, 0.42 um
+The block's fill is 292,917 shapes of 1 to 5 um on Metal2 to Metal5, 0.42 um
 apart (MFil.a1, MFil.a2 and MFil.b). They keep 0.42 um from supply and
 ordinary signal wires (MFil.c), and 1 um from clock nets and from the nets
 that had less than 0.7 ns of setup slack before fill, with no fill above or
@@ -629,14 +660,15 @@ free areas, which are few since the rows are full.
 Sign-off's extraction leaves the database's fill out, so its slack is that of
 the block without fill. ``make fill-timing`` extracts the final layout again
 with every fill shape as grounded metal and times the three modes at both
-corners. The setup slack at the slow corner goes from 0.477 to 0.390 ns at
-150 MHz (``func150``), and the hold slack at the fast corner from 0.126 to
-0.127 ns, both above the flow's repair margins of 0.25 and 0.1 ns.
+corners. The setup slack at the slow corner goes from 0.484 to 0.441 ns at
+150 MHz (``func150``), and the hold slack at the fast corner from 0.119 to
+0.117 ns, both above the flow's repair margins of 0.25 and 0.1 ns.
 
 ``make antenna-strict`` runs a stricter copy of the kit's antenna deck, made
 at run time, in which a net counts as protected by a diode only on the layers
 below the one that joins it. It found no marker on any of its 31 rules on
-the GDS of releases 1.0, 1.1 and 3.0.
+the GDS of releases 1.0, 1.1 and 3.0, nor on release 4.1's GDS of either
+macro.
 
 The long-reach derivative
 -------------------------
@@ -695,8 +727,8 @@ The TopMetal1 straps stand at the base's x positions, 21 per net. The seven
 of each net west of the notch stop at y = 958.48 um, below it, and the
 others run the full height of the core. The IR drop was signed off with the
 same assumed TopMetal2 grid as the base's, which here gives 182 feed points
-per net up to y = 1435 um (the base has 161). The rows hold 50,321
-sg13g2_decap_8 and 9,991 sg13g2_decap_4, 1.96 nF (``make decap``).
+per net up to y = 1435 um (the base has 161). The rows hold 53,180
+sg13g2_decap_8 and 9,673 sg13g2_decap_4, 2.06 nF (``make decap``).
 
 Clocks and the SRAM clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -708,15 +740,15 @@ trimmed to the base's mean arrival, so the chip balances to these figures
 ===========  ======================  ==========  ==========  ==========
 clock        macro                   slow        typical     fast
 ===========  ======================  ==========  ==========  ==========
-core_clk     ``castlegar_dfe_lr``    1.536 ns    0.957 ns    0.628 ns
-core_clk     ``castlegar_dfe``       1.452 ns    0.893 ns    0.575 ns
-hclk         ``castlegar_dfe_lr``    0.726 ns    0.456 ns    0.301 ns
-hclk         ``castlegar_dfe``       0.756 ns    0.479 ns    0.318 ns
+core_clk     ``castlegar_dfe_lr``    1.393 ns    0.865 ns    0.563 ns
+core_clk     ``castlegar_dfe``       1.442 ns    0.892 ns    0.578 ns
+hclk         ``castlegar_dfe_lr``    0.754 ns    0.472 ns    0.310 ns
+hclk         ``castlegar_dfe``       0.765 ns    0.486 ns    0.324 ns
 ===========  ======================  ==========  ==========  ==========
 
-The skew at the registers is 0.367 ns on ``core_clk`` and 0.309 ns on
+The skew at the registers is 0.234 ns on ``core_clk`` and 0.335 ns on
 ``hclk`` at the slow corner, within 0.6 ns, and the SRAM clock pins are
-reached 1.370 to 1.401 ns after the ``core_clk`` pin at slow. The timing
+reached 1.273 to 1.314 ns after the ``core_clk`` pin at slow. The timing
 models carry the insertion delay as their clock tree paths.
 
 Each SRAM of the derivative is clocked through a clock gate of its own that
@@ -727,8 +759,8 @@ constraints give both functional modes a multicycle path of 2 (setup) and
 1 (hold) from ``*store.macro/A_CLK`` to the capture registers. The path and
 the gate lie inside the block, and the chip needs nothing for them.
 
-The base keeps its free-running SRAM clock, since its netlist must stay
-release 3.0's, and this leaves one listed margin. By its slow Liberty the
+The base keeps its free-running SRAM clock, and this leaves one listed
+margin. By its slow Liberty the
 512x16's read ends by 6.56 ns, 0.1 ns before the idle phase 2 edge that
 reaches the macro 6.667 ns after the read at 150 MHz. With the timing's 5%
 OCV derate on it, the read would end at about 6.88 ns, after that edge. The
@@ -745,11 +777,11 @@ echoes lie beyond 512 samples, with the sign-off configurations
 ===============================  =================  ======================
 figure                           ``castlegar_dfe``  ``castlegar_dfe_lr``
 ===============================  =================  ======================
-workload power, 120 MHz          26.86 mW           28.12 mW (goal 29.0)
-workload power, 150 MHz          33.40 mW           34.96 mW (goal 36.0)
-static IR drop, 120 MHz          0.090%             0.047%
-static IR drop, 150 MHz          0.112%             0.059%
-clock tree cells                 1,154              1,653
+workload power, 120 MHz          26.71 mW           25.82 mW (goal 29.0)
+workload power, 150 MHz          33.22 mW           32.10 mW (goal 36.0)
+static IR drop, 120 MHz          0.052%             0.059%
+static IR drop, 150 MHz          0.065%             0.073%
+clock tree cells                 1,190              1,213
 SRAMs at 120 MHz                 2.35 mW            1.60 mW
 ===============================  =================  ======================
 
@@ -776,13 +808,13 @@ Test and spare cells
 ~~~~~~~~~~~~~~~~~~~~
 
 The derivative has the base's nine scan chains with the same clocks and
-ports, over 6,275 scan flip-flops including 57 spare flops
+ports, over 6,274 scan flip-flops including 57 spare flops
 (``make LEVEL=castlegar_dfe_lr check-scan`` shifts a pattern through each).
 Its 567 spare cells stand in 51 clusters on a grid of 9 columns and 8 rows
 derived from its own outline. The cells are those of the base's clusters,
 and clusters 9, 10, 17, 18, 19 and 26 carry the second flop on ``hclk``.
-Every placed cell lies within 138.6 um of a cluster (139.9 um on the
-routed layout), and every row position within 143.1 um, against the 175 um
+Every placed cell lies within 138.6 um of a cluster, and every row
+position within 142.6 um, against the 175 um
 that the floorplan check allows.
 
 Timing views
@@ -823,13 +855,13 @@ base does (``make LEVEL=castlegar_dfe_lr density`` on the final GDS):
 =========  ===========  ====================
 layer      global       windows in the L
 =========  ===========  ====================
-Activ      38.1%        36.7 .. 41.4%
-GatPoly    23.6%
-Metal1     38.9%        37.9 .. 41.4%
-Metal2     42.4%        36.5 .. 46.3%
-Metal3     42.3%        34.9 .. 46.5%
-Metal4     46.4%        35.9 .. 52.1%
-Metal5     54.2%        38.3 .. 59.7%
+Activ      38.1%        36.7 .. 41.5%
+GatPoly    24.0%
+Metal1     39.0%        38.0 .. 41.5%
+Metal2     43.4%        38.7 .. 47.2%
+Metal3     43.3%        37.1 .. 47.7%
+Metal4     47.4%        39.2 .. 53.0%
+Metal5     54.8%        40.8 .. 58.7%
 TopMetal1  27.3%
 TopMetal2  0%
 =========  ===========  ====================
@@ -841,21 +873,19 @@ window, 44.5% of it, which the kit's deck counts as empty:
 =======  ====================  =============  =================
 layer    window whole (deck)   part in the L  the AFE must add
 =======  ====================  =============  =================
-Activ    22.07%                39.77%         6.6% of its part
-Metal1   22.11%                39.87%         6.5% of its part
-Metal2   25.66%                46.26%         -
-Metal3   25.80%                46.50%         -
-Metal4   28.92%                52.12%         -
-Metal5   27.14%                48.92%         -
+Activ    22.08%                39.80%         6.6% of its part
+Metal1   22.24%                40.08%         6.2% of its part
 =======  ====================  =============  =================
 
-At 150 MHz the derivative's fill spares 1.7 times as many nets as the
-base's (17,790 against 10,355), and with the base's rules Metal2 to Metal4
-missed 25% in this window (24.92, 23.80 and 23.86%). In this window its fill
+Metal2 to Metal5 pass the deck's window rule there.
+
+At 150 MHz the derivative's fill spares more nets than the base's (10,902
+against 8,397), and with the base's rules Metal2 to Metal4 missed 25% in
+this window on release 4.0's layout (24.92, 23.80 and 23.86%). In this window its fill
 on Metal2 to Metal4 therefore keeps only the kit's distance from clock
 wires and spared nets, and may lie above and below them
 (``flow/fill_rules_lr.toml``). ``make fill-timing`` times that fill as
-grounded metal: the setup slack of ``func150`` at slow goes from 0.369 to
-0.294 ns and the hold slack at fast from 0.116 to 0.119 ns, within the
+grounded metal: the setup slack of ``func150`` at slow goes from 0.417 to
+0.360 ns and the hold slack at fast from 0.100 to 0.110 ns, within the
 repair margins. Activ and Metal1 miss there as in the base, and the AFE
 must bring the rest in its part of the window. TopMetal2 is the chip's.
