@@ -56,3 +56,6 @@ r40_lr_place,dbc5023,6,detailed placement of castlegar_dfe_lr with the flow at 6
 r40_lr_signoff1,dbc5023,6,sign-off of castlegar_dfe_lr in the working build of 6bdbd4c (FAIL: M2Fil.h to M4Fil.h at the notch with 17790 spared nets; rebuilt and record; 28.12 mW),54243,869257,0.369,0.000,0.116,0,6,release_4_0.rst
 r40_lr_record,c9b9ca2,6,sign-off of castlegar_dfe_lr with --record on the final layout with its own fill rules at the notch (PARTIAL: the 11 checks of its --only list passed; drc not run; 28.12 mW),54243,869257,0.369,0.000,0.116,0,,release_4_0.rst
 release4_0,430a837,6,make signoff on a clean checkout of 430a837 (both macros OPEN: density at the notch and TopMetal2; castlegar_dfe_lr 28.12 mW at 120 MHz and 34.96 mW at 150 MHz; castlegar_dfe equal to release 3.0),54243,869257,0.369,0.000,0.116,0,3,release_4_0.rst
+r41_trial,7ace2bd,6,make signoff on a clean checkout of 7ace2bd (both macros FAIL: crossings on the first stage of the fabric reset synchronizer; record on the moved figures; base 26.73 mW; derivative 25.40 mW; base figures),,830511,0.477,0.000,0.100,0,3,release_4_1.rst
+r41_record,d8b69c8,6,signoff run --record on the layouts of d8b69c8 (PARTIAL: 14 and 13 checks of the --only list passed; base 26.71 mW; derivative 25.82 mW; base figures),50959,832449,0.484,0.000,0.119,0,,release_4_1.rst
+release4_1,aec5908,6,make signoff on a clean checkout of aec5908 (both macros OPEN: density at the notch and TopMetal2; castlegar_dfe 26.71 / 33.22 mW; castlegar_dfe_lr 25.82 / 32.10 mW; derivative hold +0.0996 ns; derivative figures),51237,836872,0.417,0.000,0.100,0,3,release_4_1.rst
