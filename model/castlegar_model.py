@@ -500,12 +500,12 @@ class CastlegarModel:
             self.count = cfg.sync_offset
             self.aligned = True
         else:
-            if previous_count + 1 == cfg.sync_offset:
-                self.aligned = False
             if previous_count + 1 >= cfg.line_length:
                 self.count = 0
             else:
                 self.count = previous_count + 1
+            if self.count == cfg.sync_offset:
+                self.aligned = False
         line_end = self.count != previous_count + 1
 
         # data and errors in the mode of this sample

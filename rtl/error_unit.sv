@@ -87,6 +87,7 @@ module error_unit #(
   logic [11:0] free_count;
   logic free_wrap;
   logic sync_jump;
+  logic count_off_sync;
   logic candidate_aligned;
 
   assign count_plus = {1'b0, count} + 1'b1;
@@ -97,20 +98,24 @@ module error_unit #(
       free_count <= '0;
       free_wrap <= 1'b0;
       sync_jump <= 1'b0;
+      count_off_sync <= 1'b0;
     end else begin
       free_count <= wraps ? 12'd0 : count_plus[11:0];
       free_wrap <= wraps;
       sync_jump <= count_plus != {1'b0, sync_offset};
+      count_off_sync <= (wraps ? 12'd0 : count_plus[11:0]) != sync_offset;
     end
   end
 
   // regions of both candidates. A detect always aligns the count, and the
-  // free count stays aligned unless it is the sync offset.
+  // free count stays aligned unless it is the sync offset. That test takes the
+  // wrapped count, since an offset of 0 is reached by the wrap. The line end
+  // keeps the unwrapped one: a detect at the wrap still ends the line.
   logic [1:0][11:0] candidate;
   logic [1:0] candidate_valid;
   assign candidate[0] = free_count;
   assign candidate[1] = sync_offset;
-  assign candidate_aligned = aligned & sync_jump;
+  assign candidate_aligned = aligned & count_off_sync;
   assign candidate_valid[0] = candidate_aligned;
   assign candidate_valid[1] = 1'b1;
 
