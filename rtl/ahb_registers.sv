@@ -327,10 +327,13 @@ module ahb_registers
 
   // Bus reset. The bus registers take the synchronized reset synchronously.
   // It rises just after the second edge that follows the release of hresetn,
-  // so an access taken on that edge, the first on which a master that saw
-  // the release can present one, is kept with wait states. An access taken
-  // while the synchronized reset stays low is answered OKAY by the force below
-  // and dropped on the next edge.
+  // but a master may present an access in the cycle after the release, so the
+  // slave takes it on the first edge already. Such an access is held with
+  // wait states through the second edge, where it stands as one taken there.
+  // Only the synchronizer knows whether hresetn is still low, so an access
+  // taken in reset waits one cycle and is then answered OKAY and dropped.
+  logic reset_access;
+
   always_ff @(posedge hclk) begin
     if (fabric_reset_n) begin
       phase <= phase_next;
@@ -338,18 +341,25 @@ module ahb_registers
       access_word <= access_word_next;
       hreadyout_held <= hreadyout_next;
       hresp_held <= phase_next == PHASE_ERROR;
+      reset_access <= 1'b0;
+    end else if (reset_access) begin
+      hreadyout_held <= 1'b0;
+      hresp_held <= 1'b0;
+      reset_access <= 1'b0;
     end else if (accept) begin
       phase <= phase_next;
       access_write <= access_write_next;
       access_word <= access_word_next;
       hreadyout_held <= 1'b0;
       hresp_held <= 1'b0;
+      reset_access <= 1'b1;
     end else begin
       phase <= PHASE_IDLE;
       access_write <= 1'b0;
       access_word <= '0;
       hreadyout_held <= 1'b1;
       hresp_held <= 1'b0;
+      reset_access <= 1'b0;
     end
 
     if (fabric_reset_n) begin
@@ -376,8 +386,9 @@ module ahb_registers
 
   // The synchronized reset forces OKAY with hreadyout high as soon as it is
   // asserted, also in a wait state, so these two ports pass one gate after
-  // their registers.
-  assign hreadyout = hreadyout_held | ~fabric_reset_n;
+  // their registers. The access taken on the first edge after the release
+  // holds the force off for one cycle.
+  assign hreadyout = hreadyout_held | (~fabric_reset_n & ~reset_access);
   assign hresp = hresp_held & fabric_reset_n;
 
   // coefficients
