@@ -67,6 +67,7 @@ module status_transfer
   // fabric side
 
   logic request_sync;
+  logic round_fresh;
   logic capture;
 
   sync_cell u_request_sync (
@@ -76,13 +77,21 @@ module status_transfer
     .q(request_sync)
   );
 
-  assign capture = request_sync & ~status_acknowledge;
+  // The fabric reset holds the acknowledge low, so a request can stay up
+  // through it with a capture as old as the reset is long. The first round
+  // after the reset is acknowledged without a copy, and copies start with the
+  // round after it.
+  assign capture = request_sync & ~status_acknowledge & round_fresh;
 
   always_ff @(posedge hclk or negedge fabric_reset_n) begin
     if (!fabric_reset_n) begin
       status_acknowledge <= 1'b0;
+      round_fresh <= 1'b0;
     end else begin
       status_acknowledge <= request_sync;
+      if (status_acknowledge & ~request_sync) begin
+        round_fresh <= 1'b1;
+      end
     end
   end
 
