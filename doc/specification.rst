@@ -180,15 +180,15 @@ reaches SYNC_OFFSET by counting, which is where the sync of its line did not
 come::
 
     aligned(n) = 1                 if detect(n)
-               = 0                 if count(n-1) + 1 = SYNC_OFFSET
+               = 0                 if count(n) = SYNC_OFFSET
                = aligned(n-1)      otherwise
 
-aligned(-1) is 0 after reset, so nothing trains before the first detected
-sync, and a camera that is unplugged stops the training at the sync position
-of its first line without a sync. Samples of that line below SYNC_OFFSET still
-train, because the sync is not yet known to be missing. A SYNC_OFFSET above
-LINE_LENGTH is never reached by counting, so there the count keeps its
-alignment.
+The test takes the count after its wrap, so a SYNC_OFFSET of 0 is reached
+where the count wraps to 0. aligned(-1) is 0 after reset, so nothing trains
+before the first detected sync, and a camera that is unplugged stops the
+training at the sync position of its first line without a sync. Samples of
+that line below SYNC_OFFSET still train, because the sync is not yet known to
+be missing.
 
 A sample with an aligned count is in a training region if its count lies in
 one of these ranges, checked in this order:
@@ -437,7 +437,10 @@ transfer is in flight, so it does not matter which reset ends first. The
 configuration registers are the held data of their handshake, so a bus write
 or ``COMMIT`` waits while the request is high and while a ``COMMIT`` waits to
 raise it (with the core ready), and every set lands as it was at its
-``COMMIT``.
+``COMMIT``. The fabric's reset holds the status acknowledge low, so the core's
+request can stay high through it with a status captured before or during the
+reset. The fabric therefore acknowledges the first status round after its
+reset without copying it.
 
 Timing constraints bound every crossing path with a maximum delay of 8 ns,
 shorter than the two capturing cycles of the synchronizer that qualifies the
