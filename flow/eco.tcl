@@ -19,20 +19,25 @@ foreach inst [$block getInsts] {
 }
 
 # Rounds of repair on each corner's parasitics as sign-off scales them,
-# routed and extracted again, until a round finds nothing to mend
+# routed and extracted again, until a round finds nothing to mend. Setup is
+# repaired 0.2 ns past its margin, since the fill comes after this stage. On
+# the base of release 4.2 the fill took 0.116 ns from the worst 150 MHz path,
+# a long broadcast through small buffers, and sign-off's extraction read that
+# path 0.044 ns below this stage's.
+set eco_setup_margin [expr {$setup_margin + 0.2}]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     extract_corners eco
     set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
         + [sta::max_fanout_violation_count]}]
     puts [format "ECO round %d: setup %.3f, hold %.3f, %d pins over limits" $round \
         [worst_slack -max] [worst_slack -min] $limits]
-    if {[worst_slack -max] >= $setup_margin && [worst_slack -min] >= $hold_repair_margin && $limits == 0} {
+    if {[worst_slack -max] >= $eco_setup_margin && [worst_slack -min] >= $hold_repair_margin && $limits == 0} {
         break
     }
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_repair_margin
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $hold_repair_margin
     detailed_placement
     global_route -end_incremental
     detailed_route -top_routing_layer $top_layer
