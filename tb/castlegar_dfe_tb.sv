@@ -1495,15 +1495,23 @@ module castlegar_dfe_tb;
 
   // sum of e_fixed^2 over both edge regions and a sync tip of the given length
   function automatic longint line_sum(input int tip_samples);
+    return line_sum_at(tip_samples, 10'h0);
+  endfunction
+
+  // the same, with the output at the given level in every training sample
+  function automatic longint line_sum_at(input int tip_samples, input logic signed [9:0] output_level);
     longint sum;
+    longint error;
     logic signed [9:0] level;
     sum = 0;
     for (int t = 0; t < 8; t++) begin
       level = t % 2 == 0 ? fabric_set[11 + t / 2][9:0] : fabric_set[11 + t / 2][25:16];
-      sum += 2 * longint'(level) * longint'(level);
+      error = longint'(level) - longint'(output_level);
+      sum += 2 * error * error;
     end
     level = fabric_set[6][9:0];
-    sum += tip_samples * longint'(level) * longint'(level);
+    error = longint'(level) - longint'(output_level);
+    sum += tip_samples * error * error;
     return sum;
   endfunction
 
@@ -1943,39 +1951,132 @@ module castlegar_dfe_tb;
     if (!answered) fail($sformatf("%s: hreadyout low or hresp high while hresetn is low", what));
   endtask
 
-  // hresetn alone, with a write presented on the first edge after the release,
-  // before a master can have seen it, and a read right behind it. The read
-  // takes a register whose core value is not its non-zero reset value, and
-  // finds the reset value, so the write had no effect.
+  // hresetn alone, with a write presented in the cycle after the release, so
+  // taken on the first edge, and a read right behind it. The write must wait
+  // until the defaults are loaded and then land.
+  localparam logic [31:0] FIRST_EDGE_DATA = 32'hA0EC_3345;
+
   task automatic fabric_reset_in_traffic();
     logic [31:0] read_data;
+    logic [31:0] written;
     logic error;
     int waits;
-    int probe;
-    // a zero reset value would not show an access that read nothing
-    probe = -1;
-    for (int r = 0; r < CONFIG_REGISTERS; r++)
-      if (probe < 0 && core_set[r] != config_default[r] && config_default[r] != 0) probe = r;
-    if (probe < 0) begin
-      fail("the case changes no register whose reset value is non-zero");
-      probe = 0;
-    end
+    int read_waits;
     #1.1;
     assert_resets(1'b0, 1'b1);
     wait_hclk();
     idle_in_fabric_reset(6, "hresetn in traffic");
 
-    // blocking, so that the write goes out on the first edge after the release
+    // blocking, so that the write goes out in the cycle after the release
     hresetn = 1'b1;
-    bus_transfer(1'b1, config_address(probe), ~config_default[probe], 3'd2, 1'b1, read_data, error, waits);
-    if (error || waits != 0)
-      fail($sformatf("write of %h on the first edge after hresetn: %s after %0d wait states, expected OKAY at once",
-                     config_address(probe), error ? "ERROR" : "OKAY", waits));
-    bus_transfer(1'b0, config_address(probe), 32'h0, 3'd2, 1'b1, read_data, error, waits);
-    if (error || read_data !== config_default[probe])
-      fail($sformatf("read of %h right behind a write on the first edge after hresetn: %s %h, expected the reset value %h",
-                     config_address(probe), error ? "ERROR" : "OKAY", read_data, config_default[probe]));
-    $display("access right after the first hclk edge after hresetn: answered after %0d wait states", waits);
+    bus_transfer(1'b1, SYNC_THRESHOLD_ADDRESS, FIRST_EDGE_DATA, 3'd2, 1'b1, read_data, error, waits);
+    if (error || waits == 0)
+      fail($sformatf("write of %h to SYNC_THRESHOLD taken on the first edge after hresetn: %s after %0d wait states, expected it to wait until the defaults are loaded",
+                     FIRST_EDGE_DATA, error ? "ERROR" : "OKAY", waits));
+    written = FIRST_EDGE_DATA & config_mask[7];
+    bus_transfer(1'b0, SYNC_THRESHOLD_ADDRESS, 32'h0, 3'd2, 1'b1, read_data, error, read_waits);
+    if (error || read_data !== written)
+      fail($sformatf("read of SYNC_THRESHOLD right behind a write taken on the first edge after hresetn: %s %h, expected the written %h%s",
+                     error ? "ERROR" : "OKAY", read_data, written,
+                     read_data === config_default[7] ? ", so the write was lost" : ""));
+    $display("fabric_reset: write taken on the first edge after hresetn in traffic answered after %0d wait states",
+             waits);
+  endtask
+
+  task automatic check_fabric_set(input string what);
+    for (int r = 0; r < CONFIG_REGISTERS; r++) expect_register(config_address(r), fabric_set[r], what);
+  endtask
+
+  // Releases hresetn one nanosecond after an hclk edge, edge 0, so that an
+  // access driven at once is taken on edge 1.
+  task automatic pulse_fabric_reset(input string what);
+    #1.1;
+    assert_resets(1'b0, 1'b1);
+    wait_hclk();
+    idle_in_fabric_reset(4, what);
+    hresetn = 1'b1;
+  endtask
+
+  // Accesses taken on the first edge after the release, which a master may
+  // present in the cycle after it. Each must behave as one taken on the
+  // second edge, with one more wait state.
+  task automatic first_edge_after_fabric_reset();
+    logic [31:0] read_data;
+    logic [31:0] main_tap;
+    logic [31:0] written;
+    logic error;
+    int second_waits;
+    int first_waits;
+    int waits;
+    logic held;
+    logic answered;
+    written = FIRST_EDGE_DATA & config_mask[7];
+
+    // a write of SYNC_THRESHOLD on edge 2, then on edge 1
+    pulse_fabric_reset("write on the second edge");
+    wait_hclk();
+    bus_transfer(1'b1, SYNC_THRESHOLD_ADDRESS, FIRST_EDGE_DATA, 3'd2, 1'b1, read_data, error, second_waits);
+    bus_transfer(1'b0, SYNC_THRESHOLD_ADDRESS, 32'h0, 3'd2, 1'b1, read_data, error, waits);
+    if (error || read_data !== written)
+      fail($sformatf("write taken on the second edge after hresetn: SYNC_THRESHOLD reads %h right behind it, expected %h",
+                     read_data, written));
+    pulse_fabric_reset("write on the first edge");
+    bus_transfer(1'b1, SYNC_THRESHOLD_ADDRESS, FIRST_EDGE_DATA, 3'd2, 1'b1, read_data, error, first_waits);
+    if (error || first_waits != second_waits + 1)
+      fail($sformatf("write taken on the first edge after hresetn: %s after %0d wait states, expected OKAY after %0d, one more than on the second edge",
+                     error ? "ERROR" : "OKAY", first_waits, second_waits + 1));
+    bus_transfer(1'b0, SYNC_THRESHOLD_ADDRESS, 32'h0, 3'd2, 1'b1, read_data, error, waits);
+    if (error || read_data !== written)
+      fail($sformatf("write taken on the first edge after hresetn: SYNC_THRESHOLD reads %h right behind it, expected the written %h%s",
+                     read_data, written, read_data === config_default[7] ? ", so the write was lost" : ""));
+    $display("fabric_reset: a register write taken on the second edge after hresetn waits %0d states, on the first edge %0d",
+             second_waits, first_waits);
+
+    // an unlisted address on edge 1
+    pulse_fabric_reset("unlisted address on the first edge");
+    bus_transfer(1'b0, 12'h050, 32'h0, 3'd2, 1'b1, read_data, error, waits);
+    if (!error)
+      fail($sformatf("read of the unlisted 050 taken on the first edge after hresetn: OKAY after %0d wait states, expected ERROR",
+                     waits));
+    $display("fabric_reset: an unlisted address taken on the first edge after hresetn: %s after %0d wait states",
+             error ? "ERROR" : "OKAY", waits);
+
+    // A preload taken on edge 1 and hresetn again three cycles after edge 2,
+    // before the defaults are loaded and the preload can start. OKAY must
+    // come at once, and the main tap must keep its value.
+    read_register(coefficient_address(MAIN_TAP), main_tap);
+    pulse_fabric_reset("preload on the first edge");
+    held = 1'b0;
+    answered = 1'b0;
+    fork
+      bus_transfer(1'b1, coefficient_address(MAIN_TAP), ~main_tap & 32'h00FF_FFFF, 3'd2, 1'b1, read_data, error, waits);
+      begin
+        repeat (5) wait_hclk();
+        held = hreadyout === 1'b0;
+        #(HCLK_PERIOD_NS / 2.0 - DRIVE_DELAY_NS);
+        assert_resets(1'b0, 1'b1);
+        #(DRIVE_DELAY_NS);
+        answered = hreadyout === 1'b1 && hresp === 1'b0;
+      end
+    join
+    if (!held)
+      fail("preload taken on the first edge after hresetn was not held three cycles after the second edge, so hresetn again did not meet a wait state");
+    if (!answered)
+      fail($sformatf("hresetn again in the wait states of a preload taken on the first edge: hreadyout %b and hresp %b 1 ns later, expected OKAY at once",
+                     hreadyout, hresp));
+    if (!bus_aborted) fail("the preload taken on the first edge after hresetn was not ended by hresetn again");
+    wait_hclk();
+    idle_in_fabric_reset(4, "hresetn again in a preload taken on the first edge");
+
+    // a coefficient read on edge 1 waits and returns the core's main tap
+    hresetn = 1'b1;
+    bus_transfer(1'b0, coefficient_address(MAIN_TAP), 32'h0, 3'd2, 1'b1, read_data, error, waits);
+    if (error || waits == 0 || read_data !== main_tap)
+      fail($sformatf("main tap read taken on the first edge after hresetn: %s %h after %0d wait states, expected %h after wait states%s",
+                     error ? "ERROR" : "OKAY", read_data, waits, main_tap,
+                     read_data === sign_extend24(~main_tap) ? ", so the preload cut off by hresetn landed" : ""));
+    $display("fabric_reset: main tap read taken on the first edge after hresetn returned %h after %0d wait states",
+             read_data, waits);
   endtask
 
   // hresetn in a wait state of a preload that a freeze in phase 2 holds. The
@@ -2157,6 +2258,7 @@ module castlegar_dfe_tb;
     reset_in_provisional_access(1'b0);
     reset_in_provisional_access(1'b1);
     coefficient_read_after_fabric_reset();
+    first_edge_after_fabric_reset();
 
     // workload from scratch
     power_up();
@@ -2172,7 +2274,7 @@ module castlegar_dfe_tb;
     read_status(status);
     if ((status & (CORE_READY | BUSY | DIFFERS | NEEDED)) !== (CORE_READY | DIFFERS))
       fail($sformatf("STATUS after hresetn reads %h, expected DIFFERS and CORE_READY", status));
-    check_config_defaults("after hresetn");
+    check_fabric_set("after hresetn");
 
     // a single write changes only the fabric copy
     write_register(config_address(7), 32'h0000_0200);
@@ -2291,8 +2393,10 @@ module castlegar_dfe_tb;
     in_sample <= 10'h0;
   endtask
 
+  logic [9:0] sync_fill = 10'h0;
+
   function automatic logic [9:0] sync_level(input int period);
-    return period % SYNC_PERIODS == 0 ? SYNC_DIP : 10'h0;
+    return period % SYNC_PERIODS == 0 ? SYNC_DIP : sync_fill;
   endfunction
 
   // whole periods up to the given one, which then waits in phase 0
@@ -2343,6 +2447,92 @@ module castlegar_dfe_tb;
   task automatic relock();
     write_lock_set(32'h2, 32'h0100_0000);
     play_sync_to(next_decision(sync_period) + 2, 1'b0);
+  endtask
+
+  task automatic write_synthetic_set();
+    write_register(LOCK_ENTER_ADDRESS, 32'h0100_0000);
+    write_register(LINE_ADDRESS, {4'h0, 12'(SYNC_COUNT), 4'h0, 12'(SYNC_PERIODS)});
+    write_register(EDGES_ADDRESS, 32'h0008_0000);
+    write_register(TIP_REGION_ADDRESS, 32'h0024_0010);
+    write_register(PORCH_REGION_ADDRESS, 32'h0);
+  endtask
+
+  // Lines whose output sits at LOSS_FILL between the dips sum to 10,879,230,
+  // above LOSS_EXIT and LOSS_ENTER, and the lines at 0 to 2,473,230, below both.
+  localparam logic [9:0] LOSS_FILL = 10'd300;
+  localparam logic [31:0] LOSS_ENTER = 32'h0040_0000;
+  localparam logic [31:0] LOSS_EXIT = 32'h0080_0000;
+  localparam int LOSS_READS = 32;
+
+  // Loss of lock while hresetn is low. The core's status request waits
+  // through the reset with a capture from before the loss, so the first
+  // round after the release must not bring that capture into the fabric.
+  // Pipelined STATUS reads from the second edge after the release must never
+  // show LOCKED, and LOCK_LOST must appear once the copy is renewed.
+  task automatic loss_in_fabric_reset();
+    burst_beat_t burst [$];
+    logic [31:0] value;
+    logic [31:0] line_error;
+    longint expected;
+    int edges;
+    int renewed;
+    logic failed;
+
+    write_register(LOCK_ENTER_ADDRESS, LOSS_ENTER);
+    write_lock_set(32'h2, LOSS_EXIT);
+    play_sync_to(next_decision(sync_period) + 2, 1'b0);
+    expect_lock_flags(1'b1, 1'b0, "loss in hresetn");
+    expected = line_sum_at(20, 10'h0);
+    expect_register(LINE_ERROR_ADDRESS, 32'(expected), "loss in hresetn: LINE_ERROR before hresetn");
+
+    // a whole line at the fill level is judged in the reset
+    #1.1;
+    assert_resets(1'b0, 1'b1);
+    sync_fill = LOSS_FILL;
+    play_sync_to(next_decision(sync_period) + SYNC_PERIODS + 2, 1'b0);
+    wait_hclk();
+    hresetn = 1'b1;
+    for (int k = 0; k < LOSS_READS; k++) burst.push_back(beat(1'b0, STATUS_ADDRESS, 32'h0));
+    bus_burst(burst);
+
+    // hclk edges after the release that end each read, from address edge 2
+    failed = 1'b0;
+    renewed = -1;
+    edges = 2;
+    foreach (burst[k]) begin
+      edges += burst[k].waits + 1;
+      value = burst[k].read_data;
+      if (!failed && (burst[k].error || value[4] !== 1'b0 || (renewed >= 0 && value[6] !== 1'b1))) begin
+        fail($sformatf("loss in hresetn: STATUS read %0d, ended %0d hclk edges after the release, reads %h%s",
+                       k, edges, value,
+                       value[4] === 1'b1 ? ", LOCKED from before hresetn although the core lost its lock during it"
+                                         : ", LOCK_LOST cleared again after a renewed copy had shown it"));
+        failed = 1'b1;
+      end
+      if (renewed < 0 && value[6] === 1'b1) renewed = edges;
+    end
+    // a read's data are loaded on the edge before the one that ends it
+    $display("loss in hresetn: first STATUS read %h after %0d wait states, second %h; the renewed copy was first loaded on hclk edge %0d after the release (%0d ns)",
+             burst[0].read_data, burst[0].waits, burst[1].read_data, renewed - 1,
+             (renewed - 1) * int'(HCLK_PERIOD_NS) - int'(DRIVE_DELAY_NS));
+    if (renewed < 0)
+      fail($sformatf("loss in hresetn: %0d STATUS reads over %0d hclk edges after the release never showed LOCK_LOST, so the copy was not renewed",
+                     LOSS_READS, edges));
+
+    // the core's state after a renewal
+    expected = line_sum_at(20, LOSS_FILL);
+    expect_lock_flags(1'b0, 1'b1, "loss in hresetn");
+    read_register(LINE_ERROR_ADDRESS, line_error);
+    if (line_error !== 32'(expected))
+      fail($sformatf("loss in hresetn: LINE_ERROR reads %0d after a renewal, expected %0d of the lines at %0d",
+                     line_error, expected, LOSS_FILL));
+
+    // the set again, with the flag cleared and the lock back
+    sync_fill = 10'h0;
+    write_synthetic_set();
+    write_lock_set(32'h6, 32'h0100_0000);
+    relock();
+    expect_lock_flags(1'b1, 1'b0, "loss in hresetn");
   endtask
 
   task automatic test_lock_lost();
@@ -2410,17 +2600,14 @@ module castlegar_dfe_tb;
     // Synthetic lines of 36 training samples below LOCK_ENTER from the
     // reset coefficients. The set lands while the engine waits, and
     // CONFIG_LANDED gives the period number of the first sample pair.
-    write_register(LOCK_ENTER_ADDRESS, 32'h0100_0000);
-    write_register(LINE_ADDRESS, {4'h0, 12'(SYNC_COUNT), 4'h0, 12'(SYNC_PERIODS)});
-    write_register(EDGES_ADDRESS, 32'h0008_0000);
-    write_register(TIP_REGION_ADDRESS, 32'h0024_0010);
-    write_register(PORCH_REGION_ADDRESS, 32'h0);
+    write_synthetic_set();
     write_lock_set(32'h2, 32'h0100_0000);
     wait_status_renewal();
     read_register(CONFIG_LANDED_ADDRESS, value);
     sync_period = value;
     play_sync_to(sync_period + 3 * SYNC_PERIODS, 1'b0);
     expect_lock_flags(1'b1, 1'b0, "synthetic lines");
+    loss_in_fabric_reset();
 
     // a loss by LOCK_EXIT in a line with a dropped sample sets both sticky
     // flags, a set without CLEAR_OVERRUN keeps them, and one with it clears both
@@ -2454,30 +2641,49 @@ module castlegar_dfe_tb;
     write_lock_set(32'h0, 32'h0100_0000);
     play_sync_to(next_decision(sync_period) + 2, 1'b0);
     expect_lock_flags(1'b0, 1'b1, "LOCK_ENABLE");
-    unplugged_video();
+    unplugged_video(4);
+    unplugged_video(0);
   endtask
 
   // ---------------------------------------------------------------------------
   // Video that loses its sync
   //
   // Lines of 400 samples shaped like the default references, whose first
-  // sample below SYNC_THRESHOLD has count 4, the default SYNC_OFFSET. The tip
-  // lies 7 codes above TIP_LEVEL and the edges a few codes above the
-  // template, so each line trains. Both samples of a period carry one level,
-  // and with the reset coefficients y(n) is the level of period n-4, so the
-  // sample of count c in line k is driven in period 400k + c.
+  // sample below SYNC_THRESHOLD has count 4 of the video, the default
+  // SYNC_OFFSET. The tip lies 7 codes above TIP_LEVEL and the edges a few
+  // codes above the template, so each line trains. Both samples of a period
+  // carry one level, and with the reset coefficients y(n) is the level of
+  // period n-4, so at SYNC_OFFSET 4 the sample of count c in line k is driven
+  // in period 400k + c. Another offset shifts the video, so that the detected
+  // sync still falls at the offset and line k keeps those periods.
 
   localparam int VIDEO_LINE = 400;
+  localparam int VIDEO_SYNC_COUNT = 4;
   localparam int SYNCED_LINES = 8;
   localparam int UNPLUG_COUNT = 250;
   localparam int REPLUG_COUNT = 200;
+  localparam int LATE_LINE = 4;
 
   // The timing error of an edge comes about six periods after its last
   // sample is driven, and a line is judged about six periods after it ends.
   localparam int VIDEO_MARGIN = 12;
 
+  // At an offset below 4 the default regions lie off the shifted video's
+  // edges, and its lines sum to between 300,000 and 400,000, so both lock
+  // thresholds are raised. A judged line of the picture level still exceeds
+  // them many times.
+  localparam logic [31:0] SHIFTED_LOCK_LIMIT = 32'h0010_0000;
+
+  // An edge sum that takes in the wrap sample before a late sync grows by
+  // about 110, TEMPLATE[0] less the video's count 3, while the timing error
+  // of one edge drifts by about 10 from line to line.
+  localparam int LATE_TE_TOLERANCE = 40;
+
   int video_position = 0;
   logic [9:0] video_edge_offset = 10'd3;
+  logic [11:0] te_last = '0;
+
+  always @(posedge core_clk) if (te_valid === 1'b1) te_last <= te_data;
 
   function automatic logic [9:0] video_level(input int count);
     int step;
@@ -2507,70 +2713,99 @@ module castlegar_dfe_tb;
   // eighth, as when the camera is unplugged, then video again from count 200.
   // From the sync position of the first line without a sync nothing may train
   // or send a timing error, and no line may be judged until a sync returns.
-  task automatic unplugged_video();
+  // At SYNC_OFFSET 0 that position is the wrap of the count, where the sync
+  // of a line also lands, and one line has its sync a sample after the wrap.
+  task automatic unplugged_video(input int offset);
     coefficient_set_t second_line;
     coefficient_set_t fifth_line;
     coefficient_set_t replugged;
+    logic [31:0] set [CONFIG_REGISTERS];
     logic [31:0] status_before;
     logic [31:0] status_after;
     logic [31:0] error_before;
     logic [31:0] error_after;
+    logic [11:0] on_time_te;
+    string what;
     string moved;
+    int shift;
     int strobes;
     int lost_strobes;
     int unplugged;
     int plugged_again;
     check_mode = CHECK_NONE;
+    what = $sformatf("unplugged video at SYNC_OFFSET %0d", offset);
+    shift = (VIDEO_SYNC_COUNT - offset + VIDEO_LINE) % VIDEO_LINE;
 
     // a core reset leaves the count unaligned, and the resend carries the set
-    for (int r = 0; r < CONFIG_REGISTERS; r++)
-      write_register(config_address(r), r == 0 ? 32'h3 : r == 5 ? {4'h0, 12'd4, 4'h0, 12'(VIDEO_LINE)} : config_default[r]);
+    set = config_default;
+    set[0] = 32'h3;
+    set[5] = {4'h0, 12'(offset), 4'h0, 12'(VIDEO_LINE)};
+    if (shift != 0) begin
+      set[3] = SHIFTED_LOCK_LIMIT;
+      set[4] = SHIFTED_LOCK_LIMIT;
+    end
+    for (int r = 0; r < CONFIG_REGISTERS; r++) write_register(config_address(r), set[r]);
     #1.3;
     assert_resets(1'b1, 1'b0);
     #1000;
     wait_hclk();
     core_rst_n <= 1'b1;
-    wait_configured("unplugged video");
+    wait_configured(what);
     video_position = 0;
     video_edge_offset = 10'd3;
 
     // two timing errors a line once the sync has aligned the count
-    play_video_to(VIDEO_LINE + VIDEO_MARGIN, 1'b1, 0);
+    play_video_to(VIDEO_LINE + VIDEO_MARGIN, 1'b1, shift);
     strobes = te_strobes;
-    play_video_to((SYNCED_LINES - 1) * VIDEO_LINE + VIDEO_MARGIN, 1'b1, 0);
+    if (offset == 0) begin
+      // The wrap sample before the late sync is where the sync did not come,
+      // so it must neither train nor enter the falling edge's sum.
+      play_video_to((LATE_LINE - 1) * VIDEO_LINE + 2 * VIDEO_MARGIN, 1'b1, shift);
+      on_time_te = te_last;
+      play_video_to(LATE_LINE * VIDEO_LINE - shift, 1'b1, shift);
+      shift--;
+      play_video_to(LATE_LINE * VIDEO_LINE + 1 + 2 * VIDEO_MARGIN, 1'b1, shift);
+      $display("lock_lost: %s, falling edge timing error %0d on time and %0d a sample after the wrap", what,
+               $signed(on_time_te), $signed(te_last));
+      if ($signed(te_last) - $signed(on_time_te) > LATE_TE_TOLERANCE
+          || $signed(on_time_te) - $signed(te_last) > LATE_TE_TOLERANCE)
+        fail($sformatf("%s: the falling edge of a line whose sync came a sample after the wrap sent %0d, against %0d in the line before, so the wrap sample, where no sync came, entered the edge sum",
+                       what, $signed(te_last), $signed(on_time_te)));
+    end
+    play_video_to((SYNCED_LINES - 1) * VIDEO_LINE + VIDEO_MARGIN, 1'b1, shift);
     if (te_strobes - strobes != 2 * (SYNCED_LINES - 2))
-      fail($sformatf("unplugged video: %0d te_valid strobes in %0d lines with a sync, expected two a line",
-                     te_strobes - strobes, SYNCED_LINES - 2));
-    play_video_to((SYNCED_LINES - 1) * VIDEO_LINE + UNPLUG_COUNT, 1'b1, 0);
+      fail($sformatf("%s: %0d te_valid strobes in %0d lines with a sync, expected two a line",
+                     what, te_strobes - strobes, SYNCED_LINES - 2));
+    play_video_to((SYNCED_LINES - 1) * VIDEO_LINE + UNPLUG_COUNT, 1'b1, shift);
 
     // the last line with a sync is judged as usual
     unplugged = SYNCED_LINES * VIDEO_LINE;
-    play_video_to(unplugged + VIDEO_MARGIN, 1'b0, 0);
+    play_video_to(unplugged + VIDEO_MARGIN, 1'b0, shift);
     wait_status_renewal();
     read_status(status_before);
     read_register(LINE_ERROR_ADDRESS, error_before);
     if (status_before[4] !== 1'b1)
-      fail($sformatf("unplugged video: STATUS reads %h after %0d lines with a sync, expected LOCKED, so a loss could not show",
-                     status_before, SYNCED_LINES));
+      fail($sformatf("%s: STATUS reads %h after %0d lines with a sync (LINE_ERROR %0d), expected LOCKED, so a loss could not show",
+                     what, status_before, SYNCED_LINES, error_before));
     strobes = te_strobes;
 
-    play_video_to(unplugged + 2 * VIDEO_LINE + VIDEO_MARGIN, 1'b0, 0);
+    play_video_to(unplugged + 2 * VIDEO_LINE + VIDEO_MARGIN, 1'b0, shift);
     read_coefficients(second_line);
-    play_video_to(unplugged + 5 * VIDEO_LINE + VIDEO_MARGIN, 1'b0, 0);
+    play_video_to(unplugged + 5 * VIDEO_LINE + VIDEO_MARGIN, 1'b0, shift);
     read_coefficients(fifth_line);
     lost_strobes = te_strobes - strobes;
     if (lost_strobes != 0)
-      fail($sformatf("unplugged video: %0d te_valid strobes in the 5 lines after the last sync, from its first missing sync on, expected none",
-                     lost_strobes));
+      fail($sformatf("%s: %0d te_valid strobes in the 5 lines after the last sync, from its first missing sync on, expected none",
+                     what, lost_strobes));
     moved = coefficients_moved(second_line, fifth_line);
     if (moved != "")
-      fail($sformatf("unplugged video: the coefficients trained from the end of line 2 to the end of line 5 without a sync, %s", moved));
+      fail($sformatf("%s: the coefficients trained from the end of line 2 to the end of line 5 without a sync, %s", what, moved));
     wait_status_renewal();
     read_status(status_after);
     read_register(LINE_ERROR_ADDRESS, error_after);
     if (status_after[4] !== status_before[4] || error_after !== error_before)
-      fail($sformatf("unplugged video: lines without a sync were judged: LOCKED %b to %b and LINE_ERROR %0d to %0d",
-                     status_before[4], status_after[4], error_before, error_after));
+      fail($sformatf("%s: lines without a sync were judged: LOCKED %b to %b and LINE_ERROR %0d to %0d",
+                     what, status_before[4], status_after[4], error_before, error_after));
 
     // The first detected sync aligns the count again. The edges come back 6
     // codes higher, because the updaters have long settled on the old ones.
@@ -2581,12 +2816,12 @@ module castlegar_dfe_tb;
                   (REPLUG_COUNT + VIDEO_LINE - plugged_again % VIDEO_LINE) % VIDEO_LINE);
     read_coefficients(replugged);
     if (te_strobes - strobes != 4)
-      fail($sformatf("unplugged video: %0d te_valid strobes in the 2 lines after the video came back, expected two a line after the first sync",
-                     te_strobes - strobes));
+      fail($sformatf("%s: %0d te_valid strobes in the 2 lines after the video came back, expected two a line after the first sync",
+                     what, te_strobes - strobes));
     if (coefficients_moved(fifth_line, replugged) == "")
-      fail("unplugged video: no coefficient moved in the 2 lines after the video came back, so training did not resume");
-    $display("lock_lost: %0d timing errors in 5 lines without a sync, %0d in 2 lines after the sync came back",
-             lost_strobes, te_strobes - strobes);
+      fail($sformatf("%s: no coefficient moved in the 2 lines after the video came back, so training did not resume", what));
+    $display("lock_lost: %s, LINE_ERROR %0d before the unplug, %0d timing errors in 5 lines without a sync, %0d in 2 lines after the sync came back",
+             what, error_before, lost_strobes, te_strobes - strobes);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2650,11 +2885,11 @@ module castlegar_dfe_tb;
         test_core_reset();
       end
       "fabric_reset": begin
-        $display("COVERS fabric_reset: R9, S1 and S2, hresetn alone in mid-traffic, in a wait state, during a transfer and again during a provisional access, both power-up orders");
+        $display("COVERS fabric_reset: R9, S1 and S2, hresetn alone in mid-traffic, in a wait state, during a transfer and again during a provisional access, accesses taken on the first edge after the release, both power-up orders");
         test_fabric_reset();
       end
       "lock_lost": begin
-        $display("COVERS lock_lost: STATUS.LOCK_LOST: ID, loss in traffic, hresetn alone, core_rst_n alone, CLEAR_OVERRUN, same cycle, LOCK_ENABLE, unplugged video");
+        $display("COVERS lock_lost: STATUS.LOCK_LOST: ID, loss in traffic, hresetn alone, core_rst_n alone, loss in hresetn, CLEAR_OVERRUN, same cycle, LOCK_ENABLE, unplugged video at SYNC_OFFSET 4 and 0");
         test_lock_lost();
       end
       default: fail($sformatf("unknown test %s", test_name));
