@@ -14,6 +14,7 @@ module ahb_registers
   input  logic hclk,
   input  logic fabric_reset_n,
   input  logic test_enable,
+  input  logic scan_mode,
 
   // AHB-Lite slave
   input  logic hsel,
@@ -332,7 +333,25 @@ module ahb_registers
   // wait states through the second edge, where it stands as one taken there.
   // Only the synchronizer knows whether hresetn is still low, so an access
   // taken in reset waits one cycle and is then answered OKAY and dropped.
+  //
+  // The flag of an access taken in reset holds off the forced OKAY. The
+  // synchronized reset clears it at once when it rises, because an access
+  // taken on the second edge is already a normal one, and hresetn asserted
+  // again in the cycle after it must force OKAY at once. Its D is low while
+  // the clear is active, so the clear releases without a capture. Scan mode
+  // takes the clear away and leaves a plain scan flop.
   logic reset_access;
+  logic access_clear;
+
+  assign access_clear = fabric_reset_n & ~scan_mode;
+
+  always_ff @(posedge hclk or posedge access_clear) begin
+    if (access_clear) begin
+      reset_access <= 1'b0;
+    end else begin
+      reset_access <= ~fabric_reset_n & ~reset_access & accept;
+    end
+  end
 
   always_ff @(posedge hclk) begin
     if (fabric_reset_n) begin
@@ -341,25 +360,21 @@ module ahb_registers
       access_word <= access_word_next;
       hreadyout_held <= hreadyout_next;
       hresp_held <= phase_next == PHASE_ERROR;
-      reset_access <= 1'b0;
     end else if (reset_access) begin
       hreadyout_held <= 1'b0;
       hresp_held <= 1'b0;
-      reset_access <= 1'b0;
     end else if (accept) begin
       phase <= phase_next;
       access_write <= access_write_next;
       access_word <= access_word_next;
       hreadyout_held <= 1'b0;
       hresp_held <= 1'b0;
-      reset_access <= 1'b1;
     end else begin
       phase <= PHASE_IDLE;
       access_write <= 1'b0;
       access_word <= '0;
       hreadyout_held <= 1'b1;
       hresp_held <= 1'b0;
-      reset_access <= 1'b0;
     end
 
     if (fabric_reset_n) begin

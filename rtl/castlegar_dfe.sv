@@ -108,6 +108,7 @@ module castlegar_dfe
     .hclk(hclk),
     .fabric_reset_n(fabric_reset_n),
     .test_enable(gate_open),
+    .scan_mode(scan_mode),
     .hsel(hsel),
     .haddr(haddr),
     .htrans(htrans),
