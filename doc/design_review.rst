@@ -9,8 +9,9 @@ the plan for release 1.2 (the metal-only revision 01) added E1 to E6, and
 one of the plan for release 2.0 (power recovery on new base layers) added
 P1 to P5, and one of the plan for release 3.0 (the 150 MHz speed grade)
 added G1 to G5. A review of the plan for release 4.0 (the long-reach
-derivative ``castlegar_dfe_lr``) added H1 to H5, and faults found in
-release 4.0's design added K1 to K5.
+derivative ``castlegar_dfe_lr``) added H1 to H5, faults found in
+release 4.0's design added K1 to K5, and faults found in release 4.1's
+design added L1 to L3.
 Each row gives the failing case, its severity, the fix that is now in the
 specification and the run that covers it. Runs are testbench runs
 (``+test=NAME``) unless they name a flow stage or a model study.
@@ -292,8 +293,8 @@ specification and the run that covers it. Runs are testbench runs
    * - K3
      - An access taken on the second edge after a release was provisional, and the flag blocked the force of ``hreadyout`` high, so a new assertion of ``hresetn`` half a cycle later left ``hreadyout`` low for two more edges.
      - minor
-     - The synchronized reset alone forces OKAY, so every assertion does so at once. The slave keeps only an access taken on an edge after which the synchronized reset is high, from the second edge after the release, the first on which a master that saw the release can present one. One taken earlier is answered OKAY with no effect.
-     - ``fabric_reset`` (``hresetn`` again half a cycle after a read taken on the second edge, for a long and a one-edge reset, a write on the first edge that has no effect, and a coefficient read taken on the second edge)
+     - The synchronized reset forces OKAY at once. The flag of L2 is cleared as soon as the synchronized reset rises, so it holds the force off only in the one cycle after an access taken on the first edge.
+     - ``fabric_reset`` (``hresetn`` again half a cycle after a read taken on the second edge, for a long and a one-edge reset, and a coefficient read taken on the second edge)
    * - K4
      - ``make signoff`` did not run the four-state simulation that the requirements list among the project's own scripts.
      - minor
@@ -304,3 +305,18 @@ specification and the run that covers it. Runs are testbench runs
      - minor
      - The ECO stage extracts, writes each corner's parasitics scaled as sign-off scales them, and repairs setup, hold and limits on them in rounds, with an incremental route after each, until a round finds nothing to mend. It reports on the same scaled parasitics.
      - the ECO stage's report against sign-off's slack (run record *Release 4.1*)
+   * - L1
+     - At ``SYNC_OFFSET`` 0 the count reaches the offset by its wrap, but the test compared the unwrapped count, which never reads 0. With the video unplugged after 8 lines with a sync, the count kept its alignment, and 8 timing errors went out in the third to fifth lines while ``COEF[7]`` went on training.
+     - major
+     - Alignment ends where the wrapped count equals ``SYNC_OFFSET``. The line end keeps the unwrapped test, so a detect at the wrap still ends the line.
+     - ``lock_lost`` (unplugged video at ``SYNC_OFFSET`` 0)
+   * - L2
+     - AMBA releases ``hresetn`` just after an edge and lets a master present a transfer in the next cycle. The slave took that access on the first edge after the release, while the synchronized reset was still low, so the force answered it OKAY at once and the write to ``SYNC_THRESHOLD`` was lost.
+     - major
+     - An access taken on the first edge after the release holds the force off for one cycle, waits through the second edge and then behaves as one taken there, with one wait state more. An assertion of ``hresetn`` in that one cycle is seen from the next edge.
+     - ``fabric_reset`` (a write on the first edge that lands, and accesses on the first edge with ``hresetn`` again in their wait states)
+   * - L3
+     - The fabric reset holds the status acknowledge low, so the core's request stayed high through a long ``hresetn`` with its capture from before. Right after the release ``STATUS`` read 0x15 (``LOCKED`` 1, ``LOCK_LOST`` 0), the core's state from before a loss of lock in the reset.
+     - minor
+     - The fabric acknowledges the first status round after its reset without copying it, so the copies stay cleared until the second round.
+     - ``lock_lost`` (a loss of lock during a long ``hresetn``, with ``STATUS`` read right after the release)

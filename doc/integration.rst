@@ -182,7 +182,7 @@ AMBA requires, and the slave answers OKAY with ``hreadyout`` high.
        sends its current set by itself. The engine ignores ``in_valid`` until
        that set has landed, which clears ``NEEDED``.
      - A coefficient access in the first hclk cycle ends with ERROR after
-       3 wait states at every phase and at both grades, because the core is
+       2 wait states at every phase and at both grades, because the core is
        not yet ready. A preload that is waiting for a boundary when the reset
        asserts also ends with ERROR, 5 to 6 hclk cycles after the assertion
        (12 to 15 core cycles at 120 MHz, 15 to 18 at 150 MHz; 34 from the
@@ -193,16 +193,19 @@ AMBA requires, and the slave answers OKAY with ``hreadyout`` high.
        keep their contents through the reset and are then loaded with their
        defaults. The core keeps running on its own configuration and
        coefficients, and ``DIFFERS`` stays high until the next commit.
-     - An access presented in the first hclk cycle after a master can have
-       seen the release, and so taken on the second edge after it, is
-       answered after 9 wait states at every phase and at both grades, while
-       the registers are loaded with their defaults. Only hclk edges count
-       there, and a transfer that the reset cut short drains long before. An
-       access taken on the first edge after the release is answered OKAY at
-       once and has no effect.
+     - An access to a listed register other than a coefficient, presented
+       in the cycle after the release and so taken on the first edge after
+       it, is answered after 10 wait states, and one taken on the second
+       edge after 9, at every phase and at both grades, while the registers
+       are loaded with their defaults. A coefficient access also waits for
+       its own handshake (16 and 15 wait states in the testbench), and an
+       address that is not listed gets ERROR after 2 and 1 wait states. Only
+       hclk edges count there, and a transfer that the reset cut short
+       drains long before. An assertion of ``hresetn`` in the cycle after an
+       access taken on the first edge forces OKAY from the next edge.
 
 The testbench prints these figures for the first access after each
-release. Their ranges follow from the synchronizers: the fabric answers the
+release, counting the first cycle of an ERROR as a wait state. Their ranges follow from the synchronizers: the fabric answers the
 coefficient access from its own copy of the core's ready level, the loading
 of the defaults counts hclk edges only, and the preload's ERROR follows the
 assertion through two synchronizer stages and the two ERROR cycles. Software should wait for
@@ -483,11 +486,12 @@ synthesized cells                44,417             44,140
 starting utilization             53.2%              53.5%
 ===============================  =================  ======================
 
-Sign-off's lock holds the limits of both macros and nothing else. A
-checkout of 430a837 passes it. On 6c02110 it fails on
-``signoff/castlegar_dfe_lr.limits.toml`` alone, and on de36683, 04a0f88 and
-531a181 also on ``signoff/castlegar_dfe.limits.toml``. Each older release
-keeps the result that its run record gives.
+Sign-off's lock holds the limits of both macros and the case vectors in
+``tests/cases/`` as release 4.1 regenerated them, 83 files. A checkout of
+aec5908 passes it. On 430a837 it fails on 55 vector files, on 6c02110 also
+on ``signoff/castlegar_dfe_lr.limits.toml``, and on de36683, 04a0f88,
+9680181 and 531a181 also on ``signoff/castlegar_dfe.limits.toml``. Each
+older release keeps the result that its run record gives.
 
 Timing views
 ------------

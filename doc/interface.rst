@@ -47,7 +47,7 @@ port                 dir  width  clock      function
 ``scan_out``         out  9                 chain outputs
 ===================  ===  =====  =========  ============================================
 
-No port is on a divided clock. Every clocked port is registered at the pins, except that ``hreadyout`` and ``hresp`` pass one gate after their registers, which forces them to OKAY as soon as ``hresetn`` asserts.
+No port is on a divided clock. Every clocked port is registered at the pins, except that ``hreadyout`` and ``hresp`` pass one gate after their registers, through which an assertion of ``hresetn`` forces OKAY without waiting for an hclk edge.
 The resampler must present at most one valid sample in any two consecutive
 cycles. ``scan_out`` is driven low until the chains are stitched in the layout.
 
@@ -83,13 +83,19 @@ once, and the set sent when the core becomes ready is the fabric copy at that
 time.
 
 While ``hresetn`` is low the master drives IDLE, as AMBA requires, and the
-slave answers with ``hreadyout`` high and OKAY. The first access that the
-slave takes is one presented after the first hclk edge at which ``hresetn``
-is high, so taken on the second edge after the release or later. It waits
-until the registers are loaded. An access taken earlier is answered OKAY
-and has no effect. Every assertion of ``hresetn`` forces OKAY at once, also
-in a wait state. Outside a data phase the slave
-also drives ``hreadyout`` high and ``hresp`` low. ``ECHO_DELAYn`` takes the
+slave answers with ``hreadyout`` high and OKAY. AMBA releases ``hresetn``
+just after an hclk edge, and a master may present a transfer in the cycle
+that follows, so the slave takes an access from the first edge after the
+release. It waits until the registers are loaded, and an access taken on the
+first edge then behaves as one taken on the second, with one wait state more.
+Every assertion of ``hresetn`` forces OKAY at once, also in a wait state,
+except in the cycle that follows an access taken on the first edge after a
+release: the synchronizer shows an assertion there only from the next edge,
+and OKAY follows from that edge. An access presented while ``hresetn`` is low,
+against the AMBA rule, gets one wait state and then OKAY, and has no effect.
+Outside a data phase the slave also drives ``hreadyout`` high and ``hresp``
+low. Wait states are the cycles with ``hreadyout`` low before the response,
+so the first cycle of an ERROR is not one. ``ECHO_DELAYn`` takes the
 whole written word as an unsigned number and clamps it to 16 .. 512
 (16 .. 1024 in the derivative).
 
@@ -251,14 +257,20 @@ hclk edge that completes a ``COMMIT``      the edge on which it lands   7 core c
 the same, with the last acknowledge high   the edge on which it lands   2 hclk and 10 core cycles
 address phase of a coefficient readback    the edge that ends it        6 hclk and 5 core cycles
 address phase of a preload                 the edge that ends it        6 hclk and 8 core cycles
+either, right behind a coefficient access  the edge that ends it        one hclk cycle more
 release of ``core_rst_n``                  ``CORE_READY`` reads 1       6 core and 2 hclk cycles
 =========================================  ===========================  ============================
 
 The counts come from the steps of the handshakes, with each crossing taken at
-its worst phase. A preload lands before its access ends. The last row holds
+its worst phase. A preload lands before its access ends. A coefficient access
+whose address phase is taken on the edge that ends another one waits until
+the core has dropped that access's acknowledge, up to 3 core cycles after its
+request fell, and for the fabric's synchronizer to see it. The last row holds
 for a core reset of 4 hclk cycles or more, long enough for the fabric to
 drop its requests. A readback thus ends after at most 7 wait states at
-120 MHz and 6 at 150 MHz, and a preload after at most 8 and 7.
+120 MHz and 6 at 150 MHz, and a preload after at most 8 and 7. Right behind
+another coefficient access, a readback ends after at most 8 and 7 wait
+states, and a preload after 9 and 8.
 
 Resets
 ------
@@ -284,9 +296,13 @@ behind it is in reset.
     The core keeps running on its own configuration and coefficients, and
     ``DIFFERS`` stays high until the next commit. A configuration write only
     changes the fabric copy until software commits. A set that the core has
-    already acknowledged still lands. The core keeps
-    ``OVERRUN`` and ``LOCK_LOST``, and the fabric's copies, cleared by the
-    reset, show them again after the next renewal.
+    already acknowledged still lands. The core keeps ``OVERRUN`` and
+    ``LOCK_LOST``. The fabric's copies are cleared by the reset. The first
+    status round after the release may carry a status captured before or
+    during the reset, so the fabric acknowledges it without a copy, and the
+    copies show the core's state again from the second round, at most
+    11 hclk and 6 core cycles after the release (270 ns at 120 MHz, 260 ns at
+    150 MHz).
 
 ``scan_mode`` high
     Resets come straight from their ports, and the clock gates are open while

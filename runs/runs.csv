@@ -59,3 +59,5 @@ release4_0,430a837,6,make signoff on a clean checkout of 430a837 (both macros OP
 r41_trial,7ace2bd,6,make signoff on a clean checkout of 7ace2bd (both macros FAIL: crossings on the first stage of the fabric reset synchronizer; record on the moved figures; base 26.73 mW; derivative 25.40 mW; base figures),,830511,0.477,0.000,0.100,0,3,release_4_1.rst
 r41_record,d8b69c8,6,signoff run --record on the layouts of d8b69c8 (PARTIAL: 14 and 13 checks of the --only list passed; base 26.71 mW; derivative 25.82 mW; base figures),50959,832449,0.484,0.000,0.119,0,,release_4_1.rst
 release4_1,aec5908,6,make signoff on a clean checkout of aec5908 (both macros OPEN: density at the notch and TopMetal2; castlegar_dfe 26.71 / 33.22 mW; castlegar_dfe_lr 25.82 / 32.10 mW; derivative hold +0.0996 ns; derivative figures),51237,836872,0.417,0.000,0.100,0,3,release_4_1.rst
+r42_trial,3e2e1d2,6,make signoff on a clean checkout of 3e2e1d2 (both macros FAIL: fabric_reset's provisional-access check in bench; record; base 27.02 / 33.61 mW; derivative 26.05 / 32.38 mW; base figures),50689,,0.597,0.000,0.126,0,3,release_4_2.rst
+r42_layout,d43dd44,6,make views and the base's make signoff-level (own checks PASS; base FAIL: drc 4 items and record excepted_endpoints; 26.93 / 33.49 mW; derivative sign-off not run; base figures),,,0.512,0.000,0.120,0,,release_4_2.rst

@@ -27,6 +27,31 @@ sources, each in two speed grades of one layout, 120 MHz (30 Msps) and
 The pictures are generated from the routed layouts by `make picture` and
 `make LEVEL=castlegar_dfe_lr picture`.
 
+**Release 4.2 is in progress at the head.** It mends three faults of
+release 4.1 in the shared sources, so both macros change (design review
+findings L1 to L3):
+
+- at `SYNC_OFFSET` 0 the error unit kept its alignment at every wrap, so
+  alignment now ends where the wrapped count equals the offset;
+- an access taken on the first hclk edge after `hresetn`'s release was
+  answered OKAY and lost, so it now waits and lands like one taken on the
+  second edge, with one wait state more;
+- right after a long `hresetn` the status copies showed the core's state
+  from before the reset, so the fabric now acknowledges the first status
+  round after its reset without a copy.
+
+Each mend has a testbench check that fails on release 4.1's RTL (5ca4ad7)
+and passes on d43dd44, and every case vector regenerates byte for byte.
+CI (`.ci/run`, 18 steps) passed on a clean checkout of d43dd44. Both macros
+were laid out again from d43dd44. The base's `make signoff-level` on that
+layout passed every check of the project's own and gave `SIGNOFF FAIL` with
+29 checks passed and two failed: DRC (4 of 7 items, one more than the three
+listed density markers, not yet read) and the record (excepted endpoints
+13,944 against 13,936). Its figures: setup +0.512 ns, hold +0.120 ns,
+26.93 mW at 120 MHz and 33.49 mW at 150 MHz. The derivative's sign-off was
+not run. Release 4.2 is therefore not signed
+off, and the figures below remain release 4.1's.
+
 **Release 4.1 is commit aec5908.** It lays out both macros again with five
 faults of release 4.0 mended (design review findings K1 to K5):
 
@@ -65,15 +90,12 @@ one check to the testbench's `fabric_reset` run against a surviving mutant
 | 1.1 | 9680181 | 1.0's RTL with decap, spare cells, metal fill and shift views | `make signoff` on its checkout |
 | 1.0 | 531a181 | the first signed-off block | `make signoff` on its checkout |
 
-Sign-off's lock holds the limits of both macros and nothing else. A checkout
-of 430a837 passes it. On 6c02110 `signoff lock` gives:
-
-    fail files: 1 of 2 locked files are missing or changed: signoff/castlegar_dfe_lr.limits.toml
-    LOCK FAIL
-
-On de36683, 04a0f88 and 531a181 it also names
-`signoff/castlegar_dfe.limits.toml`. Their signed results stand in their run
-records.
+Sign-off's lock holds the limits of both macros and the case vectors in
+`tests/cases/` as release 4.1 regenerated them, 83 files. A checkout of
+aec5908 passes it. On 430a837 it fails on 55 vector files, on 6c02110 also
+on `signoff/castlegar_dfe_lr.limits.toml`, and on de36683, 04a0f88, 9680181
+and 531a181 also on `signoff/castlegar_dfe.limits.toml`. Their signed
+results stand in their run records.
 
 ## Targets and results
 
@@ -105,6 +127,19 @@ ran both sign-off configurations of each macro and the project's own checks.
 | mutants | 85% of 30, 70% of 20 control | 100% of all and 95.0% of control drawn (96.7% of all by the testbench alone); control 100% with ab31850's check | 100% and 95.0%, all by the testbench alone; control 100% with ab31850's check |
 
 ## Status
+
+Open for release 4.2: the full sign-off of both new layouts, the renewed
+record figures (`signoff run --record`), the release run on a clean
+checkout, and the figures of this README. The base's trial sign-off of the
+same mends on 3e2e1d2 (run record *Release 4.2*) failed only on the
+testbench's `fabric_reset` run (in bench, coverage, mutants and gatesim)
+and on the record, with DRC open on the listed density markers; d43dd44
+mends that run's fault. An assertion of `hresetn` in the one cycle
+after an access taken on the first edge after a release forces OKAY only
+from the next edge, because nothing but the synchronizer's first stage sees
+it earlier, and the testbench does not drive that case.
+
+Release 4.1:
 
 Closed: the specification and its long-reach section, the reference model
 at both depths with its vectors, the RTL of both macros from one set of
