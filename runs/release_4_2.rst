@@ -81,3 +81,83 @@ with setup +0.512 ns, hold +0.120 ns, 26.93 mW at 120 MHz and 33.49 mW at
 The DRC report, one item beyond the three listed density markers, was not
 read. The derivative's sign-off was not run, and the record figures are not
 renewed.
+
+Sign-off of both layouts of 7feff0d
+-----------------------------------
+
+7feff0d differs from d43dd44 only in documents. ``make signoff`` on a
+clean checkout of it rebuilt both macros from synthesis and ran both
+levels side by side in 90 min. Every check of
+the project's own passed at both levels, and both 150 MHz configurations
+passed lock, bench, placement, power, IR drop and goals::
+
+    FAIL  drc          3 of 7 items passed, 3624 s
+            fail rule/M3Fil.h: 1 of '5.18. M3Fil.h: Min. Metal3 and Metal3:filler coverage
+                 ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (400.00, 941.90)
+    FAIL  record       19 of 20 items passed, 0 s
+    SIGNOFF FAIL castlegar_dfe (not signed off): 29 passed; failed: drc, record
+    OPEN  drc          3 of 6 items passed, 3640 s
+    FAIL  record       17 of 20 items passed, 0 s
+            fail excepted_endpoints: 14000, recorded as 13992 (within 0.02)
+            fail synth_cells: 45464, recorded as 44140 (within 883)
+            fail wire_length_um: 2.8484e+06, recorded as 2.644e+06 (within 5.29e+04)
+    SIGNOFF FAIL castlegar_dfe_lr (not signed off): 29 passed; failed: record; open: drc
+
+The base's fourth DRC item is Metal3 in the 800 um window at the notch:
+154,769 um2, 24.18% of the window and 43.59% of its part inside the L,
+where the deck, which counts the notch as empty, needs 25% and 45.1%. The
+fill stage keeps its fill 0.2 um in plan view from spared wires on the
+layers above and below, and the new layout spares 14,622 nets against the
+10,355 of release 3.0. The derivative's window already lets fill lie over
+and under spared wires. d7d519d gives the base's window the same rule on
+Metal2 and Metal3, and rebuilt only the fill stage and what follows it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - base, window at the notch (``make density``)
+     - 7feff0d
+     - d7d519d
+   * - Metal3, part inside the L / whole window
+     - 43.59 / 24.18%
+     - 45.55 / 25.27%
+   * - Metal2, part inside the L
+     - 45.11%
+     - 45.72%
+   * - func150 setup at slow with the fill (``make fill-timing``)
+     - +0.467 ns
+     - +0.458 ns
+   * - hold at fast with the fill
+     - +0.125 ns
+     - +0.125 ns
+
+Since the derivative's own rule replaces the base's in its window, its
+fill and GDS are byte-equal before and after d7d519d. Metal3 at 25.27% of
+the base's window is 0.27 points above the rule, a thin margin that a
+later layout can lose again.
+
+The derivative's synthesized netlist has 45,464 cells against release
+4.1's 44,140 (+3.0%), while the base's stays at 44,399 (44,417). The
+growth is spread over units whose RTL did not change (coefficient banks
++685, filters +217, echo windows +387 together) and comes from synthesis
+finding other structures for the same logic. The cells by unit were
+compared with a synthesis of aec5908 at the same settings. The
+derivative's starting utilization is 54.2% (53.5% in release 4.1), under
+the 55% bound, and its netlist would now derive 398 rows, while the die
+stays pinned at 396. The base's is 53.2%.
+
+Record run
+----------
+
+``signoff run --record`` with size, structure, placement, slack, corners,
+exceptions, constrained, clocks, sdc, bench, power, routing and
+parasitics, on the base's layout of d7d519d and the derivative's of
+7feff0d (byte-equal to d7d519d's), renewed the figures in
+``runs/signoff.csv``::
+
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PARTIAL castlegar_dfe (not signed off): 13 passed; not applicable: record; ...
+    SIGNOFF PARTIAL castlegar_dfe_lr (not signed off): 13 passed; not applicable: record; ...
+
+Their figures equal the sign-off above, since sign-off's extraction leaves
+the fill out and the fill is all that changed.
