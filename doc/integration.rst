@@ -89,13 +89,13 @@ We assume that the chip's TopMetal2 straps cross the block from west to east
 as a VDD and VSS pair every 150 um, with VDD at y = 75 + 150k um and VSS
 10 um above it, and that each crossing of a strap of the same net is joined
 by TopVia2. The block's IR drop was signed off with the supply fed at exactly
-these crossings, against 2% per rail. The worst rail drops 0.052% (0.63 mV)
-on the workload at 120 MHz and 0.065% (0.78 mV) at 150 MHz.
+these crossings, against 2% per rail. The worst rail drops 0.069% (0.82 mV)
+on the workload at 120 MHz and 0.086% (1.03 mV) at 150 MHz.
 
 The rows carry decap cells in every site that logic, spare cells and the
-ECO's buffers leave free, 47,070 sg13g2_decap_8 and 9,456 sg13g2_decap_4.
+ECO's buffers leave free, 46,129 sg13g2_decap_8 and 9,578 sg13g2_decap_4.
 From the kit's models at 1.2 V and 25 C they hold 35.5 fF and 17.9 fF each,
-so the block adds 1.84 nF between VDD and VSS (``make decap``). The SRAMs'
+so the block adds 1.81 nF between VDD and VSS (``make decap``). The SRAMs'
 own capacitance comes on top.
 
 The 2% is the whole drop allowed from the chip's supply to the cells. A chip
@@ -116,7 +116,7 @@ the south edge with the AHB-Lite pins.
 chip chooses for each channel. ``hclk`` stays at 50 MHz in both grades.
 
 The chip balances its own clocks against the block's insertion delay, which
-is the mean arrival at the registers. Releases 2.0, 3.0 and 4.1 keep
+is the mean arrival at the registers. Releases 2.0, 3.0, 4.1 and 4.2 keep
 release 1.2's within 50 ps for ``core_clk`` and 100 ps for ``hclk`` at
 every corner, so a chip that was balanced for release 1.2 takes any of them
 as it is:
@@ -128,19 +128,21 @@ core_clk     1.2      1.42 ns     0.88 ns     0.58 ns
 core_clk     2.0      1.45 ns     0.90 ns     0.58 ns
 core_clk     3.0      1.45 ns     0.89 ns     0.58 ns
 core_clk     4.1      1.44 ns     0.89 ns     0.58 ns
+core_clk     4.2      1.44 ns     0.89 ns     0.57 ns
 hclk         1.2      0.73 ns     0.46 ns     0.31 ns
 hclk         2.0      0.75 ns     0.47 ns     0.32 ns
 hclk         3.0      0.76 ns     0.48 ns     0.32 ns
 hclk         4.1      0.77 ns     0.49 ns     0.32 ns
+hclk         4.2      0.75 ns     0.48 ns     0.32 ns
 ===========  =======  ==========  ==========  ==========
 
 ``make check-clocks`` holds these targets, and the timing models carry the
-same insertion delay as their clock tree paths. In release 4.1 the skew at
-the registers is at most 0.23 ns (core_clk, slow corner, by
-``make check-clocks``), and the SRAM clock pins are reached 0.04 to 0.10 ns
-before the registers' mean at the slow corner. The clock reaches the
-registers on port paths with a spread of 183 ps (sign-off's port-register
-skew). The port budgets
+same insertion delay as their clock tree paths. In release 4.2 the skew at
+the registers is at most 0.32 ns (hclk, slow corner, by
+``make check-clocks``; core_clk 0.25 ns), and the SRAM clock pins are
+reached 0.06 to 0.10 ns before the registers' mean at the slow corner. The
+clock reaches the registers on port paths with a spread of 190 ps
+(sign-off's port-register skew). The port budgets
 count from the mean arrival. The clock trees include the spare flops.
 
 The tree of release 2.0 is planned for power. Its leaf buffers are small,
@@ -326,12 +328,12 @@ checks.
 Releases
 --------
 
-The chip can take any of seven releases of ``castlegar_dfe``, all in the
+The chip can take any of eight releases of ``castlegar_dfe``, all in the
 same outline with the same pins, pin order and supply straps. Releases 1.0
 to 1.2 share their clock trees, releases 2.0 and 3.0 each have a new tree
 with the same insertion delay (section Clocks), release 4.0 holds
 release 3.0's layout unchanged beside the first ``castlegar_dfe_lr``, and
-release 4.1 lays out both macros again:
+releases 4.1 and 4.2 each lay out both macros again:
 
 .. list-table::
    :header-rows: 1
@@ -378,6 +380,13 @@ release 4.1 lays out both macros again:
      - both macros laid out again with the mends K1 to K5 of the design
        review: training only on an aligned line, writes held behind a
        waiting ``COMMIT``, OKAY at every assertion of ``hresetn``
+   * - 4.2
+     - 9033847
+     - 0xCA5D0106, 0xCA5E0106
+     - both macros laid out again with the mends L1 to L3 of the design
+       review: alignment that ends at a ``SYNC_OFFSET`` of 0, an access on
+       the first edge after ``hresetn`` that waits and lands, no status copy
+       from before a fabric reset
 
 Release 1.2 changes only Metal1 to Metal3, Via1 and Via2 of release 1.1, so
 a chip that has release 1.1's base layers takes it as a metal mask change.
@@ -473,22 +482,32 @@ base keeps release 1.2's insertion delay. The derivative's is 143 ps
 earlier at slow than release 4.0's (section *Clocks and the SRAM clock*),
 so a chip with release 4.0's derivative balances again. The LEF pins and
 the AFE pin tables of both macros equal release 4.0's apart from the pins'
-antenna figures. Its figures:
+antenna figures. Its figures, beside release 4.2's:
 
-===============================  =================  ======================
-figure                           ``castlegar_dfe``  ``castlegar_dfe_lr``
-===============================  =================  ======================
-workload power, 120 MHz          26.71 mW           25.82 mW
-workload power, 150 MHz          33.22 mW           32.10 mW
-static IR drop, 120 / 150 MHz    0.052 / 0.065%     0.059 / 0.073%
-clock tree cells                 1,190              1,213
-synthesized cells                44,417             44,140
-starting utilization             53.2%              53.5%
-===============================  =================  ======================
+===============================  ===============  ===============  ===============  ===============
+figure                           base 4.1         base 4.2         derivative 4.1   derivative 4.2
+===============================  ===============  ===============  ===============  ===============
+workload power, 120 MHz          26.71 mW         26.93 mW         25.82 mW         26.17 mW
+workload power, 150 MHz          33.22 mW         33.49 mW         32.10 mW         32.53 mW
+static IR drop, 120 / 150 MHz    0.052 / 0.065%   0.069 / 0.086%   0.059 / 0.073%   0.098 / 0.122%
+clock tree cells                 1,190            1,235            1,213            1,253
+synthesized cells                44,417           44,399           44,140           45,464
+starting utilization             53.2%            53.2%            53.5%            54.2%
+===============================  ===============  ===============  ===============  ===============
+
+Release 4.2 has release 4.1's ports, pins, pin order, outlines, register
+map and ``ID``, and new masks on every layer of both macros. Software sees
+the mended behaviour: alignment of the line count that ends where the
+wrapped count equals a ``SYNC_OFFSET`` of 0, an AHB access on the first
+hclk edge after ``hresetn`` rises that waits for the defaults and lands,
+and status copies that never show the core's state from before a fabric
+reset (*Castlegar-DFE interface*, section Resets). The base keeps release
+1.2's insertion delay. The derivative's is 37 ps later at slow than
+release 4.1's, so a chip with release 4.1's derivative balances again.
 
 Sign-off's lock holds the limits of both macros and the case vectors in
-``tests/cases/`` as release 4.1 regenerated them, 83 files. A checkout of
-aec5908 passes it. On 430a837 it fails on 55 vector files, on 6c02110 also
+``tests/cases/`` as release 4.1 regenerated them, 83 files. Checkouts of
+9033847 and aec5908 pass it. On 430a837 it fails on 55 vector files, on 6c02110 also
 on ``signoff/castlegar_dfe_lr.limits.toml``, and on de36683, 04a0f88,
 9680181 and 531a181 also on ``signoff/castlegar_dfe.limits.toml``. Each
 older release keeps the result that its run record gives.
@@ -500,10 +519,10 @@ Timing views
 ``build/<level>/views/`` from its routed layout, so the base's land in
 ``build/castlegar_dfe/views/`` and, with ``LEVEL=castlegar_dfe_lr``, the
 derivative's in ``build/castlegar_dfe_lr/views/``, each file named after
-the level's cell. Release 4.1's are built by its release run, a
+the level's cell. Release 4.2's are built by its release run, a
 ``make signoff`` on a clean checkout of the commit that the README names
-(run record *Release 4.1*). Release 4.0's were built the same way from
-430a837, and releases 3.0 and 2.0 from 6c02110 and de36683, into
+(run record *Release 4.2*). Release 4.1's were built the same way from
+aec5908, release 4.0's from 430a837, and releases 3.0 and 2.0 from 6c02110 and de36683, into
 ``build/flow/views/``. Release 1.2's come
 from ``make rev01-views`` on a checkout of 04a0f88, which writes them to
 ``build/rev01/views/`` from the ECO's layout (run record *Release 1.2*).
@@ -593,7 +612,7 @@ needed at the address and data inputs) rests on it.
 Metal density
 -------------
 
-The figures of this section were measured on release 4.1's GDS (``make
+The figures of this section were measured on release 4.2's GDS (``make
 density`` on the layout of its release commit). The derivative's are in section *The long-reach derivative*.
 
 The block meets the kit's density rules on its own GDS, apart from Activ and
@@ -607,13 +626,13 @@ kit's density rules bound, over the L and in the rules' 800 um windows at
 =========  ===========  ====================  ========================
 layer      global       windows in the L      kit's minimum
 =========  ===========  ====================  ========================
-Activ      38.7%        38.0 .. 41.3%         35% global, 25% window
-GatPoly    24.0%                              15% global
-Metal1     39.3%        38.8 .. 41.3%         35% global, 25% window
-Metal2     42.0%        38.0 .. 47.6%         35% global, 25% window
-Metal3     41.3%        37.1 .. 46.7%         35% global, 25% window
-Metal4     44.0%        36.9 .. 47.6%         35% global, 25% window
-Metal5     51.0%        42.4 .. 54.5%         35% global, 25% window
+Activ      38.7%        37.9 .. 41.2%         35% global, 25% window
+GatPoly    23.8%                              15% global
+Metal1     39.2%        38.8 .. 41.3%         35% global, 25% window
+Metal2     40.6%        35.6 .. 45.7%         35% global, 25% window
+Metal3     39.9%        34.3 .. 45.6%         35% global, 25% window
+Metal4     43.1%        35.1 .. 46.7%         35% global, 25% window
+Metal5     50.1%        40.6 .. 53.9%         35% global, 25% window
 TopMetal1  27.2%                              25% global
 TopMetal2  0%                                 the chip's layer
 =========  ===========  ====================  ========================
@@ -631,8 +650,8 @@ would need 45% of each layer. Two layers miss there:
 =======  =========================  ================  =================
 layer    window whole (deck)        part in the L     the AFE must add
 =======  =========================  ================  =================
-Activ    22.0%                      39.7%             6.7% of its part
-Metal1   22.4%                      40.3%             5.9% of its part
+Activ    22.0%                      39.6%             6.8% of its part
+Metal1   22.2%                      40.0%             6.3% of its part
 =======  =========================  ================  =================
 
 The AFE's part of that window is 284,955 um2 of the notch. Any AFE
@@ -646,13 +665,15 @@ either draws its own prBoundary over the whole die, which then holds the L's
 and is the area the deck measures, or deletes 189/0 from the
 ``castlegar_dfe`` cell when it merges the GDS.
 
-The block's fill is 292,917 shapes of 1 to 5 um on Metal2 to Metal5, 0.42 um
+The block's fill is 281,557 shapes of 1 to 5 um on Metal2 to Metal5, 0.42 um
 apart (MFil.a1, MFil.a2 and MFil.b). They keep 0.42 um from supply and
 ordinary signal wires (MFil.c), and 1 um from clock nets and from the nets
 that had less than 0.7 ns of setup slack before fill, with no fill above or
 below those nets. In the window at the notch, Metal2 and Metal3 fill keep
 only the 0.42 um from clock wires and from those nets, and may lie above
-and below the clock wires, since Metal3 would miss 25% there otherwise. None lies in the notch or within 1 um of the outline, and
+and below them, since Metal3 would miss 25% there otherwise (24.18% of
+the window on release 4.2's layout with the wider rule, 25.27% with this
+one). None lies in the notch or within 1 um of the outline, and
 on Metal1 to Metal4 none lies over an SRAM. The GDS marks the L with the
 kit's no-fill layers for Metal1 to TopMetal1 (8/23, 10/23, 30/23, 50/23,
 67/23 and 126/23), so the chip's fill adds no metal over the block that its
@@ -664,9 +685,9 @@ free areas, which are few since the rows are full.
 Sign-off's extraction leaves the database's fill out, so its slack is that of
 the block without fill. ``make fill-timing`` extracts the final layout again
 with every fill shape as grounded metal and times the three modes at both
-corners. The setup slack at the slow corner goes from 0.484 to 0.441 ns at
+corners. The setup slack at the slow corner goes from 0.512 to 0.458 ns at
 150 MHz (``func150``), and the hold slack at the fast corner from 0.119 to
-0.117 ns, both above the flow's repair margins of 0.25 and 0.1 ns.
+0.125 ns, both above the flow's repair margins of 0.25 and 0.1 ns.
 
 ``make antenna-strict`` runs a stricter copy of the kit's antenna deck, made
 at run time, in which a net counts as protected by a diode only on the layers
@@ -731,8 +752,8 @@ The TopMetal1 straps stand at the base's x positions, 21 per net. The seven
 of each net west of the notch stop at y = 958.48 um, below it, and the
 others run the full height of the core. The IR drop was signed off with the
 same assumed TopMetal2 grid as the base's, which here gives 182 feed points
-per net up to y = 1435 um (the base has 161). The rows hold 53,180
-sg13g2_decap_8 and 9,673 sg13g2_decap_4, 2.06 nF (``make decap``).
+per net up to y = 1435 um (the base has 161). The rows hold 51,954
+sg13g2_decap_8 and 9,912 sg13g2_decap_4, 2.02 nF (``make decap``).
 
 Clocks and the SRAM clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -744,15 +765,15 @@ trimmed to the base's mean arrival, so the chip balances to these figures
 ===========  ======================  ==========  ==========  ==========
 clock        macro                   slow        typical     fast
 ===========  ======================  ==========  ==========  ==========
-core_clk     ``castlegar_dfe_lr``    1.393 ns    0.865 ns    0.563 ns
-core_clk     ``castlegar_dfe``       1.442 ns    0.892 ns    0.578 ns
-hclk         ``castlegar_dfe_lr``    0.754 ns    0.472 ns    0.310 ns
-hclk         ``castlegar_dfe``       0.765 ns    0.486 ns    0.324 ns
+core_clk     ``castlegar_dfe_lr``    1.430 ns    0.894 ns    0.591 ns
+core_clk     ``castlegar_dfe``       1.439 ns    0.889 ns    0.574 ns
+hclk         ``castlegar_dfe_lr``    0.762 ns    0.483 ns    0.322 ns
+hclk         ``castlegar_dfe``       0.749 ns    0.477 ns    0.319 ns
 ===========  ======================  ==========  ==========  ==========
 
-The skew at the registers is 0.234 ns on ``core_clk`` and 0.335 ns on
+The skew at the registers is 0.184 ns on ``core_clk`` and 0.394 ns on
 ``hclk`` at the slow corner, within 0.6 ns, and the SRAM clock pins are
-reached 1.273 to 1.314 ns after the ``core_clk`` pin at slow. The timing
+reached 1.336 to 1.357 ns after the ``core_clk`` pin at slow. The timing
 models carry the insertion delay as their clock tree paths.
 
 Each SRAM of the derivative is clocked through a clock gate of its own that
@@ -859,13 +880,13 @@ base does (``make LEVEL=castlegar_dfe_lr density`` on the final GDS):
 =========  ===========  ====================
 layer      global       windows in the L
 =========  ===========  ====================
-Activ      38.1%        36.7 .. 41.5%
-GatPoly    24.0%
-Metal1     39.0%        38.0 .. 41.5%
-Metal2     43.4%        38.7 .. 47.2%
-Metal3     43.3%        37.1 .. 47.7%
-Metal4     47.4%        39.2 .. 53.0%
-Metal5     54.8%        40.8 .. 58.7%
+Activ      38.1%        36.6 .. 41.4%
+GatPoly    23.8%
+Metal1     38.9%        37.8 .. 41.3%
+Metal2     42.7%        35.5 .. 45.1%
+Metal3     42.9%        34.4 .. 45.8%
+Metal4     45.7%        32.9 .. 48.6%
+Metal5     53.6%        34.9 .. 55.8%
 TopMetal1  27.3%
 TopMetal2  0%
 =========  ===========  ====================
@@ -877,19 +898,19 @@ window, 44.5% of it, which the kit's deck counts as empty:
 =======  ====================  =============  =================
 layer    window whole (deck)   part in the L  the AFE must add
 =======  ====================  =============  =================
-Activ    22.08%                39.80%         6.6% of its part
-Metal1   22.24%                40.08%         6.2% of its part
+Activ    22.04%                39.74%         6.6% of its part
+Metal1   22.16%                39.94%         6.4% of its part
 =======  ====================  =============  =================
 
 Metal2 to Metal5 pass the deck's window rule there.
 
-At 150 MHz the derivative's fill spares more nets than the base's (10,902
-against 8,397), and with the base's rules Metal2 to Metal4 missed 25% in
-this window on release 4.0's layout (24.92, 23.80 and 23.86%). In this window its fill
+At 150 MHz the derivative's fill spared more nets than the base's in
+release 4.0, and with the base's rules of then Metal2 to Metal4 missed 25%
+in this window on release 4.0's layout (24.92, 23.80 and 23.86%). In this window its fill
 on Metal2 to Metal4 therefore keeps only the kit's distance from clock
 wires and spared nets, and may lie above and below them
 (``flow/fill_rules_lr.toml``). ``make fill-timing`` times that fill as
-grounded metal: the setup slack of ``func150`` at slow goes from 0.417 to
-0.360 ns and the hold slack at fast from 0.100 to 0.110 ns, within the
+grounded metal: the setup slack of ``func150`` at slow goes from 0.551 to
+0.370 ns and the hold slack at fast from 0.128 to 0.123 ns, within the
 repair margins. Activ and Metal1 miss there as in the base, and the AFE
 must bring the rest in its part of the window. TopMetal2 is the chip's.

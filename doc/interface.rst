@@ -153,8 +153,9 @@ behaviour that software sees. It reads 0x00 in releases 1.0 and 1.1 and 0x01
 from release 1.2 (revision 01) on, so ``ID`` reads 0xCA5D0106 at ECHO_TAPS 6
 in releases 1.2 and 2.0. Release 2.0 is a new set of base layers with the
 programming model of release 1.2, so it keeps 0x01, and the chip's own
-identification tells the two mask sets apart. A later change that software
-can see takes the next value.
+identification tells the two mask sets apart. Releases 4.1 and 4.2 mend
+faults of the earlier releases and keep 0x01 too. A later
+change to the programming model takes the next value.
 
 Template defaults, as signed values: 0, -20, -60, -120, -190, -250, -290,
 -305. Fields of the register set that hold signed values (levels, threshold,

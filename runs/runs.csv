@@ -61,3 +61,6 @@ r41_record,d8b69c8,6,signoff run --record on the layouts of d8b69c8 (PARTIAL: 14
 release4_1,aec5908,6,make signoff on a clean checkout of aec5908 (both macros OPEN: density at the notch and TopMetal2; castlegar_dfe 26.71 / 33.22 mW; castlegar_dfe_lr 25.82 / 32.10 mW; derivative hold +0.0996 ns; derivative figures),51237,836872,0.417,0.000,0.100,0,3,release_4_1.rst
 r42_trial,3e2e1d2,6,make signoff on a clean checkout of 3e2e1d2 (both macros FAIL: fabric_reset's provisional-access check in bench; record; base 27.02 / 33.61 mW; derivative 26.05 / 32.38 mW; base figures),50689,,0.597,0.000,0.126,0,3,release_4_2.rst
 r42_layout,d43dd44,6,make views and the base's make signoff-level (own checks PASS; base FAIL: drc 4 items and record excepted_endpoints; 26.93 / 33.49 mW; derivative sign-off not run; base figures),,,0.512,0.000,0.120,0,,release_4_2.rst
+r42_signoff,7feff0d,6,make signoff on a clean checkout of 7feff0d (base FAIL: drc M3Fil.h in the window at the notch and record; derivative FAIL: record; base 26.93 / 33.49 mW; derivative 26.17 / 32.53 mW; base figures),52106,839761,0.512,0.000,0.120,0,4,release_4_2.rst
+r42_fill,d7d519d,6,fill stage of the base again with fill over and under spared wires in the window at the notch (make density: Metal3 25.27% of that window; make fill-timing func150 +0.458 ns),52106,839761,0.512,0.000,0.120,0,,release_4_2.rst
+r42_record,9033847,6,signoff run --record on the layouts of d7d519d (PARTIAL: the 13 checks of the --only list passed at both levels; base figures),52106,839761,0.512,0.000,0.120,0,,release_4_2.rst
