@@ -185,3 +185,65 @@ Other runs on the release's RTL and layouts
   ``commit_mid`` (from ``vid[2190]``) and ``echo_delays`` (from
   ``vid[1630]``) fail as listed. The workload gives 37.498 Msps.
   ``make LEVEL=castlegar_dfe_lr bench-150-extra`` passes.
+
+Verdict
+-------
+
+The release run, ``make signoff`` on a clean checkout of 9033847, rebuilt
+both macros from synthesis and signed them off in 105 min (6299 s) with
+exit 0, both levels side by side::
+
+    OPEN  drc          3 of 6 items passed, 4133 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF OPEN castlegar_dfe (not signed off): 30 passed; open: drc; not applicable: frozen, levels, faults
+    SIGNOFF OPEN castlegar_dfe_lr (not signed off): 30 passed; open: drc; not applicable: frozen, levels, faults
+
+The DRC markers are the listed density rows, AFil.g2 and M1Fil.h in each
+macro's window at the notch and TM2.c. Every own check passed at both
+levels: check-routed, check-clocks, check-scan, fill-timing, decap, and
+the four-state runs on the RTL and the routed netlist with their unreset
+copy. Both 150 MHz configurations passed lock, bench, placement, power, IR
+and goals. Both GDS are byte-equal to those of the layouts above.
+``make antenna-strict`` found 0 markers on both GDS (31 rules).
+
+=======================================  ===================  ===================  ===================  ===================
+figure                                   base 4.1             base 4.2             derivative 4.1       derivative 4.2
+=======================================  ===================  ===================  ===================  ===================
+setup at slow, func150 / func / shift    +0.484 / 2.150 /     +0.512 / 2.178 /     +0.417 / 2.083 /     +0.551 / 2.217 /
+                                         1.853 ns             2.306 ns             0.790 ns             0.781 ns
+hold at fast                             +0.119 ns            +0.120 ns            +0.0996 ns           +0.128 ns
+func150 setup with the fill              +0.441 ns            +0.458 ns            +0.360 ns            +0.370 ns
+core_clk mean, slow / typ / fast         1.442 / 0.892 /      1.439 / 0.889 /      1.393 / 0.865 /      1.430 / 0.894 /
+                                         0.578 ns             0.574 ns             0.563 ns             0.591 ns
+hclk mean, slow / typ / fast             0.765 / 0.486 /      0.749 / 0.477 /      0.754 / 0.472 /      0.762 / 0.483 /
+                                         0.324 ns             0.319 ns             0.310 ns             0.322 ns
+skew (sign-off), port-register skew      0.373, 0.183 ns      0.342, 0.190 ns      0.309, 0.147 ns      0.424, 0.210 ns
+workload power, 120 MHz                  26.71 mW             26.93 mW             25.82 mW             26.17 mW
+workload power, 150 MHz                  33.22 mW             33.49 mW             32.10 mW             32.53 mW
+IR drop, 120 / 150 MHz                   0.052 / 0.065%       0.069 / 0.086%       0.059 / 0.073%       0.098 / 0.122%
+clock tree cells, power at 120 MHz       1,190, 4.68 mW       1,235, 4.89 mW       1,213, 4.81 mW       1,253, 4.98 mW
+synthesized / placed cells               44,417 / 50,959      44,399 / 52,106      44,140 / 51,237      45,464 / 52,882
+starting utilization                     53.2%                53.2%                53.5%                54.2%
+Activ / Metal1 in the notch window       22.01 / 22.38%       21.97 / 22.19%       22.08 / 22.24%       22.04 / 22.16%
+=======================================  ===================  ===================  ===================  ===================
+
+The derivative's hold is now above the flow's 0.1 ns margin, so its hold
+row of release 4.1 is closed. Coverage is 99.7% of lines and 99.6% of
+branches at both levels. The mutation check gives 100% of control mutants
+at both levels by the testbench alone, and of all mutants 100% at the
+derivative and 96.7% at the base, whose survivor on the blind echo step is
+caught only by an extra case.
+
+Not run or still weak
+---------------------
+
+- An assertion of ``hresetn`` in the one cycle after an access taken on
+  the first edge after a release forces OKAY only from the next edge,
+  since only the synchronizer's first stage sees the reset then. The
+  testbench does not drive that case.
+- Metal3 in the base's window at the notch is 0.27 points above the rule,
+  and ``make density`` judges the windows at the notch by their part inside
+  the L, so it passed the layout on which the deck found 24.18%.
+- The rtl check rests 389 of 19,014 compare points of the base and 390 of
+  19,098 of the derivative on random cycles.
+- ``signoff run --release`` was not run.

@@ -64,3 +64,4 @@ r42_layout,d43dd44,6,make views and the base's make signoff-level (own checks PA
 r42_signoff,7feff0d,6,make signoff on a clean checkout of 7feff0d (base FAIL: drc M3Fil.h in the window at the notch and record; derivative FAIL: record; base 26.93 / 33.49 mW; derivative 26.17 / 32.53 mW; base figures),52106,839761,0.512,0.000,0.120,0,4,release_4_2.rst
 r42_fill,d7d519d,6,fill stage of the base again with fill over and under spared wires in the window at the notch (make density: Metal3 25.27% of that window; make fill-timing func150 +0.458 ns),52106,839761,0.512,0.000,0.120,0,,release_4_2.rst
 r42_record,9033847,6,signoff run --record on the layouts of d7d519d (PARTIAL: the 13 checks of the --only list passed at both levels; base figures),52106,839761,0.512,0.000,0.120,0,,release_4_2.rst
+release4_2,9033847,6,make signoff on a clean checkout of 9033847 (both macros OPEN: density at the notch and TopMetal2; castlegar_dfe 26.93 / 33.49 mW; castlegar_dfe_lr 26.17 / 32.53 mW; base figures),52106,839761,0.512,0.000,0.120,0,3,release_4_2.rst
