@@ -234,6 +234,18 @@ at both levels by the testbench alone, and of all mutants 100% at the
 derivative and 96.7% at the base, whose survivor on the blind echo step is
 caught only by an extra case.
 
+Status copies after a release
+-----------------------------
+
+The interface bounds the first status copy after ``hresetn`` at 11 hclk and
+6 core cycles after the release (270 ns at 120 MHz). Counted step by step:
+the fabric reset's synchronizer and the request's take four hclk edges,
+the acknowledge a fifth, and the core drops its request within three core
+cycles. The fabric lowers the acknowledge at most one hclk period and two
+edges after that, and the round with the copy takes the same three core
+cycles and three hclk periods again. The ``fabric_reset`` run measured the first renewal on hclk
+edge 13, about 259 ns after the release, within the bound.
+
 Not run or still weak
 ---------------------
 
