@@ -199,11 +199,11 @@ AMBA requires, and the slave answers OKAY with ``hreadyout`` high.
        in the cycle after the release and so taken on the first edge after
        it, is answered after 10 wait states, and one taken on the second
        edge after 9, at every phase and at both grades, while the registers
-       are loaded with their defaults. A coefficient access also waits for
-       its own handshake (16 and 15 wait states in the testbench), and an
-       address that is not listed gets ERROR after 2 and 1 wait states. Only
-       hclk edges count there, and a transfer that the reset cut short
-       drains long before. An assertion of ``hresetn`` in the cycle after an
+       are loaded with their defaults. A coefficient access then also takes
+       the wait states that its handshake adds (*Castlegar-DFE interface*,
+       section Response times), and an address that is not listed gets
+       ERROR after 2 and 1 wait states. Only hclk edges count there, and a
+       transfer that the reset cut short drains long before. An assertion of ``hresetn`` in the cycle after an
        access taken on the first edge forces OKAY from the next edge.
 
 The testbench prints these figures for the first access after each
